@@ -1,0 +1,227 @@
+Titawin-RLX interface
+=====================
+
+Titawin-RLX computes single-source shortest paths over a graph of 8,192
+vertices. The host loads a configuration packet on edge lane 0, answers the
+engine's fetch requests with adjacency lists on the edge lanes, and receives
+every final distance on the request/result stream. This document gives what
+is seen at the ports of the engine (``rlx_engine``) and of the hardened tile
+(``rlx_tile``), and the outcome wherever two requests can meet on one
+address or resource.
+
+Numbers and names
+-----------------
+
+A vertex id is 13 bits. Bits 12:10 give the owning tile, bits 9:2 the row in
+the bank, and bits 1:0 the bank.
+
+Distances are 32-bit unsigned. All ones (``0xFFFF_FFFF``) is infinity. A
+source distance plus an edge weight saturates at ``0xFFFF_FFFE``, so a
+reached vertex never reads as unreached. The source starts at distance 0.
+
+The window bound is formed and compared in 33 bits. It is the engine
+minimum (over every flagged or queued vertex, infinity when there is none)
+plus delta. An improved vertex is queued when its new distance is below the
+bound, otherwise it stays flagged until a bank sweep admits it.
+
+Engine ports
+------------
+
+============== ===== ===== ========== =========================================
+port           dir   width clock      function
+============== ===== ===== ========== =========================================
+core_clk       in    1                core clock, 1.111 ns
+noc_clk        in    1                lane clock, 1.000 ns, asynchronous
+rst_n          in    1     (async)    reset, active low
+edge_tdata     in    512   noc_clk    lane k in bits 64k+63:64k
+edge_tvalid    in    8     noc_clk    one per lane
+edge_tlast     in    8     noc_clk    repeats the list-end bit of tdata
+edge_tready    out   8     noc_clk    one per lane
+req_tdata      out   64    core_clk   fetch requests and the distance dump
+req_tvalid     out   1     core_clk
+req_tlast      out   1     core_clk   last beat of the dump
+req_tready     in    1     core_clk
+status_busy    out   1     core_clk   a run is in progress
+status_done    out   1     core_clk   the last run ended and its dump is out
+status_error   out   1     core_clk   sticky error, see below
+scan_en        in    1                scan shift enable
+scan_in        in    11               scan chain inputs
+scan_out       out   11               scan chain outputs
+============== ===== ===== ========== =========================================
+
+Every stream follows AXI4-Stream rules: a beat transfers on a rising edge
+with ``tvalid`` and ``tready`` both high, and ``tvalid`` never falls before
+the beat transfers.
+
+Edge lane beats
+---------------
+
+A lane carries three kinds of 64-bit words. The kind is coded in ``tdata``
+because the edge buffer stores ``tdata`` alone, and ``tlast`` repeats bit 62.
+
+====== ============================================================
+bits   edge word (bit 63 = 0)
+====== ============================================================
+63     0
+62     list end: the last word of one adjacency list
+61     empty list: this word carries no edge and only ends the list
+60:45  zero
+44:32  destination vertex
+31:0   edge weight
+====== ============================================================
+
+====== ============================================================
+bits   configuration word (bit 63 = 1), lane 0 only
+====== ============================================================
+63     1
+62     packet end (``tlast`` repeats it)
+61:60  zero
+59:56  register number
+55:32  zero
+31:0   value
+====== ============================================================
+
+The configuration registers are:
+
+========= ======== ==========================================================
+register  name     function
+========= ======== ==========================================================
+0         DELTA    window width, 32 bits, must be at least 1
+1         SOURCE   source vertex, bits 12:0
+2         START    any value starts a run with the current DELTA and SOURCE
+========= ======== ==========================================================
+
+Other register numbers are ignored. A typical packet is DELTA, SOURCE and
+START, with bit 62 set on START.
+
+Request/result stream
+---------------------
+
+====== ============================================================
+bits   request or dump beat
+====== ============================================================
+63     0: fetch request, 1: dump beat
+62:45  zero
+44:32  vertex
+31:0   distance (for a request, the distance that the tile expands)
+====== ============================================================
+
+For each fetch request, the host must return the vertex's adjacency list on
+the lane of the vertex's tile (bits 12:10), lists in the order of that
+tile's requests. A vertex without edges is answered with one empty-list
+word. Lanes may be answered at any rate and stalled at any time.
+
+At the end of a run, the dump gives one beat for each vertex, in order
+from vertex 0 to vertex 8191, with ``req_tlast`` on vertex 8191. An
+unreached vertex reads infinity.
+
+Run sequence
+------------
+
+1. After reset the engine is idle, with ``status_busy``, ``status_done`` and
+   ``status_error`` low.
+2. START with DELTA of 0, or START while busy, is ignored and sets
+   ``status_error``.
+3. Any other START clears ``status_done`` and ``status_error``, raises
+   ``status_busy``, and writes infinity with both flags clear into all 256
+   rows of every bank of every tile. Nothing is left from an earlier run.
+4. Once every tile reports that clearing has finished, the source is seeded
+   at distance 0 and relaxation runs until no work is left anywhere.
+5. The dump follows. When its last beat has transferred, ``status_busy``
+   falls and ``status_done`` rises and stays high until the next START.
+
+``status_error`` also rises for a configuration word on lanes 1 to 7
+(dropped) and for an edge word on a lane whose tile has no fetch in flight
+(dropped). It stays high until the next accepted START or reset.
+
+Reset
+-----
+
+``rst_n`` is synchronized in each clock domain and used synchronously.
+It must stay low for at least 10 ns, nine periods of ``core_clk``. The
+``noc_clk`` side leaves reset only after the ``core_clk`` side has left it,
+and ``edge_tready`` stays low until then, so no lane word is accepted while
+the logic behind it is in reset. A reset aborts a run and its dump.
+
+Tile ports
+----------
+
+``rlx_tile`` is the same hardened block placed eight times. Its ports on the
+north edge face the spine, ``min_in_`` lies on the west edge and
+``min_out_`` on the east edge.
+
+============== ===== ===== ========== =========================================
+port           dir   width clock      function
+============== ===== ===== ========== =========================================
+core_clk       in    1
+noc_clk        in    1
+core_rst_n     in    1     core_clk   synchronized reset
+noc_rst_n      in    1     noc_clk    synchronized reset, released last
+scan_en        in    1
+scan_in        in    2                chain 0 on core_clk, chain 1 on noc_clk
+scan_out       out   2
+cfg_tile_id    in    3                tile number, tied in the engine
+edge_tdata     in    64    noc_clk    the tile's edge lane
+edge_tvalid    in    1     noc_clk
+edge_tlast     in    1     noc_clk
+edge_tready    out   1     noc_clk
+req_tdata      out   64    core_clk   fetch requests and dump beats
+req_tvalid     out   1     core_clk
+req_tlast      out   1     core_clk   last dump beat of this tile
+req_tready     in    1     core_clk
+cfg_tdata      out   64    core_clk   configuration words from the lane
+cfg_tvalid     out   1     core_clk
+cfg_error      out   1     core_clk   sticky: an edge word with no fetch
+upd_in_valid   in    2     core_clk   two update inputs
+upd_in_data    in    92    core_clk   input 0 in 45:0, input 1 in 91:46
+upd_in_ready   out   4     core_clk   one per bank
+upd_out_data   out   46    core_clk   update to the owning tile
+upd_out_valid  out   1     core_clk
+upd_out_ready  in    1     core_clk
+window_bound   in    33    core_clk   engine minimum plus delta
+window_clear   in    1     core_clk   one-cycle pulse: clear for a new run
+window_dump    in    1     core_clk   one-cycle pulse: dump the distances
+min_in_dist    in    32    core_clk   chain from the west
+min_in_idle    in    1     core_clk
+min_out_dist   out   32    core_clk   chain to the east
+min_out_idle   out   1     core_clk
+============== ===== ===== ========== =========================================
+
+An update is 46 bits: bit 45 is the seed flag, bits 44:32 the vertex and
+bits 31:0 the candidate distance. The seed update comes from the engine
+at the start of a run, and its vertex is queued whatever the window bound.
+
+``upd_in_ready[b]`` is registered in the tile. When it is high in cycle t,
+the engine may present one update for bank b, on either input, in cycle
+t+1, and the tile accepts it. The crossbar never sends the two inputs to one
+bank in the same cycle, and ``upd_in_valid`` is driven from registers.
+
+``upd_out_ready`` comes from a register in the crossbar, so the tile may
+present an update whenever it has one.
+
+The chain carries the minimum over a tile's flagged and queued vertices
+and an idle bit. Each tile registers the minimum of its own value and
+``min_in_dist``, and the AND of its own idle bit and ``min_in_idle``.
+A tile is idle when its edge buffer, fetch list, bank pipelines, tables and
+both frontier queues are empty, no vertex is flagged and no clearing or dump
+is in progress.
+
+Each tile forwards configuration words found on its lane to ``cfg_`` in
+order with the edges. The engine decodes those of tile 0 and treats any
+from another tile as an error.
+
+On ``window_dump`` each tile gives its 1,024 distances on ``req_`` in
+vertex order, with ``req_tlast`` on its last one. The engine passes the
+tiles' dumps through in tile order.
+
+Scan chains
+-----------
+
+============ ============================================================
+chain        contents
+============ ============================================================
+0 to 7       core_clk chain of tile 0 to 7
+8            the engine's own core_clk registers
+9            noc_clk chains of tiles 0 to 7, in that order
+10           the engine's own noc_clk registers
+============ ============================================================
