@@ -1,0 +1,147 @@
+Titawin-RLX design review
+=========================
+
+The architecture was reviewed before design work by readers who had no part
+in it, working concrete cases through it. Findings R1 to R9 came from that
+review, and S1 to S6 from a second review of the same architecture. Each row
+gives the failing case, its severity, the fix taken into the specification or
+the reason for none, and where the case is covered. Testbench runs are named
+by their ``+test=`` name. The reference model (``model/rlx_reference.py``) and
+the rate model (``model/rlx_rate.py``) have been run, with the results given
+in *Titawin-RLX specification*, sections "Reference model" and "Sustained
+rate". The testbench runs, the Murphi models and the sign-off checks named
+below are where the cases are covered, and this table does not record their
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - One register per crossbar input and round-robin per output give about
+       4,950 updates per 1,000 cycles on uniform destinations, because of
+       head-of-line blocking. A conflict-free rotation pattern hid it.
+     - high
+     - Each input keeps an 8-entry buffer as virtual output queues, and each
+       tile takes up to two updates a cycle for different banks.
+     - rate model, ``workload``
+   * - R2
+     - Path s, a, b across three tiles. When (a, 5) commits and a is queued,
+       no fetch, edge, update or flag is in flight, so a count of those ends
+       the run and b dumps as infinity.
+     - high
+     - A per-tile idle bit that includes both queues travels the row chains.
+       Done needs empty crossbar and lane stages and two idle passes with no
+       update accepted between them.
+     - Murphi protocol model, reference model chain cases, ``chain``
+   * - R3
+     - DELTA 16, 200 zero-weight edges into one tile. The queue takes 128,
+       72 stay flagged, the minimum stays 0, the bound never moves and no
+       sweep runs.
+     - high
+     - A per-bank overflow bit starts a sweep when the queue has room again.
+       The engine minimum covers flagged and queued vertices.
+     - Murphi model with a depth-1 queue, reference model fanout case,
+       ``fanout``
+   * - R4
+     - DELTA 0x8000_0000 with minimum 0x8000_0001 gives a 32-bit bound of 1.
+       DELTA 0 admits nothing at the minimum. A saturated distance is never
+       below a saturated bound.
+     - high
+     - The bound is formed and compared in 33 bits. DELTA 0 is refused with
+       ``status_error``. The reference model saturates the same way.
+     - reference model saturating cases, ``delta``, ``errors``
+   * - R5
+     - Tile and engine each had the whole 3% IR limit, but their drops add,
+       so a cell could see nearly 6%.
+     - high
+     - The tile gets 1% from its M6 pins and the engine grid 2%.
+     - tile and engine IR sign-off, flat sum script
+   * - R6
+     - The kit's SRAM Liberty charges 1.345 pJ every clock edge on top of
+       the 1.2 mW per macro, three to five times the specified power.
+     - high
+     - Flow and sign-off read run-time Liberty copies without internal-power
+       groups, made by a committed script. Power figures are estimates.
+     - tile power report, each macro at 1.2 to 1.35 mW
+   * - R7
+     - With every update improving, depth 4 loses rate against depth 8 and
+       12. Picking the depth for 23,000 cells alone can lose the rate.
+     - medium
+     - The smallest depth that holds 8,000 with sweeps running is the floor.
+       The rate model puts it at 9 with sweeps running and 8 without. Size
+       picks among depths at or above it.
+     - rate model table, ``workload`` at the chosen depth
+   * - R8
+     - The configuration path from the lane on ``noc_clk`` into the decoder
+       on ``core_clk`` was an unlisted crossing.
+     - medium
+     - Configuration words pass through tile 0's edge buffer and leave on
+       ``cfg_`` on ``core_clk``.
+     - crossing check at both levels, ``basic``, ``errors``
+   * - R9
+     - A cell ceiling of 46,000 lets a tile of 69,000 cells pass the size
+       check.
+     - medium
+     - None. The ceiling is twice each level's estimate because synthesis
+       settings alone move the count by half. The planned sizes are held by
+       the project's own count at first synthesis.
+     - cell count at first synthesis
+   * - S1
+     - Vertex v is queued at 50 and improved to 40 before its pop. If the pop
+       takes the distance from the queue word, or a flagged vertex is not
+       queued twice, v's edges are relaxed with 50 only, and vertices beyond
+       v end 10 too far.
+     - high
+     - The pop is an operation in the owning bank's pipeline, ordered with
+       updates. It returns the current distance and clears the queued bit,
+       so a later improvement queues v again.
+     - reference model queued-improvement case, ``fanout``, ``random``
+   * - S2
+     - Nothing wrote infinity into the banks before a run. A second run from
+       another source keeps distances of the first, so vertex 5 stays at 3
+       where it should be 40.
+     - high
+     - Every accepted START clears all 256 rows of every bank and empties
+       tables, queues and fetch lists. The seed is sent only when every tile
+       has finished clearing.
+     - reference model two-runs case, ``rerun``
+   * - S3
+     - DELTA 10. An update of v to 200 is compared with the old bound 110
+       while the sweep for the new bound 210 reads v's row before v's flag is
+       written. v stays flagged at 200, the bound stays 210 and the run never
+       ends.
+     - high
+     - Sweep rows enter the bank pipeline behind every update already in it,
+       and both compare with the same registered bound in the merge stage.
+     - Murphi bank model, reference model sweep-race case, ``delta``,
+       ``random``
+   * - S4
+     - The engine IR check had no power for the eight tiles. Their macros
+       alone take 76.8 mW, about 122 mA at 0.63 V, so the check saw only the
+       top's cells and would pass a weak grid.
+     - high
+     - The engine analysis draws each tile's total power from tile sign-off,
+       macros and logic, at its M6 supply pins.
+     - engine IR sign-off in A0 and B0
+   * - S5
+     - A 1.05 ns reset pulse is caught by ``noc_clk`` and can be missed by
+       ``core_clk``, leaving the edge buffer pointers apart. A long pulse
+       could release the lane side first and accept a word while the core
+       side is in reset.
+     - high
+     - ``rst_n`` must stay low for at least 10 ns. The lane side leaves reset
+       only after the core side, and ``edge_tready`` stays low until then.
+     - ``reset``
+   * - S6
+     - With one send per crossbar input, an input that loses arbitration
+       keeps a backlog it cannot drain, and the rate stays below 8,000.
+     - high
+     - Each input sends up to two updates a cycle to different tiles. The
+       rate model gives 7,937.7 with one send and 7,999.4 with two at depth 8.
+     - rate model table, ``workload``

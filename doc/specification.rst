@@ -1,0 +1,567 @@
+Titawin-RLX specification
+=========================
+
+Titawin-RLX is one single-source shortest-path engine in ASAP7. Eight copies
+of one hardened relaxation tile (``rlx_tile``) sit in two rows about a central
+spine, and the top (``rlx_engine``) holds the update crossbar, the minimum
+reduction and window, termination, the configuration decoder and the output
+stream. The core runs at 900 MHz (``core_clk``), the eight 64-bit edge lanes
+at 1.0 GHz (``noc_clk``), and the engine sustains one relaxation per tile per
+cycle, eight per cycle in all. Two layout revisions come from one frozen
+netlist: A0, and B0 in which every tile is 5% narrower on its east side.
+
+What is seen at the ports, the word formats and the run sequence are given in
+the document *Titawin-RLX interface*. This document explains how the design
+produces that behaviour and derives its sizes and budgets.
+
+Algorithm
+---------
+
+The engine owns 8,192 vertices, 1,024 per tile. A vertex id is 13 bits:
+bits 12:10 give the tile, bits 9:2 the row and bits 1:0 the bank, so
+neighbouring ids fall in different banks. Inside a tile the local vertex is
+``{row, bank}``. Distances are 32-bit unsigned, ``0xFFFF_FFFF`` is infinity,
+and a sum of distance and weight saturates at ``0xFFFF_FFFE``, so a reached
+vertex never reads as unreached.
+
+We run delta-stepping. A tile pops a vertex from its current frontier queue,
+sends a fetch request, and receives the adjacency list on its own edge lane.
+Each edge's weight added to the popped distance is an update, which the
+crossbar carries to the tile that owns the destination. The owning bank takes
+the minimum of the stored and the new distance. A vertex that improved is
+queued in the next frontier queue when its new distance is below the window
+bound and the queue has room. Otherwise it stays flagged (its pending bit is
+set) until a bank sweep admits it.
+
+The window bound is the engine minimum plus DELTA, formed and compared in 33
+bits. The engine minimum is taken over every flagged or queued vertex of
+every tile, and it is infinity when there is none, so the bound is then at
+least 2^32 and admits every distance. Because flagged vertices count, a
+vertex left behind by a full queue always lies inside the window.
+
+As an example, take DELTA 10 with vertex a queued at 3. The minimum is 3 and
+the bound 13. An update that brings vertex b to 40 leaves b flagged, and one
+that brings vertex c to 5 queues c at once. When a and c have been popped and
+nothing below 40 is flagged or queued, the minimum moves to 40 and the bound
+to 50. Every bank then sweeps, and b's bank queues b.
+
+Word formats
+------------
+
+The edge word, the configuration word and its registers, the request and dump
+beat, and the 46-bit update are defined in *Titawin-RLX interface*, sections
+"Edge lane beats", "Request/result stream" and "Tile ports". The design adds
+no other format at a port.
+
+Tile
+----
+
+========================= ============================================= ==============================
+unit                      function                                      memory
+========================= ============================================= ==============================
+``rlx_edge_buffer``       lane to core clock crossing, Gray pointers     1 x ``fakeregfile_128x64``
+``rlx_fetch``             pop to fetch request, in-flight list           1 x ``fakeregfile_32x46``
+``rlx_relax``             popped distance plus weight to update          none
+``rlx_bank`` (four)       atomic minimum, pending-update table, sweep    1 x ``fakeram7_256x34`` each
+``rlx_window``            window compare and frontier decision           none (inside ``rlx_bank``)
+``rlx_frontier``          ping-pong frontier queues, queued minimum      2 x ``fakeram7_128x64``
+``rlx_min_chain``         tile minimum and idle bit, west to east        none
+``rlx_tile_control``      clear, dump, error flag                        none
+========================= ============================================= ==============================
+
+A bank word is 34 bits: bit 33 is the queued bit, bit 32 the pending bit and
+bits 31:0 the distance. A frontier queue word holds the local vertex and its
+distance at the push, which only feeds the queued minimum. The fetch list
+holds the popped vertex and the distance returned by the pop.
+
+The tile registers both update inputs at its port and routes each one by
+vertex bits 1:0 to its bank. The crossbar never sends the two inputs to one
+bank in the same cycle. Relaxation produces at most one update a cycle on
+``upd_out_``. An empty-list word produces no update.
+
+Bank pipeline
+-------------
+
+Each bank serves one operation a cycle in a single lookup slot. Updates come
+first. Pops, sweep rows and dump rows take the slot in cycles without an
+update, and clearing takes the SRAM port for 256 cycles with no update
+admitted. Every operation goes through the pending-update table, which holds
+``PENDING_DEPTH`` entries (8 by default, 4 to 12 legal). An entry keeps a row,
+its newest word, a write-back flag and a push flag.
+
+======= ================ ==================================================================
+cycle   stage            action
+======= ================ ==================================================================
+0       port register    The update is registered at the tile port and routed to its
+                         bank.
+1       lookup           The row is compared with every entry. A miss allocates an
+                         entry and issues the SRAM read.
+2       read             The SRAM is read (218 ps clock to output) and its word is
+                         registered at the end of the cycle.
+3       merge            The current word comes from the registered read data on a
+                         miss or from the entry on a hit. The new distance is the
+                         minimum of it and the candidate, the entry is written
+                         (commit), and the window decision is made.
+4       decision out     A push is offered to the frontier, or the new flag is noted
+                         for the flagged minimum. The queued minimum is lowered.
+5       queue write      The push is written into the next queue when no other bank
+                         pushes.
+later   write-back       The entry's word is written into the bank in a cycle without
+                         a read.
+======= ================ ==================================================================
+
+An update commits at cycle 3 and reaches its frontier decision in the same
+cycle, and its push is in the queue at cycle 5 when nothing contends. The
+bound that verification holds is 7 cycles from the port register to the
+frontier decision, checked by an assertion in the tile. Contention comes from
+pushes of the other banks (one push a cycle per tile) and from a full table.
+
+The merge is the hard loop of the tile. A later operation on the same row
+finds the entry at lookup and reads it at its own merge, one cycle after the
+previous merge wrote it, so the minimum is forwarded through the entry
+register. We estimate this loop at about 540 ps of the 1,111 ps period at SS,
+which leaves room for the compare fanout of a 12-entry table. It has not yet
+been timed.
+
+A write waits in the table and retires in a cycle whose lookup stage does not
+read the SRAM. Reads of a row whose write is still waiting hit the entry and
+never read the stale SRAM word. An entry is freed once its write and any push
+are done and no operation in the lookup or read stage holds it.
+
+``upd_in_ready[b]`` is a register. It is high in cycle t+1 only when the
+valid entries, the operation in the lookup stage, the last two cycles of
+ready and an operation entering now add up to less than ``PENDING_DEPTH``.
+The two cycles of ready history hold entries back for updates that the
+crossbar may already have granted and that have not yet reached the port
+register. A full table therefore back-pressures its input and never drops an
+update.
+
+A sweep row waits while a write-back waits. Sweep rows nearly always miss, so
+a sweep that took every free slot would leave no read-free cycle for the
+write-back and the table would fill (the rate table below shows the loss).
+A pop or sweep that has waited three cycles behind updates drops ready for one
+cycle, which opens a slot two cycles later. The rate table is computed with
+exactly these rules.
+
+Window, sweep and overflow
+--------------------------
+
+The frontier decision for an improving update is made in the merge stage:
+
+* If the queued bit is set, nothing more is done. The pop will read the new
+  distance, and the queued minimum is lowered.
+* Else, if the update carries the seed flag or the new distance is below the
+  bound, and the next queue has room, the vertex is pushed, the queued bit is
+  set and the pending bit cleared.
+* Else the pending bit is set. If the vertex was below the bound and only
+  room was missing, the bank's overflow bit is set.
+
+The pop is an operation in the owning bank's pipeline, ordered with the
+updates. It returns the current distance and clears the queued bit in one
+step, so an improvement that arrives before the pop is expanded with the new
+distance, and one that arrives after it queues the vertex again.
+
+A bank sweeps when the registered bound has changed or when its overflow bit
+is set and the next queue has room again, and it has at least one flagged
+row. The sweep reads all 256 rows through the same pipeline, queues each
+flagged row below the bound while there is room, and leaves the rest flagged.
+A row that finds no room sets the overflow bit again, and the sweep start
+clears it. A sweep row enters the pipeline behind every update already in it,
+and updates and sweep rows compare against the same registered bound in the
+merge stage, so every update compared with the old bound has written its flag
+before the new sweep reads its row. A sweep for a new bound restarts a sweep
+in progress.
+
+The tile minimum is the minimum of the four flagged minimums and the queued
+minimum. A bank's flagged minimum is lowered by every new flag and rebuilt by
+every sweep over the rows it leaves flagged and the flags set meanwhile. The
+queued minimum of a queue is lowered by every push and every improvement of a
+queued vertex, and it returns to infinity when the queue is empty. These
+values may be lower than the true minimum, which only narrows the window, and
+they are rebuilt when the bound moves. Note that work that exists only in
+flight (a fetched list, an update in the crossbar) is not in the minimum, so
+for a few cycles the window can open fully. That costs extra relaxations and
+never a wrong distance.
+
+The engine's ``rlx_min_reduce`` takes the minimum of the two row chains,
+adds DELTA in 33 bits and registers the result on ``window_bound``. The bound
+seen by a bank lags the tiles by the chain of four tile registers and two
+registers in the top.
+
+Frontier queues
+---------------
+
+Each tile has two 128-entry queues in single-port SRAMs. Banks push into the
+next queue, one push a cycle in round-robin order, and pops leave the current
+queue. When the current queue is empty and the next one is not, they swap.
+The swap is local to the tile. The room signal is registered and counts every
+push already decided, so a push never finds the queue full.
+
+Termination
+-----------
+
+A tile is idle when its edge buffer, fetch list, relaxation stage, port
+registers, bank pipelines and tables, and both queues are empty, no row is
+flagged, and no clearing or dump is in progress. Each tile registers the AND
+of its own idle bit and ``min_in_idle`` together with the minimum, so one
+pass of a row chain takes four cycles.
+
+The engine declares the run done when the crossbar buffers and the lane stages
+are empty and two whole passes of both row chains have read every tile idle,
+with no update accepted on any tile's ``upd_in_`` between the start of the
+first pass and the end of the second. A tile with a fetch outstanding is not
+idle, because its fetch list is not empty. A queued vertex keeps its
+tile busy, so a single queued vertex at the end of a path across three tiles
+cannot be missed.
+
+Clear and dump
+--------------
+
+An accepted START pulses ``window_clear``. Every bank writes infinity with
+both flags clear into its 256 rows, one row a cycle, and the tables, queues,
+fetch list and overflow bits are emptied. ``upd_in_ready`` stays low while a
+bank clears. A tile is not idle until its banks have finished, and the engine
+sends the seed update only when both chains report every tile idle. Nothing
+from an earlier run survives, so a second run needs no reset.
+
+After termination the engine pulses ``window_dump``. Each tile reads its banks
+row by row, interleaving banks 0 to 3 inside each row, which gives its 1,024
+distances in vertex order, and marks local vertex 1023 with its ``req_tlast``.
+The engine passes the tiles' beats through in tile order, holding a tile's
+``req_tready`` low until the tile before it has sent its last beat, and drives
+the engine's ``req_tlast`` only on vertex 8191.
+
+Crossbar
+--------
+
+``rlx_crossbar`` carries 46-bit updates from eight inputs (one per tile's
+``upd_out_``) to eight outputs (each tile's two ``upd_in_`` inputs), routed by
+vertex bits 12:10. Each input has an 8-entry buffer kept as virtual output
+queues, one FIFO per destination tile, and its ``upd_out_ready`` is a register
+that is high while the buffer has room. Each cycle a round-robin allocator
+gives every tile up to two updates for two different banks whose ready was
+high, and lets every input send up to two updates to two different tiles. The
+allocator for each tile sits in the spine in front of that tile's north edge.
+
+One send per input is not enough. With uniform destinations a tile is the
+target of three or more new updates in a few percent of cycles, and an input
+that loses keeps a backlog that it can only drain by sending two in one cycle.
+The rate table shows the difference.
+
+Where requests meet
+-------------------
+
+=========================================== ===================================================
+requests                                    outcome
+=========================================== ===================================================
+two updates for one vertex                  the lower distance wins in any order
+update and pop of one vertex                ordered in the bank, the pop returns every update
+                                            ahead of it, a later improvement queues again
+update and sweep row of one row             ordered in the bank, both see the same bound
+two banks pushing into one queue            one push a cycle, round robin, none lost
+updates while a bank clears                 none are sent, ready is low
+new START while busy                        ignored, ``status_error`` set
+=========================================== ===================================================
+
+Clocks
+------
+
+============= ========== ================================================================
+clock         period     domain
+============= ========== ================================================================
+``core_clk``  1.111 ns   everything except the lanes
+``noc_clk``   1.000 ns   edge lanes, lane stages, edge-buffer write side (asynchronous)
+both, shift   10 ns      scan shift
+============= ========== ================================================================
+
+The only crossing in the design is the edge buffer in each tile. Its write
+and read pointers cross in Gray code through two-flop synchronizers, and each
+pointer path has a ``set_max_delay`` of one ``noc_clk`` period at most. The
+configuration path passes through tile 0's edge buffer, so it adds no
+crossing. The reset synchronizers are the only other cells that sample a
+signal from outside their domain.
+
+Resets
+------
+
+``rst_n`` is synchronized into each domain by ``rlx_reset_sync`` and used
+synchronously everywhere, because the ASAP7 scan flops have no asynchronous
+reset. The tile receives ``core_rst_n`` and ``noc_rst_n`` from those
+synchronizers.
+
+The minimum low time of ``rst_n`` is 10 ns (nine ``core_clk`` periods), with
+both clocks running. The core side needs one period to sample the pin and two
+for its synchronizer, 3.3 ns, before its registers clear on the next edge.
+The edge buffer's pointer synchronizers must then carry the reset pointers
+across, two periods of the receiving clock, about 2.2 ns more. That is 5.6 ns.
+A first synchronizer stage that goes metastable adds one period on each side
+(7.7 ns), and 10 ns covers that with margin. A shorter pulse is outside the
+specification, because ``core_clk`` can miss a pulse that ``noc_clk`` catches
+and leave the two sides of an edge buffer with different pointers.
+
+The core side leaves reset first. ``noc_rst_n`` is released only after the
+release of ``core_rst_n`` has been synchronized into ``noc_clk``, and
+``edge_tready`` stays low while ``noc_rst_n`` is low. No lane word is
+therefore accepted while the logic behind the lane is in reset, and the first
+accepted word meets a core side that is already running. ``req_tvalid`` and
+every status output are low while ``core_rst_n`` is low.
+
+================= ====================================================================
+reset             effect while low
+================= ====================================================================
+``core_rst_n``    All core-clock state is cleared, and a run or dump is aborted.
+                  ``req_tvalid``, ``upd_in_ready`` and the status outputs are low.
+``noc_rst_n``     The lane stages and the edge-buffer write side are cleared, and
+                  ``edge_tready`` is low.
+================= ====================================================================
+
+One domain is in reset alone only for a few cycles at each end of a reset.
+At the start the two synchronizers assert at different times. If the lane
+side clears its write pointer first, the core side can read a few stale
+words before its own reset clears everything that they produced. At the end
+the core side runs while ``noc_rst_n`` is still low. It then sees an empty
+edge buffer, and ``edge_tready`` rises only after ``noc_rst_n``.
+
+Reset does not clear the SRAMs. Their contents are cleared by the next START,
+and the dump of an aborted run is not resumed.
+
+Modes
+-----
+
+====== ============= ==================================================================
+mode   ``scan_en``   operation
+====== ============= ==================================================================
+func   low           both clocks at speed, resets released
+shift  high          both clocks at 10 ns, port budgets 20% of the period
+====== ============= ==================================================================
+
+Every flop is a scan flop, and every register bank with an enable is clocked
+through ``rlx_clock_gate`` (``ICGx1_ASAP7_75t_R``) with ``scan_en`` as its test
+enable. Chains never mix the two clocks and never end on the first stage of a
+synchronizer. The chain assignment is given in *Titawin-RLX interface*,
+section "Scan chains".
+
+Memories
+--------
+
+================== ========= ===================== ================ ==========
+macro              per tile  size (um)             use              engine
+================== ========= ===================== ================ ==========
+fakeram7_256x34    4         8.93 x 42.0           distance banks   32
+fakeram7_128x64    2         16.72 x 21.6          frontier queues  16
+fakeregfile_32x46  1         6.08 x 16.8           fetch list       8
+fakeregfile_128x64 1         8.36 x 33.6           edge buffer      8
+total              8                                                64
+================== ========= ===================== ================ ==========
+
+The eight macros of a tile cover 2,606 um2. The edge buffer's register file is
+written on ``noc_clk`` and read on ``core_clk``. Every macro sits behind the
+project's wrappers. For power the specification counts 1.2 mW per macro. The
+kit's Liberty files carry sample clock energies, so power and IR figures use
+run-time copies without the internal-power groups, and they are estimates.
+
+Tile port budgets
+-----------------
+
+A path between a top register and a tile register is split at the tile pin.
+The top's part is the tile's input or output delay, and the tile keeps the
+period less that delay and the 30 ps setup uncertainty. The two parts of one
+path add up to the period less the uncertainty, so a top and a tile that meet
+their own budgets meet the period together. Between two tiles the sender
+keeps 0.28 ns and the receiver 0.78 ns, which leaves about 20 ps for the
+channel. The budgets count from the mean clock arrival at the registers, and
+hold budgets start at zero.
+
+The top's parts come from the spine. A crossbar or reduction register drives
+at most about 330 um along the spine and over the reserved M6 bands to the
+farthest tile pin. At about 1 ps/um of buffered wire at SS, plus clock to
+output and 5% OCV, that is about 400 ps, so 0.50 ns is given to the top for
+data from spine registers. ``upd_in_ready`` feeds the allocator, which must
+grant in the same cycle, so the top takes 0.80 ns and the tile keeps 0.28 ns
+for a bank's ready register, at most 82 um from the north edge. The chain
+between neighbouring tiles crosses one channel of at most 12 um. The sender
+only drives a register to its east pin, so ``min_in_`` gets 0.30 ns and
+``min_out_`` 0.80 ns, and the receiver keeps the 32-bit compare and select.
+
+======================================================== ===== ========= =========== ===========
+ports                                                    dir   clock     delay (ns)  tile keeps
+======================================================== ===== ========= =========== ===========
+``upd_in_valid``, ``upd_in_data``                        in    core_clk  0.50        0.58
+``upd_in_ready``                                         out   core_clk  0.80        0.28
+``upd_out_data``, ``upd_out_valid``                      out   core_clk  0.55        0.53
+``upd_out_ready``                                        in    core_clk  0.45        0.63
+``window_bound``, ``window_clear``, ``window_dump``      in    core_clk  0.50        0.58
+``req_tdata``, ``req_tvalid``, ``req_tlast``             out   core_clk  0.55        0.53
+``req_tready``                                           in    core_clk  0.50        0.58
+``cfg_tdata``, ``cfg_tvalid``, ``cfg_error``             out   core_clk  0.55        0.53
+``cfg_tile_id``                                          in    core_clk  0.50        0.58
+``min_in_dist``, ``min_in_idle``                         in    core_clk  0.30        0.78
+``min_out_dist``, ``min_out_idle``                       out   core_clk  0.80        0.28
+``core_rst_n``                                           in    core_clk  0.50        0.58
+``edge_tdata``, ``edge_tvalid``, ``edge_tlast``          in    noc_clk   0.45        0.52
+``edge_tready``                                          out   noc_clk   0.45        0.52
+``noc_rst_n``                                            in    noc_clk   0.45        0.52
+``scan_in``, ``scan_en``, ``scan_out``                   both  shift     2.0         7.97
+======================================================== ===== ========= =========== ===========
+
+``cfg_tile_id`` is tied to a constant in each instance and meets any budget.
+The lane budget matches the engine's own lane budget, because each lane stage
+sits in the spine right at its tile's north edge.
+
+Floorplan
+---------
+
+The first estimate for a tile is about 5,000 flops and 18,000 other cells,
+near 3,500 um2 with scan and repair, plus 2,606 um2 of macros. At 51%
+utilization the core is about 12,000 um2, which at 1.8:1 gives
+147 x 82 um (12,054 um2, 50.7%). The four banks (8.93 x 42 um, pins on one
+long side on M4) stand along the south edge in two facing pairs, with each
+pair's bank logic in the channel between them. The queues lie at the
+south-west and south-east corners, and the fetch list and edge buffer at the
+north edge beside the request and lane pins. Macros get a halo of about five
+hold buffers a pin. The tile routes on M1 to M6, with supply straps on M5 and
+M6 and its supply pins on M6. One third of its M6 tracks are kept free in
+bands, and its abstract shows them open to the top.
+
+For B0 the east 5% of the width, 7.35 um, holds no macro, no halo and no
+north pin from the start. The B0 tile is 139.65 x 82 um and runs near 54%
+utilization with the same cells. Every macro and every north and west pin
+keeps its A0 position, and the east pins keep their order.
+
+The engine places the lower row R0 and the upper row MX, so both rows face the
+spine with their north edges. Four tiles and three channels of at most 12 um
+take 624 um, and a margin of about 13 um on each side for the ring, the
+stream pins on the west edge and the chain turn gives about 650 um. Two rows
+of 82 um and a spine of about 30 um take 194 um, and the margins bring the
+height to about 215 um. The spine holds the top's 16,000 cells, about 2,400
+um2, and is sized by wiring. A cut through the middle of the spine is crossed
+by the update ports of four tiles, about 590 wires, against about 1,090
+tracks on M4 and M6 in 30 um. The lanes enter on the south edge below their
+tiles and rise on M7 over the lower row, about 95 um, to the lane stages. Each
+lane needs 67 wires, 4.3 um of M7 at full pitch. In B0 the engine loses four
+strips of 7.35 um, about 30 um on its east side, under the same channel limit.
+
+Signals use M1 to M7, and the engine grid is on M8 and M9, with M8 straps
+over the tiles' M6 supply pins joined by stacked vias. Static IR drop is
+limited to 3% per rail in total, split as 1% (6.3 mV at 0.63 V) inside the
+tile from its M6 pins and 2% (12.6 mV) in the engine grid down to those pins,
+because the two drops add. The engine analysis must draw each tile's total
+power, macros and logic, at its M6 supply pins. The macros alone take
+8 x 1.2 = 9.6 mW a tile, 76.8 mW in the engine, about 122 mA at 0.63 V before
+any logic. Feed areas on M9 at a 50 um pitch per rail stand in for the bump
+array.
+
+Sustained rate
+--------------
+
+The rate is a cycle model of the crossbar and the 32 banks
+(``model/rlx_rate.py``). Every tile offers one update a cycle, the
+destinations are uniform over the 8,192 vertices, every update improves and
+so needs a write-back, every bank sweeps without pause, and each tile pops one
+vertex per eight updates. The bank follows the pipeline, ready rule and slot
+order given above. The table below was made by ``python3 model/rlx_rate.py``
+(50,000 cycles after 2,000 of warm-up, seed 1, 29 s). The last column was made
+by ``python3 model/rlx_rate.py --no-sweeps``. "Lost" counts tile cycles in
+which an offered update found its crossbar input full.
+
+================================================== ===== ============ ======= ============
+crossbar                                           depth updates per  lost    no sweeps
+                                                         1,000 cycles
+================================================== ===== ============ ======= ============
+one register per input, one send, one receive      8     4,941.0      152,952 4,940.8
+8-entry queues, one send, one receive              8     7,152.9      42,354  7,159.2
+8-entry queues, one send, two receives             8     7,937.7      3,115   7,944.5
+two sends, two receives, sweep ahead of write-back 8     3,592.0      220,400 7,999.9
+two sends, two receives                            4     1,319.3      334,033 7,945.3
+two sends, two receives                            5     7,884.5      5,777   7,995.5
+two sends, two receives                            6     7,996.0      198     7,999.0
+two sends, two receives                            7     7,999.3      37      7,999.1
+two sends, two receives                            8     7,999.4      28      7,999.9
+two sends, two receives                            9     7,999.8      12      8,000.0
+two sends, two receives                            10    7,999.9      3       7,999.9
+two sends, two receives                            11    7,999.9      6       7,999.9
+two sends, two receives                            12    8,000.0      1       8,000.0
+================================================== ===== ============ ======= ============
+
+At depth 4 the two entries held back for ready and the sweep rows in flight
+fill the table, and ready is low in 89% of bank cycles. Letting the sweep
+read ahead of the write-back leaves no read-free cycle for the writes, and
+the rate falls to 3,592.
+
+We count a depth as holding 8,000 when its rate rounds to 8,000, that is
+7,999.5 or more. With sweeps running the smallest such depth is 9, and
+without sweeps it is 8. This is the floor for ``PENDING_DEPTH``. Trial
+synthesis picks among the depths at or above it the one nearest 23,000 cells.
+A second seed (``--seed 2``) gives 7,999.4 at depth 8 and 7,999.7 at depth 9.
+The losses that remain at depth 10 to 12 come from the 8-entry crossbar
+buffers, not from the banks. The model's figures are from the model, not from
+the RTL. The testbench's sustained run measures the built design.
+
+The model stops with an error when a lookup misses on a full table, which
+would mean the ready rule let in more updates than the table holds, and it
+fails when no depth holds 8,000. With ``--inject-bug short-reserve`` the
+ready rule keeps back one cycle of ready history instead of two, and the run
+stops with that error (exit status 1, 5,000 cycles).
+
+Reference model
+---------------
+
+``model/rlx_reference.py`` computes shortest paths with Dijkstra's algorithm
+and the saturating sum, and runs a step model of the engine against it. The
+step model keeps the bank words with their pending and queued bits, the
+pending decisions of one step, 128-entry ping-pong queues with a two-step
+push-to-pop latency, a 32-entry fetch list, lanes answered after a set
+latency, two updates a tile a step to different banks, sweeps, overflow bits,
+the 33-bit bound formed from the row chains with their lag, and the
+termination rule. It compares all 8,192 distances after every run and exits
+non-zero on any difference, on a run that makes no progress for 2,000 steps,
+or on an accepted DELTA of 0.
+
+=================================== =========================================================
+check                               case
+=================================== =========================================================
+queued-improvement                  a queued vertex at 50 improved to 40 before its pop
+two-runs                            run from vertex 0, then from vertex 9 on the same state
+sweep-race                          DELTA 10, an update compared with bound 110 one step
+                                    before the bound moves to 210
+chain (three lane latencies)        single-edge source, three hops across three tiles
+fanout 7 x 150, DELTA 16            seven tiles flood tile 0 with zero-weight edges,
+                                    231 overflows in the run
+source degree 300, DELTA 16         300 zero-weight edges into one tile
+saturating, DELTA 1, 2, 2^31,       weights that saturate at ``0xFFFF_FFFE`` and a bound
+2^32-1                              that would wrap in 32 bits
+delta 0                             refused with ``status_error``
+random graphs (60)                  40 to 2,000 vertices, mixed weights and DELTA
+=================================== =========================================================
+
+``python3 model/rlx_reference.py`` passes every check (5 s).
+``python3 model/rlx_reference.py --check-bugs`` runs the suite once for each
+deliberate fault and fails unless every fault is caught. It passed (47 s)
+with the counts below. ``python3 model/rlx_reference.py --inject-bug
+stale-pop`` exits with status 1 and reports that 38 checks disagree.
+
+============== ============================================================= ========
+fault          effect                                                        caught
+============== ============================================================= ========
+stale-pop      pop takes the distance stored in the queue word               38
+no-clear       START does not clear the banks                                1
+sweep-race     sweep reads rows before old-bound decisions are written       3
+count-done     termination ignores queued vertices and chain passes          68
+no-overflow    a full queue starts no sweep                                  3
+bound32        bound formed in 32 bits                                       22
+wrap-sum       sum wraps instead of saturating                               21
+accept-delta0  DELTA 0 accepted                                              1
+============== ============================================================= ========
+
+The model has no cycle timing of its own beyond the order of its steps. The
+literal timing of the sweep race is set up by hand, because the step model's
+chain lag makes it rare in random graphs. Resets, the clock crossing and the
+crossbar back-pressure are not in the model.
+
+Model checking
+--------------
+
+The bank pipeline with its table, and the window, sweep and termination
+protocol, are model-checked in Murphi before their RTL. What the models
+leave out, what they found, and the decisions they forced are recorded in
+*Titawin-RLX model checking*. Their counterexamples become testbench cases.

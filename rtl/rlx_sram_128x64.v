@@ -1,0 +1,21 @@
+// Single-port 128 x 64 SRAM wrapper
+
+module rlx_sram_128x64 (
+  input  wire        clk,
+  input  wire        chip_enable,
+  input  wire        write_enable,
+  input  wire [6:0]  address,
+  input  wire [63:0] write_data,
+  output wire [63:0] read_data
+);
+
+  fakeram7_128x64 macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,1395 @@
+// Self-checking testbench of rlx_engine, one test per +test= run
+module rlx_engine_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int VERTICES = 8192;
+  localparam int MAX_EDGES = 1 << 18;
+  localparam int MAX_HEAP = MAX_EDGES + VERTICES;
+  localparam int FETCH_DEPTH = 1024;
+  localparam int INJECT_DEPTH = 64;
+  localparam int REPORT_LIMIT = 12;
+  localparam int DONE_LIMIT = 60000;
+  localparam logic [31:0] INFINITY = 32'hFFFF_FFFF;
+  localparam logic [31:0] SATURATED = 32'hFFFF_FFFE;
+  localparam logic [3:0] DELTA_REGISTER = 4'd0;
+  localparam logic [3:0] SOURCE_REGISTER = 4'd1;
+  localparam logic [3:0] START_REGISTER = 4'd2;
+
+  // Clocks and reset
+  logic core_clk = 1'b0;
+  logic noc_clk = 1'b0;
+  logic rst_n = 1'b0;
+  real core_period = 1.111;
+  real core_high = 0.556;
+  real core_phase = 0.3;
+
+  // Engine ports
+  logic [511:0] edge_tdata;
+  logic [7:0] edge_tvalid = '0;
+  logic [7:0] edge_tlast = '0;
+  logic [7:0] edge_tready;
+  logic [63:0] req_tdata;
+  logic req_tvalid;
+  logic req_tlast;
+  logic req_tready = 1'b1;
+  logic status_busy;
+  logic status_done;
+  logic status_error;
+  logic [10:0] scan_out;
+  logic [63:0] lane_word [8];
+
+  rlx_engine dut (
+    .core_clk(core_clk),
+    .noc_clk(noc_clk),
+    .rst_n(rst_n),
+    .edge_tdata(edge_tdata),
+    .edge_tvalid(edge_tvalid),
+    .edge_tlast(edge_tlast),
+    .edge_tready(edge_tready),
+    .req_tdata(req_tdata),
+    .req_tvalid(req_tvalid),
+    .req_tlast(req_tlast),
+    .req_tready(req_tready),
+    .status_busy(status_busy),
+    .status_done(status_done),
+    .status_error(status_error),
+    .scan_en(1'b0),
+    .scan_in(11'b0),
+    .scan_out(scan_out)
+  );
+
+  for (genvar lane = 0; lane < 8; lane++) begin : lanes
+    assign edge_tdata[64 * lane +: 64] = lane_word[lane];
+  end
+
+  // Test control
+  string test_name = "basic";
+  int done_limit = DONE_LIMIT;
+  int unsigned seed = 1;
+  string run_label = "setup";
+  int failures = 0;
+  int reported = 0;
+  longint unsigned graph_state = 64'h9E37_79B9_7F4A_7C15;
+  longint unsigned host_state = 64'hD1B5_4A32_D192_ED03;
+
+  // Graph in compressed rows
+  int unsigned first_edge [VERTICES];
+  int unsigned degree [VERTICES];
+  int unsigned fill_edge [VERTICES];
+  logic [12:0] edge_target [MAX_EDGES];
+  logic [31:0] edge_weight [MAX_EDGES];
+  int unsigned edge_total = 0;
+  logic [12:0] stage_source [MAX_EDGES];
+  logic [12:0] stage_target [MAX_EDGES];
+  logic [31:0] stage_weight [MAX_EDGES];
+  int unsigned stage_count = 0;
+
+  // Reference distances
+  logic [31:0] expected [VERTICES];
+  bit settled [VERTICES];
+  logic [31:0] heap_key [MAX_HEAP];
+  logic [12:0] heap_vertex [MAX_HEAP];
+  int heap_size = 0;
+  bit reference_ready = 1'b0;
+
+  // Host state
+  logic [12:0] fetch_vertex [8][FETCH_DEPTH];
+  longint fetch_due [8][FETCH_DEPTH];
+  int fetch_head [8];
+  int fetch_tail [8];
+  logic [63:0] inject_word [8][INJECT_DEPTH];
+  int inject_head [8];
+  int inject_tail [8];
+  bit lane_in_list [8];
+  bit lane_answer [8];
+  logic [12:0] lane_vertex [8];
+  int unsigned lane_index [8];
+  int stall_left [8];
+  int lane_stall_percent [8];
+  int lane_stall_max [8];
+  int answer_delay_min = 0;
+  int answer_delay_span = 1;
+  int ready_percent = 100;
+  int ready_burst_max = 1;
+  int ready_hold = 0;
+  logic ready_value = 1'b1;
+  bit host_reset = 1'b1;
+
+  // Counters
+  longint core_cycle = 0;
+  longint noc_cycle = 0;
+  longint edges_relaxed = 0;
+  longint lane_words [8];
+  longint start_words = 0;
+  longint fetch_total = 0;
+  longint last_fetch_cycle = 0;
+  int reset_count = 0;
+  int reset_noc_edges = 0;
+  int reset_core_edges = 0;
+  int release_core_edges = 0;
+  int noc_after_core = 0;
+
+  // Run results
+  logic [31:0] dumped [VERTICES];
+  bit fetched_final [VERTICES];
+  logic [31:0] last_fetched [VERTICES];
+  int dump_count = 0;
+  bit dump_complete = 1'b0;
+  longint last_beat_cycle = 0;
+  longint run_start_cycle = 0;
+  longint run_fetch_base = 0;
+  longint run_edge_base = 0;
+
+  // Steady window counts
+  bit measuring = 1'b0;
+  longint lane_moving = 0;
+  longint lane_blocked = 0;
+  longint lane_starved = 0;
+  longint window_fetches = 0;
+
+  // Output rule state
+  bit request_waiting = 1'b0;
+  logic [63:0] held_data = '0;
+  logic held_last = 1'b0;
+  bit done_was_high = 1'b0;
+  bit error_was_high = 1'b0;
+  longint done_start_mark = 0;
+  longint error_start_mark = 0;
+  int done_reset_mark = 0;
+  int error_reset_mark = 0;
+
+  // Failures
+  function automatic void fail(string message);
+    failures++;
+    if (reported < 60) begin
+      reported++;
+      $display("FAIL %s t=%0.3f ns: %s", run_label, $realtime, message);
+    end
+  endfunction
+
+  task automatic finish_bench();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (failures == 0) begin
+      $display("test %s: all checks passed", test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d failures", test_name, failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic abort(string message);
+    fail(message);
+    $display("state: busy %0b done %0b error %0b, dump beats %0d, fetches %0d, edges %0d, core cycle %0d",
+             status_busy, status_done, status_error, dump_count, fetch_total - run_fetch_base,
+             edges_relaxed - run_edge_base, core_cycle);
+    for (int tile = 0; tile < 8; tile++)
+      $display("  tile %0d: %0d lists waiting, in list %0b, lane valid %0b ready %0b",
+               tile, fetch_tail[tile] - fetch_head[tile], lane_in_list[tile], edge_tvalid[tile], edge_tready[tile]);
+    if (reference_ready && dump_count == 0)
+      report_progress();
+    finish_bench();
+  endtask
+
+  // Reached vertices that were never fetched at their final distance
+  function automatic void report_progress();
+    int reached;
+    int done;
+    int shown;
+    reached = 0;
+    done = 0;
+    shown = 0;
+    for (int vertex = 0; vertex < VERTICES; vertex++) begin
+      if (expected[vertex] != INFINITY) begin
+        reached++;
+        if (fetched_final[vertex])
+          done++;
+        else if (shown < 8) begin
+          shown++;
+          $display("  vertex %0d (tile %0d row %0d bank %0d): expected 0x%08h, last fetched at 0x%08h%s",
+                   vertex, vertex / 1024, (vertex / 4) % 256, vertex % 4, expected[vertex], last_fetched[vertex],
+                   last_fetched[vertex] == INFINITY ? " (never)" : "");
+        end
+      end
+    end
+    $display("  %0d of %0d reached vertices fetched at their final distance, the last fetch request %0d core cycles ago",
+             done, reached, core_cycle - last_fetch_cycle);
+  endfunction
+
+  // Random numbers
+  function automatic longint unsigned xorshift(longint unsigned value);
+    value ^= value << 13;
+    value ^= value >> 7;
+    value ^= value << 17;
+    return value;
+  endfunction
+
+  function automatic int unsigned graph_pick(int unsigned range);
+    graph_state = xorshift(graph_state);
+    return int'((graph_state >> 20) % longint'(range));
+  endfunction
+
+  function automatic logic [31:0] graph_word();
+    graph_state = xorshift(graph_state);
+    return graph_state[51:20];
+  endfunction
+
+  function automatic int unsigned host_pick(int unsigned range);
+    host_state = xorshift(host_state);
+    return int'((host_state >> 20) % longint'(range));
+  endfunction
+
+  // Word formats
+  function automatic logic [63:0] edge_word(logic [12:0] target, logic [31:0] weight, bit list_end);
+    return {1'b0, list_end, 1'b0, 16'b0, target, weight};
+  endfunction
+
+  function automatic logic [63:0] empty_word();
+    return {1'b0, 1'b1, 1'b1, 16'b0, 13'b0, 32'b0};
+  endfunction
+
+  function automatic logic [63:0] config_word(logic [3:0] number, logic [31:0] value, bit packet_end);
+    return {1'b1, packet_end, 2'b0, number, 24'b0, value};
+  endfunction
+
+  function automatic int vertex_id(int tile, int row, int bank);
+    return tile * 1024 + row * 4 + bank;
+  endfunction
+
+  function automatic logic [31:0] saturating_add(logic [31:0] distance, logic [31:0] weight);
+    logic [32:0] sum;
+    sum = {1'b0, distance} + {1'b0, weight};
+    if (sum >= 33'h0_FFFF_FFFF)
+      return SATURATED;
+    return sum[31:0];
+  endfunction
+
+  // Graph building
+  function automatic void graph_clear();
+    stage_count = 0;
+  endfunction
+
+  function automatic void add_edge(int source, int target, logic [31:0] weight);
+    if (stage_count >= MAX_EDGES) begin
+      fail("graph larger than the bench's edge store");
+      return;
+    end
+    stage_source[stage_count] = 13'(source);
+    stage_target[stage_count] = 13'(target);
+    stage_weight[stage_count] = weight;
+    stage_count++;
+  endfunction
+
+  function automatic void graph_build();
+    int unsigned running;
+    int unsigned slot;
+    for (int vertex = 0; vertex < VERTICES; vertex++)
+      degree[vertex] = 0;
+    for (int unsigned index = 0; index < stage_count; index++)
+      degree[stage_source[index]]++;
+    running = 0;
+    for (int vertex = 0; vertex < VERTICES; vertex++) begin
+      first_edge[vertex] = running;
+      fill_edge[vertex] = running;
+      running += degree[vertex];
+    end
+    for (int unsigned index = 0; index < stage_count; index++) begin
+      slot = fill_edge[stage_source[index]];
+      fill_edge[stage_source[index]]++;
+      edge_target[slot] = stage_target[index];
+      edge_weight[slot] = stage_weight[index];
+    end
+    edge_total = stage_count;
+  endfunction
+
+  function automatic logic [31:0] random_weight(int mode);
+    int unsigned choice;
+    case (mode)
+      0: return 32'(graph_pick(16));
+      1: return 32'(1 + graph_pick(1000));
+      2: begin
+        choice = graph_pick(10);
+        if (choice < 6)
+          return 32'(graph_pick(256));
+        if (choice == 6)
+          return 32'd0;
+        if (choice == 7)
+          return 32'h8000_0000 + 32'(graph_pick(4));
+        if (choice == 8)
+          return 32'h7FFF_FFFE + 32'(graph_pick(4));
+        return 32'hFFFF_FF00 | 32'(graph_pick(256));
+      end
+      3: return 32'(graph_pick(4));
+      4: return 32'(1 + graph_pick(1023));
+      5: return 32'(graph_pick(2));
+      default: return graph_word();
+    endcase
+  endfunction
+
+  // Random graphs use vertex_span vertices of each tile, spread over rows and banks
+  int vertex_span = 1024;
+
+  function automatic int spread_vertex(int tile, int index);
+    return tile * 1024 + (index * 389) % 1024;
+  endfunction
+
+  function automatic int random_vertex(logic [7:0] tiles);
+    int tile;
+    tile = int'(graph_pick(8));
+    while (!tiles[tile])
+      tile = int'(graph_pick(8));
+    return spread_vertex(tile, int'(graph_pick(vertex_span)));
+  endfunction
+
+  // Every vertex gets a list with the given chance, of 0 to degree_limit edges
+  function automatic void graph_random(int percent, int degree_limit, int mode, logic [7:0] tiles);
+    int count;
+    int vertex;
+    graph_clear();
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int index = 0; index < vertex_span; index++) begin
+        vertex = spread_vertex(tile, index);
+        if (tiles[tile] && graph_pick(100) < percent) begin
+          count = int'(graph_pick(degree_limit + 1));
+          for (int edge_index = 0; edge_index < count; edge_index++)
+            add_edge(vertex, random_vertex(tiles), random_weight(mode));
+        end
+      end
+    end
+  endfunction
+
+  function automatic int random_source(logic [7:0] tiles);
+    int vertex;
+    vertex = random_vertex(tiles);
+    for (int tries = 0; tries < 64 && degree[vertex] == 0; tries++)
+      vertex = random_vertex(tiles);
+    return vertex;
+  endfunction
+
+  function automatic int reached_count();
+    int count;
+    count = 0;
+    for (int vertex = 0; vertex < VERTICES; vertex++)
+      if (expected[vertex] != INFINITY)
+        count++;
+    return count;
+  endfunction
+
+  // A source that reaches at least the given number of vertices, else the best of 32 tries
+  function automatic int reaching_source(logic [7:0] tiles, int minimum);
+    int best;
+    int best_count;
+    int vertex;
+    int count;
+    best = random_source(tiles);
+    best_count = -1;
+    for (int tries = 0; tries < 32; tries++) begin
+      vertex = random_source(tiles);
+      compute_reference(vertex);
+      count = reached_count();
+      if (count > best_count) begin
+        best = vertex;
+        best_count = count;
+      end
+      if (count >= minimum)
+        break;
+    end
+    return best;
+  endfunction
+
+  // Reference: Dijkstra with saturating sums
+  function automatic void heap_push(logic [31:0] key, logic [12:0] vertex);
+    int child;
+    int parent;
+    if (heap_size >= MAX_HEAP) begin
+      fail("reference heap overflow");
+      return;
+    end
+    child = heap_size;
+    heap_size++;
+    while (child > 0) begin
+      parent = (child - 1) / 2;
+      if (heap_key[parent] <= key)
+        break;
+      heap_key[child] = heap_key[parent];
+      heap_vertex[child] = heap_vertex[parent];
+      child = parent;
+    end
+    heap_key[child] = key;
+    heap_vertex[child] = vertex;
+  endfunction
+
+  function automatic void heap_pop(output logic [31:0] key, output logic [12:0] vertex);
+    logic [31:0] last_key;
+    logic [12:0] last_vertex;
+    int parent;
+    int child;
+    key = heap_key[0];
+    vertex = heap_vertex[0];
+    heap_size--;
+    last_key = heap_key[heap_size];
+    last_vertex = heap_vertex[heap_size];
+    parent = 0;
+    forever begin
+      child = 2 * parent + 1;
+      if (child >= heap_size)
+        break;
+      if (child + 1 < heap_size && heap_key[child + 1] < heap_key[child])
+        child++;
+      if (heap_key[child] >= last_key)
+        break;
+      heap_key[parent] = heap_key[child];
+      heap_vertex[parent] = heap_vertex[child];
+      parent = child;
+    end
+    heap_key[parent] = last_key;
+    heap_vertex[parent] = last_vertex;
+  endfunction
+
+  function automatic void compute_reference(int source);
+    logic [31:0] distance;
+    logic [31:0] candidate;
+    logic [12:0] vertex;
+    logic [12:0] target;
+    for (int index = 0; index < VERTICES; index++) begin
+      expected[index] = INFINITY;
+      settled[index] = 1'b0;
+    end
+    heap_size = 0;
+    expected[source] = 32'd0;
+    heap_push(32'd0, 13'(source));
+    while (heap_size > 0) begin
+      heap_pop(distance, vertex);
+      if (settled[vertex] || distance != expected[vertex])
+        continue;
+      settled[vertex] = 1'b1;
+      for (int unsigned index = first_edge[vertex]; index < first_edge[vertex] + degree[vertex]; index++) begin
+        target = edge_target[index];
+        candidate = saturating_add(distance, edge_weight[index]);
+        if (candidate < expected[target]) begin
+          expected[target] = candidate;
+          heap_push(candidate, target);
+        end
+      end
+    end
+    reference_ready = 1'b1;
+  endfunction
+
+  // Host queues
+  function automatic void inject(int lane, logic [63:0] word);
+    if (inject_tail[lane] - inject_head[lane] >= INJECT_DEPTH) begin
+      fail($sformatf("bench injection queue of lane %0d overflows", lane));
+      return;
+    end
+    inject_word[lane][inject_tail[lane] % INJECT_DEPTH] = word;
+    inject_tail[lane]++;
+  endfunction
+
+  function automatic void send_packet(logic [31:0] delta, logic [31:0] source);
+    inject(0, config_word(DELTA_REGISTER, delta, 1'b0));
+    inject(0, config_word(SOURCE_REGISTER, source, 1'b0));
+    inject(0, config_word(START_REGISTER, 32'd0, 1'b1));
+  endfunction
+
+  function automatic void flush_host();
+    for (int lane = 0; lane < 8; lane++) begin
+      fetch_head[lane] = fetch_tail[lane];
+      inject_head[lane] = inject_tail[lane];
+      lane_in_list[lane] = 1'b0;
+      stall_left[lane] = 0;
+    end
+  endfunction
+
+  function automatic void set_stalls(int lane_percent, int lane_max, int ready, int ready_max, int delay_min, int delay_span);
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_stall_percent[lane] = lane_percent;
+      lane_stall_max[lane] = lane_max;
+    end
+    ready_percent = ready;
+    ready_burst_max = ready_max;
+    answer_delay_min = delay_min;
+    answer_delay_span = delay_span;
+  endfunction
+
+  // Next word of a lane, taken at a list boundary from injections first, then from answers
+  function automatic bit lane_next(int lane, output logic [63:0] word, output bit answer);
+    int unsigned index;
+    bit list_end;
+    word = '0;
+    answer = 1'b0;
+    if (stall_left[lane] > 0) begin
+      stall_left[lane]--;
+      return 1'b0;
+    end
+    if (lane_stall_percent[lane] > 0 && host_pick(100) < lane_stall_percent[lane]) begin
+      stall_left[lane] = int'(host_pick(lane_stall_max[lane]));
+      return 1'b0;
+    end
+    if (!lane_in_list[lane]) begin
+      if (inject_head[lane] != inject_tail[lane]) begin
+        word = inject_word[lane][inject_head[lane] % INJECT_DEPTH];
+        inject_head[lane]++;
+        return 1'b1;
+      end
+      if (fetch_head[lane] == fetch_tail[lane] || fetch_due[lane][fetch_head[lane] % FETCH_DEPTH] > noc_cycle)
+        return 1'b0;
+      lane_vertex[lane] = fetch_vertex[lane][fetch_head[lane] % FETCH_DEPTH];
+      fetch_head[lane]++;
+      answer = 1'b1;
+      if (degree[lane_vertex[lane]] == 0) begin
+        word = empty_word();
+        return 1'b1;
+      end
+      lane_in_list[lane] = 1'b1;
+      lane_index[lane] = 0;
+    end
+    index = first_edge[lane_vertex[lane]] + lane_index[lane];
+    list_end = lane_index[lane] + 1 == degree[lane_vertex[lane]];
+    word = edge_word(edge_target[index], edge_weight[index], list_end);
+    answer = 1'b1;
+    lane_index[lane]++;
+    if (list_end)
+      lane_in_list[lane] = 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void lane_accepted(int lane, logic [63:0] word);
+    lane_words[lane]++;
+    if (!word[63] && !word[61])
+      edges_relaxed++;
+    if (lane == 0 && word[63] && word[59:56] == START_REGISTER)
+      start_words++;
+  endfunction
+
+  // Lanes
+  always @(posedge noc_clk) begin
+    bit taken;
+    bit answer;
+    logic [63:0] word;
+    noc_cycle = noc_cycle + 1;
+
+    if (!rst_n)
+      reset_noc_edges++;
+    else
+      reset_noc_edges = 0;
+    if (!rst_n && reset_noc_edges >= 5 && edge_tready != 8'h00)
+      fail($sformatf("edge_tready 0x%02h in reset", edge_tready));
+    // The core side leaves reset at its second edge after release at the earliest, and its release needs two more noc edges
+    if (rst_n && release_core_edges >= 2 && noc_after_core < 1000)
+      noc_after_core++;
+    if (rst_n && (release_core_edges < 2 || noc_after_core <= 2) && edge_tready != 8'h00)
+      fail($sformatf("edge_tready 0x%02h before the core side left reset", edge_tready));
+
+    for (int lane = 0; lane < 8; lane++) begin
+      taken = edge_tvalid[lane] && edge_tready[lane];
+      if (measuring && taken)
+        lane_moving++;
+      else if (measuring && edge_tvalid[lane])
+        lane_blocked++;
+      else if (measuring)
+        lane_starved++;
+      if (taken && !host_reset)
+        lane_accepted(lane, lane_word[lane]);
+      if (host_reset) begin
+        edge_tvalid[lane] <= 1'b0;
+        lane_answer[lane] <= 1'b0;
+      end else if (!edge_tvalid[lane] || taken) begin
+        if (lane_next(lane, word, answer)) begin
+          lane_word[lane] <= word;
+          edge_tlast[lane] <= word[62];
+          edge_tvalid[lane] <= 1'b1;
+          lane_answer[lane] <= answer;
+        end else begin
+          edge_tvalid[lane] <= 1'b0;
+          lane_answer[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The engine must not end a run while the host still owes adjacency words
+  function automatic void check_host_quiet();
+    for (int tile = 0; tile < 8; tile++) begin
+      if (fetch_head[tile] != fetch_tail[tile] || lane_in_list[tile] || (edge_tvalid[tile] && lane_answer[tile]))
+        fail($sformatf("dump began while tile %0d still had %0d lists to receive", tile,
+                       fetch_tail[tile] - fetch_head[tile] + int'(lane_in_list[tile] || lane_answer[tile])));
+    end
+  endfunction
+
+  function automatic void request_beat(logic [63:0] data, logic last);
+    logic [12:0] vertex;
+    logic [31:0] distance;
+    int tile;
+    vertex = data[44:32];
+    distance = data[31:0];
+    tile = int'(vertex[12:10]);
+    if (data[62:45] != '0)
+      fail($sformatf("beat 0x%016h has bits 62:45 set", data));
+    if (!data[63]) begin
+      fetch_total++;
+      last_fetch_cycle = core_cycle;
+      if (last)
+        fail($sformatf("req_tlast on the fetch request of vertex %0d", vertex));
+      if (dump_count != 0)
+        fail($sformatf("fetch request of vertex %0d during the dump", vertex));
+      if (distance == INFINITY)
+        fail($sformatf("fetch request of vertex %0d at infinity", vertex));
+      else if (reference_ready && distance < expected[vertex])
+        fail($sformatf("fetch request of vertex %0d at 0x%08h, below its shortest distance 0x%08h", vertex, distance, expected[vertex]));
+      if (reference_ready && distance == expected[vertex])
+        fetched_final[vertex] = 1'b1;
+      last_fetched[vertex] = distance;
+      if (measuring)
+        window_fetches++;
+      if (fetch_tail[tile] - fetch_head[tile] >= FETCH_DEPTH) begin
+        fail($sformatf("more than %0d fetch requests of tile %0d unanswered", FETCH_DEPTH, tile));
+      end else begin
+        fetch_vertex[tile][fetch_tail[tile] % FETCH_DEPTH] = vertex;
+        fetch_due[tile][fetch_tail[tile] % FETCH_DEPTH] = noc_cycle + answer_delay_min + host_pick(answer_delay_span);
+        fetch_tail[tile]++;
+      end
+    end else begin
+      if (dump_count == 0)
+        check_host_quiet();
+      if (dump_count >= VERTICES) begin
+        fail($sformatf("dump beat 0x%016h after vertex 8191", data));
+      end else begin
+        if (vertex != 13'(dump_count))
+          fail($sformatf("dump beat %0d carries vertex %0d", dump_count, vertex));
+        if (last != (dump_count == VERTICES - 1))
+          fail($sformatf("req_tlast %0b on the dump beat of vertex %0d", last, dump_count));
+        dumped[dump_count] = distance;
+        dump_count++;
+        if (dump_count == VERTICES) begin
+          dump_complete = 1'b1;
+          last_beat_cycle = core_cycle;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic next_ready();
+    if (ready_hold > 0) begin
+      ready_hold--;
+      return ready_value;
+    end
+    ready_value = host_pick(100) < ready_percent;
+    ready_hold = int'(host_pick(ready_burst_max));
+    return ready_value;
+  endfunction
+
+  // Request stream and status
+  always @(posedge core_clk) begin
+    core_cycle = core_cycle + 1;
+
+    if (!rst_n) begin
+      reset_core_edges++;
+      release_core_edges = 0;
+    end else begin
+      reset_core_edges = 0;
+      if (release_core_edges < 1000)
+        release_core_edges++;
+      if (release_core_edges == 2)
+        noc_after_core = 0;
+    end
+
+    if (!rst_n && reset_core_edges >= 6) begin
+      if (status_busy || status_done || status_error)
+        fail($sformatf("status busy %0b done %0b error %0b in reset", status_busy, status_done, status_error));
+      if (req_tvalid)
+        fail("req_tvalid in reset");
+    end
+
+    if (rst_n && release_core_edges > 1) begin
+      if (request_waiting && !req_tvalid)
+        fail($sformatf("req_tvalid fell before beat 0x%016h transferred", held_data));
+      else if (request_waiting && (req_tdata != held_data || req_tlast != held_last))
+        fail($sformatf("req beat changed from 0x%016h to 0x%016h before it transferred", held_data, req_tdata));
+      if (req_tvalid && !status_busy)
+        fail($sformatf("req_tvalid with beat 0x%016h while status_busy is low", req_tdata));
+      if (status_busy && status_done)
+        fail("status_busy and status_done both high");
+      if (done_was_high && !status_done && start_words == done_start_mark && reset_count == done_reset_mark)
+        fail("status_done fell with no START");
+      if (error_was_high && !status_error && start_words == error_start_mark && reset_count == error_reset_mark)
+        fail("status_error fell with no START");
+    end
+    request_waiting = rst_n && req_tvalid && !req_tready;
+    held_data = req_tdata;
+    held_last = req_tlast;
+    if (status_done && !done_was_high) begin
+      done_start_mark = start_words;
+      done_reset_mark = reset_count;
+    end
+    if (status_error && !error_was_high) begin
+      error_start_mark = start_words;
+      error_reset_mark = reset_count;
+    end
+    done_was_high = rst_n && release_core_edges > 1 && status_done;
+    error_was_high = rst_n && release_core_edges > 1 && status_error;
+
+    if (rst_n && !host_reset && req_tvalid && req_tready)
+      request_beat(req_tdata, req_tlast);
+
+    req_tready <= next_ready();
+  end
+
+  // Run steps
+  function automatic void clear_run_state();
+    for (int vertex = 0; vertex < VERTICES; vertex++) begin
+      dumped[vertex] = 32'h0BAD_0BAD;
+      fetched_final[vertex] = 1'b0;
+      last_fetched[vertex] = INFINITY;
+    end
+    dump_count = 0;
+    dump_complete = 1'b0;
+    run_fetch_base = fetch_total;
+    run_edge_base = edges_relaxed;
+  endfunction
+
+  task automatic await_start();
+    int waited;
+    waited = 0;
+    while (inject_head[0] != inject_tail[0] || edge_tvalid[0]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4000)
+        abort("lane 0 did not take the configuration packet");
+    end
+    waited = 0;
+    while (!status_busy) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 64)
+        abort("status_busy did not rise within 64 core cycles of START");
+    end
+    run_start_cycle = core_cycle;
+    repeat (2) @(posedge core_clk);
+    if (status_done)
+      fail("status_done still high two cycles after status_busy rose");
+    if (status_error)
+      fail("status_error still high two cycles after status_busy rose");
+  endtask
+
+  task automatic start_run(string label, logic [31:0] delta, int source);
+    run_label = label;
+    compute_reference(source);
+    clear_run_state();
+    send_packet(delta, 32'(source));
+    await_start();
+  endtask
+
+  function automatic void compare_dump();
+    int mismatches;
+    int unfetched;
+    int reached;
+    mismatches = 0;
+    unfetched = 0;
+    reached = 0;
+    for (int vertex = 0; vertex < VERTICES; vertex++) begin
+      if (expected[vertex] != INFINITY)
+        reached++;
+      if (dumped[vertex] != expected[vertex]) begin
+        mismatches++;
+        if (mismatches <= REPORT_LIMIT)
+          fail($sformatf("vertex %0d (tile %0d) expected 0x%08h got 0x%08h", vertex, vertex / 1024, expected[vertex], dumped[vertex]));
+      end
+      if (expected[vertex] != INFINITY && !fetched_final[vertex]) begin
+        unfetched++;
+        if (unfetched <= REPORT_LIMIT)
+          fail($sformatf("vertex %0d was never fetched at its final distance 0x%08h", vertex, expected[vertex]));
+      end
+    end
+    if (mismatches > REPORT_LIMIT)
+      fail($sformatf("%0d distances wrong in all", mismatches));
+    if (unfetched > REPORT_LIMIT)
+      fail($sformatf("%0d vertices never fetched at their final distance in all", unfetched));
+    $display("run %s: %0d vertices reached, %0d fetches, %0d edges relaxed, %0d core cycles, %0d wrong",
+             run_label, reached, fetch_total - run_fetch_base, edges_relaxed - run_edge_base,
+             core_cycle - run_start_cycle, mismatches);
+  endfunction
+
+  task automatic finish_run(bit error_allowed, int limit);
+    int waited;
+    bit busy_reported;
+    bit error_reported;
+    waited = 0;
+    busy_reported = 1'b0;
+    error_reported = 1'b0;
+    while (!status_done) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit)
+        abort($sformatf("no status_done within %0d core cycles", limit));
+      if (!status_busy && !status_done && !busy_reported) begin
+        fail("status_busy fell before status_done rose");
+        busy_reported = 1'b1;
+      end
+      if (status_error && !error_allowed && !error_reported) begin
+        fail("status_error rose in a run without errors");
+        error_reported = 1'b1;
+      end
+    end
+    if (!dump_complete)
+      fail($sformatf("status_done rose after %0d of 8192 dump beats", dump_count));
+    else if (core_cycle - last_beat_cycle > 4)
+      fail($sformatf("status_done rose %0d core cycles after the last dump beat", core_cycle - last_beat_cycle));
+    if (dump_complete)
+      compare_dump();
+  endtask
+
+  task automatic run_graph(string label, logic [31:0] delta, int source);
+    start_run(label, delta, source);
+    finish_run(1'b0, DONE_LIMIT);
+  endtask
+
+  task automatic check_idle(int cycles);
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (status_busy || status_done || status_error || req_tvalid) begin
+        fail($sformatf("engine not idle after reset: busy %0b done %0b error %0b req_tvalid %0b",
+                       status_busy, status_done, status_error, req_tvalid));
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit injections_pending();
+    for (int lane = 0; lane < 8; lane++)
+      if (inject_head[lane] != inject_tail[lane] || (edge_tvalid[lane] && !lane_answer[lane]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Waits until the lanes take every injected word, then for status_error
+  task automatic expect_error(string what);
+    int waited;
+    waited = 0;
+    while (injections_pending()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4000)
+        abort($sformatf("the lanes did not take %s", what));
+    end
+    waited = 0;
+    while (!status_error) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 64) begin
+        fail($sformatf("status_error did not rise within 64 core cycles of %s", what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_edges(longint count);
+    int waited;
+    longint target;
+    target = edges_relaxed + count;
+    waited = 0;
+    while (edges_relaxed < target) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > DONE_LIMIT)
+        abort("lanes stopped taking edges");
+    end
+  endtask
+
+  // Reset of the minimum length at a random phase; the next packet waits on lane 0 through the reset
+  task automatic reset_engine(int offset, real length, bit with_packet, logic [31:0] delta, int source);
+    real phase;
+    phase = 0.05 + 0.01 * real'(host_pick(91));
+    repeat (offset) @(posedge noc_clk);
+    #(phase);
+    $display("reset at %0.3f ns for %0.3f ns (%0d noc cycles after the mark, phase %0.2f)", $realtime, length, offset, phase);
+    rst_n = 1'b0;
+    host_reset = 1'b1;
+    reset_count++;
+    flush_host();
+    #(5.25);
+    host_reset = 1'b0;
+    if (with_packet) begin
+      compute_reference(source);
+      clear_run_state();
+      send_packet(delta, 32'(source));
+    end
+    #(length - 5.25);
+    rst_n = 1'b1;
+  endtask
+
+  // Tests
+
+  task automatic test_basic();
+    int source;
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    int f;
+    int g;
+    int h;
+    check_idle(100);
+
+    source = vertex_id(0, 3, 1);
+    a = vertex_id(1, 0, 0);
+    b = vertex_id(2, 5, 3);
+    c = vertex_id(7, 255, 3);
+    d = vertex_id(0, 3, 2);
+    e = vertex_id(3, 100, 0);
+    f = vertex_id(4, 0, 0);
+    g = vertex_id(5, 10, 1);
+    h = vertex_id(6, 20, 2);
+    graph_clear();
+    add_edge(source, a, 4);
+    add_edge(source, b, 10);
+    add_edge(source, 0, 2);
+    add_edge(a, b, 3);
+    add_edge(a, c, 0);
+    add_edge(b, b, 0);
+    add_edge(b, d, 5);
+    add_edge(b, d, 1);
+    add_edge(c, source, 0);
+    add_edge(d, e, 32'hFFFF_FFFA);
+    add_edge(e, f, 7);
+    add_edge(g, h, 1);
+    add_edge(h, a, 1);
+    for (int index = 0; index < 40; index++)
+      add_edge(f, vertex_id(index % 8, 30 + index, index % 4), 32'(index));
+    graph_build();
+
+    // Packet with an unused register number, and SOURCE with bits above 12 set
+    run_label = "basic";
+    compute_reference(source);
+    clear_run_state();
+    inject(0, config_word(DELTA_REGISTER, 32'd10, 1'b0));
+    inject(0, config_word(4'd7, 32'd123, 1'b0));
+    inject(0, config_word(SOURCE_REGISTER, 32'hFFFF_E000 | 32'(source), 1'b0));
+    inject(0, config_word(START_REGISTER, 32'd0, 1'b1));
+    await_start();
+    finish_run(1'b0, DONE_LIMIT);
+  endtask
+
+  task automatic test_random();
+    logic [31:0] delta;
+    int mode;
+    int source;
+    mode = seed % 2 == 1 ? 2 : int'(graph_pick(2));
+    vertex_span = 512;
+    graph_random(45, 8, mode, 8'hFF);
+    graph_build();
+    source = reaching_source(8'hFF, 1000);
+
+    // Odd seeds take the half-range window, with paths that saturate
+    if (seed % 2 == 1) begin
+      delta = 32'h8000_0000;
+      saturating_paths(source);
+      graph_build();
+    end else begin
+      // A window of a few edge weights keeps the number of window steps small
+      delta = (mode == 0 ? 32'd16 : 32'd1000) << graph_pick(3);
+      if (graph_pick(4) == 0)
+        delta = 32'hFFFF_FFFF;
+      set_stalls(10, 8, 85, 4, 0, 20);
+    end
+    void'($value$plusargs("delta=%d", delta));
+    $display("random: %0d edges, delta 0x%08h, source %0d", edge_total, delta, source);
+    start_run("random", delta, source);
+    finish_run(1'b0, done_limit);
+  endtask
+
+  task automatic test_workload();
+    int source;
+    longint first_cycle;
+    longint first_edges;
+    longint last_cycle;
+    longint last_edges;
+    real first_time;
+    real last_time;
+    real rate;
+    real lane_cycles;
+    graph_clear();
+    for (int vertex = 0; vertex < VERTICES; vertex++) begin
+      int count;
+      count = 4 + int'(graph_pick(17));
+      for (int index = 0; index < count; index++)
+        add_edge(vertex, int'(graph_pick(VERTICES)), random_weight(4));
+    end
+    graph_build();
+    source = int'(graph_pick(VERTICES));
+    $display("workload: %0d edges, source %0d, delta 256", edge_total, source);
+    start_run("workload", 32'd256, source);
+
+    // Steady window
+    wait_edges(1);
+    repeat (1024) @(posedge core_clk);
+    first_cycle = core_cycle;
+    first_edges = edges_relaxed;
+    first_time = $realtime;
+    measuring = 1'b1;
+    repeat (8192) @(posedge core_clk);
+    measuring = 1'b0;
+    last_cycle = core_cycle;
+    last_edges = edges_relaxed;
+    last_time = $realtime;
+    if (dump_count != 0)
+      fail("the steady window reached the dump");
+    rate = 1000.0 * real'(last_edges - first_edges) / real'(last_cycle - first_cycle);
+    lane_cycles = real'(lane_moving + lane_blocked + lane_starved);
+    $display("workload: %0d edges in %0d core cycles from %0.3f ns to %0.3f ns", last_edges - first_edges,
+             last_cycle - first_cycle, first_time, last_time);
+    $display("workload: lane cycles %0.1f%% moving, %0.1f%% held by edge_tready, %0.1f%% with no word; %0d fetch requests",
+             100.0 * real'(lane_moving) / lane_cycles, 100.0 * real'(lane_blocked) / lane_cycles,
+             100.0 * real'(lane_starved) / lane_cycles, window_fetches);
+    finish_run(1'b0, 200000);
+    if (edges_relaxed == last_edges)
+      fail("relaxation ended inside the steady window");
+    $display("FIGURE steady_start_ns %0.3f", first_time);
+    $display("FIGURE steady_end_ns %0.3f", last_time);
+    $display("FIGURE relax_per_kcycle %0.1f", rate);
+  endtask
+
+  task automatic test_stalls();
+    vertex_span = 256;
+    graph_random(60, 6, 1, 8'hFF);
+    graph_build();
+    set_stalls(10, 16, 75, 30, 0, 60);
+    lane_stall_percent[2] = 1;
+    lane_stall_max[2] = 300;
+    lane_stall_percent[5] = 1;
+    lane_stall_max[5] = 500;
+    run_graph("stalls", 32'd1000, reaching_source(8'hFF, 800));
+  endtask
+
+  // s, a and b lie in three tiles and s has one edge; ten more hops follow through every tile
+  task automatic test_chain();
+    int source;
+    int a;
+    int b;
+    int hop;
+    int next;
+    graph_clear();
+    source = vertex_id(0, 11, 1);
+    a = vertex_id(3, 200, 3);
+    b = vertex_id(6, 255, 2);
+    add_edge(source, a, 32'd5);
+    add_edge(a, b, 32'd7);
+    hop = b;
+    for (int step = 0; step < 10; step++) begin
+      next = vertex_id((step + 7) % 8, 100 + step, step % 4);
+      add_edge(hop, next, 32'(step));
+      hop = next;
+    end
+    graph_build();
+    set_stalls(0, 1, 100, 1, 0, 1);
+    start_run("chain", 32'd16, source);
+
+    // Immediate answers for the first three hops, then answers up to 300 noc cycles late
+    while (fetch_total - run_fetch_base < 3 && dump_count == 0)
+      @(posedge core_clk);
+    answer_delay_span = 300;
+    finish_run(1'b0, DONE_LIMIT);
+  endtask
+
+  task automatic test_fanout();
+    int source;
+    int target;
+    int local_order [1024];
+    int swap;
+    int place;
+
+    // A random order of tile 5's vertices
+    for (int index = 0; index < 1024; index++)
+      local_order[index] = index;
+    for (int index = 1023; index > 0; index--) begin
+      place = int'(graph_pick(index + 1));
+      swap = local_order[index];
+      local_order[index] = local_order[place];
+      local_order[place] = swap;
+    end
+
+    // 300 zero-weight edges into tile 5 with a window of 16, then repeats with improving weights
+    graph_clear();
+    source = vertex_id(0, 0, 0);
+    for (int index = 0; index < 300; index++) begin
+      target = 5 * 1024 + local_order[index];
+      add_edge(source, target, 32'd0);
+      add_edge(target, random_vertex(8'h04), 32'(1 + graph_pick(40)));
+    end
+    for (int index = 300; index < 320; index++)
+      add_edge(source, 5 * 1024 + local_order[index], 32'd100);
+    for (int index = 0; index < 300; index++)
+      add_edge(source, 5 * 1024 + local_order[320 + index % 200], 32'(700 - index));
+    for (int index = 320; index < 520; index++)
+      add_edge(5 * 1024 + local_order[index], 5 * 1024 + local_order[graph_pick(1024)], 32'(graph_pick(3)));
+
+    // 300 edges into bank 1 of tile 4
+    for (int index = 0; index < 300; index++)
+      add_edge(source, vertex_id(4, index % 256, 1), 32'(index / 256));
+    for (int index = 0; index < 256; index++)
+      add_edge(vertex_id(4, index, 1), vertex_id(4, 255 - index, 1), 32'd0);
+    graph_build();
+    run_graph("fanout", 32'd16, source);
+  endtask
+
+  // Paths that saturate, and one whose 32-bit window bound would wrap
+  function automatic void saturating_paths(int source);
+    int x;
+    int y;
+    int z;
+    x = vertex_id(1, 17, 1);
+    y = vertex_id(4, 200, 2);
+    z = vertex_id(7, 3, 0);
+    add_edge(source, x, 32'hFFFF_FFFF);
+    add_edge(x, y, 32'd0);
+    add_edge(y, z, 32'd5);
+    add_edge(z, vertex_id(2, 2, 2), 32'hFFFF_FFFF);
+    add_edge(source, vertex_id(3, 3, 3), 32'h8000_0001);
+    add_edge(vertex_id(3, 3, 3), vertex_id(5, 5, 1), 32'd1);
+    add_edge(vertex_id(5, 5, 1), vertex_id(6, 6, 2), 32'h7FFF_FFFD);
+    add_edge(vertex_id(6, 6, 2), vertex_id(0, 9, 1), 32'd1);
+    add_edge(vertex_id(0, 9, 1), vertex_id(6, 7, 0), 32'd0);
+    add_edge(source, vertex_id(2, 40, 0), 32'hFFFF_FFFE);
+    add_edge(vertex_id(2, 40, 0), vertex_id(1, 40, 0), 32'hFFFF_FFFE);
+  endfunction
+
+  task automatic test_delta();
+    int source;
+    vertex_span = 64;
+    graph_random(60, 6, 5, 8'hFF);
+    graph_build();
+    source = reaching_source(8'hFF, 150);
+    saturating_paths(source);
+    graph_build();
+    run_graph("delta.1", 32'd1, source);
+
+    // Delta of zero is refused, and status_done stays
+    run_label = "delta.0";
+    send_packet(32'd0, 32'(source));
+    expect_error("START with DELTA 0");
+    repeat (300) begin
+      @(posedge core_clk);
+      if (status_busy) begin
+        fail("START with DELTA 0 started a run");
+        break;
+      end
+      if (!status_done) begin
+        fail("START with DELTA 0 cleared status_done");
+        break;
+      end
+    end
+    if (!status_error)
+      fail("status_error fell after START with DELTA 0");
+
+    graph_random(40, 6, 2, 8'hFF);
+    graph_build();
+    source = reaching_source(8'hFF, 300);
+    saturating_paths(source);
+    graph_build();
+    run_graph("delta.max", 32'hFFFF_FFFF, source);
+  endtask
+
+  task automatic test_rerun();
+    int source;
+    vertex_span = 384;
+    graph_random(50, 6, 1, 8'hFF);
+    graph_build();
+    run_graph("rerun.1", 32'd2000, reaching_source(8'hFF, 1000));
+
+    // DELTA of zero on lane 1 must not reach the register, so START alone runs with DELTA 2000
+    run_label = "rerun.lane1";
+    inject(1, config_word(DELTA_REGISTER, 32'd0, 1'b1));
+    expect_error("DELTA on lane 1");
+
+    // A graph over tiles 0 to 3 leaves tiles 4 to 7 unreached; START while busy is ignored
+    vertex_span = 256;
+    graph_random(60, 4, 0, 8'h0F);
+    graph_build();
+    source = reaching_source(8'h0F, 300);
+    run_label = "rerun.2";
+    compute_reference(source);
+    clear_run_state();
+    inject(0, config_word(SOURCE_REGISTER, 32'(source), 1'b0));
+    inject(0, config_word(START_REGISTER, 32'd0, 1'b1));
+    await_start();
+    wait_edges(30);
+    inject(0, config_word(START_REGISTER, 32'd0, 1'b1));
+    expect_error("START while busy");
+    finish_run(1'b1, DONE_LIMIT);
+    if (!status_error)
+      fail("status_error fell before the next START");
+  endtask
+
+  task automatic test_reset();
+    int source;
+    int waited;
+    vertex_span = 256;
+    graph_random(60, 6, 1, 8'hFF);
+    graph_build();
+    source = reaching_source(8'hFF, 800);
+
+    // Mid-traffic, and again at each noc cycle after a lane transfer, with the core clock at a random phase
+    start_run("reset.1", 32'd1000, source);
+    for (int offset = 0; offset < 4; offset++) begin
+      wait_edges(100 + host_pick(200));
+      reset_engine(offset, 10.0, 1'b1, 32'd1000, source);
+      run_label = $sformatf("reset.%0d", offset + 2);
+      await_start();
+    end
+
+    // During clearing
+    repeat (10 + host_pick(150)) @(posedge core_clk);
+    reset_engine(0, 10.0, 1'b1, 32'd700, source);
+    run_label = "reset.6";
+    await_start();
+
+    // During the dump, then a full run presented on the first cycle after reset
+    waited = 0;
+    while (dump_count < 200 + host_pick(800)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > DONE_LIMIT)
+        abort("no dump before the reset");
+    end
+    reset_engine(0, 10.0, 1'b1, 32'd3000, source);
+    run_label = "reset.7";
+    await_start();
+    finish_run(1'b0, DONE_LIMIT);
+
+    // With status_done high, and no packet waiting
+    reset_engine(0, 17.3, 1'b0, 32'd0, 0);
+    check_idle(50);
+  endtask
+
+  task automatic test_errors();
+    int source;
+    int stray;
+    check_idle(20);
+    vertex_span = 256;
+    graph_random(60, 6, 1, 8'h0F);
+    graph_build();
+    source = reaching_source(8'h0F, 500);
+    stray = vertex_id(2, 1, 1);
+
+    // Configuration on lane 1 is dropped, and reset clears status_error
+    run_label = "errors.lane1";
+    inject(1, config_word(DELTA_REGISTER, 32'd5, 1'b0));
+    inject(1, config_word(SOURCE_REGISTER, 32'(source), 1'b0));
+    inject(1, config_word(START_REGISTER, 32'd0, 1'b1));
+    expect_error("a configuration packet on lane 1");
+    repeat (200) begin
+      @(posedge core_clk);
+      if (status_busy) begin
+        fail("a packet on lane 1 started a run");
+        break;
+      end
+    end
+    reset_engine(0, 10.0, 1'b0, 32'd0, 0);
+    repeat (8) @(posedge core_clk);
+    if (status_error)
+      fail("status_error still high after reset");
+
+    // Edge word with no fetch in flight, engine idle; the next START clears status_error
+    run_label = "errors.edge";
+    inject(5, edge_word(13'(stray), 32'd0, 1'b1));
+    expect_error("an edge word on lane 5 with no fetch");
+    repeat (50) @(posedge core_clk);
+
+    // Stray edge word and lane 7 configuration during a run
+    start_run("errors.run", 32'd1000, source);
+    wait_edges(50);
+    inject(6, edge_word(13'(stray), 32'd0, 1'b1));
+    expect_error("an edge word on lane 6 with no fetch");
+    inject(7, config_word(START_REGISTER, 32'd0, 1'b1));
+    finish_run(1'b1, DONE_LIMIT);
+    if (!status_error)
+      fail("status_error fell before the next START");
+  endtask
+
+  // Clocks
+  bit clocks_configured = 1'b0;
+
+  initial begin
+    wait (clocks_configured);
+    #(core_phase);
+    forever begin
+      #(core_high) core_clk = 1'b1;
+      #(core_period - core_high) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #0.5 noc_clk = 1'b1;
+      #0.5 noc_clk = 1'b0;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    #(600_000.0);
+    abort("watchdog: 600 us of simulated time");
+  end
+
+  initial begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_word[lane] = '0;
+      fetch_head[lane] = 0;
+      fetch_tail[lane] = 0;
+      inject_head[lane] = 0;
+      inject_tail[lane] = 0;
+      lane_in_list[lane] = 1'b0;
+      lane_answer[lane] = 1'b0;
+      lane_vertex[lane] = '0;
+      lane_index[lane] = 0;
+      stall_left[lane] = 0;
+      lane_stall_percent[lane] = 0;
+      lane_stall_max[lane] = 1;
+      lane_words[lane] = 0;
+    end
+    for (int vertex = 0; vertex < VERTICES; vertex++) begin
+      first_edge[vertex] = 0;
+      degree[vertex] = 0;
+      expected[vertex] = INFINITY;
+    end
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("limit=%d", done_limit));
+    if (core_period < 0.5 || core_period > 100.0)
+      core_period = 1.111;
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    graph_state = xorshift(graph_state ^ (64'(seed) * 64'h0000_0100_0000_01B3));
+    host_state = xorshift(host_state ^ (64'(seed) * 64'h0000_0001_0000_0F3B));
+    core_phase = 0.05 + 0.01 * real'(host_pick(90));
+    clocks_configured = 1'b1;
+    $display("test %s, seed %0d, core_clk %0.3f ns, phase %0.2f ns", test_name, seed, core_period, core_phase);
+
+    // Reset from power-up, longer than the minimum
+    rst_n = 1'b0;
+    #(20.3);
+    host_reset = 1'b0;
+    rst_n = 1'b1;
+    repeat (8) @(posedge core_clk);
+
+    case (test_name)
+      "basic": test_basic();
+      "random": test_random();
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "chain": test_chain();
+      "fanout": test_fanout();
+      "delta": test_delta();
+      "rerun": test_rerun();
+      "reset": test_reset();
+      "errors": test_errors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(posedge core_clk);
+    finish_bench();
+  end
+endmodule
