@@ -105,6 +105,7 @@ module rlx_bank #(
   reg              ready_prev;
   reg  [1:0]       starve_count;
   reg              prefer_sweep;
+  reg  [2:0]       sweep_wait;
 
   reg              clear_active;
   reg  [7:0]       clear_row;
@@ -167,10 +168,20 @@ module rlx_bank #(
   wire dump_credit = ({1'b0, dump_count} + dump_in_flight) < 3'd2;
   wire dump_want = (dump_remaining != 9'd0) & dump_credit;
   wire sweep_want = sweep_remaining != 9'd0;
+
+  // A sweep row gives its slot to a waiting write-back, because its read
+  // would take the SRAM port, and dirty entries that cannot retire fill the
+  // table and drop the update ready. With an empty lookup stage one dirty
+  // entry retires this cycle and does not hold the sweep. After seven slots
+  // given up the sweep row goes anyway, so a sweep always progresses.
+  wire dirty_several = |(entry_dirty & (entry_dirty - {{(DEPTH-1){1'b0}}, 1'b1}));
+  wire write_waiting = dirty_several | ((|entry_dirty) & lookup_valid);
+  wire sweep_go = sweep_want & (~write_waiting | (sweep_wait == 3'd7));
   wire local_ok = ~upd_valid & ~clear_active & local_room;
   wire grant_dump = local_ok & dump_want;
-  wire grant_pop = local_ok & ~dump_want & pop_req_valid & (~sweep_want | ~prefer_sweep);
-  wire grant_sweep = local_ok & ~dump_want & sweep_want & (~pop_req_valid | prefer_sweep);
+  wire grant_pop = local_ok & ~dump_want & pop_req_valid & (~sweep_go | ~prefer_sweep);
+  wire grant_sweep = local_ok & ~dump_want & sweep_go & (~pop_req_valid | prefer_sweep);
+  wire sweep_held = local_ok & ~dump_want & sweep_want & ~sweep_go;
   wire enter = (upd_valid & ~clear_active) | grant_dump | grant_pop | grant_sweep;
 
   assign pop_req_accept = grant_pop;
@@ -190,6 +201,7 @@ module rlx_bank #(
       ready_prev <= 1'b0;
       starve_count <= 2'd0;
       prefer_sweep <= 1'b0;
+      sweep_wait <= 3'd0;
     end else begin
       ready_q <= ready_next;
       ready_prev <= ready_q;
@@ -204,6 +216,12 @@ module rlx_bank #(
         prefer_sweep <= 1'b1;
       end else if (grant_sweep) begin
         prefer_sweep <= 1'b0;
+      end
+
+      if (grant_sweep) begin
+        sweep_wait <= 3'd0;
+      end else if (sweep_held) begin
+        sweep_wait <= sweep_wait + 3'd1;
       end
     end
   end

@@ -34,7 +34,7 @@ module rlx_crossbar (
   localparam WIDTH = 46;
 
   // lowest set bit
-  function [7:0] lowest8;
+  function automatic [7:0] lowest8;
     input [7:0] value;
     integer bit_index;
     reg seen;
@@ -47,7 +47,7 @@ module rlx_crossbar (
     end
   endfunction
 
-  function [15:0] lowest16;
+  function automatic [15:0] lowest16;
     input [15:0] value;
     integer bit_index;
     reg seen;
@@ -61,7 +61,7 @@ module rlx_crossbar (
   endfunction
 
   // highest set bit
-  function [15:0] highest16;
+  function automatic [15:0] highest16;
     input [15:0] value;
     integer bit_index;
     reg seen;
@@ -75,7 +75,7 @@ module rlx_crossbar (
   endfunction
 
   // bits above a one-hot position
-  function [7:0] above8;
+  function automatic [7:0] above8;
     input [7:0] position;
     integer bit_index;
     reg seen;
@@ -88,7 +88,7 @@ module rlx_crossbar (
     end
   endfunction
 
-  function [15:0] above16;
+  function automatic [15:0] above16;
     input [15:0] position;
     integer bit_index;
     reg seen;
@@ -101,9 +101,10 @@ module rlx_crossbar (
     end
   endfunction
 
-  // Source buffers (entry 8s+e)
+  // Source buffers (entry 8s+e). An entry is free for the grant stage when it
+  // is valid and named by neither a grant nor a selection register.
   reg  [63:0]       entry_valid;
-  reg  [63:0]       entry_granted;
+  reg  [63:0]       entry_free;
   wire [64*WIDTH-1:0] entry_data;
   reg  [7:0]        ready;
   wire [7:0]        arrive;
@@ -111,6 +112,7 @@ module rlx_crossbar (
   wire [63:0]       entry_write;
   wire [63:0]       entry_valid_next;
   wire [63:0]       entry_granted_next;
+  wire [63:0]       entry_selected_next;
 
   // Grant stage, per target port
   reg  [15:0]       grant_valid;
@@ -145,9 +147,7 @@ module rlx_crossbar (
   generate
     for (source_index = 0; source_index < 8; source_index = source_index + 1) begin : source
       wire [7:0]  valid_now = entry_valid[8*source_index +: 8];
-      wire [7:0]  busy = entry_granted[8*source_index +: 8] |
-                         select_entry[16*source_index +: 8] |
-                         select_entry[16*source_index + 8 +: 8];
+      wire [7:0]  available = entry_free[8*source_index +: 8];
       wire [7:0]  free_slot = lowest8(~valid_now);
       wire [45:0] incoming = arrive_data[WIDTH*source_index +: WIDTH];
       wire [3:0]  incoming_port = {incoming[44:42], incoming[33]};
@@ -162,7 +162,9 @@ module rlx_crossbar (
       wire        accept_clk;
       reg  [15:0] accept_mask_state;
 
-      // arrival, seed on source 0
+      // Arrival. The seed takes source 0's arrival slot without a handshake. It
+      // is issued only after clearing, with every tile idle and this buffer
+      // empty, so tile 0 offers nothing in that cycle and an entry is free.
       if (source_index == 0) begin : seed_merge
         assign arrive[0] = (in_valid[0] & ready[0]) | seed_valid;
         assign arrive_data[WIDTH-1:0] = seed_valid ? seed_data : in_data[WIDTH-1:0];
@@ -202,7 +204,7 @@ module rlx_crossbar (
           wire [2:0]  stored_tile = entry_data[WIDTH*(8*source_index + entry_index) + 42 +: 3];
           wire [1:0]  stored_bank = entry_data[WIDTH*(8*source_index + entry_index) + 32 +: 2];
           wire [3:0]  stored_port = {stored_tile, stored_bank[1]};
-          wire        stored_match = valid_now[entry_index] & ~busy[entry_index] &
+          wire        stored_match = available[entry_index] &
                                      (stored_port == target_index);
           wire        incoming_match = arrive[source_index] & free_slot[entry_index] &
                                        (incoming_port == target_index);
@@ -291,6 +293,8 @@ module rlx_crossbar (
         end
       end
 
+      wire [7:0]  grant_mask_next = above8(winner);
+
       rlx_clock_gate u_grant_gate (
         .clk       (clk),
         .enable    ((|requests) | ~rst_n),
@@ -302,7 +306,7 @@ module rlx_crossbar (
         if (!rst_n) begin
           grant_mask <= 8'hFF;
         end else begin
-          grant_mask <= above8(winner);
+          grant_mask <= grant_mask_next;
         end
       end
 
@@ -364,6 +368,8 @@ module rlx_crossbar (
           select_entry[16*source_index +: 16] <= {last_entry, first_entry};
         end
       end
+
+      assign entry_selected_next[8*source_index +: 8] = first_entry | last_entry;
     end
 
     for (target_index = 0; target_index < 16; target_index = target_index + 1) begin : route
@@ -392,7 +398,10 @@ module rlx_crossbar (
       wire [1:0]  bank_ready = out_bank_ready[2*target_index +: 2];
       wire        data_clk;
       reg  [45:0] gathered;
-      reg  [45:0] data;
+      reg  [41:0] data;
+      localparam [3:0] PORT = target_index;
+      wire [2:0]  tile_number = PORT[3:1];
+      wire        upper_banks = PORT[0];
       integer     port_slot;
 
       assign send[target_index] = route_valid[target_index] &
@@ -412,11 +421,12 @@ module rlx_crossbar (
         .gated_clk (data_clk)
       );
 
+      // tile bits and bank bit 1 follow from the port
       always @(posedge data_clk) begin
-        data <= gathered;
+        data <= {gathered[45], gathered[41:34], gathered[32:0]};
       end
 
-      assign out_data[WIDTH*target_index +: WIDTH] = data;
+      assign out_data[WIDTH*target_index +: WIDTH] = {data[41], tile_number, data[40:33], upper_banks, data[32:0]};
     end
 
     for (port_index = 0; port_index < 16; port_index = port_index + 1) begin : read_sent
@@ -444,12 +454,12 @@ module rlx_crossbar (
   always @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 64'd0;
-      entry_granted <= 64'd0;
+      entry_free <= 64'd0;
       target_valid <= 16'd0;
       empty_state <= 1'b1;
     end else begin
       entry_valid <= entry_valid_next;
-      entry_granted <= entry_granted_next;
+      entry_free <= entry_valid_next & ~entry_granted_next & ~entry_selected_next;
       target_valid <= send;
       empty_state <= ~|entry_valid_next;
     end

@@ -1,8 +1,9 @@
-// Request stream merge. Each tile's request stream enters a two-entry skid
-// buffer, so its tready is a register, and a round-robin arbiter moves one head
-// a cycle into the output skid buffer, whose first entry drives the req_ port.
-// During the dump the arbiter serves tile 0 until its last beat, then tile 1,
-// and so on, and req_tlast is passed only on tile 7's last beat.
+// Request stream merge. A round-robin arbiter takes one beat a cycle from the
+// tiles' request streams into a two-entry output skid buffer, whose first entry
+// drives the req_ port. The grant is the tile's tready, and it is only given
+// while the skid buffer has room, so req_tready reaches no further than the skid
+// buffer. During the dump the arbiter serves tile 0 until its last beat, then
+// tile 1, and so on, and req_tlast is passed only on tile 7's last beat.
 module rlx_stream_mux (
   input  wire         clk,
   input  wire         rst_n,
@@ -27,7 +28,7 @@ module rlx_stream_mux (
 );
 
   // lowest set bit
-  function [7:0] lowest8;
+  function automatic [7:0] lowest8;
     input [7:0] value;
     integer bit_index;
     reg seen;
@@ -41,7 +42,7 @@ module rlx_stream_mux (
   endfunction
 
   // bits above a one-hot position
-  function [7:0] above8;
+  function automatic [7:0] above8;
     input [7:0] position;
     integer bit_index;
     reg seen;
@@ -54,9 +55,6 @@ module rlx_stream_mux (
     end
   endfunction
 
-  wire [7:0]   head_valid;
-  wire [519:0] head_word;
-  wire [7:0]   taken;
   wire [7:0]   eligible;
   wire [7:0]   upper;
   wire [7:0]   winner;
@@ -65,74 +63,17 @@ module rlx_stream_mux (
   reg  [7:0]   pointer_mask;
   reg  [7:0]   dump_tile;
   reg          dumping;
-  reg  [64:0]  merged;
+  reg  [46:0]  merged;
+  reg  [63:0]  word;
   reg          last_seen;
   integer      tile_slot;
-
-  // tile skid buffers
-  genvar tile_index;
-  generate
-    for (tile_index = 0; tile_index < 8; tile_index = tile_index + 1) begin : tile
-      reg         ready;
-      reg         main_valid;
-      reg  [64:0] main_word;
-      reg         skid_valid;
-      reg  [64:0] skid_word;
-      wire        main_clk;
-      wire        skid_clk;
-      wire        take = tile_tvalid[tile_index] & ready;
-      wire        main_free = ~main_valid | taken[tile_index];
-      wire        main_load = main_free & (skid_valid | take);
-      wire        skid_load = take & ~main_free;
-      wire        skid_valid_next = skid_load | (skid_valid & ~main_free);
-      wire [64:0] incoming = {tile_tlast[tile_index], tile_tdata[64*tile_index +: 64]};
-
-      rlx_clock_gate u_main_gate (
-        .clk       (clk),
-        .enable    (main_load),
-        .scan_en   (scan_en),
-        .gated_clk (main_clk)
-      );
-
-      rlx_clock_gate u_skid_gate (
-        .clk       (clk),
-        .enable    (skid_load),
-        .scan_en   (scan_en),
-        .gated_clk (skid_clk)
-      );
-
-      always @(posedge main_clk) begin
-        main_word <= skid_valid ? skid_word : incoming;
-      end
-
-      always @(posedge skid_clk) begin
-        skid_word <= incoming;
-      end
-
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          ready <= 1'b0;
-          main_valid <= 1'b0;
-          skid_valid <= 1'b0;
-        end else begin
-          ready <= ~skid_valid_next;
-          main_valid <= main_load | (main_valid & ~taken[tile_index]);
-          skid_valid <= skid_valid_next;
-        end
-      end
-
-      assign tile_tready[tile_index] = ready;
-      assign head_valid[tile_index] = main_valid;
-      assign head_word[65*tile_index +: 65] = main_word;
-    end
-  endgenerate
 
   // output skid buffer
   reg         out_ready;
   reg         out_valid;
-  reg  [64:0] out_word;
+  reg  [46:0] out_word;
   reg         hold_valid;
-  reg  [64:0] hold_word;
+  reg  [46:0] hold_word;
   wire        out_clk;
   wire        hold_clk;
   wire        offer = |winner;
@@ -142,18 +83,20 @@ module rlx_stream_mux (
   wire        hold_valid_next = hold_load | (hold_valid & ~out_free);
 
   // arbitration, tile order during the dump
-  assign eligible = head_valid & (dumping ? dump_tile : 8'hFF) & {8{out_ready}};
+  assign eligible = tile_tvalid & (dumping ? dump_tile : 8'hFF) & {8{out_ready}};
   assign upper = eligible & pointer_mask;
   assign winner = (|upper) ? lowest8(upper) : lowest8(eligible);
-  assign taken = winner;
+  assign tile_tready = winner;
 
   always @* begin
-    merged = 65'd0;
+    word = 64'd0;
     for (tile_slot = 0; tile_slot < 8; tile_slot = tile_slot + 1) begin
-      merged = merged | (head_word[65*tile_slot +: 65] & {65{winner[tile_slot]}});
+      word = word | (tile_tdata[64*tile_slot +: 64] & {64{winner[tile_slot]}});
     end
-    merged[64] = merged[64] & dumping & dump_tile[7];
+    merged = {|(tile_tlast & winner) & dumping & dump_tile[7], word[63], word[44:0]};
   end
+
+  wire [7:0] pointer_mask_next = above8(winner);
 
   rlx_clock_gate u_pointer_gate (
     .clk       (clk),
@@ -166,19 +109,12 @@ module rlx_stream_mux (
     if (!rst_n) begin
       pointer_mask <= 8'hFF;
     end else begin
-      pointer_mask <= above8(winner);
+      pointer_mask <= pointer_mask_next;
     end
   end
 
   // dump tile advances on each tile's last beat
-  wire [7:0] tile_tlast_head;
-  wire       tile_last = |(winner & tile_tlast_head);
-
-  generate
-    for (tile_index = 0; tile_index < 8; tile_index = tile_index + 1) begin : last_bit
-      assign tile_tlast_head[tile_index] = head_word[65*tile_index + 64];
-    end
-  endgenerate
+  wire       tile_last = |(winner & tile_tlast);
 
   rlx_clock_gate u_dump_gate (
     .clk       (clk),
@@ -232,14 +168,15 @@ module rlx_stream_mux (
       out_ready <= ~hold_valid_next;
       out_valid <= out_load | (out_valid & ~req_tready);
       hold_valid <= hold_valid_next;
-      last_seen <= out_valid & req_tready & out_word[64];
+      last_seen <= out_valid & req_tready & out_word[46];
     end
   end
 
-  assign req_tdata = out_word[63:0];
+  // bits 62:45 are zero in requests and dump beats
+  assign req_tdata = {out_word[45], 18'd0, out_word[44:0]};
   assign req_tvalid = out_valid;
-  assign req_tlast = out_valid & out_word[64];
+  assign req_tlast = out_valid & out_word[46];
   assign dump_last = last_seen;
-  assign empty = ~|head_valid & ~out_valid & ~hold_valid;
+  assign empty = ~out_valid & ~hold_valid;
 
 endmodule

@@ -897,7 +897,7 @@ module rlx_engine_tb;
     end
   endtask
 
-  // Reset of the minimum length at a random phase; the next packet waits on lane 0 through the reset
+  // Reset of the minimum length at a random phase, with the next packet waiting on lane 0 through it
   task automatic reset_engine(int offset, real length, bit with_packet, logic [31:0] delta, int source);
     real phase;
     phase = 0.05 + 0.01 * real'(host_pick(91));
@@ -1001,6 +1001,7 @@ module rlx_engine_tb;
   endtask
 
   task automatic test_workload();
+    logic [31:0] delta;
     int source;
     longint first_cycle;
     longint first_edges;
@@ -1019,8 +1020,10 @@ module rlx_engine_tb;
     end
     graph_build();
     source = int'(graph_pick(VERTICES));
-    $display("workload: %0d edges, source %0d, delta 256", edge_total, source);
-    start_run("workload", 32'd256, source);
+    delta = 32'd256;
+    void'($value$plusargs("delta=%d", delta));
+    $display("workload: %0d edges, source %0d, delta %0d", edge_total, source, delta);
+    start_run("workload", delta, source);
 
     // Steady window
     wait_edges(1);
@@ -1063,7 +1066,7 @@ module rlx_engine_tb;
     run_graph("stalls", 32'd1000, reaching_source(8'hFF, 800));
   endtask
 
-  // s, a and b lie in three tiles and s has one edge; ten more hops follow through every tile
+  // s, a and b lie in three tiles and s has one edge. Ten more hops follow through every tile.
   task automatic test_chain();
     int source;
     int a;
@@ -1091,6 +1094,17 @@ module rlx_engine_tb;
       @(posedge core_clk);
     answer_delay_span = 300;
     finish_run(1'b0, DONE_LIMIT);
+
+    // The same shape from tile 7 through tiles 4 and 5, every answer 40 noc cycles late
+    graph_clear();
+    source = vertex_id(7, 33, 3);
+    a = vertex_id(4, 197, 0);
+    b = vertex_id(5, 240, 1);
+    add_edge(source, a, 32'd0);
+    add_edge(a, b, 32'd1);
+    graph_build();
+    set_stalls(0, 1, 100, 1, 40, 1);
+    run_graph("chain.late", 32'd1, source);
   endtask
 
   task automatic test_fanout();
@@ -1188,6 +1202,13 @@ module rlx_engine_tb;
     source = reaching_source(8'hFF, 300);
     saturating_paths(source);
     graph_build();
+    run_graph("delta.half", 32'h8000_0000, source);
+
+    graph_random(40, 6, 2, 8'hFF);
+    graph_build();
+    source = reaching_source(8'hFF, 300);
+    saturating_paths(source);
+    graph_build();
     run_graph("delta.max", 32'hFFFF_FFFF, source);
   endtask
 
@@ -1203,7 +1224,7 @@ module rlx_engine_tb;
     inject(1, config_word(DELTA_REGISTER, 32'd0, 1'b1));
     expect_error("DELTA on lane 1");
 
-    // A graph over tiles 0 to 3 leaves tiles 4 to 7 unreached; START while busy is ignored
+    // A graph over tiles 0 to 3 leaves tiles 4 to 7 unreached, and START while busy is ignored
     vertex_span = 256;
     graph_random(60, 4, 0, 8'h0F);
     graph_build();
@@ -1291,7 +1312,7 @@ module rlx_engine_tb;
     if (status_error)
       fail("status_error still high after reset");
 
-    // Edge word with no fetch in flight, engine idle; the next START clears status_error
+    // Edge word with no fetch in flight while idle, cleared by the next START
     run_label = "errors.edge";
     inject(5, edge_word(13'(stray), 32'd0, 1'b1));
     expect_error("an edge word on lane 5 with no fetch");
