@@ -3,15 +3,17 @@ Titawin-RLX design review
 
 The architecture was reviewed before design work by readers who had no part
 in it, working concrete cases through it. Findings R1 to R9 came from that
-review, and S1 to S6 from a second review of the same architecture. Each row
-gives the failing case, its severity, the fix taken into the specification or
-the reason for none, and where the case is covered. Testbench runs are named
-by their ``+test=`` name. The reference model (``model/rlx_reference.py``) and
-the rate model (``model/rlx_rate.py``) have been run, with the results given
-in *Titawin-RLX specification*, sections "Reference model" and "Sustained
+review, and S1 to S6 from a second review of the same architecture. D1 and
+D2 were found in the built design, by the engine testbench and by the flow's
+synthesis. Each row gives the failing case, its severity, the fix taken into
+the specification or the reason for none, and where the case is covered. Testbench runs are named
+by their ``+test=`` name, and the Murphi models by their names in *Model
+checking*. The reference model (``model/rlx_reference.py``) and the rate
+model (``model/rlx_rate.py``) have been run, with the results given in
+*Titawin-RLX specification*, sections "Reference model" and "Sustained
 rate". The testbench runs, the Murphi models and the sign-off checks named
-below are where the cases are covered, and this table does not record their
-results.
+below are where the cases are covered. Apart from the figures quoted in D1,
+D2, R7 and S6, this table does not record their results.
 
 .. list-table::
    :header-rows: 1
@@ -27,18 +29,21 @@ results.
        4,950 updates per 1,000 cycles on uniform destinations, because of
        head-of-line blocking. A conflict-free rotation pattern hid it.
      - high
-     - Each input keeps an 8-entry buffer as virtual output queues, and each
-       tile takes up to two updates a cycle for different banks.
-     - rate model, ``workload``
+     - Each crossbar source keeps an 8-entry buffer, searched per target
+       port, and each tile takes up to two updates a cycle, one for each
+       pair of banks.
+     - rate model table, ``workload``
    * - R2
      - Path s, a, b across three tiles. When (a, 5) commits and a is queued,
        no fetch, edge, update or flag is in flight, so a count of those ends
        the run and b dumps as infinity.
      - high
      - A per-tile idle bit that includes both queues travels the row chains.
-       Done needs empty crossbar and lane stages and two idle passes with no
-       update accepted between them.
-     - Murphi protocol model, reference model chain cases, ``chain``
+       Done needs 32 cycles in a row with both chains idle, the crossbar and
+       request stream empty and no update sent, which covers two passes of
+       the chains.
+     - window and termination model with ``rlx_window_fault4``, reference
+       model chain cases, ``chain``
    * - R3
      - DELTA 16, 200 zero-weight edges into one tile. The queue takes 128,
        72 stay flagged, the minimum stays 0, the bound never moves and no
@@ -46,8 +51,8 @@ results.
      - high
      - A per-bank overflow bit starts a sweep when the queue has room again.
        The engine minimum covers flagged and queued vertices.
-     - Murphi model with a depth-1 queue, reference model fanout case,
-       ``fanout``
+     - window and termination model (depth-1 queues), reference model
+       fanout case, ``fanout``
    * - R4
      - DELTA 0x8000_0000 with minimum 0x8000_0001 gives a 32-bit bound of 1.
        DELTA 0 admits nothing at the minimum. A saturated distance is never
@@ -73,10 +78,14 @@ results.
      - With every update improving, depth 4 loses rate against depth 8 and
        12. Picking the depth for 23,000 cells alone can lose the rate.
      - medium
-     - The smallest depth that holds 8,000 with sweeps running is the floor.
-       The rate model puts it at 9 with sweeps running and 8 without. Size
-       picks among depths at or above it.
-     - rate model table, ``workload`` at the chosen depth
+     - The rate model, with the crossbar and sweep rule as built, holds
+       8,000 from depth 9 with sweeps running (7,999.4 at depth 8, seed 1)
+       and from depth 8 without. ``PENDING_DEPTH`` stays 8, below that
+       floor, because the ``workload`` run holds the goal at depth 8
+       (8,019.7) and gains nothing at depth 9 or 12. Depth 8 gives 23,039
+       tile cells.
+     - rate model table, ``workload`` with seeds 1 to 4 at depths 8, 9
+       and 12
    * - R8
      - The configuration path from the lane on ``noc_clk`` into the decoder
        on ``core_clk`` was an unlisted crossing.
@@ -90,8 +99,9 @@ results.
      - medium
      - None. The ceiling is twice each level's estimate because synthesis
        settings alone move the count by half. The planned sizes are held by
-       the project's own count at first synthesis.
-     - cell count at first synthesis
+       the project's own count at synthesis. The tile holds its size, and
+       the top does not (D2).
+     - cell count at synthesis
    * - S1
      - Vertex v is queued at 50 and improved to 40 before its pop. If the pop
        takes the distance from the queue word, or a flagged vertex is not
@@ -101,7 +111,8 @@ results.
      - The pop is an operation in the owning bank's pipeline, ordered with
        updates. It returns the current distance and clears the queued bit,
        so a later improvement queues v again.
-     - reference model queued-improvement case, ``fanout``, ``random``
+     - bank pipeline model, reference model queued-improvement case,
+       ``fanout``, ``random``
    * - S2
      - Nothing wrote infinity into the banks before a run. A second run from
        another source keeps distances of the first, so vertex 5 stays at 3
@@ -119,7 +130,8 @@ results.
      - high
      - Sweep rows enter the bank pipeline behind every update already in it,
        and both compare with the same registered bound in the merge stage.
-     - Murphi bank model, reference model sweep-race case, ``delta``,
+     - window and termination model with ``rlx_window_fault3``, bank
+       pipeline model, reference model sweep-race case, ``delta``,
        ``random``
    * - S4
      - The engine IR check had no power for the eight tiles. Their macros
@@ -142,6 +154,32 @@ results.
      - With one send per crossbar input, an input that loses arbitration
        keeps a backlog it cannot drain, and the rate stays below 8,000.
      - high
-     - Each input sends up to two updates a cycle to different tiles. The
-       rate model gives 7,937.7 with one send and 7,999.4 with two at depth 8.
+     - Each crossbar source accepts up to two grants a cycle, for different
+       target ports. At depth 8 the rate model gives 7,931.3 with one send
+       and 7,999.5 with two through a single-stage allocator, and 7,999.4
+       through the crossbar as built.
      - rate model table, ``workload``
+   * - D1
+     - Sweep rows starve write-backs, and ``workload`` takes 5,188
+       relaxations per 1,000 cycles. The bound steps every few hundred cycles, so each bank
+       sweeps about half the time. Sweep rows took every free slot and
+       always read the SRAM, and a write-back retires only in a cycle
+       without a read. Dirty entries filled the table, ready fell through
+       its reserve rule, and the crossbar buffers filled behind it.
+     - high
+     - A sweep row gives its slot to a waiting write-back, except when a
+       single dirty entry retires in the same cycle, and goes anyway after
+       seven slots given up. ``workload`` then gives 8,019.7.
+     - ``workload`` figure, rate model row "sweep ahead of write-back"
+   * - D2
+     - Top size 40,000 cells against 16,000 planned. The flow's synthesis
+       gives 40,394 cells, 35,353 of them in the crossbar, whose two sends
+       per source and round robin over sixteen target ports cost the size.
+       A first engine placement with a 27.4 um spine overflowed global
+       routing.
+     - medium
+     - None in the logic, because the rate needs two sends (R1, S6), and
+       nothing is padded or cut. The specification takes the synthesized
+       size as the size of the top, and the spine is widened to about
+       43.6 um.
+     - cell count at synthesis, engine placement and routing

@@ -11,7 +11,9 @@ from multiprocessing import Pool
 TILES = 8
 BANKS = 4
 ROWS = 256
+PORTS = 2 * TILES
 STARVE_LIMIT = 3
+SWEEP_WAIT_LIMIT = 7
 
 
 class Entry:
@@ -26,9 +28,9 @@ class Entry:
 class Bank:
     """One bank: port register, lookup, read and merge stages, pending-update table."""
 
-    def __init__(self, depth, sweep_yields, short_reserve=False):
+    def __init__(self, depth, sweep_rule, short_reserve=False):
         self.depth = depth
-        self.sweep_yields = sweep_yields
+        self.sweep_rule = sweep_rule
         self.short_reserve = short_reserve
         self.entries = []
         self.lookup = None
@@ -39,6 +41,7 @@ class Bank:
         self.starve = 0
         self.prefer_sweep = False
         self.sweep_row = 0
+        self.sweep_wait = 0
         self.table_full_misses = 0
         self.writes = 0
         self.reads = 0
@@ -50,12 +53,23 @@ class Bank:
             reserved -= self.ready_prev
         local_ok = update_row is None and reserved < self.depth
         want_pop = pop_row is not None
+        sweep_want = sweeping
 
-        # A sweep read waits while a write-back waits. Sweep rows always miss,
-        # so a sweep that outranks the write-back keeps every slot busy with
-        # reads and the table fills with unwritten rows.
-        if self.sweep_yields and any(e.dirty for e in self.entries):
+        # Sweep rows nearly always miss, so a sweep that outranks the
+        # write-back keeps every slot busy with reads and the table fills with
+        # unwritten rows. The plain rule holds a sweep row while any entry is
+        # dirty. The built rule, as in rlx_bank, lets it go when a single dirty
+        # entry retires this cycle anyway (empty lookup stage), and after
+        # SWEEP_WAIT_LIMIT slots given up.
+        held = False
+        dirty = sum(1 for e in self.entries if e.dirty)
+        if self.sweep_rule == "plain" and dirty:
             sweeping = False
+        elif self.sweep_rule == "built" and sweeping:
+            waiting = dirty >= 2 or (dirty == 1 and self.lookup is not None)
+            if waiting and self.sweep_wait < SWEEP_WAIT_LIMIT:
+                sweeping = False
+                held = local_ok
         grant_pop = local_ok and want_pop and (not sweeping or not self.prefer_sweep)
         grant_sweep = local_ok and sweeping and (not want_pop or self.prefer_sweep)
         if update_row is not None:
@@ -69,6 +83,10 @@ class Bank:
             self.prefer_sweep = False
         else:
             enter = None
+        if grant_sweep:
+            self.sweep_wait = 0
+        elif held:
+            self.sweep_wait += 1
 
         # lookup stage, table compare and SRAM read on a miss
         miss = False
@@ -116,7 +134,10 @@ class Bank:
         self.lookup = enter
 
         # registered ready, with a hole after a starved local operation
-        blocked = (want_pop or sweeping) and update_row is not None
+        if self.sweep_rule == "built":
+            blocked = (want_pop or sweep_want) and update_row is not None
+        else:
+            blocked = (want_pop or sweeping) and update_row is not None
         force = blocked and self.starve == STARVE_LIMIT
         self.starve = 0 if (not blocked or force) else self.starve + 1
         ready_next = not force and (reserved + (enter is not None)) < self.depth
@@ -127,16 +148,149 @@ class Bank:
         return grant_pop
 
 
+class SingleStageCrossbar:
+    """Single-stage allocator over per-destination queues, ready checked at the grant."""
+
+    def __init__(self, capacity, sends, receives, registered):
+        self.capacity = capacity
+        self.sends = sends
+        self.receives = receives
+        self.registered = registered
+        self.queues = [[deque() for _ in range(TILES)] for _ in range(TILES)]
+        self.occupancy = [0] * TILES
+        self.input_ready = [True] * TILES
+        self.pointers = [0] * TILES
+
+    def cycle(self, t, bank_ready, offers):
+        # each tile takes up to two updates for different ready banks, each
+        # input sends up to two updates to different tiles
+        sent = [0] * TILES
+        delivered = []
+        for offset in range(TILES):
+            j = (t + offset) % TILES
+            taken = []
+            for step in range(TILES):
+                i = (self.pointers[j] + step) % TILES
+                if sent[i] >= self.sends or not self.queues[i][j]:
+                    continue
+                bank, row = self.queues[i][j][0]
+                if not bank_ready[j][bank] or bank in taken:
+                    continue
+                self.queues[i][j].popleft()
+                self.occupancy[i] -= 1
+                sent[i] += 1
+                taken.append(bank)
+                delivered.append((j, bank, row))
+                self.pointers[j] = (i + 1) % TILES
+                if len(taken) == self.receives:
+                    break
+
+        # arrivals
+        if not self.registered:
+            for i in range(TILES):
+                self.input_ready[i] = self.occupancy[i] < self.capacity
+        accepted = [False] * TILES
+        for i in range(TILES):
+            if self.input_ready[i]:
+                j, bank, row = offers[i]
+                self.queues[i][j].append((bank, row))
+                self.occupancy[i] += 1
+                accepted[i] = True
+        for i in range(TILES):
+            self.input_ready[i] = self.occupancy[i] < self.capacity
+        return delivered, accepted, max(self.occupancy)
+
+
+class BuiltCrossbar:
+    """rlx_crossbar: grant per target port, accept up to two per source, send on bank ready."""
+
+    def __init__(self, capacity):
+        self.capacity = capacity
+        self.entries = [[None] * capacity for _ in range(TILES)]
+        self.grants = {}
+        self.selects = {}
+        self.grant_turn = [0] * PORTS
+        self.accept_turn = [0] * TILES
+        self.input_ready = [True] * TILES
+
+    def cycle(self, t, bank_ready, offers):
+        busy = set(self.grants.values()) | set(self.selects.values())
+
+        # send stage, bank ready of this cycle
+        delivered = []
+        cleared = []
+        for source, entry in self.selects.values():
+            tile, bank, row = self.entries[source][entry]
+            if bank_ready[tile][bank]:
+                delivered.append((tile, bank, row))
+                cleared.append((source, entry))
+
+        # accept stage, first and last grant in round-robin order
+        granted = {}
+        for port, (source, entry) in self.grants.items():
+            granted.setdefault(source, []).append((port, entry))
+        selects = {}
+        for source, ports in granted.items():
+            turn = self.accept_turn[source]
+            ports.sort(key=lambda item: (item[0] - turn) % PORTS)
+            chosen = [ports[0]] if len(ports) == 1 else [ports[0], ports[-1]]
+            for port, entry in chosen:
+                selects[port] = (source, entry)
+            self.accept_turn[source] = (ports[0][0] + 1) % PORTS
+
+        # arrival into the lowest free entry, grantable in this cycle
+        accepted = [False] * TILES
+        arriving = set()
+        for source in range(TILES):
+            if self.input_ready[source]:
+                slot = self.entries[source].index(None)
+                self.entries[source][slot] = offers[source]
+                arriving.add((source, slot))
+                accepted[source] = True
+
+        # grant stage, lowest available entry per source and target port
+        heads = []
+        for source in range(TILES):
+            head = {}
+            for entry, value in enumerate(self.entries[source]):
+                if value is None:
+                    continue
+                if (source, entry) in busy and (source, entry) not in arriving:
+                    continue
+                port = 2 * value[0] + (value[1] >> 1)
+                if port not in head:
+                    head[port] = entry
+            heads.append(head)
+        grants = {}
+        for port in range(PORTS):
+            turn = self.grant_turn[port]
+            for step in range(TILES):
+                source = (turn + step) % TILES
+                if port in heads[source]:
+                    grants[port] = (source, heads[source][port])
+                    self.grant_turn[port] = (source + 1) % TILES
+                    break
+
+        for source, entry in cleared:
+            self.entries[source][entry] = None
+        occupancy = [sum(1 for value in row if value is not None) for row in self.entries]
+        for source in range(TILES):
+            self.input_ready[source] = occupancy[source] < self.capacity
+        self.grants = grants
+        self.selects = selects
+        return delivered, accepted, max(occupancy)
+
+
 def simulate(config):
-    (name, depth, capacity, sends, receives, registered, yields, cycles, warmup, degree, sweeping, seed,
+    (name, kind, depth, capacity, sends, receives, registered, rule, cycles, warmup, degree, sweeping, seed,
      short_reserve) = config
     rng = random.Random(seed)
-    banks = [[Bank(depth, yields, short_reserve) for _ in range(BANKS)] for _ in range(TILES)]
-    queues = [[deque() for _ in range(TILES)] for _ in range(TILES)]
-    occupancy = [0] * TILES
-    input_ready = [True] * TILES
+    banks = [[Bank(depth, rule, short_reserve) for _ in range(BANKS)] for _ in range(TILES)]
+    if kind == "built":
+        crossbar = BuiltCrossbar(capacity)
+    else:
+        crossbar = SingleStageCrossbar(capacity, sends, receives, registered)
     offers = [None] * TILES
-    pointers = [0] * TILES
     arrivals = {}
     pops = [None] * TILES
     stats = {"occupancy": 0, "occupancy_max": 0, "ready_low": 0}
@@ -147,49 +301,25 @@ def simulate(config):
     for t in range(warmup + cycles):
         measuring = t >= warmup
 
-        # allocation: each tile takes up to two updates for different ready
-        # banks, each input sends up to two updates to different tiles
-        sent = [0] * TILES
-        bank_ready = [[b.ready_q for b in banks[j]] for j in range(TILES)]
-        for offset in range(TILES):
-            j = (t + offset) % TILES
-            taken = []
-            for step in range(TILES):
-                i = (pointers[j] + step) % TILES
-                if sent[i] >= sends or not queues[i][j]:
-                    continue
-                bank, row = queues[i][j][0]
-                if not bank_ready[j][bank] or bank in taken:
-                    continue
-                queues[i][j].popleft()
-                occupancy[i] -= 1
-                sent[i] += 1
-                taken.append(bank)
-                arrivals.setdefault(t + 2, []).append((j, bank, row))
-                pointers[j] = (i + 1) % TILES
-                if len(taken) == receives:
-                    break
-
         # one update a tile a cycle into the crossbar, every one improving
-        if not registered:
-            for i in range(TILES):
-                input_ready[i] = occupancy[i] < capacity
         for i in range(TILES):
             if offers[i] is None:
                 vertex = rng.randrange(TILES * BANKS * ROWS)
                 offers[i] = (vertex >> 10, vertex & 3, (vertex >> 2) & 0xFF)
-            if input_ready[i]:
-                j, bank, row = offers[i]
-                queues[i][j].append((bank, row))
-                occupancy[i] += 1
+
+        # crossbar, a send with ready in cycle t reaches the bank in t+2
+        bank_ready = [[b.ready_q for b in banks[j]] for j in range(TILES)]
+        delivered, taken, occupancy = crossbar.cycle(t, bank_ready, offers)
+        if delivered:
+            arrivals.setdefault(t + 2, []).extend(delivered)
+        for i in range(TILES):
+            if taken[i]:
                 offers[i] = None
                 if measuring:
                     accepted += 1
             elif measuring:
                 lost += 1
-        for i in range(TILES):
-            input_ready[i] = occupancy[i] < capacity
-            buffer_max = max(buffer_max, occupancy[i])
+        buffer_max = max(buffer_max, occupancy)
 
         # frontier pops, one tile-wide pop in flight
         for j in range(TILES):
@@ -199,6 +329,7 @@ def simulate(config):
         # banks
         port = [[None] * BANKS for _ in range(TILES)]
         for j, bank, row in arrivals.pop(t, []):
+            assert port[j][bank] is None, "two updates for one bank in one cycle"
             port[j][bank] = row
         for j in range(TILES):
             for b in range(BANKS):
@@ -226,6 +357,8 @@ def main():
     parser.add_argument("--warmup", type=int, default=2000)
     parser.add_argument("--degree", type=int, default=8, help="mean list length, one pop per list")
     parser.add_argument("--no-sweeps", action="store_true")
+    parser.add_argument("--sweep-rule", choices=["built", "plain"], default="built",
+                        help="sweep against write-back rule of the depth rows")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--inject-bug", choices=["short-reserve"],
@@ -235,16 +368,20 @@ def main():
                         help="a rate within this of the goal rounds to it")
     args = parser.parse_args()
     sweeping = not args.no_sweeps
+    rule = args.sweep_rule
 
-    # name, depth, input buffer, sends per input, receives per tile, registered ready, sweep yields
+    # name, crossbar, depth, input buffer, sends per input, receives per tile,
+    # registered input ready, sweep rule
     configs = [
-        ("one register per input, one send, one receive", 8, 1, 1, 1, False, True),
-        ("8-entry queues, one send, one receive", 8, 8, 1, 1, True, True),
-        ("8-entry queues, one send, two receives", 8, 8, 1, 2, True, True),
-        ("two sends, two receives, sweep ahead of writes", 8, 8, 2, 2, True, False),
+        ("one register per input, one send, one receive", "single", 8, 1, 1, 1, False, rule),
+        ("8-entry buffers, one send, one receive", "single", 8, 8, 1, 1, True, rule),
+        ("8-entry buffers, one send, two receives", "single", 8, 8, 1, 2, True, rule),
+        ("8-entry buffers, two sends, two receives", "single", 8, 8, 2, 2, True, rule),
+        ("as built, sweep ahead of write-back", "built", 8, 8, 2, 2, True, "ahead"),
     ]
+    depth_rows = len(configs)
     for depth in range(4, 13):
-        configs.append(("two sends, two receives", depth, 8, 2, 2, True, True))
+        configs.append(("as built", "built", depth, 8, 2, 2, True, rule))
     short_reserve = args.inject_bug == "short-reserve"
     jobs = [config + (args.cycles, args.warmup, args.degree, sweeping, args.seed, short_reserve)
             for config in configs]
@@ -255,21 +392,23 @@ def main():
 
     print("uniform random destinations over 8,192 vertices, %d cycles after %d of warm-up, seed %d"
           % (args.cycles, args.warmup, args.seed))
-    print("every update improves, sweeps %s, one pop per %d updates" % ("running" if sweeping else "off", args.degree))
+    print("every update improves, sweeps %s, one pop per %d updates, %s sweep rule"
+          % ("running" if sweeping else "off", args.degree, rule))
     print()
-    header = "%-48s %5s %8s %6s %6s %6s %6s %5s" % ("crossbar", "depth", "upd/kcyc", "lost", "table", "max",
+    header = "%-46s %5s %8s %6s %6s %6s %6s %5s" % ("crossbar", "depth", "upd/kcyc", "lost", "table", "max",
                                                      "ready0", "buf")
     print(header)
     print("-" * len(header))
     floor = None
-    for (name, depth, capacity, sends, receives, registered, yields), result in zip(configs, results):
-        print("%-48s %5d %8.1f %6d %6.2f %6d %5.1f%% %5d"
+    for index, (config, result) in enumerate(zip(configs, results)):
+        name, depth = config[0], config[2]
+        print("%-46s %5d %8.1f %6d %6.2f %6d %5.1f%% %5d"
               % (name, depth, result["rate"], result["lost"], result["occupancy_mean"], result["occupancy_max"],
                  result["ready_low"], result["buffer_max"]))
         if result["table_full_misses"]:
             print("ERROR: %s depth %d missed on a full table %d times" % (name, depth, result["table_full_misses"]))
             return 1
-        if sends == 2 and yields and floor is None and result["rate"] >= args.goal - args.rounding:
+        if index >= depth_rows and floor is None and result["rate"] >= args.goal - args.rounding:
             floor = depth
     print()
     print("run time %.1f s" % (time.time() - started))
