@@ -134,6 +134,29 @@ Run sequence
 (dropped) and for an edge word on a lane whose tile has no fetch in flight
 (dropped). It stays high until the next accepted START or reset.
 
+Where requests meet
+-------------------
+
+Requests that meet on one vertex, row, queue or port have the outcomes below.
+Seen from the ports, the final distances never depend on the order in which
+updates arrive, and the order of fetch requests among tiles is free.
+
+=========================================== ===================================================
+requests                                    outcome
+=========================================== ===================================================
+two updates for one vertex                  the lower distance wins in any order
+update and pop of one vertex                ordered in the bank, the pop returns every update
+                                            ahead of it, a later improvement queues again
+update and sweep row of one row             ordered in the bank, both see the same bound
+two banks pushing into one queue            one push a cycle, round robin, none lost
+updates while a bank clears                 none are sent, ready is low
+new START while busy                        ignored, ``status_error`` set
+configuration word on lanes 1 to 7          dropped, ``status_error`` set
+edge word with no fetch in flight           dropped, ``status_error`` set
+requests of several tiles on ``req_``       round robin, one beat a cycle, order among
+                                            tiles free, each tile's own order kept
+=========================================== ===================================================
+
 Reset
 -----
 

@@ -343,21 +343,6 @@ A tile's ``req_tready`` is its grant, given only while the skid buffer has
 room, so the engine's ``req_tready`` reaches no further than that buffer.
 During the dump the merge serves the tiles in order, as described above.
 
-Where requests meet
--------------------
-
-=========================================== ===================================================
-requests                                    outcome
-=========================================== ===================================================
-two updates for one vertex                  the lower distance wins in any order
-update and pop of one vertex                ordered in the bank, the pop returns every update
-                                            ahead of it, a later improvement queues again
-update and sweep row of one row             ordered in the bank, both see the same bound
-two banks pushing into one queue            one push a cycle, round robin, none lost
-updates while a bank clears                 none are sent, ready is low
-new START while busy                        ignored, ``status_error`` set
-=========================================== ===================================================
-
 Clocks
 ------
 

@@ -1,0 +1,128 @@
+# Titawin-RLX build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: synth synth-tile synth-engine lint early-tile early-engine ci FORCE
+
+NUM_CORES ?= 4
+PYTHON ?= python3
+
+# Stamps hold a hash of a stage's inputs and are rewritten only when it
+# changes, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ORFS, run from the repository root. DONT_USE_CELLS goes on the command line
+# because the platform's config overwrites it; DFFHQx4 has no scan twin.
+# Synthesis calls do-yosys directly: our script reads the RTL itself, and the
+# stock canonicalize step trips on the tile's parameters once the tile is a
+# Liberty black box.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(ORFS_DONT_USE)"
+ORFS_TILE = $(ORFS) DESIGN_CONFIG=flow/rlx_tile/config.mk WORK_HOME=build/rlx_tile
+ORFS_ENGINE = $(ORFS) DESIGN_CONFIG=flow/rlx_engine/config.mk WORK_HOME=build/rlx_engine
+TILE_RESULTS := build/rlx_tile/results/asap7/rlx_tile/base
+ENGINE_RESULTS := build/rlx_engine/results/asap7/rlx_engine/base
+
+design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+TILE_RTL := $(call design_files,rlx_tile)
+ENGINE_RTL := $(call design_files,rlx_engine)
+
+# SRAM Liberty copies without internal power
+SRAMS := fakeram7_256x34 fakeram7_128x64 fakeregfile_32x46 fakeregfile_128x64
+SRAM_KIT_LIBS := $(SRAMS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib)
+SRAM_LIBS := $(SRAMS:%=build/lib/%.lib)
+
+build/lib/inputs.sha: FORCE
+	$(call stamp,scripts/sram_liberty.py $(SRAM_KIT_LIBS))
+
+$(SRAM_LIBS) &: build/lib/inputs.sha
+	$(PYTHON) scripts/sram_liberty.py --out-dir build/lib $(SRAM_KIT_LIBS)
+
+# Tile synthesis
+TILE_SYNTH_INPUTS := $(TILE_RTL) flow/rlx_tile/config.mk flow/synth.tcl constraints/rlx_tile.sdc $(SRAM_LIBS)
+
+build/rlx_tile/synth.sha: $(SRAM_LIBS) FORCE
+	$(call stamp,$(TILE_SYNTH_INPUTS),"$(ORFS_DONT_USE)" "$$(yosys -V)")
+
+$(TILE_RESULTS)/1_2_yosys.v: build/rlx_tile/synth.sha
+	rm -f $(TILE_RESULTS)/1_2_yosys.* $(TILE_RESULTS)/1_synth.* $(TILE_RESULTS)/clock_period.txt
+	$(ORFS_TILE) do-yosys
+	$(ORFS_TILE) do-1_synth
+
+# Downstream stages depend on this stamp, which changes only with the netlist
+build/rlx_tile/synth.out.sha: $(TILE_RESULTS)/1_2_yosys.v FORCE
+	$(call stamp,$(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_synth.odb)
+
+# Cell count, Vt mix and slack at the slow corner, ideal clocks and no wires
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+build/%/synth_cells.txt: build/%/synth.out.sha
+	$(PYTHON) scripts/cell_count.py --label $* build/$*/results/asap7/$*/base/1_2_yosys.v > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+SYNTH_TIMING_LIBS_rlx_tile = $(SRAM_LIBS)
+SYNTH_TIMING_LIBS_rlx_engine = $(SRAM_LIBS) $(filter %_slow.lib,$(ENGINE_TILE_VIEWS))
+
+build/%/synth_timing.txt: build/%/synth.out.sha $(SRAM_LIBS) constraints/%.sdc
+	SYNTH_LIBS="$(SLOW_LIBS) $(SYNTH_TIMING_LIBS_$*)" SYNTH_NETLIST=build/$*/results/asap7/$*/base/1_2_yosys.v SYNTH_TOP=$* SYNTH_SDC=constraints/$*.sdc \
+		sta -no_init -exit scripts/synth_timing.tcl > $@.new 2>&1
+	mv $@.new $@
+	grep -m 3 -e '^worst slack' -e '^tns' $@
+
+synth-tile: build/rlx_tile/synth_cells.txt build/rlx_tile/synth_timing.txt
+
+# Engine synthesis, with the tile as a black box. The database needs the
+# tile's abstract; until it exists only the netlist is built.
+RLX_TILE_ABSTRACT ?= build/rlx_tile/abstract
+ENGINE_TILE_VIEWS := $(wildcard $(RLX_TILE_ABSTRACT)/rlx_tile.lef $(RLX_TILE_ABSTRACT)/rlx_tile_*.lib)
+ENGINE_SYNTH_DATABASE := $(if $(ENGINE_TILE_VIEWS),do-1_synth)
+ENGINE_SYNTH_INPUTS := $(ENGINE_RTL) flow/rlx_engine/config.mk flow/synth.tcl constraints/rlx_engine.sdc $(SRAM_LIBS) $(ENGINE_TILE_VIEWS)
+
+build/rlx_engine/synth.sha: $(SRAM_LIBS) FORCE
+	$(call stamp,$(ENGINE_SYNTH_INPUTS),"$(ORFS_DONT_USE)" "$$(yosys -V)")
+
+$(ENGINE_RESULTS)/1_2_yosys.v: build/rlx_engine/synth.sha
+	rm -f $(ENGINE_RESULTS)/1_2_yosys.* $(ENGINE_RESULTS)/1_synth.* $(ENGINE_RESULTS)/clock_period.txt
+	$(ORFS_ENGINE) do-yosys $(ENGINE_SYNTH_DATABASE)
+
+build/rlx_engine/synth.out.sha: $(ENGINE_RESULTS)/1_2_yosys.v FORCE
+	$(call stamp,$(ENGINE_RESULTS)/1_2_yosys.v)
+
+synth-engine: build/rlx_engine/synth_cells.txt build/rlx_engine/synth_timing.txt
+
+synth: synth-tile synth-engine
+
+# RTL lint, kit cells and macros from the simulation models
+lint:
+	@mkdir -p build/lint
+	verilator --lint-only -Wall -Wno-fatal --top-module rlx_engine $(ENGINE_RTL) $(wildcard tb/models/*.v) 2>&1 | tee build/lint/verilator.log
+	@! grep -q '^%Error' build/lint/verilator.log
+
+# Constraints and taps before routing: the tile on its placed database, the
+# engine on its synthesized netlist
+early-tile: $(SRAM_LIBS) build/rlx_tile/3_place.odb
+	signoff run signoff/rlx_tile.toml --early build/rlx_tile/3_place.odb -j $(NUM_CORES) --out build/signoff/rlx_tile.early
+
+early-engine: $(SRAM_LIBS) build/rlx_engine/synth.out.sha
+	signoff run signoff/rlx_engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out build/signoff/rlx_engine.early
+
+# CI: sources, bench and mutants of both levels, the tile through placement
+# with its floorplan check, and the constraints of both levels
+.PHONY: ci-function
+ci-function: $(SRAM_LIBS)
+	signoff run signoff/rlx_tile.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/rlx_tile.ci
+	signoff run signoff/rlx_engine.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/rlx_engine.ci
+
+ci: ci-function early-tile early-engine check-floorplan-tile
+
+# Testbench, protocol models, floorplan and placement
+include mk/bench.mk
+include mk/model.mk
+include flow/pnr.mk

@@ -1,0 +1,82 @@
+# rlx_engine sign-off configuration
+include = "signoff/rlx_engine.limits.toml"
+design = "designs/rlx_engine.json"
+
+[vars]
+tile_views = "build/rlx_tile/abstract"
+tile_typical = "build/rlx_tile/abstract/rlx_tile_typ.lib"
+
+[files]
+synth = "build/rlx_engine/results/asap7/rlx_engine/base/1_2_yosys.v"
+odb = "build/rlx_engine/final.odb"
+gds = "build/rlx_engine/final.gds"
+
+# Modes, one SDC; signoff sets SIGNOFF_MODE to the mode's name
+[[mode]]
+name = "func"
+sdc = ["constraints/rlx_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rlx_engine.sdc"]
+
+# Scan ports in functional mode: 20% of their chain's clock, as in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+# Hardened tile, placed eight times. Its power at this level is that of its
+# own sign-off run (the default for a hardened block), SRAMs included.
+[[macro]]
+name = "rlx_tile"
+lef = "$tile_views/rlx_tile.lef"
+gds = "build/rlx_tile/final.gds"
+lib = { slow = "$tile_views/rlx_tile_slow.lib", typical = "$tile_typical", fast = "$tile_views/rlx_tile_fast.lib" }
+
+# SRAMs inside the tile
+[[macro]]
+name = "fakeram7_256x34"
+lib = { slow = "build/lib/fakeram7_256x34.lib", typical = "build/lib/fakeram7_256x34.lib", fast = "build/lib/fakeram7_256x34.lib" }
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lib = { slow = "build/lib/fakeram7_128x64.lib", typical = "build/lib/fakeram7_128x64.lib", fast = "build/lib/fakeram7_128x64.lib" }
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lib = { slow = "build/lib/fakeregfile_32x46.lib", typical = "build/lib/fakeregfile_32x46.lib", fast = "build/lib/fakeregfile_32x46.lib" }
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { slow = "build/lib/fakeregfile_128x64.lib", typical = "build/lib/fakeregfile_128x64.lib", fast = "build/lib/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the engine's own chains stitched after placement; the RTL ties their scan_out bits low"
+
+# Reset and its release
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside reset pin, synchronized by two flops in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "outside reset pin, synchronized by two flops in each clock domain; shift mode has its own entry"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.u_core_sync.stage2"]
+reason = "core_clk reset release into a two-flop synchronizer on noc_clk, so noc_clk leaves reset last"
