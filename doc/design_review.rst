@@ -60,7 +60,9 @@ D2, R7 and S6, this table does not record their results.
      - high
      - The bound is formed and compared in 33 bits. DELTA 0 is refused with
        ``status_error``. The reference model saturates the same way.
-     - reference model saturating cases, ``delta``, ``errors``
+     - reference model saturating cases, ``delta`` (DELTA 1 and 0),
+       ``random`` (DELTA 2^31 on odd seeds), ``rerun`` (DELTA 2^32-1),
+       ``errors``
    * - R5
      - Tile and engine each had the whole 3% IR limit, but their drops add,
        so a cell could see nearly 6%.

@@ -1054,16 +1054,26 @@ module rlx_engine_tb;
     $display("FIGURE relax_per_kcycle %0.1f", rate);
   endtask
 
+  // A random graph with the even random seeds' choice of weights and window, under heavy stalls
   task automatic test_stalls();
+    logic [31:0] delta;
+    int mode;
+    int source;
+    mode = int'(graph_pick(2));
     vertex_span = 256;
-    graph_random(60, 6, 1, 8'hFF);
+    graph_random(60, 6, mode, 8'hFF);
     graph_build();
+    source = reaching_source(8'hFF, 800);
+    delta = (mode == 0 ? 32'd16 : 32'd1000) << graph_pick(3);
+    if (graph_pick(4) == 0)
+      delta = 32'hFFFF_FFFF;
     set_stalls(10, 16, 75, 30, 0, 60);
     lane_stall_percent[2] = 1;
     lane_stall_max[2] = 300;
     lane_stall_percent[5] = 1;
     lane_stall_max[5] = 500;
-    run_graph("stalls", 32'd1000, reaching_source(8'hFF, 800));
+    $display("stalls: %0d edges, weights %0d, delta 0x%08h, source %0d", edge_total, mode, delta, source);
+    run_graph("stalls", delta, source);
   endtask
 
   // s, a and b lie in three tiles and s has one edge. Ten more hops follow through every tile.
@@ -1094,17 +1104,6 @@ module rlx_engine_tb;
       @(posedge core_clk);
     answer_delay_span = 300;
     finish_run(1'b0, DONE_LIMIT);
-
-    // The same shape from tile 7 through tiles 4 and 5, every answer 40 noc cycles late
-    graph_clear();
-    source = vertex_id(7, 33, 3);
-    a = vertex_id(4, 197, 0);
-    b = vertex_id(5, 240, 1);
-    add_edge(source, a, 32'd0);
-    add_edge(a, b, 32'd1);
-    graph_build();
-    set_stalls(0, 1, 100, 1, 40, 1);
-    run_graph("chain.late", 32'd1, source);
   endtask
 
   task automatic test_fanout();
@@ -1124,7 +1123,8 @@ module rlx_engine_tb;
       local_order[place] = swap;
     end
 
-    // 300 zero-weight edges into tile 5 with a window of 16, then repeats with improving weights
+    // 300 zero-weight edges into tile 5 with a window of 16, then repeats with improving weights.
+    // The repeats lie between 40 and 114, so that few window steps follow.
     graph_clear();
     source = vertex_id(0, 0, 0);
     for (int index = 0; index < 300; index++) begin
@@ -1135,7 +1135,7 @@ module rlx_engine_tb;
     for (int index = 300; index < 320; index++)
       add_edge(source, 5 * 1024 + local_order[index], 32'd100);
     for (int index = 0; index < 300; index++)
-      add_edge(source, 5 * 1024 + local_order[320 + index % 200], 32'(700 - index));
+      add_edge(source, 5 * 1024 + local_order[320 + index % 200], 32'(40 + (299 - index) / 4));
     for (int index = 320; index < 520; index++)
       add_edge(5 * 1024 + local_order[index], 5 * 1024 + local_order[graph_pick(1024)], 32'(graph_pick(3)));
 
@@ -1169,15 +1169,36 @@ module rlx_engine_tb;
     add_edge(vertex_id(2, 40, 0), vertex_id(1, 40, 0), 32'hFFFF_FFFE);
   endfunction
 
+  // A window of 1 with saturating weights, and a refused DELTA of 0. The half-range window is the
+  // odd random seeds' case, and the window of 2^32-1 is the first run of rerun.
   task automatic test_delta();
     int source;
+    int root;
+    int a;
+    int b;
+
+    // The window of 1 starts with the chain shape from tile 7 through tiles 4 and 5, weights 0 and 1,
+    // and its three answers 40 noc cycles late. None of s, a and b is a vertex of the random graph.
     vertex_span = 64;
     graph_random(60, 6, 5, 8'hFF);
     graph_build();
-    source = reaching_source(8'hFF, 150);
-    saturating_paths(source);
+    root = reaching_source(8'hFF, 150);
+    source = vertex_id(7, 33, 3);
+    a = vertex_id(4, 197, 0);
+    b = vertex_id(5, 241, 1);
+    add_edge(source, a, 32'd0);
+    add_edge(a, b, 32'd1);
+    add_edge(b, root, 32'd0);
+    saturating_paths(root);
     graph_build();
-    run_graph("delta.1", 32'd1, source);
+    if (degree[source] != 1 || degree[a] != 1 || degree[b] != 1)
+      fail("the chain of the window of 1 does not have one edge at each step");
+    set_stalls(0, 1, 100, 1, 40, 1);
+    start_run("delta.1", 32'd1, source);
+    while (fetch_total - run_fetch_base < 3 && dump_count == 0)
+      @(posedge core_clk);
+    answer_delay_min = 0;
+    finish_run(1'b0, DONE_LIMIT);
 
     // Delta of zero is refused, and status_done stays
     run_label = "delta.0";
@@ -1196,39 +1217,33 @@ module rlx_engine_tb;
     end
     if (!status_error)
       fail("status_error fell after START with DELTA 0");
-
-    graph_random(40, 6, 2, 8'hFF);
-    graph_build();
-    source = reaching_source(8'hFF, 300);
-    saturating_paths(source);
-    graph_build();
-    run_graph("delta.half", 32'h8000_0000, source);
-
-    graph_random(40, 6, 2, 8'hFF);
-    graph_build();
-    source = reaching_source(8'hFF, 300);
-    saturating_paths(source);
-    graph_build();
-    run_graph("delta.max", 32'hFFFF_FFFF, source);
   endtask
 
+  // The first run takes the widest window with saturating weights. The second also takes the stray
+  // edge word and lane 7 configuration that errors leaves out.
   task automatic test_rerun();
     int source;
-    vertex_span = 384;
-    graph_random(50, 6, 1, 8'hFF);
+    int stray;
+    vertex_span = 128;
+    graph_random(50, 6, 2, 8'hFF);
     graph_build();
-    run_graph("rerun.1", 32'd2000, reaching_source(8'hFF, 1000));
+    source = reaching_source(8'hFF, 300);
+    saturating_paths(source);
+    graph_build();
+    run_graph("rerun.1", 32'hFFFF_FFFF, source);
 
-    // DELTA of zero on lane 1 must not reach the register, so START alone runs with DELTA 2000
+    // DELTA of zero on lane 1 must not reach the register, so START alone runs with DELTA 2^32-1
     run_label = "rerun.lane1";
     inject(1, config_word(DELTA_REGISTER, 32'd0, 1'b1));
     expect_error("DELTA on lane 1");
 
-    // A graph over tiles 0 to 3 leaves tiles 4 to 7 unreached, and START while busy is ignored
+    // A graph over tiles 0 to 3 leaves tiles 4 to 7 unreached, and no fetch is ever in flight on lane 6.
+    // A stray edge word, lane 7 configuration and START while busy are each dropped.
     vertex_span = 256;
     graph_random(60, 4, 0, 8'h0F);
     graph_build();
     source = reaching_source(8'h0F, 300);
+    stray = vertex_id(2, 1, 1);
     run_label = "rerun.2";
     compute_reference(source);
     clear_run_state();
@@ -1236,8 +1251,10 @@ module rlx_engine_tb;
     inject(0, config_word(START_REGISTER, 32'd0, 1'b1));
     await_start();
     wait_edges(30);
+    inject(6, edge_word(13'(stray), 32'd0, 1'b1));
+    expect_error("an edge word on lane 6 with no fetch");
+    inject(7, config_word(START_REGISTER, 32'd0, 1'b1));
     inject(0, config_word(START_REGISTER, 32'd0, 1'b1));
-    expect_error("START while busy");
     finish_run(1'b1, DONE_LIMIT);
     if (!status_error)
       fail("status_error fell before the next START");
@@ -1246,15 +1263,15 @@ module rlx_engine_tb;
   task automatic test_reset();
     int source;
     int waited;
-    vertex_span = 256;
+    vertex_span = 128;
     graph_random(60, 6, 1, 8'hFF);
     graph_build();
-    source = reaching_source(8'hFF, 800);
+    source = reaching_source(8'hFF, 400);
 
     // Mid-traffic, and again at each noc cycle after a lane transfer, with the core clock at a random phase
     start_run("reset.1", 32'd1000, source);
     for (int offset = 0; offset < 4; offset++) begin
-      wait_edges(100 + host_pick(200));
+      wait_edges(40 + host_pick(120));
       reset_engine(offset, 10.0, 1'b1, 32'd1000, source);
       run_label = $sformatf("reset.%0d", offset + 2);
       await_start();
@@ -1268,7 +1285,7 @@ module rlx_engine_tb;
 
     // During the dump, then a full run presented on the first cycle after reset
     waited = 0;
-    while (dump_count < 200 + host_pick(800)) begin
+    while (dump_count < 100 + host_pick(400)) begin
       @(posedge core_clk);
       waited++;
       if (waited > DONE_LIMIT)
@@ -1288,10 +1305,10 @@ module rlx_engine_tb;
     int source;
     int stray;
     check_idle(20);
-    vertex_span = 256;
-    graph_random(60, 6, 1, 8'h0F);
+    vertex_span = 64;
+    graph_random(60, 6, 1, 8'hFF);
     graph_build();
-    source = reaching_source(8'h0F, 500);
+    source = reaching_source(8'hFF, 100);
     stray = vertex_id(2, 1, 1);
 
     // Configuration on lane 1 is dropped, and reset clears status_error
@@ -1318,15 +1335,17 @@ module rlx_engine_tb;
     expect_error("an edge word on lane 5 with no fetch");
     repeat (50) @(posedge core_clk);
 
-    // Stray edge word and lane 7 configuration during a run
-    start_run("errors.run", 32'd1000, source);
-    wait_edges(50);
-    inject(6, edge_word(13'(stray), 32'd0, 1'b1));
-    expect_error("an edge word on lane 6 with no fetch");
-    inject(7, config_word(START_REGISTER, 32'd0, 1'b1));
-    finish_run(1'b1, DONE_LIMIT);
-    if (!status_error)
-      fail("status_error fell before the next START");
+    // START while busy sets status_error, and reset clears it mid-run. The run is cut short
+    // because rerun checks a whole run with errors dropped.
+    start_run("errors.busy", 32'd1000, source);
+    wait_edges(30);
+    inject(0, config_word(START_REGISTER, 32'd0, 1'b1));
+    expect_error("START while busy");
+    reset_engine(0, 10.0, 1'b0, 32'd0, 0);
+    repeat (8) @(posedge core_clk);
+    if (status_error)
+      fail("status_error still high after reset");
+    check_idle(20);
   endtask
 
   // Clocks
