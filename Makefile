@@ -110,7 +110,7 @@ lint:
 early-tile: $(SRAM_LIBS) build/rlx_tile/3_place.odb
 	signoff run signoff/rlx_tile.toml --early build/rlx_tile/3_place.odb -j $(NUM_CORES) --out build/signoff/rlx_tile.early
 
-early-engine: $(SRAM_LIBS) build/rlx_engine/synth.out.sha
+early-engine: $(SRAM_LIBS) build/rlx_engine/synth.out.sha $(foreach view,lef _slow.lib _typ.lib _fast.lib,$(RLX_TILE_ABSTRACT)/rlx_tile$(if $(filter lef,$(view)),.lef,$(view)))
 	signoff run signoff/rlx_engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out build/signoff/rlx_engine.early
 
 # CI: sources, bench and mutants of both levels, the tile through placement
@@ -126,3 +126,4 @@ ci: ci-function early-tile early-engine check-floorplan-tile
 include mk/bench.mk
 include mk/model.mk
 include flow/pnr.mk
+include flow/route.mk

@@ -1,0 +1,82 @@
+Titawin-RLX integration notes
+=============================
+
+The engine is delivered as one hard block, ``rlx_engine``, with its eight
+``rlx_tile`` copies inside. Chip integration places it beside the HBM
+controller on its east side and connects the edge lanes, the request/result
+stream, status, clocks, reset and scan. The ports and their behaviour are given
+in *Titawin-RLX interface*, and the design in *Titawin-RLX specification*.
+
+Views
+-----
+
+``make`` builds every view under ``build/``. The views that integration
+reads are listed below, with the stage that writes them. Routed views are not
+built yet, so the engine's views are still those of the placed design.
+
+============ ===================================== =========================
+view         file                                  stage
+============ ===================================== =========================
+netlist      ``build/rlx_engine/results/.../1_2_yosys.v``  synthesis
+placed DB    ``build/rlx_engine/3_place.odb``      ``make place-engine``
+tile LEF     ``build/rlx_tile/abstract/rlx_tile.lef``        ``make abstract-tile``
+tile timing  ``build/rlx_tile/abstract/rlx_tile_*.lib``      ``make abstract-tile``
+SDC          ``constraints/rlx_engine.sdc``        committed
+============ ===================================== =========================
+
+Clocks and reset
+----------------
+
+``core_clk`` (1.111 ns) and ``noc_clk`` (1.000 ns) are asynchronous to each
+other and need no phase relation. Both enter on the north edge. The only
+crossings inside are the eight edge buffers and the reset synchronizers, so
+the integrator's own timing can treat the two clocks as unrelated.
+
+``rst_n`` is asynchronous and active low, and it must stay low for at least
+10 ns. The engine synchronizes it in each domain and releases the lane side
+last, so ``edge_tready`` rises only once the whole engine is out of reset.
+
+Pins and edges
+--------------
+
+The edge lanes (``edge_*``) enter on the south edge on M7, each lane below
+its own tile. The request/result stream (``req_*``) is on the west edge. Status,
+clocks, reset and scan are on the north edge. No pin is on the east edge, so
+the B0 revision can give up its east strip to the HBM controller.
+
+Timing budgets
+--------------
+
+The engine keeps the budgets below at its ports, counted from the mean clock
+arrival at its registers. The integrator's logic must fit in the rest of the
+period.
+
+=============== ============ ===================================
+ports           clock        delay outside the engine
+=============== ============ ===================================
+``edge_*`` in   ``noc_clk``  450 ps
+``edge_tready`` ``noc_clk``  450 ps
+``req_*`` out   ``core_clk`` 500 ps
+``req_tready``  ``core_clk`` 500 ps
+``status_*``    ``core_clk`` 450 ps
+scan            shift        20% of 10 ns
+=============== ============ ===================================
+
+Power
+-----
+
+Signals use M1 to M7. The engine grid is on M8 and M9, and the chip's grid
+or bumps connect to its M9 straps. The static IR drop inside the engine is
+held to 2% of the supply from M9 down to the tiles' M6 supply pins, and to 1%
+inside each tile, so the chip grid above M9 must hold its own drop within what
+the chip's budget leaves. Power figures count each SRAM at 1.2 mW and are
+estimates until routed sign-off.
+
+Scan
+----
+
+The engine has eleven chains (``scan_in[10:0]``, ``scan_out[10:0]``): one
+``core_clk`` chain per tile, one for the top's own ``core_clk`` registers, one
+``noc_clk`` chain through the eight tiles, and one for the top's ``noc_clk``
+registers. ``scan_en`` selects shift. Both clocks run at 10 ns in shift mode.
+Every clock gate is transparent while ``scan_en`` is high.

@@ -1,0 +1,61 @@
+# Abstract of a placed level: one timing view a session (RLX_CORNER), and the LEF with the SS view
+
+source flow/setup.tcl
+set corner $::env(RLX_CORNER)
+read_db $build/3_place.odb
+set block [ord::get_db_block]
+read_libraries $corner
+
+# write_timing_model would count an input's driving cell into every arc
+# and so hide hold at the top, so the views come from the SDC without them.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+set_parasitics
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set abstract $build/abstract
+file mkdir $abstract
+set view [dict get {SS slow TT typ FF fast} $corner]
+write_timing_model -library_name ${design}_$view -cell_name $design $abstract/${design}_$view.lib
+puts "wrote $abstract/${design}_$view.lib"
+
+if {$corner ne "SS"} {
+  return
+}
+
+# The placed level has no signal wires yet. The LEF blocks what its own
+# routing will take: M1 to M5 whole, but for a strip at the pin edges, and
+# M6 except the bands left to the top.
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set pin_strip [microns 0.3]
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+foreach layer {M1 M2 M3} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+odb::dbObstruction_create $block [$tech findLayer $pin_layer_side] \
+  [expr {[$die xMin] + $pin_strip}] [$die yMin] [expr {[$die xMax] - $pin_strip}] [$die yMax]
+odb::dbObstruction_create $block [$tech findLayer $pin_layer_north] \
+  [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] - $pin_strip}]
+set band_low [expr {$m6_strap_offset + ($m6_strap_width + $m6_strap_pitch / 2.0) / 2.0 - $m6_band_height / 2.0}]
+set blocked_low 0.0
+set top [ord::dbu_to_microns [$die yMax]]
+while {$blocked_low < $top} {
+  set blocked_high [expr {$band_low + $m6_band_height <= $top ? $band_low : $top}]
+  if {$blocked_high > $blocked_low} {
+    odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] [microns $blocked_low] [$die xMax] [microns $blocked_high]
+  }
+  set blocked_low [expr {$band_low + $m6_band_height}]
+  set band_low [expr {$band_low + $m6_strap_pitch / 2.0}]
+}
+write_abstract_lef $abstract/$design.lef
+puts "wrote $abstract/$design.lef"

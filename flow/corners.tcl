@@ -1,0 +1,68 @@
+# SS and FF in one session, for the stages after placement
+
+# read_libraries in flow/setup.tcl reads one corner without -corner, which
+# with two corners defined would put every file in both. It runs here with
+# read_liberty bound to the corner, so the file list stays in one place.
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  rename ::read_liberty ::read_liberty_every_corner
+  foreach corner $corners {
+    proc ::read_liberty {path} "::read_liberty_every_corner -corner $corner \$path"
+    read_libraries $corner
+  }
+  rename ::read_liberty {}
+  rename ::read_liberty_every_corner ::read_liberty
+}
+
+# Worst slack and total negative slack of one clock at one corner
+proc clock_slack {clock corner delay} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -path_group $clock \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  if {$worst eq ""} {
+    error "clock_slack: no $delay path of $clock at $corner"
+  }
+  return [list $worst $total $failing]
+}
+
+# One line a clock and check, setup at SS and hold at both corners
+proc report_stage_slack {report} {
+  foreach clock {core_clk noc_clk} {
+    foreach {check delay corner} {setup max SS hold min FF hold min SS} {
+      lassign [clock_slack $clock $corner $delay] worst total failing
+      puts $report [format "%-6s %-8s %s  wns %7.1f ps  tns %9.1f ps  failing %d" $check $clock $corner $worst $total $failing]
+    }
+  }
+}
+
+# Clock arrival at the registers, macros and clock gates left out, as the
+# port budgets count it (the SDC has sourced /opt/signoff/sdc.tcl)
+proc report_register_arrival {report} {
+  set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {clock pins} $arrivals {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {$time * 1e12}]
+      }
+    }
+    dict for {corner values} $times {
+      set sorted [lsort -real $values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $report [format "arrival %-8s %s  registers %d  min %.1f  mean %.1f  max %.1f  spread %.1f ps" $clock $corner \
+        [llength $values] [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    }
+  }
+}

@@ -1,0 +1,198 @@
+# Clock trees, timing repair on the built trees and legal placement
+
+source flow/setup.tcl
+source flow/corners.tcl
+read_db $build/3_place.odb
+set block [ord::get_db_block]
+read_corner_libraries {SS FF}
+read_sdc $sdc
+set_parasitics
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# SRAM clock pins off the clock nets
+# The tree builder puts macro clock pins on a tree of their own, which
+# clocked the SRAMs well before their registers and cost hold buffers. The
+# pins are taken off here and hung on the register tree below.
+set clock_nets {}
+foreach port [get_ports {core_clk noc_clk}] {
+  lappend clock_nets [[$block findBTerm [get_name $port]] getNet]
+}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch -exact $clock_nets $net] >= 0} {
+      lappend macro_clock_pins $iterm $net
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [expr {[llength $macro_clock_pins] / 2}] SRAM clock pins taken off the clock nets"
+
+# Register trees
+# No dummy loads: with two corners loaded the tree builder finds no
+# physical master for its dummy inverter and stops (CTS-0118).
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
+  -dont_use_dummy_load
+
+# Leaf nets of a tree: below its root through tree buffers only, so a net
+# behind a clock gate is never chosen
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set register_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] && ![$master isBlock]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$iterm isClocked]} {
+        incr register_loads
+      }
+    }
+    if {$register_loads > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Each SRAM clock pin joins the nearest leaf of its own clock's tree
+foreach {iterm root} $macro_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets $root] {
+    set driver [net_driver $leaf]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# Constraints again on the built trees: port budgets now count from the
+# registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+set report [open $reports/4_cts_pre_repair.rpt w]
+report_stage_slack $report
+close $report
+
+# Setup at SS, with margin for routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+
+# Useful skew at clock gates. A gate sits at the top of its own branch, so
+# its clock arrives about 120 ps before the registers' mean, which the port
+# budgets count from; the window bound into the banks' gates misses by that.
+# A buffer ahead of a failing gate's clock pin moves the gate and its
+# registers later, and repair then settles the paths out of them.
+set skew_buffer BUFx4_ASAP7_75t_L
+set skew_count 0
+for {set round 1} {$round <= 2} {incr round} {
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set inst [get_cells -of_objects [get_property $path endpoint]]
+    if {[string match ICG* [get_property $inst ref_name]] && [lsearch -exact $gates $inst] < 0} {
+      lappend gates $inst
+    }
+  }
+  if {![llength $gates]} {
+    break
+  }
+  foreach gate $gates {
+    set name [get_full_name $gate]
+    set box [[sta::sta_to_db_inst $gate] getBBox]
+    insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name skew_[incr skew_count]
+    puts "cts: round $round, $skew_buffer ahead of $name/CLK"
+  }
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+}
+
+# Hold at FF and SS. scan_en is freed meanwhile, so that the shift paths
+# into every SI pin are repaired too; with no input delay in the functional
+# mode it starts no path of its own.
+set hold_margin 12
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 $scan_enable
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+stage_done $build/4_cts.odb
+
+# Stage report
+estimate_parasitics -placement
+set report [open $reports/4_cts.rpt w]
+report_stage_slack $report
+unset_case_analysis $scan_enable
+lassign [clock_slack core_clk FF min] worst
+puts $report [format "hold   core_clk FF  wns %7.1f ps  with scan_en free" $worst]
+set_case_analysis 0 $scan_enable
+report_register_arrival $report
+foreach corner {SS FF} {
+  sta::redirect_string_begin
+  report_clock_skew -setup -scenes $corner -digits 1
+  report_clock_latency -scenes $corner -digits 1
+  puts $report "corner $corner\n[sta::redirect_string_end]"
+  foreach clock {core_clk noc_clk} {
+    puts $report [format "mean_arrival %s %s %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+set counts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach {kind pattern} {tree clkbuf* hold hold* setup rebuffer*} {
+    if {[string match $pattern $name]} {
+      dict incr counts $kind
+    }
+  }
+}
+puts $report "inserted cells $counts"
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
+exec cat $reports/4_cts.rpt >@ stdout

@@ -1,0 +1,77 @@
+# rlx_tile physical settings by stage
+
+# Inputs
+set design rlx_tile
+set netlist [expr {[info exists ::env(RLX_NETLIST)] ? $::env(RLX_NETLIST) : "build/rlx_tile/results/asap7/rlx_tile/base/1_synth.v"}]
+set sdc [expr {[info exists ::env(RLX_SDC)] ? $::env(RLX_SDC) : "constraints/rlx_tile.sdc"}]
+set level_lefs {}
+set level_libs {SS {} TT {} FF {}}
+
+# Floorplan
+set target_utilization 0.51
+set aspect_ratio 1.8
+# Cell area expected from repair and the clock tree, over the scan netlist
+set repair_growth 0.10
+# East strip that B0 removes: no macro, halo or north pin in it
+set b0_strip_fraction 0.05
+set macro_halo 1.5
+# Between the pins of a facing bank pair: both banks' pipelines and tables
+set bank_channel 16.0
+# Macro orientations by instance: pins face the logic they serve
+set macro_orientations {
+  frontier/queue_0/*  MY
+  frontier/queue_1/*  R0
+  bank?0?.unit/*      MY
+  bank?1?.unit/*      R0
+  bank?2?.unit/*      MY
+  bank?3?.unit/*      R0
+  edge_buffer/*       R0
+  fetch/*             MY
+}
+# Port sides, west to east along the north edge
+set north_groups {
+  {cfg_tdata* cfg_tvalid cfg_error}
+  {window_*}
+  {upd_in_*}
+  {core_clk core_rst_n scan_en scan_in* scan_out* noc_rst_n noc_clk cfg_tile_id*}
+  {edge_*}
+  {req_*}
+  {upd_out_*}
+}
+set west_ports {min_in_*}
+set east_ports {min_out_*}
+set pin_layer_north M5
+set pin_layer_side M4
+set pin_size_north {0.024 0.24}
+set pin_size_side {0.24 0.024}
+set tap_distance 25
+
+# Power grid
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+# M6 straps at half-pitch interleave, so a mirrored copy keeps the engine's
+# M8 pattern; the bands between them stay free for the top
+set m6_strap_width 0.288
+set m6_strap_pitch 16.2
+set m6_strap_offset 1.341
+set m6_band_height 2.7
+
+# Scan
+set scan_chains {0 core_clk 1 noc_clk}
+set sync_first_stage_pattern {*sync*stage1*}
+
+# Placement
+set place_density 0.62
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Supply straps that pins on the same layer must miss: layer, offset, pitch, span
+set strap_keepouts [list M5 $m5_strap_offset $m5_strap_pitch [expr {2 * $m5_strap_width + $m5_strap_spacing}]]
+
+# Limits held by scripts/check_floorplan.tcl
+set check_utilization {45 57}
+set check_aspect_ratio {1.6 2.0}
+set check_m6_free_fraction {0.30 0.37}

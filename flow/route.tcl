@@ -1,0 +1,83 @@
+# Global route with repair, antenna check and detailed route
+
+source flow/setup.tcl
+source flow/corners.tcl
+
+# RLX_ROUTE_FROM=detail starts again from the saved global routes
+set from_global [expr {[info exists ::env(RLX_ROUTE_FROM)] && $::env(RLX_ROUTE_FROM) eq "detail"}]
+read_db [expr {$from_global ? "$build/5_1_grt.odb" : "$build/4_cts.odb"}]
+set block [ord::get_db_block]
+read_corner_libraries {SS FF}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_parasitics
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set reports $build/reports
+file mkdir $reports
+set scan_enable [get_ports scan_en]
+
+# Routing layers. The M6 bands kept for the top are obstructions in the
+# database, so the router sees them without a setting here.
+set clock_min_layer M4
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+# The platform's 0.25 left overflow between the central macros after 30
+# rerouting rounds (average use 30%); 0.10 reached none
+set route_adjustment 0.10
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+if {!$from_global} {
+  # Global route: stops on any overflow left
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+  # Timing on global-route parasitics
+  estimate_parasitics -global_routing
+  set report [open $reports/5_1_grt_pre_repair.rpt w]
+  report_stage_slack $report
+  close $report
+
+  # Repair where routing moved the figures: setup at SS, hold at FF with
+  # scan_en free as in flow/cts.tcl
+  set hold_margin 12
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+  unset_case_analysis $scan_enable
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 $scan_enable
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  set report [open $reports/5_1_grt.rpt w]
+  report_stage_slack $report
+  close $report
+  exec cat $reports/5_1_grt.rpt >@ stdout
+
+  # Antennas on the global routes. ASAP7's technology LEF has no antenna
+  # rules and the kit no diode, so only jumpers could be used here.
+  if {[check_antennas -report_file $reports/5_1_grt_antennas.rpt]} {
+    repair_antennas -jumper_only -iterations 3
+    check_placement -verbose
+  }
+  stage_done $build/5_1_grt.odb
+}
+
+# Detailed route
+set route_log $reports/5_2_route_drc.rpt
+detailed_route -output_drc $route_log -drc_report_iter_step 5 -verbose 1
+
+# Antennas on the routed wires
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/5_2_route_antennas.rpt] && $antenna_rounds < 3} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $route_log -verbose 1
+  incr antenna_rounds
+}
+if {![design_is_routed]} {
+  error "route: unrouted nets left"
+}
+
+stage_done $build/5_route.odb
+write_def $build/5_route.def
