@@ -113,12 +113,12 @@ early-tile: $(SRAM_LIBS) build/rlx_tile/3_place.odb
 early-engine: $(SRAM_LIBS) build/rlx_engine/synth.out.sha $(foreach view,lef _slow.lib _typ.lib _fast.lib,$(RLX_TILE_ABSTRACT)/rlx_tile$(if $(filter lef,$(view)),.lef,$(view)))
 	signoff run signoff/rlx_engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out build/signoff/rlx_engine.early
 
-# CI: sources, bench and mutants of both levels, the tile through placement
+# CI: sources, bench, coverage and mutants of both levels, the tile through placement
 # with its floorplan check, and the constraints of both levels
 .PHONY: ci-function
 ci-function: $(SRAM_LIBS)
-	signoff run signoff/rlx_tile.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/rlx_tile.ci
-	signoff run signoff/rlx_engine.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/rlx_engine.ci
+	signoff run signoff/rlx_tile.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/rlx_tile.ci
+	signoff run signoff/rlx_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/rlx_engine.ci
 
 ci: ci-function early-tile early-engine check-floorplan-tile
 

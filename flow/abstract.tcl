@@ -25,7 +25,7 @@ write_timing_model -library_name ${design}_$view -cell_name $design $abstract/${
 puts "wrote $abstract/${design}_$view.lib"
 
 if {$corner ne "SS"} {
-  return
+  exit 0
 }
 
 # The placed level has no signal wires yet. The LEF blocks what its own
