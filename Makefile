@@ -116,9 +116,10 @@ early-engine: $(SRAM_LIBS) build/rlx_engine/synth.out.sha $(foreach view,lef _sl
 # CI: sources, bench, coverage and mutants of both levels, the tile through placement
 # with its floorplan check, and the constraints of both levels
 .PHONY: ci-function
+SIGNOFF_CORES ?= 8
 ci-function: $(SRAM_LIBS)
-	signoff run signoff/rlx_tile.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/rlx_tile.ci
-	signoff run signoff/rlx_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/rlx_engine.ci
+	signoff run signoff/rlx_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/rlx_tile.ci
+	signoff run signoff/rlx_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/rlx_engine.ci
 
 ci: ci-function early-tile early-engine check-floorplan-tile
 

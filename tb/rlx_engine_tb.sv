@@ -10,6 +10,9 @@ module rlx_engine_tb;
   localparam int INJECT_DEPTH = 64;
   localparam int REPORT_LIMIT = 12;
   localparam int DONE_LIMIT = 60000;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int QUIET_CYCLES = 32;
+  localparam real RATE_GOAL = 8000.0;
   localparam logic [31:0] INFINITY = 32'hFFFF_FFFF;
   localparam logic [31:0] SATURATED = 32'hFFFF_FFFE;
   localparam logic [3:0] DELTA_REGISTER = 4'd0;
@@ -114,6 +117,7 @@ module rlx_engine_tb;
   int ready_burst_max = 1;
   int ready_hold = 0;
   logic ready_value = 1'b1;
+  bit ready_alternate = 1'b0;
   bit host_reset = 1'b1;
 
   // Counters
@@ -124,6 +128,7 @@ module rlx_engine_tb;
   longint start_words = 0;
   longint fetch_total = 0;
   longint last_fetch_cycle = 0;
+  longint last_edge_cycle = 0;
   int reset_count = 0;
   int reset_noc_edges = 0;
   int reset_core_edges = 0;
@@ -134,6 +139,7 @@ module rlx_engine_tb;
   logic [31:0] dumped [VERTICES];
   bit fetched_final [VERTICES];
   logic [31:0] last_fetched [VERTICES];
+  longint first_fetch_cycle [VERTICES];
   int dump_count = 0;
   bit dump_complete = 1'b0;
   longint last_beat_cycle = 0;
@@ -559,6 +565,8 @@ module rlx_engine_tb;
     lane_words[lane]++;
     if (!word[63] && !word[61])
       edges_relaxed++;
+    if (!word[63])
+      last_edge_cycle = core_cycle;
     if (lane == 0 && word[63] && word[59:56] == START_REGISTER)
       start_words++;
   endfunction
@@ -630,6 +638,12 @@ module rlx_engine_tb;
     if (!data[63]) begin
       fetch_total++;
       last_fetch_cycle = core_cycle;
+      // Clearing writes 256 rows, and the quiet count then needs 32 cycles before the seed
+      if (fetch_total == run_fetch_base + 1 && core_cycle - run_start_cycle < CLEAR_CYCLES + QUIET_CYCLES)
+        fail($sformatf("first fetch request %0d core cycles after status_busy rose, before clearing and the quiet count can end",
+                       core_cycle - run_start_cycle));
+      if (first_fetch_cycle[vertex] == 0)
+        first_fetch_cycle[vertex] = core_cycle;
       if (last)
         fail($sformatf("req_tlast on the fetch request of vertex %0d", vertex));
       if (dump_count != 0)
@@ -651,8 +665,14 @@ module rlx_engine_tb;
         fetch_tail[tile]++;
       end
     end else begin
-      if (dump_count == 0)
+      if (dump_count == 0) begin
         check_host_quiet();
+        // The last word's update takes four cycles through the crossbar and four more through the
+        // chain stages of an eastmost tile before the quiet count of 32 can start
+        if (core_cycle - last_edge_cycle < QUIET_CYCLES + 8)
+          fail($sformatf("first dump beat %0d core cycles after the last edge word, within the quiet count",
+                         core_cycle - last_edge_cycle));
+      end
       if (dump_count >= VERTICES) begin
         fail($sformatf("dump beat 0x%016h after vertex 8191", data));
       end else begin
@@ -671,6 +691,11 @@ module rlx_engine_tb;
   endfunction
 
   function automatic logic next_ready();
+    if (ready_alternate && dump_count != 0 && (dump_count % 1024 >= 1000 || dump_count % 1024 < 8)) begin
+      ready_value = ~ready_value;
+      ready_hold = 0;
+      return ready_value;
+    end
     if (ready_hold > 0) begin
       ready_hold--;
       return ready_value;
@@ -742,6 +767,7 @@ module rlx_engine_tb;
       dumped[vertex] = 32'h0BAD_0BAD;
       fetched_final[vertex] = 1'b0;
       last_fetched[vertex] = INFINITY;
+      first_fetch_cycle[vertex] = 0;
     end
     dump_count = 0;
     dump_complete = 1'b0;
@@ -960,8 +986,10 @@ module rlx_engine_tb;
       add_edge(f, vertex_id(index % 8, 30 + index, index % 4), 32'(index));
     graph_build();
 
-    // Packet with an unused register number, and SOURCE with bits above 12 set
+    // Packet with an unused register number, and SOURCE with bits above 12 set. Ready alternates
+    // around each tile's last dump beat, so those beats pass the output hold register.
     run_label = "basic";
+    ready_alternate = 1'b1;
     compute_reference(source);
     clear_run_state();
     inject(0, config_word(DELTA_REGISTER, 32'd10, 1'b0));
@@ -1049,6 +1077,12 @@ module rlx_engine_tb;
     finish_run(1'b0, 200000);
     if (edges_relaxed == last_edges)
       fail("relaxation ended inside the steady window");
+
+    // Sustained rate goal, held on the specified workload graph (seed 1, DELTA 256)
+    if (seed == 1 && delta == 32'd256 && rate < RATE_GOAL)
+      fail($sformatf("steady rate %0.1f relaxations per 1,000 core cycles, below the goal of %0.0f", rate, RATE_GOAL));
+    else if (seed != 1 || delta != 32'd256)
+      $display("workload: rate goal not judged on another graph or DELTA");
     $display("FIGURE steady_start_ns %0.3f", first_time);
     $display("FIGURE steady_end_ns %0.3f", last_time);
     $display("FIGURE relax_per_kcycle %0.1f", rate);
@@ -1169,8 +1203,194 @@ module rlx_engine_tb;
     add_edge(vertex_id(2, 40, 0), vertex_id(1, 40, 0), 32'hFFFF_FFFE);
   endfunction
 
-  // A window of 1 with saturating weights, and a refused DELTA of 0. The half-range window is the
-  // odd random seeds' case, and the window of 2^32-1 is the first run of rerun.
+  // Window order. Every lane but those of tiles 6 and 7 is held, so each held tile keeps vertices at
+  // distance 8 queued or flagged (its queue overflows) while the probes arrive and stay flagged. Bank
+  // t+1 of held tile t takes none of them. The probe levels lie 40 apart, and a level that a single
+  // probe holds alone is followed by one of 16 probes spread over a bank's rows, so the bound must
+  // step through every level in turn. A probe is flagged early (source list), or late (after the
+  // sweeps that the gates' bound steps start). Tile 5 takes 150 held vertices, which its queue holds
+  // without overflow, and lane 5 answers slowly after the release, so that tile's queued vertices
+  // alone hold the bound for a while.
+  localparam int ORDER_HELD = 180;
+  localparam int ORDER_HELD_QUEUED = 150;
+  localparam int ORDER_DELTA = 16;
+  localparam logic [7:0] ORDER_LANES = 8'h3F;
+
+  int order_count = 0;
+  int order_vertex [128];
+  logic [31:0] order_dist [128];
+  bit order_late [128];
+
+  function automatic void order_probe(int tile, int row, int bank, int distance, bit late);
+    order_vertex[order_count] = vertex_id(tile, row, bank);
+    order_dist[order_count] = 32'(distance);
+    order_late[order_count] = late;
+    order_count++;
+  endfunction
+
+  function automatic void order_spread(int tile, int bank, int distance, bit late);
+    for (int index = 0; index < 16; index++)
+      order_probe(tile, 64 + 12 * index, bank, distance + index, late);
+  endfunction
+
+  // No vertex may be fetched first before a vertex DELTA or more below it, because the lower one is
+  // flagged or queued until its pop and the bound stays at most its distance plus DELTA. This holds
+  // at the ports only while req_tready stays high and the lists come back at once, so that a fetch
+  // request follows its pop by fewer cycles than the bound takes to move.
+  function automatic void check_fetch_order(logic [31:0] delta);
+    int vertices [2048];
+    int count;
+    int shown;
+    count = 0;
+    shown = 0;
+    for (int vertex = 0; vertex < VERTICES; vertex++)
+      if (expected[vertex] != INFINITY && count < 2048) begin
+        vertices[count] = vertex;
+        count++;
+      end
+    for (int later = 0; later < count; later++) begin
+      int v;
+      v = vertices[later];
+      for (int earlier = 0; earlier < count; earlier++) begin
+        int u;
+        u = vertices[earlier];
+        if ({1'b0, expected[u]} + {1'b0, delta} <= {1'b0, expected[v]} && first_fetch_cycle[u] != 0
+            && first_fetch_cycle[v] != 0 && first_fetch_cycle[v] < first_fetch_cycle[u]) begin
+          if (shown < REPORT_LIMIT)
+            fail($sformatf("vertex %0d at 0x%08h fetched %0d core cycles before vertex %0d at 0x%08h",
+                           v, expected[v], first_fetch_cycle[u] - first_fetch_cycle[v], u, expected[u]));
+          shown++;
+          break;
+        end
+      end
+    end
+    if (shown > REPORT_LIMIT)
+      fail($sformatf("%0d vertices fetched ahead of a vertex DELTA or more below them", shown));
+  endfunction
+
+  task automatic window_order();
+    int source;
+    int gate_low;
+    int gate_late;
+    int waited;
+
+    // Owners of a level alone, each followed by a spread level, then the fillers
+    order_count = 0;
+    order_probe(1, 230, 2, 100, 1'b1);
+    order_spread(3, 2, 140, 1'b0);
+    order_probe(0, 200, 1, 180, 1'b0);
+    order_spread(2, 1, 220, 1'b0);
+    order_probe(4, 150, 2, 260, 1'b0);
+    order_spread(1, 3, 300, 1'b0);
+    order_probe(0, 250, 0, 340, 1'b0);
+    order_spread(5, 0, 380, 1'b1);
+    order_probe(7, 180, 0, 420, 1'b0);
+    order_spread(6, 2, 460, 1'b0);
+    order_probe(0, 220, 2, 500, 1'b1);
+    order_spread(4, 1, 540, 1'b0);
+    order_probe(0, 210, 3, 580, 1'b0);
+    order_probe(0, 252, 1, 620, 1'b0);
+    order_probe(0, 255, 1, 621, 1'b0);
+    order_probe(4, 160, 2, 622, 1'b0);
+    order_probe(4, 170, 2, 623, 1'b1);
+    order_probe(1, 240, 2, 624, 1'b1);
+    order_probe(0, 251, 0, 625, 1'b0);
+
+    // Held vertices first, then the early probes, then the two gates
+    graph_clear();
+    source = vertex_id(6, 20, 1);
+    gate_low = vertex_id(6, 21, 2);
+    gate_late = vertex_id(6, 22, 3);
+    for (int index = 0; index < ORDER_HELD; index++)
+      for (int tile = 0; tile < 8; tile++)
+        if (ORDER_LANES[tile] && (tile != 5 || index < ORDER_HELD_QUEUED))
+          add_edge(source, tile * 1024 + 4 * (index / 3) + (tile + 2 + index % 3) % 4, 32'd8);
+    for (int index = 0; index < order_count; index++)
+      if (!order_late[index])
+        add_edge(source, order_vertex[index], order_dist[index]);
+    add_edge(source, gate_low, 32'd1);
+    add_edge(source, gate_late, 32'd2);
+    for (int index = 0; index < order_count; index++)
+      if (order_late[index])
+        add_edge(gate_late, order_vertex[index], order_dist[index] - 32'd2);
+    graph_build();
+    set_stalls(0, 1, 100, 1, 0, 1);
+    start_run("delta.order", 32'(ORDER_DELTA), source);
+    for (int lane = 0; lane < 8; lane++)
+      if (ORDER_LANES[lane])
+        stall_left[lane] = 1 << 30;
+
+    // The late gate's list waits until the sweeps of the gates' bound steps are over
+    waited = 0;
+    while (first_fetch_cycle[gate_late] == 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000)
+        abort("the late gate of the window order run was not fetched");
+    end
+    stall_left[6] = 1000;
+    waited = 0;
+    while (stall_left[6] > 0 || fetch_head[6] != fetch_tail[6] || lane_in_list[6] || edge_tvalid[6]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000)
+        abort("lane 6 did not deliver the late probes");
+    end
+    repeat (200) @(posedge core_clk);
+
+    // Nothing above the held distance may have been fetched yet
+    for (int index = 0; index < order_count; index++)
+      if (first_fetch_cycle[order_vertex[index]] != 0)
+        fail($sformatf("probe vertex %0d at 0x%08h fetched while the held vertices kept the bound at 24 or below",
+                       order_vertex[index], order_dist[index]));
+    for (int lane = 0; lane < 8; lane++)
+      if (ORDER_LANES[lane])
+        stall_left[lane] = 0;
+    lane_stall_percent[5] = 40;
+    lane_stall_max[5] = 40;
+    finish_run(1'b0, DONE_LIMIT);
+    check_fetch_order(32'(ORDER_DELTA));
+  endtask
+
+  // Distances with bits 28 to 31 set. Each bank of each tile takes six rows in a burst, two updates
+  // for a row in consecutive words, so the second finds the first in the bank's table, and the rows
+  // of a burst take several table entries. The rows are ones that no other edge touches.
+  function automatic void high_bit_bursts(int source);
+    logic [3:0] nibbles [8] = '{4'h1, 4'h3, 4'hE, 4'h7, 4'h9, 4'h6, 4'hD, 4'hF};
+    bit touched [VERTICES];
+    logic [31:0] distance;
+    int row;
+    int found;
+    for (int vertex = 0; vertex < VERTICES; vertex++)
+      touched[vertex] = 1'b0;
+    touched[source] = 1'b1;
+    for (int unsigned index = 0; index < stage_count; index++) begin
+      touched[stage_source[index]] = 1'b1;
+      touched[stage_target[index]] = 1'b1;
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      row = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        found = 0;
+        while (found < 6 && row < 256) begin
+          if (!touched[vertex_id(tile, row, 0)] && !touched[vertex_id(tile, row, 1)]
+              && !touched[vertex_id(tile, row, 2)] && !touched[vertex_id(tile, row, 3)]) begin
+            distance = {nibbles[(found + bank + tile) % 8], 4'h0, 8'(16 * tile + found), 8'(bank), 8'h40};
+            add_edge(source, vertex_id(tile, row, bank), distance);
+            add_edge(source, vertex_id(tile, row, bank), found % 2 == 1 ? distance + 32'd3 : distance - 32'd3);
+            found++;
+          end
+          row++;
+        end
+        if (found < 6)
+          fail($sformatf("no free rows for the high-bit bursts in tile %0d", tile));
+      end
+    end
+  endfunction
+
+  // A window of 1 with saturating weights, the window order run, and a refused DELTA of 0. The
+  // half-range window is the odd random seeds' case, and the window of 2^32-1 is the first run of
+  // rerun.
   task automatic test_delta();
     int source;
     int root;
@@ -1200,6 +1420,8 @@ module rlx_engine_tb;
     answer_delay_min = 0;
     finish_run(1'b0, DONE_LIMIT);
 
+    window_order();
+
     // Delta of zero is refused, and status_done stays
     run_label = "delta.0";
     send_packet(32'd0, 32'(source));
@@ -1219,8 +1441,8 @@ module rlx_engine_tb;
       fail("status_error fell after START with DELTA 0");
   endtask
 
-  // The first run takes the widest window with saturating weights. The second also takes the stray
-  // edge word and lane 7 configuration that errors leaves out.
+  // The first run takes the widest window with saturating weights and the high-bit bursts. The second
+  // also takes the stray edge word and lane 7 configuration that errors leaves out.
   task automatic test_rerun();
     int source;
     int stray;
@@ -1229,6 +1451,7 @@ module rlx_engine_tb;
     graph_build();
     source = reaching_source(8'hFF, 300);
     saturating_paths(source);
+    high_bit_bursts(source);
     graph_build();
     run_graph("rerun.1", 32'hFFFF_FFFF, source);
 

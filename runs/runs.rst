@@ -1,0 +1,25 @@
+Run table
+=========
+
+One row per run that decided something. Slack is setup at SS (0.63 V,
+100 C) with 5% OCV and the specification's uncertainty, with placement
+parasitics and ideal clocks, through the one-view SRAM Liberty copies, so
+every figure here is an estimate. Overflow is the global-route estimate
+at placement. No run has reached hold repair, routing or DRC yet. The
+records beside this table give the causes and fixes.
+
+======================= ========== ============= ============= ========= ========== ===== ============================
+run                     stage      WNS core/noc  TNS core      hold (FF) overflow   DRC   area
+======================= ========== ============= ============= ========= ========== ===== ============================
+tile, flow-mode SDC     placement  -931 / -559   -3,029,646    not run   72         --    152.3 x 84.8 um, 49.6%
+tile, func-mode SDC     placement  +1.1 / +1.2   0             not run   92         --    152.3 x 84.8 um, 49.7%
+tile, bank fix netlist  placement  -0.8 / +1.1   -0.9          not run   301        --    152.2 x 84.8 um, 49.7%
+engine, 27.4 um spine   placement  +2.2 / +237   0             not run   493,529    --    645.4 x 209.0 um, 81.9%
+engine, 43.6 um spine   placement  +8.1 / +211   0             not run   83,739     --    655.8 x 225.2 um, 74.4%
+engine, lanes in spine  placement  +2.1 / +188   0             not run   71,264     --    655.4 x 225.2 um, 74.6%
+======================= ========== ============= ============= ========= ========== ===== ============================
+
+The last tile row was repeated from a clean clone at commit ``3fef347``
+(``make early-tile early-engine check-floorplan-tile``) with the same
+figures. Records: *Synthesis of both levels*, *Floorplan and placement
+runs*, *Sustained rate of the workload run*.
