@@ -128,3 +128,4 @@ include mk/bench.mk
 include mk/model.mk
 include flow/pnr.mk
 include flow/route.mk
+include mk/checks.mk
