@@ -11,9 +11,12 @@ set_parasitics
 set reports $build/reports
 file mkdir $reports
 
-# Fill every row. Fill only: decap placed after routing can break spacing
-# to the wires.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill every row, in each Vt so that the implant runs on beside each cell.
+# Fill only: decap placed after routing can break spacing to the wires.
+set fill_cells {}
+foreach flavor {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
