@@ -5,8 +5,13 @@ One row per run that decided something. Slack is setup at SS (0.63 V,
 100 C) with 5% OCV and the specification's uncertainty, with placement
 parasitics and ideal clocks, through the one-view SRAM Liberty copies, so
 every figure here is an estimate. Overflow is the global-route estimate
-at placement. No run has reached hold repair, routing or DRC yet. The
-records beside this table give the causes and fixes.
+at placement, and the real overflow after global routing. The tile's clock
+tree rows come from ``make cts-tile route-tile`` with the scripts of commit
+``abe8e4a``, with propagated clocks after the tree and global-route
+parasitics after routing; hold is at FF. The tile's detailed routing had not
+finished when this table was written, at 513 violations in its fourth
+iteration, and no run has reached DRC. The records beside this table give
+the causes and fixes.
 
 ======================= ========== ============= ============= ========= ========== ===== ============================
 run                     stage      WNS core/noc  TNS core      hold (FF) overflow   DRC   area
@@ -17,6 +22,8 @@ tile, bank fix netlist  placement  -0.8 / +1.1   -0.9          not run   301    
 engine, 27.4 um spine   placement  +2.2 / +237   0             not run   493,529    --    645.4 x 209.0 um, 81.9%
 engine, 43.6 um spine   placement  +8.1 / +211   0             not run   83,739     --    655.8 x 225.2 um, 74.4%
 engine, lanes in spine  placement  +2.1 / +188   0             not run   71,264     --    655.4 x 225.2 um, 74.6%
+tile, clock tree        CTS        +5.7 / +9.2   0             +6.9      --         --    3,507 hold buffers
+tile, global route      GRT        -18.7 / -10.8 -33.2         +6.9      0          --    152.2 x 84.8 um
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 The last tile row was repeated from a clean clone at commit ``3fef347``

@@ -14,8 +14,10 @@ and the engine relaxes one edge per tile per cycle.
 **Status: not signed off.** Both levels are synthesized and placed at the
 target clocks (revision A0). The engine does not route yet (global-route
 overflow estimate 71,264 at placement, from a crossbar 2.5 times its planned
-size). Routing of the tile, GDS and the whole sign-off run of each level are
-open, and B0 has not been started.
+size). The tile has its clock tree and routes globally with no overflow
+(WNS -18.7 ps at SS on global-route parasitics), and its detailed routing is
+not finished. GDS and the whole sign-off run of each level are open, and B0
+has not been started.
 
 ## Targets and results
 
@@ -26,7 +28,7 @@ Figures come from commit `b99f23c` (bench, coverage, mutants) and `3fef347` (syn
 | sustained rate | 8,000 relaxations per 1,000 cycles | 8,019.7 | bench `+test=workload`, `signoff --only bench` |
 | core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | placed WNS -0.8 ps (tile), +2.1 ps (top), ideal clocks | `make place-tile`, `make place-engine` |
 | noc_clk | 1.0 GHz, asynchronous | placed WNS +1.1 ps (tile), +188 ps (top) | same |
-| hold at FF | met | not run yet | |
+| hold at FF | met | tile after its clock tree: +6.9 ps (core_clk), +12.1 ps (noc_clk); top not run | `make cts-tile` |
 | tile size | about 23,000 cells | 23,039 cells at PENDING_DEPTH 8 | `make synth-tile` |
 | top size | about 16,000 cells | 40,394 cells (crossbar about 35,000) | `make synth-engine` |
 | SLVT share | at most 25% of cells | 0% after synthesis | `scripts/cell_count.py` |
