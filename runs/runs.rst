@@ -8,9 +8,10 @@ every figure here is an estimate. Overflow is the global-route estimate
 at placement, and the real overflow after global routing. The tile's clock
 tree rows come from ``make cts-tile route-tile`` with the scripts of commit
 ``abe8e4a``, with propagated clocks after the tree and global-route
-parasitics after routing; hold is at FF. The tile's detailed routing had not
-finished when this table was written, at 513 violations in its fourth
-iteration, and no run has reached DRC. The records beside this table give
+parasitics after routing; hold is at FF. The detailed-route row is
+reported on global-route parasitics, not extracted ones, and its DRC count is
+the router's own (0 after the 3rd optimization iteration, with 0 antenna
+violations). No run has reached the kit's DRC deck, GDS or sign-off. The records beside this table give
 the causes and fixes.
 
 ======================= ========== ============= ============= ========= ========== ===== ============================
@@ -24,6 +25,7 @@ engine, 43.6 um spine   placement  +8.1 / +211   0             not run   83,739 
 engine, lanes in spine  placement  +2.1 / +188   0             not run   71,264     --    655.4 x 225.2 um, 74.6%
 tile, clock tree        CTS        +5.7 / +9.2   0             +6.9      --         --    3,507 hold buffers
 tile, global route      GRT        -18.7 / -10.8 -33.2         +6.9      0          --    152.2 x 84.8 um
+tile, detailed route    route      -25.1 / +7.3  -66.5         +9.3      0          0     152.2 x 84.8 um
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 The last tile row was repeated from a clean clone at commit ``3fef347``

@@ -14,10 +14,10 @@ and the engine relaxes one edge per tile per cycle.
 **Status: not signed off.** Both levels are synthesized and placed at the
 target clocks (revision A0). The engine does not route yet (global-route
 overflow estimate 71,264 at placement, from a crossbar 2.5 times its planned
-size). The tile has its clock tree and routes globally with no overflow
-(WNS -18.7 ps at SS on global-route parasitics), and its detailed routing is
-not finished. GDS and the whole sign-off run of each level are open, and B0
-has not been started.
+size). The tile has its clock tree and routes with no overflow and no router
+violations, but misses setup by 25.1 ps at SS on five endpoints (global-route
+parasitics, `make route-tile`). Its ECO, GDS and the whole sign-off run of each
+level are open, and B0 has not been started.
 
 ## Targets and results
 
