@@ -23,7 +23,7 @@ tile, bank fix netlist  placement  -0.8 / +1.1   -0.9          not run   301    
 engine, 27.4 um spine   placement  +2.2 / +237   0             not run   493,529    --    645.4 x 209.0 um, 81.9%
 engine, 43.6 um spine   placement  +8.1 / +211   0             not run   83,739     --    655.8 x 225.2 um, 74.4%
 engine, lanes in spine  placement  +2.1 / +188   0             not run   71,264     --    655.4 x 225.2 um, 74.6%
-tile, clock tree        CTS        +5.7 / +9.2   0             +6.9      --         --    3,507 hold buffers
+tile, clock tree        CTS        +5.7 / +9.2   0             +6.9      --         --    2,001 hold buffers
 tile, global route      GRT        -18.7 / -10.8 -33.2         +6.9      0          --    152.2 x 84.8 um
 tile, detailed route    route      -25.1 / +7.3  -66.5         +9.3      0          0     152.2 x 84.8 um
 ======================= ========== ============= ============= ========= ========== ===== ============================

@@ -1,0 +1,171 @@
+Tile clock tree and routing runs
+================================
+
+These runs took the placed tile (``build/rlx_tile/3_place.odb``, see the
+placement record) through clock tree synthesis, global and detailed routing,
+fill and GDS, with ``make cts-tile route-tile final-tile``. The targets run
+``flow/cts.tcl``, ``flow/route.tcl`` and ``flow/finish.tcl`` in OpenROAD at
+six threads. Run 1's last step ran ``flow/finish.tcl`` by hand into
+``build/rlx_tile/run1``, from a copy of its routed database. Every session after placement loads SS and FF together
+(``flow/corners.tcl``), so setup repair sees hold at FF and hold repair sees
+setup at SS. Slack before the final row is from placement or global-route
+parasitics. The SRAMs are timed from the kit's one view, so every figure
+below is an estimate.
+
+Runs 1 and 2 start from two placements of the same netlist: run 1 from the
+database placed at 21:31, run 2 from the one placed again at 23:58 after a
+change to the tile settings. Slack is in ps, worst of each clock, setup at
+SS (0.63 V, 100 C) and hold at FF, from the kit's views of those corners.
+
+=============================== ============== ============== ==============
+figure                          placed         run 1          run 2
+=============================== ============== ============== ==============
+setup core_clk, after tree      \-             +2.7           +5.7
+setup noc_clk, after tree       \-             +8.3           +9.2
+hold core_clk FF, after tree    \-             +8.5           +6.9
+hold noc_clk FF, after tree     \-             +12.1          +12.1
+hold buffers, tree stage        0              2,834          2,001
+setup core_clk, global route    \-             -18.7 (7)      -25.1 (5)
+setup noc_clk, global route     \-             -10.8 (1)      +7.3
+hold core_clk FF, global route  \-             +7.8           +9.3
+global-route overflow (0.10)    92 (0.30)      0              0
+detailed-route violations       \-             0 (11 passes)  0 (11 passes)
+setup core_clk, extracted       \-             -21.9 (3)      not run
+setup noc_clk, extracted        \-             +4.2           not run
+hold core_clk FF, extracted     \-             +6.3           not run
+hold noc_clk FF, extracted      \-             +11.5          not run
+=============================== ============== ============== ==============
+
+A count in parentheses is the number of failing endpoints. The placed
+figures are those of the placement record (ideal clocks). Runtimes of run 1
+at six threads: tree and repair 2 min 25 s, global route and repair about
+4 min, detailed route 45 min 25 s (peak 12.3 GB), fill, views, GDS and
+extraction 1 min 27 s.
+
+Clock tree
+----------
+
+The SRAM clock pins are taken off the clock nets before the tree is built
+and joined afterwards to the nearest leaf net of their own clock's register
+tree, found by walking the tree through its buffers only, so no SRAM is
+ever put behind a clock gate. Each pin's leaf driver lies 5 to 20 um away.
+The trees use ``BUFx12_ASAP7_75t_L`` with clock wires estimated on M5.
+The SDC is then read again with ``::clock_tree_built`` set, which ties
+every port budget to the register nearest the mean arrival.
+
+The first run (no useful skew) missed setup on two clock-gate enables::
+
+    Startpoint: window_bound[18] (input port clocked by core_clk)
+    Endpoint: bank[1].unit/window/bound_gate/gate
+              (rising clock gating-check end-point clocked by core_clk)
+    ...
+       -4.5   slack (VIOLATED)
+
+A clock gate sits at the top of its own branch, so its clock arrives at
+about 176 ps at SS while the registers' mean is 291 ps. The window bound's
+input delay counts from that mean, so the gate loses about 115 ps against
+the ideal-clock placement, where this path had 1 ps to spare. Repair left
+-12.5 ps after sizing the path's seven gates, all SLVT already. The second
+run puts a ``BUFx4_ASAP7_75t_L`` ahead of the clock pin of each gate that
+still fails after setup repair, and repairs again before hold repair. Two
+gates (banks 1 and 3) took one each.
+
+Before repair the tree left setup at -131.6 ps and hold at FF at -47.3 ps
+(921 endpoints) in run 2. Hold is repaired with a 12 ps margin at FF and SS
+together, with ``scan_en`` freed so that the shift paths into every SI pin
+are repaired as well; that is why the tree stage inserts about 2,000 to
+2,800 hold buffers (4% of the cell area). Detailed placement afterwards
+costs 3 to 5 ps of the margin.
+
+Clock arrival at the registers (clock gates and SRAMs left out), run 1
+after extraction:
+
+======== ====== =========== ============ ============ ==========
+clock    corner registers   first (ps)   mean (ps)    last (ps)
+======== ====== =========== ============ ============ ==========
+core_clk SS     4,797       248.8        275.3        319.9
+core_clk FF     4,797       139.4        155.7        187.1
+noc_clk  SS     105         149.1        166.8        181.1
+noc_clk  FF     105         85.8         92.2         99.0
+======== ====== =========== ============ ============ ==========
+
+The farthest register from the mean is 44.6 ps off at SS, inside the
+55.5 ps (5% of the period) that sign-off allows at port registers on
+ASAP7. ``report_clock_skew`` gives 188 ps of setup skew at SS, but that
+figure pairs a register with a clock gate, whose pin is early by design.
+The fetch list's read clock lands at 349 ps, 73 ps after the register mean,
+because the nearest leaf it was hung on is a late one.
+
+Routing
+-------
+
+Global routing with the platform's layer adjustment of 0.25 on M2 to M6
+did not converge: the first try was stopped at round 46 of 100, and a
+second at 0.25 still had overflow after 30 rounds and had begun to drop the
+clock nets' non-default rules (GRT-0273). The overflow sits in small spots
+between the central macros, while average use is 23 to 30%, so the
+adjustment was lowered to 0.10, which reached zero overflow in three extra
+rounds::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              301071        100308           33.32%             0 /  0 /  0
+    M6              194180         54813           28.23%             0 /  0 /  0
+    Total          1543132        360359           23.35%             0 /  0 /  0
+
+Detailed routing of run 1 went from 9,595 violations after the first pass
+(most of them end-of-line keep-out and shorts on M2) to 1,432, 963, 35 and
+0 after the eleventh pass. ``check_antennas`` found no violation after
+global and after detailed routing. ASAP7's technology LEF has no antenna
+rules and the kit no diode, so this check cannot fail here, and no repair
+ran. The first attempt at detailed routing stopped at once on DRT-0509
+(``-bottom_routing_layer`` is no longer an option of ``detailed_route``);
+the layers now come from ``set_routing_layers`` alone, and the run resumed
+from the saved global routes (``RLX_ROUTE_FROM=detail``).
+
+After extraction (``rcx_patterns.rules``, read for each corner) run 1 fails
+setup on three clock-gate enables, the same kind of path as at the tree::
+
+    Startpoint: window_bound[2] (input port clocked by core_clk)
+    Endpoint: bank[2].unit/window/bound_gate/gate
+      -21.9   slack (VIOLATED)
+    Endpoint: bank[2].unit/note_gate/gate          -9.2
+    Endpoint: bank[3].unit/window/bound_gate/gate  -4.5
+
+Placement parasitics had given these paths +8.6 ps, global-route ones
+-18.7 ps, so the useful skew step now runs again after the setup repair at
+global route (``skew_failing_clock_gates`` in ``flow/corners.tcl``). That
+version of ``flow/route.tcl`` has not been run yet.
+
+The routed picture is ``runs/images/rlx_tile_routed.png``, drawn by
+``scripts/layout_image.py`` from run 1's routed DEF before fill. Signal
+wires on M6 are drawn in the straps' colour; they keep out of the hatched
+bands left for the top.
+
+Sign-off
+--------
+
+Sign-off (``signoff run signoff/rlx_tile.toml --only placement,macros,grid,routing,antenna,slack,clocks,electrical,corners,parasitics``)
+was not run: no final database of the current placement exists yet, and
+run 1's is from the earlier placement. DRC and LVS were not run either.
+
+Not run or not met
+------------------
+
+- Setup at SS fails on three clock-gate enables after extraction in run 1
+  (worst -21.9 ps). The fix (useful skew again at global route) is written
+  but not run.
+- Run 2's detailed route finished with no violation in 50 min 39 s, but
+  ``flow/route.tcl`` was edited while the run read it. OpenROAD reads its
+  script as it goes, so after ``write_db`` it ran a shifted line and
+  stopped (``invalid command name "build/rlx_tile/5_route.odb"``), and make
+  deleted the database. The routed DEF of run 2 was written completely.
+  Run 2 therefore has no fill, GDS or extracted timing.
+- Run 1's final views (fill in every row, ``final.odb``, ``final.def``,
+  ``final.v``, ``final.gds`` streamed with the platform's KLayout layer map
+  and the three cell GDS files) are in ``build/rlx_tile/run1``. The kit has
+  no GDS for any of the four SRAMs, so their cells are empty and allowed
+  by ``GDS_ALLOW_EMPTY = fake.*``, as in the stock flow.
+- Hold at FF ends 6 to 9 ps above zero for the 12 ps margin asked at
+  repair, because detailed placement after repair moves cells.
+- The shift mode was not timed on its own here; its hold paths were
+  repaired in the functional session with ``scan_en`` free.
