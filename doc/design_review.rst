@@ -216,10 +216,11 @@ those of *Sign-off runs*; bench runs were run inside them.
      - ``delta``, ``random``, ``rerun`` and ``errors`` in the same run
      - pass
    * - R5
-     - the tile's whole sign-off run of tile run 4 (ir); the engine's IR
-       and the sum script (``make own-ir``) have not run on real reports
+     - the whole sign-off runs of tile run 4 and engine run 2 (ir), and the
+       sum script (``make own-ir``) on their reports
      - tile within its 1% share on both rails (run 3: VDD 1.114%, VSS
-       unsolved). The engine and the sum are open.
+       unsolved); engine 6.96% on VDD and 2.47% on VSS against its 2%, so
+       the sums, 7.65% and 3.39%, miss the 3%. Open.
    * - R6
      - the tile's whole sign-off run of tile run 4 (power), ``make
        own-sram-power``
@@ -228,6 +229,7 @@ those of *Sign-off runs*; bench runs were run inside them.
      - ``workload`` at depth 8 in the same run
      - 8,019.7 at 23,039 tile cells
    * - R8
-     - crossings in the tile's whole sign-off run; the engine's run is open
-     - tile: no failing crossing
+     - crossings in the whole sign-off runs of tile run 4 and engine run 2
+     - no failing crossing at either level (the engine's reset and its
+       release into noc_clk are listed)
 

@@ -151,17 +151,51 @@ With the default inputs, which do not exist yet, ``make flat-timing`` fails
 at once with ``FAIL: flat timing func SS: no file`` for each of the four
 netlist and SPEF paths.
 
+Run on routed inputs
+--------------------
+
+``make -j4`` of the four sessions, then the summary, on signoff's exports
+of tile run 4's whole sign-off run and of engine run 2's whole sign-off run
+(*Sign-off runs*). Each session linked 290,663 cells, found all eight tile
+instances as modules, read the nine SPEF files without a warning and left
+no loaded net without parasitics (976 unloaded SRAM output bits, as
+above), and held all 46,827 clock gates and scan flops at the mode's
+``scan_en``. The four sessions took 7 to 8 minutes side by side. The
+summary (``build/flat_timing/summary.txt``) ends in FAIL, on the negative
+slack below. Slack in ps:
+
+====== ====== =========== ============== ============== ============== ==============
+mode   corner  check       core_clk       noc_clk        worst, flat    engine sign-off
+====== ====== =========== ============== ============== ============== ==============
+func   SS      setup       -48.9 (21)     +18.0          -48.9          +3.2
+func   SS      hold        -21.4 (127)    -36.9 (12)     -36.9          -36.9
+func   FF      setup       +258.4         +163.9         +163.9         +164.5
+func   FF      hold        -19.0 (431)    -50.3 (163)    -50.3          -50.0
+shift  SS      hold        -21.4 (127)    -36.9 (12)     -36.9          -36.9
+shift  FF      hold        -19.0 (431)    -50.3 (163)    -50.3          -50.0
+====== ====== =========== ============== ============== ============== ==============
+
+Shift-mode setup is met by over 7 ns (10 ns period). The worst slack of
+each session matches the engine's own run within 0.6 ps, but for setup in
+func mode at SS, 52 ps worse flat. Read in ``func_SS/setup.rpt``, that
+path is the request stream's round trip through the top:
+``tile[7].u_tile/control/out_valid`` leaves the tile, passes
+``u_stream_mux`` and comes back on ``req_tready`` to the enable of the
+tile's own skid clock gate, with 257 ps on the last net into the tile. The
+engine's own run sees it as two arcs of the tile's view. Which part of the
+52 ps the view leaves out has not been analysed.
+
+The hold misses that only the flat run can show, from a register inside
+a tile to one in the engine, are the crossbar's inputs
+(``tile[N].u_tile/relax/out_data`` into ``u_crossbar/source[N].entry``):
+-21.4 ps at SS and -19.0 ps at FF on core_clk. The noc_clk misses are the
+engine's own input ports into the lane stages, as in its sign-off run.
+
 Open items
 ----------
 
-- No sign-off run of either level exists, so the target has not run on its
-  real inputs, and the comparison has not seen a real ``report.json``.
-- The engine has no clock tree, so no figure above says anything about
-  timing closure. The first meaningful run needs both levels routed and
-  signed off.
-- The engine's SPEF has only been read in the estimated form. Its
-  extracted form (name map, tile pins as ``*I`` entries of a macro) is
-  expected to read as the tile's did.
+- The flat run fails: setup at SS on the request stream's round trip, and
+  hold at both corners (see *Run on routed inputs*).
 - The tile's exceptions are repeated in the script, not read from the
   tile's SDC, so a change there must be made here too.
 - signoff's figures are one worst slack a mode and corner, so the summary

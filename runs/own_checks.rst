@@ -226,3 +226,16 @@ no hold timing. The tile's clock pins take ``core_clk`` and ``noc_clk``
 straight from the engine netlist, since the placed engine has no clock tree
 yet. Both engine targets write the netlists to ``build/scansim_engine``, so
 one should be started only after the other has compiled.
+
+On the final databases
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-sim-engine SCANSIM_DATABASE=build/rlx_tile/final.odb
+SCANSIM_ENGINE_DATABASE=build/rlx_engine/final.odb SCANSIM_ENGINE_CYCLES=5157``
+(the arguments of ``make signoff``) ran on the final databases of tile run
+4 and engine run 2, which hold both clock trees and every hold buffer. All
+eleven chains passed: chains 0 to 7 with 4,809 flops and 348 bits each,
+chain 8 with 5,093 flops and 64 bits, chain 9 (840 flops, the eight tiles'
+noc_clk chains joined in the tiles) with 4,317 bits and chain 10 with
+1,069 flops and 4,088 bits. It took 29 minutes, from netlist export to
+verdict, beside the engine's sign-off run.

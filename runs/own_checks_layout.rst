@@ -247,15 +247,49 @@ repair rounds of run 4's route stage had strung more than that on one
 stitch (``bank[1].unit/read_dist[25]`` onward). The search now goes 32
 deep, and the fault target still fails on its damaged copy's outline.
 
+Fourth run, on the engine's final database
+------------------------------------------
+
+The engine checks ran on the final database of engine run 2
+(``build/rlx_engine/final.odb``, the GDS of engine run 2's whole sign-off
+run), and the IR sum on that run's report with tile run 4's:
+
+=================== ============================================================
+check               result
+=================== ============================================================
+own-vt-engine       PASS, 0.90% SLVT of 55,591 cells
+own-floorplan-engine
+                    PASS: utilization 62.1%, 655.4 x 273.8 um (2.39:1), widest
+                    channel 11.502 um (12 um allowed), 88 of 88 tile supply rows
+                    under an M8 strap of their net, engine chains of 5,093 and
+                    1,069 flops, all 6,162 scan flops chained
+own-clocks-engine   FAIL at SS (FF was not run, since the target stops at the
+                    first failing corner): core_clk spread 337.1 ps (111.1
+                    allowed) and latency up to 978.1 ps (mean 704.6; 350
+                    allowed), noc_clk spread 257.4 ps (100 allowed) and latency
+                    up to 744.2 ps; and 7 unannotated driver pins with loads
+                    on one cloned clock gate (see below)
+own-ir              FAIL: VDD 0.697% (tile) + 6.955% (engine) = 7.652%, VSS
+                    0.926% + 2.466% = 3.392%, 3% allowed
+=================== ============================================================
+
+The clock check ran with the flow's ``final.spef`` and again with the
+sign-off run's ``SS.spef``, with the same result. In both, the seven
+pins belong to ``clone_1_u_crossbar/output_port[7].u_data_gate/gate``
+and its nets, a clock gate that timing repair cloned with a ``/`` in its
+name: the SPEF writes the name unescaped, and OpenSTA's reader then looks
+for it as a hierarchical path and drops it (STA-1650 in the final
+stage's log). The flat timing session, which links signoff's Verilog
+export, annotated every loaded net.
+
 Not run or not met
 ------------------
 
 - The M6 check fails on the tile: 29.7% of the tracks free on run 3,
   33.28% on run 4, where one third is needed.
-- No routed engine existed, so the engine clock check was not run and the
-  engine floorplan and Vt checks ran only on its placement of 23:18.
-- The IR sum and the SRAM power were checked only on the development
-  inputs. The IR check does not confirm that the engine's run used the
-  same tile as the tile's run.
+- The engine's clock check fails at SS, and its FF step did not run.
+- The IR sum fails on both rails, on the engine's own drop.
+- The IR check does not confirm that the engine's run used the same tile
+  as the tile's run.
 - The clock limits are the project's own choice, not a figure of the
   specification.

@@ -36,6 +36,8 @@ tile run 4, ECO         sign-off   +8.4 / +50.5  0             -1.0      0      
 engine run 2, tree      CTS        -1.9 / -15.2  -1.9          -87.5     --         --    8,140 hold buffers
 engine run 2, 2 rounds  GRT        -13.6 / -41.6 -19.4         -31.5     0          --    M2 reserve 0.30
 engine run 2, ECO       route      +3.2 / +28.7  0             -45.6     0          25    5 passes, extracted
+engine run 2, sign-off  sign-off   +3.2          0             -50.0     0          698† core 179,081 um2
+engine + tiles, flat    flat STA   -48.9 / +18.0 -197.2        -50.3     --         --    290,663 cells
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Rows of tile run 4 and engine run 2 come from the flow of commits
@@ -43,6 +45,11 @@ Rows of tile run 4 and engine run 2 come from the flow of commits
 worse clock's: tile run 4 misses on core_clk, the engine on noc_clk
 (core_clk -15.3 ps after its ECO). The engine's DRC column is the router's
 marker count.
+
+† Engine sign-off: 690 M6.W.2 and 8 M4.S.2 markers on the 370 sampled
+windows; its setup figure is the worse clock's. The flat row is
+``make flat-timing`` on both levels' sign-off exports (*Flat timing of
+the engine*), setup at SS and hold at FF, worse clock each.
 
 \* DRC of the tile's GDS in sign-off: no marker in a rule that a stock
 block passes (36 of 144 windows). The engine's CTS row is on placement

@@ -91,40 +91,75 @@ crossings, macros, placement, routing and parasitics passed; mutants 90% of
 30 over all modules (80% by the tile's own bench alone) and 85% in control
 logic. Its clock and hold misses stand in ``signoff/pending``.
 
-Engine
-------
+Engine, run 2
+-------------
 
-No whole run on record. ``signoff run signoff/rlx_engine.toml -j 10
---record`` started on the final database of the engine's second run
-(*Engine floorplan, clock tree and routing runs*) and was stopped after 77
-minutes, with DRC done on 370 of 1,848 windows and power and IR not reached.
-What it had found:
+``signoff run signoff/rlx_engine.toml -j 10 --record`` on the final
+database of the engine's second run (*Engine floorplan, clock tree and
+routing runs*), built with the flow of commit ``f0146c2`` on tile run 4's
+views and GDS, started from commit ``0239d02`` with the two configuration
+changes below. It took 2 h 34 min (9,242 s), beside the flat timing
+sessions and trial layouts. Verdict::
+
+    SIGNOFF FAIL rlx_engine (not signed off): 18 passed; failed: power,
+    record; open: mutants, gatesim, routing, ir, drc, lvs, slack, clocks,
+    electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Power and record failed only on their pending rows (there was no whole
+run before): power is 140.11 mW on the workload, each tile counted with
+the 15.82 mW of its own run, and the run wrote the engine's rows of
+``runs/signoff.csv``. Both rows were removed. Before the run, a
+``--only structure,crossings`` run showed what two configuration changes
+cure: the 18 constant outputs are ``req_tdata[62:45]``, which the
+interface fixes at zero (now under ``[[allow]]``), and the reset's
+shift-mode ``[[crossing]]`` entry matched nothing, since the check does not
+search shift mode (the entry was dropped). Both checks then passed.
 
 =========== ==================================================================
 check       result
 =========== ==================================================================
-size, design, bench, coverage
+lock, size, design, structure, bench, equiv, coverage, rtl, crossings,
+placement, grid, macros, parasitics, corners, constrained, exceptions,
+sdc, goals
             pass
-equiv, rtl, placement, grid, macros, parasitics, corners
-            pass (they failed only on pending rows from the placed stage)
-antenna     nothing to judge: the kit has no antenna rules
-structure   18 constant outputs not listed under ``[[allow]]``
-            (``req_tdata[45]`` to ``req_tdata[49]`` and 13 more)
-gatesim     all 20 items fail from random and all-ones initial states, on
-            the edge buffer's assertion that its write pointer's Gray code
-            steps one bit (``rtl/rlx_edge_buffer.v``, checked while
-            ``noc_rst_n`` is high); the cause is not yet analysed
-crossings   ``rst_n``'s second crossing matches no ``[[crossing]]`` entry
-mutants     25 of 30 caught (83.3%, 85% needed)
+gatesim     all 20 items fail; each run stops at 1 ns, the first noc_clk
+            edge, on an edge buffer assertion (its pointer's Gray step, or
+            more than 128 words stored). The reset synchronizers have no
+            reset of their own, so from a random or all-ones start
+            ``noc_rst_n`` reads high for up to three noc_clk edges while
+            the buffer's pointers hold their start values. The start whose
+            synchronizers begin low (seed 1) passes every run on the final
+            netlist.
+mutants     25 of 30 (83.3%, 85% needed); control 17 of 20 passes
+routing     25 markers, every one against VSS: ten shorts and eleven
+            spacing markers where the west pins (``req_*``, M4, 0.24 um
+            from the die edge) meet the rail stacks of the first M5 strap
+            pair, whose M4 pads begin 8 nm further east; three M3 spacing
+            markers between crossbar wires and stacks in the spine
+ir          6.96% on VDD (48.7 mV at ``tile[1].u_lane_stage``, 244.8, 91.8
+            um) and 2.47% on VSS (at ``tile[1].u_tile``), 2% allowed, from
+            the 65 feed points of ``signoff/rlx_engine.power.toml``
+drc         on the 370 windows that the deck samples (a fifth of 1,848):
+            690 M6.W.2 and 8 M4.S.2, classes that a stock block does not
+            have; 130,416 markers in 19 stock classes are not judged. The
+            M6.W.2 markers stand on the M5 to M8 via stacks, whose 13 cut
+            rows leave M6 bars 0.97 to 0.99 um tall (0.64 allowed).
 lvs         one short: VSS to ``req_tdata[41]``, ``[43]`` and ``[49]``
-electrical  86 pins over the 320 ps slew limit at SS, worst 702 ps on
-            ``u_crossbar/source[7].entry[7].value[45]``
-slack       hold misses in func mode at SS (185 endpoints, -36.9 ps), TT
-            (135) and FF (487, -50.0 ps, worst ``edge_tdata[177]`` into
-            ``tile[2].u_lane_stage``)
-drc         8 M4.S.2 spacing and 690 M6.W.2 width markers, classes a stock
-            block does not have
+slack       setup met (+3.2 ps at SS); hold misses at every corner in both
+            modes: 487 of 14,128 endpoints at FF (-50.0 ps, ``edge_tdata[177]``
+            into ``tile[2].u_lane_stage/skid_word[49]``), 185 at SS (-36.9
+            ps), 135 at TT
+clocks      noc_clk port registers up to 171.8 ps from the mean at SS (50 ps
+            allowed; 186 of 1,065, worst ``tile[7].u_lane_stage/main_valid``),
+            158.1 ps at TT, 151.8 ps at FF; 444 of 6,162 clock pins over the
+            60 ps slew limit at TT (worst 305.3 ps)
+electrical  86 pins over the 320 ps slew limit at SS (27 at TT, 23 at FF),
+            worst 702 ps on ``u_crossbar/source[7].entry[7].value[45]`` D
+levels      the tile's run on record ends in FAIL
 =========== ==================================================================
 
-The pending rows of the passing checks were removed, and the others now
-state these findings.
+Main figures: setup slack +3.2 ps, hold slack -50.0 ps, 28,402 timed
+endpoints, power 140.11 mW, 1,048,190 um of signal wire, 7,560.9 um2 of
+cells at this level in a 179,081 um2 core, 40,394 cells after synthesis.
+The failing items stand in ``signoff/pending``.
+

@@ -14,11 +14,13 @@ patience = 5
 tile_abstract = "build/rlx_tile/abstract"
 tile_views = "build/rlx_tile/views"
 tile_typical = "build/rlx_tile/views/rlx_tile_typ.lib"
+# The engine's build folder, which a trial layout may replace
+engine_build = "build/rlx_engine"
 
 [files]
 synth = "build/rlx_engine/results/asap7/rlx_engine/base/1_2_yosys.v"
-odb = "build/rlx_engine/final.odb"
-gds = "build/rlx_engine/final.gds"
+odb = "$engine_build/final.odb"
+gds = "$engine_build/final.gds"
 
 # Modes, one SDC; signoff sets SIGNOFF_MODE to the mode's name
 [[mode]]
@@ -73,6 +75,8 @@ stage = "layout"
 reason = "scan flops are swapped in and the engine's own chains stitched after placement; the RTL ties their scan_out bits low"
 
 # Reset and its release
+# Shift mode only shifts the chains, and the crossings check searches it
+# for none, so the reset has one entry, for func mode
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -80,12 +84,12 @@ modes = ["func"]
 reason = "outside reset pin, synchronized by two flops in each clock domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "outside reset pin, synchronized by two flops in each clock domain; shift mode has its own entry"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_sync.u_core_sync.stage2"]
 reason = "core_clk reset release into a two-flop synchronizer on noc_clk, so noc_clk leaves reset last"
+
+# Bits that the interface fixes at zero
+[[allow]]
+what = "constant_output"
+names = ["req_tdata[45]", "req_tdata[46]", "req_tdata[47]", "req_tdata[48]", "req_tdata[49]", "req_tdata[50]", "req_tdata[51]", "req_tdata[52]", "req_tdata[53]", "req_tdata[54]", "req_tdata[55]", "req_tdata[56]", "req_tdata[57]", "req_tdata[58]", "req_tdata[59]", "req_tdata[60]", "req_tdata[61]", "req_tdata[62]"]
+reason = "bits 62:45 of a request or dump beat are zero by the interface (Titawin-RLX interface, Request/result stream)"

@@ -16,8 +16,12 @@ through placement, clock trees, routing and an ECO. The tile has a GDS and a
 whole sign-off run on record, which fails on one scan stitch 1.0 ps short of
 hold at FF and on its clock port skew and slew; its grid, IR, LVS, DRC and
 electrical checks pass. The engine is routed to 25 router markers and
-through its ECO to a GDS, with hold misses at FF left; its whole sign-off
-run, flat timing on routed inputs and the B0 revision are open.
+through its ECO to a GDS, and its whole sign-off run is on record: it fails
+on hold at every corner, static IR drop (7.0% on VDD against 2%), clock
+port skew and slew, 698 DRC markers in two classes, one VSS short to three
+request pins, slews in the crossbar and gatesim from random starts. Flat
+timing of the engine with all eight tiles has run on the routed inputs
+and fails on hold and on one setup round trip. The B0 revision is open.
 
 **RTL freeze** is declared at commit `3c55afd`, the last change to `rtl/`.
 A later RTL change needs a reason from a report, a design review row or a
@@ -26,30 +30,32 @@ failing test.
 ## Targets and results
 
 Tile figures come from the whole sign-off run of tile run 4, built by
-`make final-tile` with the flow of commit `f60003e` (`runs/signoff.csv`).
-Engine figures come from its second run, `make route-engine eco-engine`
-with the flow of commit `f0146c2` on tile run 4's views. Coverage and
-mutants come from the tile's run and from `signoff --only
-lock,design,bench,coverage,mutants` on the engine at commit `3aaaac9`.
-The records in `runs/` give each run.
+`make final-tile` with the flow of commit `f60003e`. Engine figures come
+from the whole sign-off run of its second run, built by `make final-engine`
+with the flow of commit `f0146c2` on tile run 4's views and GDS, and run
+from commit `0239d02` with the configuration of this commit (both in
+`runs/signoff.csv`). Flat timing and the own checks ran on those two runs'
+exports. The records in `runs/` give each run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 8,000 relaxations per 1,000 cycles | 8,019.7 | bench `+test=workload`, `signoff` bench |
-| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile +8.4 ps (sign-off); engine +3.2 ps extracted after its ECO | `signoff run signoff/rlx_tile.toml`, `make eco-engine` |
-| noc_clk | 1.0 GHz, asynchronous | tile +50.5 ps extracted; engine +28.7 ps extracted after its ECO | same |
-| hold | met at FF | tile -1.0 ps on one scan stitch (sign-off); engine -15.3 ps (core_clk, 326 endpoints) and -45.6 ps (noc_clk, 134), extracted | same |
+| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile +8.4 ps, engine +3.2 ps (sign-off); flat -48.9 ps on the request stream's round trip | `signoff run`, `make flat-timing` |
+| noc_clk | 1.0 GHz, asynchronous | tile +50.5 ps extracted; engine +28.7 ps extracted after its ECO, flat +18.0 ps | `make eco-tile eco-engine`, `make flat-timing` |
+| hold | met at FF | tile -1.0 ps on one scan stitch; engine -50.0 ps (487 endpoints at FF, 185 at SS), flat -50.3 ps | `signoff run`, `make flat-timing` |
 | tile size | about 23,000 cells | 23,039 cells at PENDING_DEPTH 8 | `make synth-tile` |
 | top size | about 16,000 cells | 40,394 cells (crossbar about 35,000) | `make synth-engine` |
-| SLVT share | at most 25% of cells | tile 1.29% | `make own-vt-tile` |
+| SLVT share | at most 25% of cells | tile 1.29%, engine 0.90% | `make own-vt-tile own-vt-engine` |
 | tile outline | near 1.8:1 at 51% | 152.2 x 84.8 um, core 12,823.5 um2, cells 4,283.2 um2 | `signoff` placement |
 | M6 left to the top | a third of the tracks | 441 of 1,325 tracks (33.28%, one short; miss) | `make own-m6` |
-| engine channels | at most 12 um | 11.8 um, spine 92.2 um, die 655.4 x 273.8 um | `make place-engine` |
+| engine channels | at most 12 um | 11.5 um on the final layout, spine 92.2 um, die 655.4 x 273.8 um | `make own-floorplan-engine` |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | tile 90% (80% by its own bench alone) and 85%; engine 83.3% (25 of 30, miss) and control passing | `signoff` mutants |
-| static IR drop | tile 1%, engine 2% per rail | tile within 1% on both rails; engine not run | `signoff` ir |
+| mutants | 85% of 30, 70% of 20 in control | tile 90% (80% by its own bench alone) and 85%; engine 83.3% (25 of 30, miss) and 85% | `signoff` mutants |
+| static IR drop | tile 1%, engine 2% per rail, 3% summed | tile within 1% on both rails; engine 6.96% VDD, 2.47% VSS; sums 7.65% and 3.39% (miss) | `signoff` ir, `make own-ir` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
-| DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean; engine not run | `signoff` drc, lvs |
+| power | no limit; the workload run | tile 15.82 mW, engine 140.11 mW with the eight tiles | `signoff` power |
+| DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean; engine 690 M6.W.2 and 8 M4.S.2 on the sampled windows, one VSS short | `signoff` drc, lvs |
+| clock trees | own limits: spread 10% of the period, latency 350 ps | tile pass; engine spread 337.1 ps core_clk and 257.4 ps noc_clk, latency up to 978.1 ps at SS (miss) | `make own-clocks-tile own-clocks-engine` |
 
 ## Using it
 
@@ -86,31 +92,48 @@ Closed:
   gatesim, equivalence and mutants.
 - Engine: a 92.2 um spine that global routing takes without overflow, a
   clock tree balanced to the tiles' insertion delay, a bounded detailed
-  route, an ECO that meets setup on extracted parasitics, fill and GDS.
-- Scan shift through both tile chains (run 3) and all eleven engine chains
-  on the placed engine; four-state reset check; own layout checks on tile
-  run 4 (SLVT, floorplan and chains, clock spread, SRAM power pass); flat
-  timing script (run on stand-in inputs only).
+  route, an ECO that meets setup on extracted parasitics, fill and GDS. Its
+  whole sign-off run is on record and passes design, bench, structure,
+  equivalence, rtl, coverage, crossings, placement, grid, macros, power,
+  parasitics, corners, constraints and exceptions.
+- Flat timing of the engine with its eight tiles on both levels' routed
+  exports, in both modes at SS and FF.
+- Scan shift through both tile chains and all eleven engine chains on the
+  final databases; four-state reset check; own layout checks on both
+  levels (SLVT, floorplan, channels and chains pass; SRAM power passes).
 
 Open (each sign-off item stands in `signoff/pending`):
 - Tile: one scan stitch 1.0 ps short of hold at FF; nine port registers up
   to 56.2 ps from the mean clock arrival (55.6 ps allowed); four clock pins
   at 66.9 ps of slew at TT (60 ps). 441 of 1,325 M6 tracks free for the
   top, one short of a third (3.1 um bands would do).
-- Engine: 25 router markers; a stopped sign-off run found hold misses in
-  func mode at every corner (487 endpoints at FF), 86 slews over 320 ps in
-  the crossbar, one VSS short to three req_tdata wires, 698 DRC markers in
-  two classes on a fifth of the die, gatesim failing on the edge buffer's
-  Gray-step assertion from random initial states, 18 unlisted constant
-  outputs; its whole sign-off run; register arrivals spread 143
-  ps (core_clk) and 289 ps (noc_clk) at SS, and about 720 ps of latency,
-  from balancing against the tiles; the request stream's round trip
-  through the top.
-- Engine mutants: 25 of 30 in each of three runs, against the bar of 26; the five survivors are mutants whose equivalence proofs stay
-  undecided in their 20 s of CPU (one, in the crossbar's accept stage,
-  changes no output by a reading of the RTL).
-- Flat timing on routed inputs; the engine's IR and the tile and engine IR
-  sum.
+- Engine hold: 487 endpoints at FF (-50.0 ps, lane-stage inputs worst), 185
+  at SS; flat timing adds the crossbar's inputs from the tiles (-19.0 ps at
+  FF). The ECO swaps flavors for setup only; hold needs buffers and a
+  routing ECO.
+- Engine clock tree: register arrivals spread 337 ps (core_clk) and 257 ps
+  (noc_clk) at SS with up to 978 ps of latency, from balancing against the
+  tiles; noc_clk port registers up to 172 ps from their mean (50 ps
+  allowed); 444 clock pins over 60 ps of slew at TT.
+- Engine grid: static drop 6.96% on VDD and 2.47% on VSS (2% allowed), not
+  yet analysed; the tile and engine sums 7.65% and 3.39% (3%).
+- Engine layout: 25 router markers and one VSS short to three request
+  pins, where the west pins meet the first M5 strap pair's rail stacks;
+  690 M6.W.2 markers on the M5 to M8 via stacks and 8 M4.S.2 at tile[0]'s
+  west pins on the sampled DRC windows; 86 slews over 320 ps in the
+  crossbar.
+- Engine gatesim: assertions in the edge buffer fire in the first noc_clk
+  cycles from random starts, because the reset synchronizers have no reset
+  of their own; fixing either needs an RTL change.
+- Flat timing: setup at SS misses by 48.9 ps on the request stream's round
+  trip from a tile through the top and back, which the engine's own run
+  (tile as a view) sees 52 ps better; not yet analysed.
+- Engine mutants: 25 of 30 in each of four runs, against the bar of 26; the
+  five survivors are mutants whose equivalence proofs stay undecided in
+  their 20 s of CPU (one, in the crossbar's accept stage, changes no output
+  by a reading of the RTL).
+- The own clock check reads one cloned clock gate's nets without
+  parasitics: its name holds a `/` that the SPEF gives unescaped.
 - The tile reaches 27 of 30 mutants only with its second bench, which a
   release run does not count (80% by its own bench alone).
 - The B0 revision.
@@ -120,7 +143,8 @@ Open (each sign-off item stands in `signoff/pending`):
   8,016.5, 7,949.0 and 8,045.3. Narrow windows with large weights are slow,
   because each step of the bound costs a 256-row sweep.
 - The bench takes 30 s on RTL but about 43 to 47 s on the flattened netlist
-  that the mutant runs use, over the 40 s aim.
+  that the mutant runs use, over the 40 s aim (54 s in the engine's last
+  sign-off run).
 
 ## Layout
 
