@@ -179,3 +179,45 @@ placed 2,202,885 fill cells and wrote the GDS with the tile's GDS merged
 (321 MB) and the final parasitics; its report gives the same slack as the
 ECO's. The 25 router markers, the hold misses and the whole sign-off run
 are open. The routed picture is ``runs/images/rlx_engine_routed.png``.
+
+Grid ECO
+--------
+
+Engine run 2's whole sign-off run (*Sign-off runs*) traced its routing
+markers, its one short and its M6.W.2 class to supply vias, and
+``flow/rlx_engine/grid_eco.tcl`` mends them on the routed database, after
+the timing ECO (``make eco-engine`` runs it as the stage's last step; the
+tile has no such step). No cell moves and no signal wire is touched:
+
+- The M5 to M8 stacks span the 1.0 um M8 straps with 13 cut rows of V5 and
+  V6, with a grid generator's M6 patch of the same height, so each leaves
+  an M6 bar 0.97 to 0.99 um tall where the deck allows 0.64 um. All 3,968
+  arrays get 8 rows (M6 0.60 and 0.58 um) and the 1,984 patches 0.60 um.
+- The rail stacks (V2 to V4 and their M3 patch) of the first M5 strap pair
+  begin 8 nm east of the west pins' ends on M4; 268 of them within 0.5 um
+  of a west pin are removed, so the rails there are fed by the next pair,
+  5.4 um east. So are the stacks under the router's three markers in the
+  spine.
+
+A trial on a copy of the ECO's database (the grid step, then
+``flow/finish.tcl`` into a folder of its own) was judged by ``signoff run
+signoff/rlx_engine.toml --only grid,routing,drc,lvs -D
+engine_build=FOLDER``: grid passes, routing passes with no marker (25
+before), and the GDS trace finds no short (one before). DRC on the 370
+sampled windows has no M6.W.2 marker (690 before), the same 8 M4.S.2
+markers, which lie inside tile[0] and tile[2] where the tile's west pins
+end 8 nm from its own rail stacks, and 3 markers of a new class,
+V7.M7.EN.1, on M5 to M8 stacks: the 8-row V6 arrays no longer carry M7
+11 nm past the end cuts of the 13-row V7 arrays above them. Why only
+three of the sampled stacks break it has not been analysed. A first trial
+without the M3 and M6 patch edits had left 5 routing markers on the M3
+patches and the M6.W.2 bars in the GDS. The grid ECO then ran in the build
+(``make final-engine``). Its drop has not been judged: power and IR were
+not part of the trial, and 8 cut rows in place of 13 raise the resistance
+of each M5 to M8 stack.
+
+A hold ECO was tried on the same copy (``repair_timing -hold`` at FF with a
+10 ps margin on the extracted parasitics, new cells placed around locked
+routed ones, their nets routed again): it added 806 buffers, and the
+incremental global route stopped with GRT-0116 (congestion). It is not in
+the flow; engine hold stays open.

@@ -38,6 +38,7 @@ engine run 2, 2 rounds  GRT        -13.6 / -41.6 -19.4         -31.5     0      
 engine run 2, ECO       route      +3.2 / +28.7  0             -45.6     0          25    5 passes, extracted
 engine run 2, sign-off  sign-off   +3.2          0             -50.0     0          698† core 179,081 um2
 engine + tiles, flat    flat STA   -48.9 / +18.0 -197.2        -50.3     --         --    290,663 cells
+engine run 2, grid ECO  --only     not judged    --            --        0          8‡   0 router markers
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Rows of tile run 4 and engine run 2 come from the flow of commits
@@ -50,6 +51,10 @@ marker count.
 windows; its setup figure is the worse clock's. The flat row is
 ``make flat-timing`` on both levels' sign-off exports (*Flat timing of
 the engine*), setup at SS and hold at FF, worse clock each.
+
+‡ ``signoff --only grid,routing,drc,lvs`` on the grid ECO's layout
+(*Grid ECO* in the engine's routing record): the 8 M4.S.2 markers lie
+inside the tiles.
 
 \* DRC of the tile's GDS in sign-off: no marker in a rule that a stock
 block passes (36 of 144 windows). The engine's CTS row is on placement

@@ -21,7 +21,12 @@ on hold at every corner, static IR drop (7.0% on VDD against 2%), clock
 port skew and slew, 698 DRC markers in two classes, one VSS short to three
 request pins, slews in the crossbar and gatesim from random starts. Flat
 timing of the engine with all eight tiles has run on the routed inputs
-and fails on hold and on one setup round trip. The B0 revision is open.
+and fails on hold and on one setup round trip. A grid ECO since then
+(`flow/rlx_engine/grid_eco.tcl`) removes the routing markers, the short
+and the M6.W.2 class; `signoff --only grid,routing,drc,lvs` on its layout
+passes grid, routing and LVS and leaves 8 M4.S.2 markers inside the tiles
+and 3 V7.M7.EN.1 markers of its own.
+The B0 revision is open.
 
 **RTL freeze** is declared at commit `3c55afd`, the last change to `rtl/`.
 A later RTL change needs a reason from a report, a design review row or a
@@ -33,8 +38,11 @@ Tile figures come from the whole sign-off run of tile run 4, built by
 `make final-tile` with the flow of commit `f60003e`. Engine figures come
 from the whole sign-off run of its second run, built by `make final-engine`
 with the flow of commit `f0146c2` on tile run 4's views and GDS, and run
-from commit `0239d02` with the configuration of this commit (both in
-`runs/signoff.csv`). Flat timing and the own checks ran on those two runs'
+from commit `0239d02` with the configuration of commit `fab4f1b` (both in
+`runs/signoff.csv`). The grid ECO's grid, routing, DRC and LVS figures come
+from `signoff --only grid,routing,drc,lvs` on a layout that this commit's
+grid ECO and final stage wrote into a folder of their own from the same
+ECO database; its power, IR and timing have not been judged. Flat timing and the own checks ran on those two runs'
 exports. The records in `runs/` give each run.
 
 | target | specification | measured | run |
@@ -54,7 +62,7 @@ exports. The records in `runs/` give each run.
 | static IR drop | tile 1%, engine 2% per rail, 3% summed | tile within 1% on both rails; engine 6.96% VDD, 2.47% VSS; sums 7.65% and 3.39% (miss) | `signoff` ir, `make own-ir` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
 | power | no limit; the workload run | tile 15.82 mW, engine 140.11 mW with the eight tiles | `signoff` power |
-| DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean; engine 690 M6.W.2 and 8 M4.S.2 on the sampled windows, one VSS short | `signoff` drc, lvs |
+| DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean on its sampled windows; engine 8 M4.S.2 inside the tiles and 3 V7.M7.EN.1, GDS trace clean (after the grid ECO; 690 M6.W.2 and one short before) | `signoff` drc, lvs |
 | clock trees | own limits: spread 10% of the period, latency 350 ps | tile pass; engine spread 337.1 ps core_clk and 257.4 ps noc_clk, latency up to 978.1 ps at SS (miss) | `make own-clocks-tile own-clocks-engine` |
 
 ## Using it
@@ -95,7 +103,9 @@ Closed:
   route, an ECO that meets setup on extracted parasitics, fill and GDS. Its
   whole sign-off run is on record and passes design, bench, structure,
   equivalence, rtl, coverage, crossings, placement, grid, macros, power,
-  parasitics, corners, constraints and exceptions.
+  parasitics, corners, constraints and exceptions. A grid ECO on the routed
+  database leaves no router marker and a clean GDS trace, and removes the
+  M6.W.2 class.
 - Flat timing of the engine with its eight tiles on both levels' routed
   exports, in both modes at SS and FF.
 - Scan shift through both tile chains and all eleven engine chains on the
@@ -115,13 +125,18 @@ Open (each sign-off item stands in `signoff/pending`):
   (noc_clk) at SS with up to 978 ps of latency, from balancing against the
   tiles; noc_clk port registers up to 172 ps from their mean (50 ps
   allowed); 444 clock pins over 60 ps of slew at TT.
-- Engine grid: static drop 6.96% on VDD and 2.47% on VSS (2% allowed), not
-  yet analysed; the tile and engine sums 7.65% and 3.39% (3%).
-- Engine layout: 25 router markers and one VSS short to three request
-  pins, where the west pins meet the first M5 strap pair's rail stacks;
-  690 M6.W.2 markers on the M5 to M8 via stacks and 8 M4.S.2 at tile[0]'s
-  west pins on the sampled DRC windows; 86 slews over 320 ps in the
-  crossbar.
+- Engine grid: static drop 6.96% on VDD and 2.47% on VSS (2% allowed),
+  gathered along the spine's south edge where the lane stages sit; the tile
+  and engine sums 7.65% and 3.39% (3%).
+- Tile layout: its west pins on M4 end 8 nm from the rail stacks of its
+  own first M5 strap (M4.S.2). Its own run sampled 36 of 144 DRC windows
+  and did not meet them; the engine's run shows 8 inside tile[0] and
+  tile[2]. The engine's grid ECO needs a tile counterpart.
+- Engine: 3 V7.M7.EN.1 markers from the grid ECO's shorter V6 arrays,
+  which need M7 patches as long as the V7 arrays; 86 slews over 320 ps in
+  the crossbar. The grid ECO's layout has
+  had no whole run: its power, IR (8 cut rows in place of 13 on each M5 to
+  M8 stack) and timing are not judged.
 - Engine gatesim: assertions in the edge buffer fire in the first noc_clk
   cycles from random starts, because the reset synchronizers have no reset
   of their own; fixing either needs an RTL change.
