@@ -212,7 +212,7 @@ V7.M7.EN.1, on M5 to M8 stacks: the 8-row V6 arrays no longer carry M7
 three of the sampled stacks break it has not been analysed. A first trial
 without the M3 and M6 patch edits had left 5 routing markers on the M3
 patches and the M6.W.2 bars in the GDS. The grid ECO then ran in the build
-(``make final-engine``). Its drop has not been judged: power and IR were
+(``make final-engine``), whose final DEF is byte for byte the trial's. Its drop has not been judged: power and IR were
 not part of the trial, and 8 cut rows in place of 13 raise the resistance
 of each M5 to M8 stack.
 
