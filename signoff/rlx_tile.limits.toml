@@ -39,3 +39,9 @@ macro_mw.fakeram7_256x34 = 1.2    # 1.2 mW per SRAM macro
 macro_mw.fakeram7_128x64 = 1.2
 macro_mw.fakeregfile_32x46 = 1.2
 macro_mw.fakeregfile_128x64 = 1.2
+
+# Outline of A0 at the specification's 51% utilization and 1.8:1
+# (152.226 x 84.780 um); B0, 5% narrower, lies below it
+[[goal]]
+figure = "die_area_um2"
+max = 12906
