@@ -180,9 +180,9 @@ what = "constant_output"
 names = ["upd_out_data[45]"]
 reason = "the seed flag of a tile's own updates is always low; only the engine seeds a run"
 
-# The tile at its own ports: reset and clear order, the idle bit, the
-# update and request handshakes and the dump, which the engine bench reaches
-# only through the crossbar
+# The tile at its own ports: clear, window, sweeps and overflow, relaxation
+# under stalls, the dump, configuration words, the error bit and a reset
+# during clearing, which the engine bench reaches only through the crossbar
 [[extra_bench]]
 top = "rlx_tile_tb"
 files = ["tb/rlx_tile_tb.sv"]
