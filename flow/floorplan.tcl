@@ -35,6 +35,13 @@ if {[info procs level_outline] ne ""} {
 # Width on whole sites, height on a whole number of row pairs
 set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($height / (2 * $row_height)) * 2 * $row_height}]
+# A narrower revision cuts its die on the east side, down to a whole site,
+# and the level's plan is still drawn on the full width
+set plan_width $width
+if {[info exists die_width_fraction]} {
+  set width [expr {floor($plan_width * $die_width_fraction / $site_width + 1e-6) * $site_width}]
+  puts [format "outline: die cut to %.3f um of the planned %.3f um" $width $plan_width]
+}
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $width $height]
 
 # Rows stop one row short of the south and north die edges: a rail on the

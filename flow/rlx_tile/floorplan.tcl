@@ -1,7 +1,9 @@
 # rlx_tile macro and pin plan, sourced by flow/floorplan.tcl
 
 set block [ord::get_db_block]
-set a0_width [expr {$width * (1.0 - $b0_strip_fraction)}]
+# East edge of the plan: the B0 strip's west edge on the full outline
+set plan_fraction [expr {[info exists die_width_fraction] ? $die_width_fraction : 1.0 - $b0_strip_fraction}]
+set a0_width [expr {$plan_width * $plan_fraction}]
 
 proc macros_of {master_name} {
   set found [dict create]
