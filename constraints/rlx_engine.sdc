@@ -96,18 +96,19 @@ if {$mode eq "shift"} {
 }
 
 # Reset synchronizers
-set reset_first_stages [get_pins {u_reset_sync/u_core_sync/stage1*/D u_reset_sync/u_noc_input_sync/stage1*/D}]
-set core_release [get_cells {u_reset_sync/u_core_sync/stage2*}]
-set release_first_stage [get_pins {u_reset_sync/u_noc_core_sync/stage1*/D}]
+set reset_clears [get_pins {u_reset_sync/core_stage*/RESETN u_reset_sync/noc_stage*/RESETN}]
+set core_release [get_cells {u_reset_sync/core_stage2*}]
+set release_first_stage [get_pins {u_reset_sync/noc_stage1*/D}]
 
-# rst_n is asynchronous to both clocks and enters each domain only through a
-# two-flop synchronizer, bounded by one noc_clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_first_stages
-# Hold from an asynchronous pin is meaningless at the synchronizer's input
-set_false_path -hold -from [get_ports rst_n] -to $reset_first_stages
+# rst_n clears the synchronizer flops at once and is released through their
+# second stages, so its recovery is bounded by one noc_clk period
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_clears
+# Removal needs no check: a first stage released too close to an edge is
+# settled by its second stage, which samples a low at that edge either way
+set_false_path -hold -from [get_ports rst_n] -to $reset_clears
 
-# The core_clk reset release crosses into noc_clk through a second
-# synchronizer, so noc_clk leaves reset last; bounded by one noc_clk period
+# The core_clk reset release crosses into noc_clk through the noc pair, so
+# noc_clk leaves reset last; bounded by one noc_clk period
 set_max_delay 1000 -ignore_clock_latency -from $core_release -to $release_first_stage
 # Hold between unrelated clocks is meaningless on the synchronizer's input
 set_false_path -hold -from $core_release -to $release_first_stage

@@ -3,17 +3,18 @@ Titawin-RLX design review
 
 The architecture was reviewed before design work by readers who had no part
 in it, working concrete cases through it. Findings R1 to R9 came from that
-review, and S1 to S6 from a second review of the same architecture. D1 and
-D2 were found in the built design, by the engine testbench and by the flow's
-synthesis. Each row gives the failing case, its severity, the fix taken into
-the specification or the reason for none, and where the case is covered. Testbench runs are named
+review, and S1 to S6 from a second review of the same architecture. D1 to
+D4 were found in the built design, by the engine testbench, the flow's
+synthesis, gate simulation and flat timing in that order. Each row gives the
+failing case, its severity, the fix taken into the specification or the
+reason for none, and where the case is covered. Testbench runs are named
 by their ``+test=`` name, and the Murphi models by their names in *Model
 checking*. The reference model (``model/rlx_reference.py``) and the rate
 model (``model/rlx_rate.py``) have been run, with the results given in
 *Titawin-RLX specification*, sections "Reference model" and "Sustained
 rate". The testbench runs, the Murphi models and the sign-off checks named
 below are where the cases are covered. Apart from the figures quoted in D1,
-D2, R7 and S6, this table does not record their results.
+D2, D4, R7 and S6, this table does not record their results.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +188,32 @@ D2, R7 and S6, this table does not record their results.
        the engine now has a 92.2 um spine, which routes globally with no
        overflow.
      - cell count at synthesis, engine placement and routing
+   * - D3
+     - Gate simulation of engine run 2 from random and all-ones starts
+       fails. The reset synchronizers were plain flops without a reset, so
+       ``noc_rst_n`` read high for up to three ``noc_clk`` edges while
+       ``rst_n`` was low. The edge buffer in each tile then ran on its start
+       values and its assertions fired, and ``edge_tready`` could rise while
+       the logic behind it was still in reset.
+     - high
+     - Both synchronizers are made of the kit's flop with asynchronous
+       clear, cleared by ``rst_n`` and released through two flops. The
+       ``noc_clk`` pair samples ``core_rst_n``, so the lane side still leaves
+       reset last. The four flops stay out of the scan chains.
+     - gatesim, ``reset``, crossing check
+   * - D4
+     - Flat timing of engine run 2 with its eight tiles misses setup at SS
+       by 48.9 ps on the request stream. A tile's ``req_tvalid`` went through
+       the stream mux's arbitration and came back as that tile's
+       ``req_tready`` in the same cycle, into a clock-gate enable in the
+       tile.
+     - high
+     - Each tile's ``req_tready`` is a grant register in the mux, chosen a
+       cycle ahead among the waiting tiles and given only when the output
+       skid buffer will have room. With no other tile waiting, the tile just
+       served is granted again, so a single tile keeps one beat a cycle. The
+       tile is unchanged.
+     - ``stalls``, ``workload``, every run's dump, flat timing
 
 Runs that cover R1 to R8
 ------------------------

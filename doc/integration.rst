@@ -33,8 +33,9 @@ crossings inside are the eight edge buffers and the reset synchronizers, so
 the integrator's own timing can treat the two clocks as unrelated.
 
 ``rst_n`` is asynchronous and active low, and it must stay low for at least
-10 ns. The engine synchronizes it in each domain and releases the lane side
-last, so ``edge_tready`` rises only once the whole engine is out of reset.
+10 ns. The engine's reset asserts asynchronously as soon as ``rst_n`` falls
+and is released through two flops in each clock domain, the lane side last,
+so ``edge_tready`` rises only once the whole engine is out of reset.
 
 Pins and edges
 --------------
@@ -43,6 +44,50 @@ The edge lanes (``edge_*``) enter on the south edge on M7, each lane below
 its own tile. The request/result stream (``req_*``) is on the west edge. Status,
 clocks, reset and scan are on the north edge. No pin is on the east edge, so
 the B0 revision can give up its east strip to the HBM controller.
+
+B0 outline and pin map
+----------------------
+
+Revision B0 has the same netlist, constraints and ports as A0. Each tile
+gives up the east 5% of its width, and the engine is assembled from the
+narrower tiles in the same arrangement, so the chip can move the HBM
+controller closer on the engine's east side. A0's tile plan already keeps
+that strip free of macros, halos and north pins, so nothing but the tile's
+east pins moves.
+
+=============== ===================== ===================== ==========================
+block           A0 (um)               B0 (um)               source
+=============== ===================== ===================== ==========================
+``rlx_tile``    152.226 x 84.780      144.612 x 84.780      B0 placement, 2,678 sites
+``rlx_engine``  655.404 x 273.8       624.948 x 273.8       floorplan rules, not built
+=============== ===================== ===================== ==========================
+
+The B0 tile is cut to a whole site below 95% of A0's width, which removes
+7.614 um. With A0's cells it is placed at 52.7% utilization (A0 50.1%).
+The engine keeps its 6 um margins and tile channels of 11.5 um, which fall
+to 11.34, 11.77 and 11.34 um once the tiles are put on the 0.432 um column
+grid. That leaves the height and the 12 um limit on the channels as they are.
+
+The pin map below gives where each group of ports lies in B0. The tile's
+north and west pins keep A0's name, layer and box, and its east pins keep
+A0's order and height. ``make compare-pins`` compares the two tiles' final
+DEFs on exactly these points.
+
+=========== =================================== ===== ==========================================
+edge        ports                               layer B0 position
+=========== =================================== ===== ==========================================
+tile north  configuration, window, updates,     M5    as A0, x 1.152 to 143.448
+            clocks, test, ``cfg_tile_id``,
+            lanes, requests
+tile west   ``min_in_*``                        M4    as A0, y 29.904 to 49.320
+tile east   ``min_out_*``                       M4    x 144.612, A0's y and order
+engine west ``req_*``                           M4    as A0, level with the spine
+engine      ``edge_*``                          M7    below each lane's tile, moved with its
+south                                                 column
+engine      status, clocks, reset, scan         M7    over the middle of the die, 15.2 um west
+north                                                 of A0's place
+engine east none                                \-    \-
+=========== =================================== ===== ==========================================
 
 Timing budgets
 --------------

@@ -160,8 +160,10 @@ requests of several tiles on ``req_``       round robin, one beat a cycle, order
 Reset
 -----
 
-``rst_n`` is synchronized in each clock domain and used synchronously.
-It must stay low for at least 10 ns, nine periods of ``core_clk``. The
+``rst_n`` puts both clock domains into reset asynchronously as soon as it
+falls, and it must stay low for at least 10 ns, nine periods of
+``core_clk``. On release, each domain leaves reset through two flops on its
+own clock, and every other register uses the resets synchronously. The
 ``noc_clk`` side leaves reset only after the ``core_clk`` side has left it,
 and ``edge_tready`` stays low until then, so no lane word is accepted while
 the logic behind it is in reset. A reset aborts a run and its dump.

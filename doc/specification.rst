@@ -339,9 +339,15 @@ held low while ``noc_rst_n`` is low. It keeps the lane at one word a cycle.
 
 ``rlx_stream_mux`` takes one beat a cycle from the tiles' request streams in
 round-robin order into a two-entry output skid buffer, which drives ``req_``.
-A tile's ``req_tready`` is its grant, given only while the skid buffer has
-room, so the engine's ``req_tready`` reaches no further than that buffer.
-During the dump the merge serves the tiles in order, as described above.
+A tile's ``req_tready`` comes straight from a grant register in the mux, so
+it never depends on any tile's ``req_tvalid`` in the same cycle, and a beat
+moves in a cycle where the tile's ``req_tvalid`` and its grant are both high.
+The arbiter picks the grant one cycle ahead among the tiles whose beat waits,
+and gives it only when the skid buffer will have room in that cycle, so the
+engine's ``req_tready`` reaches no further than the mux. When no other tile
+waits, the tile just served is granted again. A single busy tile therefore
+keeps one beat a cycle, and with two or more the grant alternates among them.
+During the dump only the tile in turn is granted, as described above.
 
 Clocks
 ------
@@ -364,24 +370,24 @@ signal from outside their domain.
 Resets
 ------
 
-``rst_n`` is synchronized into each domain by ``rlx_reset_sync`` and used
-synchronously everywhere, because the ASAP7 scan flops have no asynchronous
-reset. The tile receives ``core_rst_n`` and ``noc_rst_n`` from those
-synchronizers. ``core_rst_n`` is ``rst_n`` after two ``core_clk`` flops. On
-``noc_clk``, ``rst_n`` and ``core_rst_n`` each pass two flops, and their AND
-is registered once more to give ``noc_rst_n``. The lane side therefore
-enters reset straight from the pin and leaves it about three ``noc_clk``
-periods after the core side.
+``rlx_reset_sync`` gives each domain its own reset, and every other register
+uses it synchronously, because the ASAP7 scan flops have no asynchronous
+reset. The two synchronizers are built from the kit's flop with asynchronous
+clear (``DFFASRHQNx1``), and ``rst_n`` clears all four of their flops. Both
+resets therefore go low as soon as ``rst_n`` falls, whatever state the flops
+started in. On release, ``core_rst_n`` rises after two ``core_clk`` flops.
+The ``noc_clk`` pair samples ``core_rst_n``, so ``noc_rst_n`` rises two or
+three ``noc_clk`` edges after it. The kit has no scan flop with a clear, so
+these four flops are left out of the scan chains. The tile receives
+``core_rst_n`` and ``noc_rst_n`` from the synchronizers.
 
 The minimum low time of ``rst_n`` is 10 ns (nine ``core_clk`` periods), with
-both clocks running. The core side needs one period to sample the pin and two
-for its synchronizer, 3.3 ns, before its registers clear on the next edge.
-The edge buffer's pointer synchronizers must then carry the reset pointers
-across, two periods of the receiving clock, about 2.2 ns more. That is 5.6 ns.
-A first synchronizer stage that goes metastable adds one period on each side
-(7.7 ns), and 10 ns covers that with margin. A shorter pulse is outside the
-specification, because ``core_clk`` can miss a pulse that ``noc_clk`` catches
-and leave the two sides of an edge buffer with different pointers.
+both clocks running. Any pulse that clears the synchronizers keeps
+``core_rst_n`` low until the second ``core_clk`` edge after ``rst_n`` rises,
+and ``noc_rst_n`` low for at least two ``noc_clk`` edges after that, so the
+registers of both domains see at least two clock edges in reset. The 10 ns
+leaves a wide margin over the minimum pulse width of the clear pin. A shorter
+pulse is outside the specification.
 
 The core side leaves reset first. ``noc_rst_n`` is released only after the
 release of ``core_rst_n`` has been synchronized into ``noc_clk``, and
@@ -399,12 +405,11 @@ reset             effect while low
                   ``edge_tready`` is low.
 ================= ====================================================================
 
-One domain is in reset alone only for a few cycles at each end of a reset.
-At the start the two synchronizers assert at different times. If the lane
-side clears its write pointer first, the core side can read a few stale
-words before its own reset clears everything that they produced. At the end
-the core side runs while ``noc_rst_n`` is still low. It then sees an empty
-edge buffer, and ``edge_tready`` rises only after ``noc_rst_n``.
+One domain runs alone only for a few cycles at the end of a reset. Both
+resets assert together, and the registers of each domain clear on its next
+clock edge, so the two sides stop within about one period of each other. At
+the end the core side runs while ``noc_rst_n`` is still low. It then sees an
+empty edge buffer, and ``edge_tready`` rises only after ``noc_rst_n``.
 
 Reset does not clear the SRAMs. Their contents are cleared by the next START,
 and the dump of an aborted run is not resumed.
@@ -419,8 +424,10 @@ func   low           both clocks at speed, resets released
 shift  high          both clocks at 10 ns, port budgets 20% of the period
 ====== ============= ==================================================================
 
-Every flop is a scan flop, and every register bank with an enable is clocked
-through ``rlx_clock_gate`` (``ICGx1_ASAP7_75t_R``) with ``scan_en`` as its test
+Every flop except the four of the reset synchronizers is a scan flop. Those
+four are not scanned, and during test both resets are driven from the
+``rst_n`` pin. Every register bank with an enable is clocked through
+``rlx_clock_gate`` (``ICGx1_ASAP7_75t_R``) with ``scan_en`` as its test
 enable. Chains never mix the two clocks and never end on the first stage of a
 synchronizer. The chain assignment is given in *Titawin-RLX interface*,
 section "Scan chains".

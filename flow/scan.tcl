@@ -55,16 +55,25 @@ proc scan_swap_flops {} {
     incr swapped
   }
 
-  # Flops that synthesis left without a scan twin stop the flow
+  # Flops that synthesis left without a scan twin stop the flow. The reset
+  # synchronizers' flops with asynchronous clear are the exception: the kit
+  # has no scan flop with a clear, so they keep their cell and no chain
+  # takes them.
   set plain {}
+  set cleared {}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} {
+    if {[regexp {^DFFASRHQNx1_ASAP7_75t_} $name] && [string match *reset_sync* [$inst getName]]} {
+      lappend cleared [$inst getName]
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} {
       lappend plain "[$inst getName] ($name)"
     }
   }
   if {$plain ne {}} {
     error "flops without a scan twin: [lrange $plain 0 9]"
+  }
+  if {$cleared ne {}} {
+    puts "scan: [llength $cleared] reset synchronizer flops left out of the chains: $cleared"
   }
 
   # Clock gates take their test enable from scan_en

@@ -56,7 +56,7 @@ define scansim_netlist
 	mkdir -p $(2)
 	SCAN_DATABASE=$(1) SCAN_OUT_DIR=$(2) \
 		openroad -no_init -no_splash -exit -threads 2 scripts/scan_netlist.tcl > $(2)/netlist.log 2>&1 || { tail $(2)/netlist.log; exit 1; }
-	grep '^scan flops' $(2)/netlist.log
+	grep -E '^(scan flops|reset synchronizer flops)' $(2)/netlist.log
 endef
 
 .PHONY: scansim-netlist
@@ -98,8 +98,10 @@ scan-sim-fault: scansim-netlist
 SCANSIM_ENGINE_DIR := build/scansim_engine
 SCANSIM_ENGINE_DATABASE ?= build/rlx_engine/3_place.odb
 SCANSIM_TILE_DIR := $(SCANSIM_ENGINE_DIR)/tile
-# Cycles to shift, empty for twice the longest chain and 64
+# Cycles to shift, empty for twice the longest chain and 64, short for the
+# longest chain and 64
 SCANSIM_ENGINE_CYCLES ?=
+scansim_engine_cycles = $(if $(filter short,$(SCANSIM_ENGINE_CYCLES)),$$(awk '$$2 > longest {longest = $$2} END {print longest + 64}' $(SCANSIM_ENGINE_DIR)/chains.txt),$(SCANSIM_ENGINE_CYCLES))
 
 # Expected lengths from the flop counts: chains 0 to 7 run through the core_clk
 # chain of one tile each, chain 9 through the noc_clk chains of all tiles, and
@@ -120,10 +122,27 @@ scansim-engine-netlist:
 	  echo "8 $$engine_core"; echo "9 $$((tiles * tile_noc))"; echo "10 $$engine_noc"; } > $(SCANSIM_ENGINE_DIR)/chains.txt
 	test $$(awk '$$2 > 0' $(SCANSIM_ENGINE_DIR)/chains.txt | wc -l) -eq 11
 
+# Broken copy of the engine database with three added flops: the export must
+# stop on the two that fall outside the reset synchronizer exception
+SCANSIM_NETLIST_FAULT_DIR := $(SCANSIM_ENGINE_DIR)/netlist_fault
+.PHONY: scansim-netlist-fault
+scansim-netlist-fault:
+	@test -f $(SCANSIM_ENGINE_DATABASE) || { echo "SCAN FAIL: no $(SCANSIM_ENGINE_DATABASE)"; exit 1; }
+	mkdir -p $(SCANSIM_NETLIST_FAULT_DIR)
+	RLX_CHECK_DB=$(SCANSIM_ENGINE_DATABASE) RLX_CHECK_COPY=$(SCANSIM_NETLIST_FAULT_DIR)/rlx_engine_unscanned.odb RLX_CHECK_FAULT=unscanned \
+		openroad -no_init -no_splash -exit -threads 2 scripts/own_check_copy.tcl > $(SCANSIM_NETLIST_FAULT_DIR)/copy.log 2>&1 || { tail $(SCANSIM_NETLIST_FAULT_DIR)/copy.log; exit 1; }
+	grep '^fault ' $(SCANSIM_NETLIST_FAULT_DIR)/copy.log
+	status=0; SCAN_DATABASE=$(SCANSIM_NETLIST_FAULT_DIR)/rlx_engine_unscanned.odb SCAN_OUT_DIR=$(SCANSIM_NETLIST_FAULT_DIR) \
+		openroad -no_init -no_splash -exit -threads 2 scripts/scan_netlist.tcl > $(SCANSIM_NETLIST_FAULT_DIR)/netlist.log 2>&1 || status=$$?; \
+	grep 'flops without a scan input' $(SCANSIM_NETLIST_FAULT_DIR)/netlist.log; \
+	test $$status -ne 0 && grep -q ' 2 flops without a scan input' $(SCANSIM_NETLIST_FAULT_DIR)/netlist.log && \
+	grep -q 'fault_cleared_flop' $(SCANSIM_NETLIST_FAULT_DIR)/netlist.log && grep -q 'fault_plain_stage' $(SCANSIM_NETLIST_FAULT_DIR)/netlist.log
+	@echo "FAILS AS EXPECTED scansim-netlist on $(SCANSIM_NETLIST_FAULT_DIR)/rlx_engine_unscanned.odb"
+
 # $(1) is the engine netlist, $(2) the tile netlists, $(3) the directory
 define scansim_engine_run
 	iverilog -g2012 -s rlx_engine_scan_tb -o $(3)/scan.vvp tests/scansim/rlx_engine_scan_tb.v $(1) $(2) $(SCANSIM_ENGINE_DIR)/cells.v $(wildcard tb/models/*.v)
-	status=0; timeout 7200 vvp -n $(3)/scan.vvp +seed=$(SCANSIM_SEED) $(if $(SCANSIM_ENGINE_CYCLES),+cycles=$(SCANSIM_ENGINE_CYCLES)) \
+	status=0; timeout 7200 vvp -n $(3)/scan.vvp +seed=$(SCANSIM_SEED) $(if $(SCANSIM_ENGINE_CYCLES),+cycles=$(scansim_engine_cycles)) \
 		$$(awk '{printf " +chain%d=%d", $$1, $$2}' $(SCANSIM_ENGINE_DIR)/chains.txt) > $(3)/scan.log 2>&1 || status=$$?; \
 	grep '^SCAN ' $(3)/scan.log | sort -k4n > $(3)/verdict.txt || true; \
 	if [ $$status -ne 0 ] || [ $$(grep -c '^SCAN PASS chain [0-9]*:' $(3)/verdict.txt) -ne 11 ] || grep -q '^SCAN FAIL' $(3)/verdict.txt; then \

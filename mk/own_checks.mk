@@ -47,12 +47,12 @@ endef
 .PHONY: own-checks own-checks-fault
 .PHONY: own-vt-tile own-vt-engine own-floorplan-tile own-floorplan-engine own-m6
 .PHONY: own-clocks-tile own-clocks-engine own-ir own-sram-power
-.PHONY: own-vt-fault own-floorplan-tile-fault own-floorplan-engine-fault own-m6-fault
+.PHONY: own-vt-fault own-floorplan-tile-fault own-floorplan-engine-fault own-floorplan-scan-fault own-m6-fault
 .PHONY: own-clocks-fault own-ir-fault own-sram-power-fault
 
 # Every check runs, and the target fails if any of them failed
 OWN_CHECKS := own-vt-tile own-vt-engine own-floorplan-tile own-floorplan-engine own-m6 own-clocks-tile own-clocks-engine own-ir own-sram-power
-OWN_FAULTS := own-vt-fault own-floorplan-tile-fault own-floorplan-engine-fault own-m6-fault own-clocks-fault own-ir-fault own-sram-power-fault
+OWN_FAULTS := own-vt-fault own-floorplan-tile-fault own-floorplan-engine-fault own-floorplan-scan-fault own-m6-fault own-clocks-fault own-ir-fault own-sram-power-fault
 
 own-checks own-checks-fault:
 	@status=0; failed=""; \
@@ -94,6 +94,13 @@ own-floorplan-engine-fault:
 	$(call own_copy,$(OWN_ENGINE_DB),$(OWN_FAULT_DIR)/rlx_engine_channel.odb,channel)
 	$(call own_fault,RLX_LEVEL=rlx_engine RLX_BUILD=$(OWN_FAULT_DIR)/rlx_engine RLX_THREADS=$(OWN_THREADS) RLX_CHECK_DB=$(OWN_FAULT_DIR)/rlx_engine_channel.odb \
 		$(OWN_OPENROAD) scripts/check_floorplan.tcl,$(OWN_FAULT_DIR)/floorplan_engine.log,channels:)
+
+# Of the three flops that the fault adds, only the one with clear inside the
+# reset synchronizers may stay out of scan
+own-floorplan-scan-fault:
+	$(call own_copy,$(OWN_ENGINE_DB),$(OWN_FAULT_DIR)/rlx_engine_unscanned.odb,unscanned)
+	$(call own_fault,RLX_LEVEL=rlx_engine RLX_BUILD=$(OWN_FAULT_DIR)/rlx_engine RLX_THREADS=$(OWN_THREADS) RLX_CHECK_DB=$(OWN_FAULT_DIR)/rlx_engine_unscanned.odb \
+		$(OWN_OPENROAD) scripts/check_floorplan.tcl,$(OWN_FAULT_DIR)/floorplan_scan.log,'scan/plain: 2 flops')
 
 # M6 tracks over the tile
 own-m6:

@@ -1,5 +1,5 @@
-// Reset synchronizers for both clocks. The noc_clk reset is released only
-// after the core_clk reset has been released and seen on noc_clk.
+// Reset synchronizers for both clocks. Both enter reset as soon as rst_n
+// falls and leave it through two flops, noc_clk after core_clk.
 
 module rlx_reset_sync (
   input  wire core_clk,
@@ -9,45 +9,36 @@ module rlx_reset_sync (
   output wire noc_rst_n
 );
 
-  wire core_release;
-  wire noc_input_release;
-  wire noc_core_release;
-  reg  noc_release;
+  // These flops map to the kit's flop with asynchronous clear, which has no
+  // scan twin, so they stay out of the scan chains.
+  reg core_stage1;
+  reg core_stage2;
+  reg noc_stage1;
+  reg noc_stage2;
 
   // core_clk
-  rlx_sync #(
-    .WIDTH (1)
-  ) u_core_sync (
-    .clk   (core_clk),
-    .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (core_release)
-  );
-
-  // noc_clk, from the pin and from the core reset
-  rlx_sync #(
-    .WIDTH (1)
-  ) u_noc_input_sync (
-    .clk   (noc_clk),
-    .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (noc_input_release)
-  );
-
-  rlx_sync #(
-    .WIDTH (1)
-  ) u_noc_core_sync (
-    .clk   (noc_clk),
-    .rst_n (1'b1),
-    .d     (core_release),
-    .q     (noc_core_release)
-  );
-
-  always @(posedge noc_clk) begin
-    noc_release <= noc_input_release & noc_core_release;
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_stage1 <= 1'b0;
+      core_stage2 <= 1'b0;
+    end else begin
+      core_stage1 <= 1'b1;
+      core_stage2 <= core_stage1;
+    end
   end
 
-  assign core_rst_n = core_release;
-  assign noc_rst_n = noc_release;
+  // noc_clk, released by the core_clk release
+  always @(posedge noc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noc_stage1 <= 1'b0;
+      noc_stage2 <= 1'b0;
+    end else begin
+      noc_stage1 <= core_stage2;
+      noc_stage2 <= noc_stage1;
+    end
+  end
+
+  assign core_rst_n = core_stage2;
+  assign noc_rst_n = noc_stage2;
 
 endmodule

@@ -1,9 +1,9 @@
-// Request stream merge. A round-robin arbiter takes one beat a cycle from the
-// tiles' request streams into a two-entry output skid buffer, whose first entry
-// drives the req_ port. The grant is the tile's tready, and it is only given
-// while the skid buffer has room, so req_tready reaches no further than the skid
-// buffer. During the dump the arbiter serves tile 0 until its last beat, then
-// tile 1, and so on, and req_tlast is passed only on tile 7's last beat.
+// Request stream merge. A round-robin arbiter picks a tile a cycle ahead and
+// offers it tready from a grant register in the next cycle, so no tile's tready
+// depends on any tvalid in the same cycle. A grant is only given when the
+// two-entry output skid buffer, which drives the req_ port, can take a beat in
+// the granted cycle. During the dump the arbiter serves tile 0 until its last
+// beat, then tile 1, and so on, and req_tlast is passed only on tile 7's last beat.
 module rlx_stream_mux (
   input  wire         clk,
   input  wire         rst_n,
@@ -55,9 +55,12 @@ module rlx_stream_mux (
     end
   endfunction
 
-  wire [7:0]   eligible;
+  reg  [7:0]   grant;
+  wire [7:0]   take;
+  wire [7:0]   waiting;
   wire [7:0]   upper;
-  wire [7:0]   winner;
+  wire [7:0]   pick;
+  wire [7:0]   grant_next;
   wire         pointer_clk;
   wire         dump_clk;
   reg  [7:0]   pointer_mask;
@@ -69,38 +72,57 @@ module rlx_stream_mux (
   integer      tile_slot;
 
   // output skid buffer
-  reg         out_ready;
   reg         out_valid;
   reg  [46:0] out_word;
   reg         hold_valid;
   reg  [46:0] hold_word;
   wire        out_clk;
   wire        hold_clk;
-  wire        offer = |winner;
+  wire        offer = |take;
   wire        out_free = ~out_valid | req_tready;
   wire        out_load = out_free & (hold_valid | offer);
   wire        hold_load = offer & ~out_free;
   wire        hold_valid_next = hold_load | (hold_valid & ~out_free);
+  wire        room = ~hold_valid_next;
 
-  // arbitration, tile order during the dump
-  assign eligible = tile_tvalid & (dumping ? dump_tile : 8'hFF) & {8{out_ready}};
-  assign upper = eligible & pointer_mask;
-  assign winner = (|upper) ? lowest8(upper) : lowest8(eligible);
-  assign tile_tready = winner;
+  // transfer from the granted tile
+  assign take = grant & tile_tvalid;
+  assign tile_tready = grant;
 
   always @* begin
     word = 64'd0;
     for (tile_slot = 0; tile_slot < 8; tile_slot = tile_slot + 1) begin
-      word = word | (tile_tdata[64*tile_slot +: 64] & {64{winner[tile_slot]}});
+      word = word | (tile_tdata[64*tile_slot +: 64] & {64{grant[tile_slot]}});
     end
-    merged = {|(tile_tlast & winner) & dumping & dump_tile[7], word[63], word[44:0]};
+    merged = {|(tile_tlast & take) & dumping & dump_tile[7], word[63], word[44:0]};
   end
 
-  wire [7:0] pointer_mask_next = above8(winner);
+  // dump tile advances on each tile's last beat
+  wire       tile_last = |(take & tile_tlast);
+  wire       dump_advance = dumping & tile_last;
+  wire [7:0] dump_tile_next = dump_start ? 8'd1 : dump_advance ? {dump_tile[6:0], 1'b0} : dump_tile;
+  wire       dumping_next = dump_start | (dumping & ~(dump_advance & dump_tile[7]));
+
+  // Grant for the next cycle. A tile that waits now, valid and not taken,
+  // still waits then, so it is served first in round-robin order. With none
+  // waiting, the tile just taken is granted again so that a tile alone keeps
+  // one beat a cycle. During the dump only the dump tile is granted.
+  assign waiting = tile_tvalid & ~take;
+  assign upper = waiting & pointer_mask;
+  assign pick = (|upper) ? lowest8(upper) : lowest8(waiting);
+  assign grant_next = {8{room}} & (dumping_next ? dump_tile_next : (|waiting) ? pick : take);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= 8'd0;
+    end else begin
+      grant <= grant_next;
+    end
+  end
 
   rlx_clock_gate u_pointer_gate (
     .clk       (clk),
-    .enable    (offer | ~rst_n),
+    .enable    (((|waiting) & room) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (pointer_clk)
   );
@@ -109,16 +131,13 @@ module rlx_stream_mux (
     if (!rst_n) begin
       pointer_mask <= 8'hFF;
     end else begin
-      pointer_mask <= pointer_mask_next;
+      pointer_mask <= above8(pick);
     end
   end
 
-  // dump tile advances on each tile's last beat
-  wire       tile_last = |(winner & tile_tlast);
-
   rlx_clock_gate u_dump_gate (
     .clk       (clk),
-    .enable    (dump_start | (dumping & offer & tile_last) | ~rst_n),
+    .enable    (dump_start | dump_advance | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (dump_clk)
   );
@@ -127,12 +146,9 @@ module rlx_stream_mux (
     if (!rst_n) begin
       dump_tile <= 8'd1;
       dumping <= 1'b0;
-    end else if (dump_start) begin
-      dump_tile <= 8'd1;
-      dumping <= 1'b1;
     end else begin
-      dump_tile <= {dump_tile[6:0], 1'b0};
-      dumping <= ~dump_tile[7];
+      dump_tile <= dump_tile_next;
+      dumping <= dumping_next;
     end
   end
 
@@ -160,12 +176,10 @@ module rlx_stream_mux (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      out_ready <= 1'b0;
       out_valid <= 1'b0;
       hold_valid <= 1'b0;
       last_seen <= 1'b0;
     end else begin
-      out_ready <= ~hold_valid_next;
       out_valid <= out_load | (out_valid & ~req_tready);
       hold_valid <= hold_valid_next;
       last_seen <= out_valid & req_tready & out_word[46];

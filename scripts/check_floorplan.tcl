@@ -349,19 +349,30 @@ foreach {chain clock} $scan_chains {
   result [expr {[dict keys $clocks] eq [list $clock]}] scan/chain$chain/clock "clocks [dict keys $clocks], planned $clock"
   result [expr {$last ne "" && ![string match $sync_first_stage_pattern $last]}] scan/chain$chain/end "ends on $last"
 }
+
+# The reset synchronizers' flops with clear have no scan twin and are the
+# only flops allowed outside the chains
 set scan_flops 0
-set plain_flops 0
+set plain_flops {}
+set reset_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match SDFH* $master_name]} {
     incr scan_flops
+  } elseif {[string match DFFASRHQNx1_* $master_name] && [string match *reset_sync* [$inst getName]]} {
+    lappend reset_flops [$inst getName]
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} {
-    incr plain_flops
+    lappend plain_flops "[$inst getName] ($master_name)"
   }
 }
 result [expr {$scan_flops == [llength $chained] && [llength [lsort -unique $chained]] == $scan_flops}] scan/coverage \
   "[llength $chained] of $scan_flops scan flops in chains"
-result [expr {$plain_flops == 0}] scan/plain "$plain_flops flops without scan"
+result [expr {$plain_flops eq {}}] scan/plain \
+  "[llength $plain_flops] flops without scan, besides [llength $reset_flops] reset synchronizer flops with clear"
+if {$plain_flops ne {}} {
+  puts "flops without scan: [lrange $plain_flops 0 9]"
+}
+puts "reset synchronizer flops with clear: $reset_flops"
 
 if {$failures > 0} {
   puts "CHECK FAIL: $failures items on $database"

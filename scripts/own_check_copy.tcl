@@ -119,6 +119,22 @@ switch $fault {
     $leaf swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
     puts "fault clock: [$leaf getName] ($from, $most register clock pins) is now [[$leaf getMaster] getName]"
   }
+  unscanned {
+    # Two flops that the reset synchronizer exception must not let through,
+    # a flop with clear outside the synchronizers and a plain flop inside
+    # them, and one flop with clear inside them that it must let through
+    set core [$block getCoreArea]
+    foreach {master_name inst_name} {
+      DFFASRHQNx1_ASAP7_75t_R fault_cleared_flop
+      DFFHQNx1_ASAP7_75t_R u_reset_sync/fault_plain_stage
+      DFFASRHQNx1_ASAP7_75t_R u_reset_sync/fault_cleared_stage
+    } {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $inst_name]
+      $inst setLocation [$core xMin] [$core yMin]
+      $inst setPlacementStatus PLACED
+      puts "fault unscanned: $inst_name ($master_name) added"
+    }
+  }
   default {
     puts "unknown fault $fault"
     exit 1

@@ -11,9 +11,13 @@ set design [$block getName]
 write_verilog $out_dir/${design}_placed.v
 
 # Flops by clock port, found through clock gates and buffers. A plain flop
-# would sit outside every chain, so it stops the count.
+# would sit outside every chain, so it stops the count. The reset
+# synchronizers' flops with clear are kept out of scan on purpose and are
+# only listed.
 set counts [dict create core_clk 0 noc_clk 0]
 set masters [dict create]
+set plain {}
+set reset_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   dict incr masters $master_name
@@ -23,9 +27,14 @@ foreach inst [$block getInsts] {
       error "scan flop [$inst getName] on clock '$root'"
     }
     dict incr counts $root
+  } elseif {[string match DFFASRHQNx1_* $master_name] && [string match *reset_sync* [$inst getName]]} {
+    lappend reset_flops [$inst getName]
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} {
-    error "flop [$inst getName] ($master_name) has no scan input"
+    lappend plain "[$inst getName] ($master_name)"
   }
+}
+if {$plain ne {}} {
+  error "[llength $plain] flops without a scan input: [lrange $plain 0 9]"
 }
 
 set clocks [open $out_dir/clocks.txt w]
@@ -40,3 +49,4 @@ foreach name [lsort [dict keys $masters]] {
 }
 close $cells
 puts "scan flops in $design: core_clk [dict get $counts core_clk], noc_clk [dict get $counts noc_clk]"
+puts "reset synchronizer flops out of scan in $design: [llength $reset_flops] $reset_flops"

@@ -74,19 +74,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the engine's own chains stitched after placement; the RTL ties their scan_out bits low"
 
-# Reset and its release
-# Shift mode only shifts the chains, and the crossings check searches it
-# for none, so the reset has one entry, for func mode
+# Reset and its release. The synchronizers' flops are not scan flops, so
+# rst_n reaches their clear pins in shift mode too, and one entry serves
+# both modes.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "outside reset pin, synchronized by two flops in each clock domain"
+reason = "outside reset pin; it clears the flops of both reset synchronizers asynchronously, and each releases through two flops on its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_sync.u_core_sync.stage2"]
-reason = "core_clk reset release into a two-flop synchronizer on noc_clk, so noc_clk leaves reset last"
+from = ["u_reset_sync.core_stage2"]
+reason = "core_clk reset release into the two-flop reset synchronizer on noc_clk, so noc_clk leaves reset last"
 
 # Bits that the interface fixes at zero
 [[allow]]

@@ -51,7 +51,8 @@ def read_cells(paths, wanted):
                             key, value = found.group(1), found.group(2).strip()
                             if stack[-1] == "pin" and pin is not None and key in ("direction", "function"):
                                 pin[key] = value
-                            elif stack[-1] == "ff" and key in ("clocked_on", "next_state", "clear", "preset"):
+                            elif stack[-1] == "ff" and key in ("clocked_on", "next_state", "clear", "preset",
+                                                               "clear_preset_var1", "clear_preset_var2"):
                                 cell["ff"][key] = value
                 if not opened:
                     for _ in range(line.count("{")):
@@ -95,6 +96,49 @@ def expression(text):
     return " ".join(out)
 
 
+def both_value(name, flop, key):
+    value = flop.get(key)
+    if value not in ("L", "H", "X"):
+        sys.exit(f"cell_models: {name} has {key} '{value}' with clear and preset, not modelled")
+    return {"L": "1'b0", "H": "1'b1", "X": "1'bx"}[value]
+
+
+def flop_model(name, flop):
+    state, inverse = flop["state"], flop["inverse"]
+    lines = [f"  reg {state};"]
+    if "clear" not in flop and "preset" not in flop:
+        lines.append(f"  wire {inverse} = ~{state};")
+        lines.append(f"  always @(posedge {flop['clocked_on']})")
+        lines.append(f"    {state} <= {expression(flop['next_state'])};")
+        return lines
+
+    # Clear and preset act on the level, so a release of one while the
+    # other is still asserted hands the state to the other
+    clear = expression(flop.get("clear", "0"))
+    preset = expression(flop.get("preset", "0"))
+    lines.append(f"  wire clear_asserted = {clear};")
+    lines.append(f"  wire preset_asserted = {preset};")
+    lines.append(f"  always @(posedge {flop['clocked_on']})")
+    lines.append("    if (!clear_asserted && !preset_asserted)")
+    lines.append(f"      {state} <= {expression(flop['next_state'])};")
+    lines.append("  always @(clear_asserted or preset_asserted)")
+    if "clear" in flop and "preset" in flop:
+        lines.append("    if (clear_asserted && preset_asserted)")
+        lines.append(f"      {state} <= {both_value(name, flop, 'clear_preset_var1')};")
+        lines.append("    else if (clear_asserted)")
+    else:
+        lines.append("    if (clear_asserted)")
+    lines.append(f"      {state} <= 1'b0;")
+    lines.append("    else if (preset_asserted)")
+    lines.append(f"      {state} <= 1'b1;")
+    if "clear" in flop and "preset" in flop:
+        both = both_value(name, flop, "clear_preset_var2")
+        lines.append(f"  wire {inverse} = (clear_asserted && preset_asserted) ? {both} : ~{state};")
+    else:
+        lines.append(f"  wire {inverse} = ~{state};")
+    return lines
+
+
 def model(name, cell):
     pins = [pin for pin in cell["pins"] if pin["direction"] in ("input", "output")]
     lines = [f"module {name} ({', '.join(pin['name'] for pin in pins)});"]
@@ -102,12 +146,7 @@ def model(name, cell):
         lines.append(f"  {pin['direction']} {pin['name']};")
     flop = cell["ff"]
     if flop is not None:
-        if "clear" in flop or "preset" in flop:
-            sys.exit(f"cell_models: {name} has a clear or preset, not modelled")
-        lines.append(f"  reg {flop['state']};")
-        lines.append(f"  wire {flop['inverse']} = ~{flop['state']};")
-        lines.append(f"  always @(posedge {flop['clocked_on']})")
-        lines.append(f"    {flop['state']} <= {expression(flop['next_state'])};")
+        lines.extend(flop_model(name, flop))
     for pin in pins:
         if pin["direction"] == "output":
             if pin["function"] is None:
