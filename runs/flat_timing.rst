@@ -191,6 +191,131 @@ a tile to one in the engine, are the crossbar's inputs
 -21.4 ps at SS and -19.0 ps at FF on core_clk. The noc_clk misses are the
 engine's own input ports into the lane stages, as in its sign-off run.
 
+Tile views against flat timing
+------------------------------
+
+The engine's own sign-off times each tile as a Liberty view, which
+``flow/abstract.tcl`` writes from the routed tile, one corner an OpenROAD
+session. On the request round trip above, that view read +50.3 ps where flat
+timing reads -48.9 ps at SS. The views were therefore compared with flat
+timing on every tile pin of the engine: sta with the engine's netlist,
+parasitics and SDC, once with the eight tiles as their view and once flat, at
+SS and FF in func and shift mode. Both sides took the same inputs as
+*Run on routed inputs* (signoff's exports of tile run 4 and engine run 2, and
+the committed engine SDC), and the same port reference pins as the engine's
+sign-off run. For each pin we took the worst slack of the paths through it,
+at the view's own pin and, flat, at the tile cells on the port's net. These
+pin slacks were read without reconvergence credit, because with it
+OpenSTA's slack at a pin inside a path can differ from the slack of the path
+itself (tile[2] ``upd_out_ready`` read 242.9 ps of hold at the pin and
+175.2 ps on the path). Both sides share the credit over the engine's tree,
+so leaving it out moves the difference by at most the 2.7 ps noted below.
+The comparison scripts are not part of the repository.
+
+Cause
+~~~~~
+
+``write_timing_model`` in OpenROAD 26Q2 builds a view that leaves out four
+things the engine then meets:
+
+- It takes the SDC's derates out while it times the tile. The top derates
+  the view's delay arcs by its own 5%, but no check, so setup and hold at
+  every tile input carried no derate.
+- It times every port at an ideal transition. Its checks are scalars, and
+  its clock-to-output tables have only the load as an axis, so neither the
+  slew at a data pin nor that at the clock pin reaches them. In the engine,
+  the tiles' clock pins see 20 to 136 ps at SS, and 57 data pins see more
+  than 320 ps.
+- It gives each output only its latest clock-to-output, which the top
+  derates early for hold as well. Without derates the earliest arrival at a
+  register output is 9 ps (FF) to 17 ps (SS) shorter, from the kit's minimum
+  and maximum pin capacitances.
+- The SDC's driving cells would be counted into every arc. The flow already
+  read the SDC without them, so this one did not contribute.
+
+On the round trip the check at ``req_tready`` of tile[7], against the fall
+into ``control/skid_gate``, shows the parts. The view held 84.8 ps. With the
+derates it is 100.0 ps, with the 471 ps transition that the engine's net
+gives that pin 164.8 ps, with the 95 ps at the tile's clock pin 63.6 ps, and
+with all three 163.8 ps, where the flat path needs 164.6 ps. The data
+transition is most of the difference: the tile's first buffer on that pin
+takes 103 ps at 471 ps of input transition.
+
+Fix
+~~~
+
+``flow/abstract.tcl`` now characterizes the views itself. It writes the
+model at eight port transitions (5 to 640 ps, the same at every input and
+clock) and keeps the clock-to-output tables of each as a row over the clock
+pin's transition. It then finds every setup and hold with the SDC's derates
+on, from the slack of each input with an input delay of 0 on its clock and
+no uncertainty, at every pair of data and clock transitions, and writes
+these as tables over both. With the derates off the same method gives the
+920 check values that ``write_timing_model`` writes within 0.001 ps. The
+fast view gives each output its earliest clock-to-output, the slow and
+typical ones the latest, since a Liberty arc holds one delay and OpenSTA
+keeps only one of two arcs between the same pins. The SDC is read with the
+tree flag off, so that its port delays take no reference pin and can be
+replaced, and the clocks are propagated by the script. A session takes
+2 to 3 minutes a corner on one thread, against under a minute before.
+
+Results
+~~~~~~~
+
+Difference of view slack less flat slack at the tile pins, in ps, lowest and
+highest of each class, with the views as they stood and as now written. The
+last four rows are the classes that differ most at SS hold and FF setup.
+Shift mode gave the same differences, since its paths through the tile pins
+are those of func mode:
+
+====== ======= ============== ====== ================ ============
+corner check   class          pins   before           after
+====== ======= ============== ====== ================ ============
+SS     setup   input core     1198   +2.9 .. +102.9   -0.1 .. +1.9
+SS     setup   input noc       536   -5.8 .. +116.4   +0.6 .. +8.1
+SS     setup   output core    1108   +5.9 .. +109.2   -1.4 .. +4.3
+SS     setup   output noc       16   +7.3 .. +116.4   +0.4 .. +8.1
+FF     hold    input core     1198   -28.7 .. +27.9   -0.6 .. +5.6
+FF     hold    input noc       536   -39.8 .. +20.9   -6.3 .. +2.4
+FF     hold    output core    1108   -9.7 .. +26.8    -3.2 .. +1.2
+FF     hold    output noc       16   -39.8 .. +4.0    -6.3 .. +0.9
+SS     hold    input core     1198   -56.4 .. +48.7   -0.5 .. +13.9
+SS     hold    output core    1108   -13.1 .. +48.7   +10.6 .. +20.3
+FF     setup   input noc       536   -4.2 .. +69.2    +0.3 .. +16.2
+FF     setup   output core    1108   +2.6 .. +67.7    +5.6 .. +14.5
+====== ======= ============== ====== ================ ============
+
+At SS setup and FF hold, 15 and 21 of the 2,858 compared pins differ by more
+than 3 ps. The largest, 8.1 ps at SS and 6.3 ps at FF, are the noc_clk scan
+links from one tile to the next, which a tile's BUFx2 drives straight over
+44 fF of engine wire at 230 to 435 ps of transition; finer tables (ten
+transitions) left them unchanged. The rest are ``window_bound`` bits and
+``upd_in_ready`` outputs, up to 5.6 ps. At SS hold and FF setup the views
+read the tile outputs up to 20 ps better than flat, because each view
+carries one clock-to-output (see Open items).
+
+With reconvergence credit, as signoff times, the round trip through
+tile[7] reads:
+
+============================================ ==========
+timing                                       setup, ps
+============================================ ==========
+flat                                         -48.9
+engine with the views as they stood          +50.3
+engine with the views now written            -44.9
+============================================ ==========
+
+Of the 4.0 ps left, 2.7 ps are reconvergence credit over the engine's wire
+from its clock leaf to the tile pin, which the view gives and the flat
+netlist cannot (there the clock paths part at the leaf's output), 1.1 ps are
+the check and 0.3 ps the clock-to-output.
+
+The engine's sign-off was not run again with the new views. ``signoff run
+signoff/rlx_engine.toml --only macros`` with them passed
+``liberty/rlx_tile`` (the tables read, pins equal to the LEF); its
+``lef/rlx_tile`` item failed because the tile's placed LEF had been
+rewritten by the tile's new build since the engine was laid out.
+
 Open items
 ----------
 
@@ -200,3 +325,11 @@ Open items
   tile's SDC, so a change there must be made here too.
 - signoff's figures are one worst slack a mode and corner, so the summary
   compares only those, not each clock.
+- The views carry one clock-to-output an output, so the slow view reads
+  hold on tile outputs up to 20 ps better than flat timing at SS, and the
+  fast view setup up to 16 ps better at FF. Flat timing covers both.
+- The views give their input pins no transition limit, so the engine's
+  sign-off does not see the 57 tile pins above 320 ps at SS (626 ps at
+  ``upd_in_valid[1]`` of tile[0], 471 ps at ``req_tready`` of tile[7]).
+- The view comparison is not a make target, and its scripts are not in the
+  repository.
