@@ -12,6 +12,5 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 source flow/$level/pdn.tcl
 
-pdngen
 global_connect
 stage_done $build/2_pdn.odb

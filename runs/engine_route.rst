@@ -221,3 +221,130 @@ A hold ECO was tried on the same copy (``repair_timing -hold`` at FF with a
 routed ones, their nets routed again): it added 806 buffers, and the
 incremental global route stopped with GRT-0116 (congestion). It is not in
 the flow; engine hold stays open.
+
+Power grid
+----------
+
+The whole sign-off run of engine run 2 (*Sign-off runs*) read a static
+drop of 6.96% on VDD and 2.47% on VSS, against the engine's 2%, at the 65
+feed points of each rail that stand in for the bump array. We traced both
+figures to the grid and rebuilt it in ``flow/rlx_engine/pdn.tcl``.
+
+The VDD drop gathers in one row. The spine's first row starts at y 91.8
+um, and its VDD rail lies 20 nm outside the 1.0 um halo of the lower tiles.
+The grid generator keeps the M5 straps a spacing clear of the halo, so over
+each lower tile they began at y 92.317 um and laid no via stack on that
+rail. Across the tile's 152 um the rail was fed only from the channels at
+its two ends, and its cells' current made an arch along it, up to 26.5,
+48.7, 33.1 and 37.6 mV over tiles 0 to 3.
+The rows above, which the straps reach, stayed under 9 mV. The upper row's
+halo edge lies 104 nm clear of its last rail, so the spine's north edge was
+fed.
+
+The tiles themselves read 13.7 to 15.4 mV on VDD and up to 17.3 mV on VSS,
+so the grid would have failed without the row as well. Two things make
+that drop. The M8 and M9 mesh was thin: per rail, 1.6 um of M9 every 25 um
+and 1.0 um of M8 every 16.2 um, about 6.3 and 6.5 ohm a square at the
+kit's 0.401 ohm a square, with a bump on every other M9 supply strap. And
+the solver draws each tile's current at the middle and at both ends of
+every M6 supply row (the centres of its pin shapes), while the M7 pairs
+stood 4 um in from the tile's ends. The current report of run 2 shows it on
+tile[1]'s row at y 31.6 um::
+
+    M6,169.7920,31.6410,M6,174.0960,31.6410,1.097e-03
+    M6,245.8890,31.6410,M7,246.0960,31.6410,1.437e-03
+    M6,318.0960,31.6410,M6,321.9860,31.6410,1.423e-03
+
+A milliampere or more ran along 4 um of the 0.288 um M6 pin at each end,
+at 1.3 ohm a micron.
+
+The new grid keeps the rails, the M5 straps and the tiles' M6 supply pins
+and LEF as they were:
+
+================================ ========================== ==========================
+layer                            run 2                      new grid
+================================ ========================== ==========================
+M5 straps                        pairs every 5.4 um         the same, and down to the
+                                                            spine's first rail
+M5 to M8 stacks                  13 cut rows, M6 0.99 um    6 cut rows, M6 and M7
+                                                            0.444 um, 1,984 stacks
+M7 over the tiles                19 pairs, 8.0 um           21 pairs, 7.58 um, one at
+                                                            each end and the middle
+M8, each rail                    1.0 um every 16.2 um       1.0 um every 5.4 um
+M9, each rail                    1.6 um every 25 um         1.5 um every 5.0 um
+M8 and M9, ohm a square per rail 6.5 and 6.3                2.2 and 1.3
+================================ ========================== ==========================
+
+- The tiles' macro grids take a halo of 0.5 um on their spine side, so the
+  M5 straps reach the first rail. The placement halo stays 1.0 um.
+- M8 straps alternate every 2.7 um. Those on the tiles' M6 supply rows
+  belong to the core grid and take the M5 via stacks. The others are in a
+  second grid with no M5 connection, so the spine keeps the 1,984 stacks
+  it had (1,342 of them in the spine) and its M6 and M7 tracks. Over the
+  tiles all of them join the M7 straps, with 5,376 V7 arrays in place of
+  1,672. The straps stay 1.0 um wide: from 1.2 um up, the grid generator
+  dropped the straps in between, then 1.5 um or less away, for the LEF's
+  1.0 um spacing of wide metal.
+- M9 straps alternate every 2.5 um, 1.5 um wide with 1.0 um between them,
+  and a supply strap is centred on every bump column.
+- The M5 to M8 connection takes ``-max_rows 6``. At 8 rows the grid
+  generator laid 7-row V7 arrays over 6-row V6 arrays on the 0.5 um M8
+  straps that it adds in the north margin, where M7 would no longer carry
+  11 nm past the V7 end cuts (V7.M7.EN.1). At 6 rows every array of the
+  stack agrees: M7 is 0.444 um over V7 cuts spanning 0.422 um, and the M6
+  bar is 0.444 um, under the deck's 0.64 um (M6.W.2). A stack of 6 rows has
+  about 4.7 ohm, and a stack in the spine carries some tens of microamperes.
+- During the grid generator's run, M4 blockages stand beside the ``req_*``
+  pins, 0.5 um above and below each and 0.61 um into the die, so it lays no
+  rail stack of the first M5 strap pair there (M4.S.2). It left out 250 of
+  the 340 such stacks in the spine. The blockages are removed after it.
+
+The grid ECO keeps only the removal of rail stacks under the router's
+markers against a supply net; the via arrays and the west pins are now
+the grid's own. The bump array no longer follows the first M9 strap of a
+rail: ``scripts/power_sources.tcl`` places it on the die, supply bumps
+from (18.75, 25.261) um and ground bumps 12.5 um east and 25 um north of
+them, and fails when a bump finds no M9 strap of its rail. On the run 2
+grid and on the new one it writes the committed
+``signoff/rlx_engine.power.toml`` unchanged, line for line after the
+header; with the VDD strap under the first bump removed it stops with
+"no M9 strap of VDD under the bump at (18.75, 25.261) um".
+
+The trial took the final database of engine run 2 after its grid ECO,
+removed its supply wires and supply pins, and ran ``flow/pdn.tcl`` on it
+(the same grid, shape for shape, as the run on ``1_floorplan.odb``). Its
+placement, routing and netlist are run 2's, so the workload's power is the
+same 140 mW, each tile counted with its own run's 15.82 mW. It was judged
+by ``signoff run signoff/rlx_engine.toml --only ir -D engine_build=FOLDER
+-j 2``::
+
+    drop/VDD  1.4346 % (at most 2), 10 mV at max_length17732 (651.186, 49.14)
+    drop/VSS  1.3229 % (at most 2), 9.26 mV at max_length17732 (651.186, 48.87)
+
+=============================== ================ ================
+worst drop (mV), VDD / VSS      run 2            new grid (trial)
+=============================== ================ ================
+rail                            6.96% / 2.47%    1.43% / 1.32%
+spine's first row (y 91.8 um)   48.7 / 9.7       4.5 / 7.4
+rest of the spine               8.9 / 9.3        5.1 / 7.0
+tiles                           15.4 / 17.3      6.5 / 5.8
+channels and side margins       16.5 / 16.5      10.0 / 9.3
+south and north margins         10.9 / 15.4      5.1 / 4.9
+IR sum with the tile            7.65% / 3.39%    2.13% / 2.25%
+=============================== ================ ================
+
+The IR sum is ``scripts/check_ir_sum.py`` on the tile's run 4 report and
+the trial's report, which passes at 3% on both rails. The worst point now
+is one BUFx16f (37 uW) in the 4.9 um margin east of tile[3], whose rail
+runs 2.7 um to the margin's only M5 strap pair. The drop maps are
+``runs/images/rlx_engine_ir_before.png`` (run 2) and
+``runs/images/rlx_engine_ir_after.png`` (the trial), drawn by
+``scripts/ir_map.py`` from the runs' ir folders: supply above ground, blue
+for no drop to red at 14 mV (2%), white above, grey where no cell stands,
+and each tile as a square at its node.
+
+The trial's grid overlaps run 2's routing (the M7 pairs over the tiles
+moved, and the first rail took new stacks), so it judges drop alone. On
+the trial, ``--only grid,macros`` passes as well. Routing, DRC, LVS and
+timing on the new grid need the engine built again from its grid stage,
+and have not been run.
