@@ -38,8 +38,18 @@ puts "cts: [expr {[llength $macro_clock_pins] / 2}] SRAM clock pins taken off th
 # No dummy loads: with two corners loaded the tree builder finds no
 # physical master for its dummy inverter and stops (CTS-0118).
 set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load
+# A level may bound its leaf clusters (cts_cluster_size, cts_cluster_diameter)
+set cluster_args {}
+if {[info exists cts_cluster_size]} {
+  lappend cluster_args -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+}
+# A level with a trunk of its own builds its trees in flow/LEVEL/clock_tree.tcl
+if {[file exists flow/$level/clock_tree.tcl]} {
+  source flow/$level/clock_tree.tcl
+} else {
+  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
+    -dont_use_dummy_load {*}$cluster_args
+}
 
 # Leaf nets of a tree: below its root through tree buffers only, so a net
 # behind a clock gate is never chosen

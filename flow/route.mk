@@ -19,8 +19,8 @@ EARLY_INPUTS_rlx_engine := $(TILE_CTS_VIEW_FILES) $(TILE_ABSTRACT)/rlx_tile.lef
 LATE_INPUTS_rlx_engine := $(TILE_VIEW_FILES) $(TILE_ABSTRACT)/rlx_tile.lef
 FINISH_INPUTS_rlx_engine := $(TILE_DIR)/final.gds
 EARLY_ENV_rlx_engine := RLX_TILE_TIMING=$(TILE_CTS_VIEWS)
-# The engine's supply vias are mended after its timing ECO (the script's
-# header gives why); the tile has no such step
+# Rail stacks under the router's supply markers are removed after the
+# engine's timing ECO; the tile has no such step
 GRID_ECO_rlx_engine := flow/rlx_engine/grid_eco.tcl
 LATE_ENV_rlx_engine := RLX_TILE_TIMING=$(TILE_VIEWS)
 
@@ -49,13 +49,15 @@ build/$(1)/5_route.odb: build/$(1)/4_cts.odb build/$(1)/route.sha
 
 route-$(2): build/$(1)/5_route.odb
 
-# Timing ECO on the routed database
+# Timing and buffer ECOs on the routed database
 build/$(1)/eco.sha: $$(LATE_INPUTS_$(1)) FORCE
-	$$(call stamp,$$($(1)_ROUTE_COMMON) $$(LATE_INPUTS_$(1)) flow/eco.tcl $$(GRID_ECO_$(1)))
+	$$(call stamp,$$($(1)_ROUTE_COMMON) $$(LATE_INPUTS_$(1)) flow/eco.tcl flow/buffer_eco.tcl $$(GRID_ECO_$(1)))
 
 build/$(1)/6_eco.odb: build/$(1)/5_route.odb build/$(1)/eco.sha
 	$$($(1)_ROUTE_ENV) $$(LATE_ENV_$(1)) RLX_ECO_STEP=extract $$(OPENROAD_RUN) flow/eco.tcl > build/$(1)/logs/pnr_6_eco_extract.log 2>&1 || { tail -20 build/$(1)/logs/pnr_6_eco_extract.log; exit 1; }
 	$$($(1)_ROUTE_ENV) $$(LATE_ENV_$(1)) $$(OPENROAD_RUN) flow/eco.tcl > build/$(1)/logs/pnr_6_eco.log 2>&1 || { tail -20 build/$(1)/logs/pnr_6_eco.log; exit 1; }
+	$$($(1)_ROUTE_ENV) $$(LATE_ENV_$(1)) $$(OPENROAD_RUN) flow/buffer_eco.tcl > build/$(1)/logs/pnr_6_eco_buffer.log 2>&1 || { tail -20 build/$(1)/logs/pnr_6_eco_buffer.log; exit 1; }
+	grep '^buffer_eco' build/$(1)/logs/pnr_6_eco_buffer.log
 	$$(if $$(GRID_ECO_$(1)),$$($(1)_ROUTE_ENV) $$(OPENROAD_RUN) $$(GRID_ECO_$(1)) > build/$(1)/logs/pnr_6_eco_grid.log 2>&1 || { tail -20 build/$(1)/logs/pnr_6_eco_grid.log; exit 1; })
 	$$(if $$(GRID_ECO_$(1)),grep '^grid_eco' build/$(1)/logs/pnr_6_eco_grid.log)
 

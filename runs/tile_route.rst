@@ -266,6 +266,79 @@ repairs setup only.
 still on its leaf, gave +6.4 / +15.2 ps and a 61.8 ps spread; its route was
 stopped when the route stage changed.
 
+Run 5: grid, bands, tree clusters and the buffer ECO
+----------------------------------------------------
+
+Run 5 starts again from the floorplan of run 4's netlist (``make
+route-tile``, then ``make final-tile views-tile``), with these changes:
+
+- West pins. The first M5 strap pair starts 8 nm east of the west pins'
+  ends on M4, so the M4 landings of its rail stacks broke the deck's end
+  spacing (M4.S.2, seen in the engine's run inside tile[0] and tile[2]).
+  ``flow/rlx_tile/pdn.tcl`` now removes the stacks of that pair within
+  0.5 um of a west pin right after the grid is generated (``pdn: 33 west
+  pins, 76 rail stacks removed beside them``). Every pin keeps its place.
+- M6 bands of 3.2 um in place of 3.0 um.
+- Leaf clusters of at most 16 registers within 30 um (``cts_cluster_size``
+  and ``cts_cluster_diameter``), for the four clock pins at 66.9 ps of
+  slew on one leaf of bank 3's lookup stage.
+- A buffer ECO on the routed database (``flow/buffer_eco.tcl``) after the
+  flavor swaps: repair of slew and load with the route stage's 20% margin,
+  then hold buffers at an 8 ps margin at FF and SS, routed cells locked,
+  and only the nets of new or resized cells routed again.
+
+=============================== ============== ==============
+figure                          run 4          run 5
+=============================== ============== ==============
+core_clk spread at SS, tree     41.2           64.3
+hold buffers, tree stage        3,237          3,293
+global route, round 3 setup     -28.0 / +38.9  -45.0 / -27.4
+hold FF after round 3           -0.0 (1)       -9.9 (4)
+detailed route                  8 passes       11 passes, 2 h 14 min
+setup extracted, core / noc     -28.7 / +50.5  -25.5 / -20.9
+after flavor ECO, core / noc    +4.5 / +50.5   +0.5 / -16.9
+hold FF after flavor ECO        -1.0 (1)       -6.4 (3)
+=============================== ============== ==============
+
+Slack is in ps at SS (setup) and FF (hold), core_clk / noc_clk; the
+flavor ECO swapped 65 cells. A whole sign-off run ran on a copy of the
+routed database taken through the flavor ECO and ``flow/finish.tcl``
+only, without the buffer ECO (``signoff run signoff/rlx_tile.toml -D
+tile_build=...``, 33 minutes at four jobs)::
+
+    FAIL  electrical   slew/func/SS: 3 pins over; worst fetch/_478_/B 0.3618 ns (at most 0.32)
+    OPEN  slack        setup/func/SS: -0.013518 ns, edge_tvalid to edge_buffer/ready_q$_SDFF_PN0_/D
+                       hold/func/FF: -0.006355 ns, bank[2].unit/offer_dist[27]$_DFF_P_/QN to min_chain/queued[29]$_SDFF_PN1_/SI; 3 of 10365 endpoints
+    OPEN  clocks       slew/func/TT: 94.212 ps (at most 60), bank[2].unit/lookup_dist[14]$_DFF_P_/CLK; 15 of 4914 pins over
+    SIGNOFF FAIL rlx_tile (not signed off): 25 passed; failed: electrical, record; open: slack, clocks
+
+Grid, IR, DRC (on the sampled windows), LVS, power (15.75 mW), gatesim
+and mutants pass; the port-register skew that run 4 missed now passes.
+``scripts/check_m6_tracks.tcl`` on that database finds 472 of the 1,325 M6
+tracks free for the top (35.6%, a third needed). The record check failed
+on figures that moved since the last recorded run (the bench's steady
+window and the wire length).
+
+The smaller clusters did not cure the clock slew. The worst pins sit on
+gated branches of the lookup stages: the gate ``bank[2].unit/lookup_gate``
+itself at 103 ps on a leaf whose four loads span 32 by 21 um, and eleven
+``lookup_dist`` registers of bank 2 at 90 to 94 ps on one BUFx12 leaf. The
+spread at the tree stage rose from 41 to 64 ps. The routed clock arrivals
+also differ from the tree stage's estimate by tens of ps: the noc_clk
+capture register ``edge_buffer/ready_q`` arrives 37 ps before the noc_clk
+mean once routed, so the 550 ps input budget of ``edge_tvalid`` leaves
+-13.5 ps through twelve SLVT gates, where the tree stage showed +7.7 ps.
+
+The buffer ECO's detailed route on the full database was stopped: after
+its first pass it reported 969 markers, almost all M1 and M2 metal
+spacing, on a database that the route stage had left at none. A first
+trial of the same script on run 4's database (3 buffers, 6 nets) showed
+the same picture, 960 markers after a first pass of 44 minutes at four
+threads and 959 after the second, and was stopped. The cause is not
+found: the swapped and new cells' outlines are those of the kit, every
+routed cell kept its place, and the flavors' LEFs differ only in their
+implant layers.
+
 Sign-off
 --------
 

@@ -2,14 +2,24 @@
 
 # Inputs
 set design rlx_engine
+# Revision B0 places the same netlist on the B0 tiles, in a folder of its own
+set revision [expr {[info exists ::env(RLX_REVISION)] ? $::env(RLX_REVISION) : "A0"}]
+if {$revision ni {A0 B0}} {
+  error "RLX_REVISION is $revision, not A0 or B0"
+}
+set tile_build [dict get {A0 build/rlx_tile B0 build/rlx_tile_b0} $revision]
+if {$revision eq "B0" && ![info exists ::env(RLX_BUILD)]} {
+  set build build/rlx_engine_b0
+  file mkdir $build
+}
 set netlist [expr {[info exists ::env(RLX_NETLIST)] ? $::env(RLX_NETLIST) : "build/rlx_engine/results/asap7/rlx_engine/base/1_2_yosys.v"}]
 set sdc [expr {[info exists ::env(RLX_SDC)] ? $::env(RLX_SDC) : "constraints/rlx_engine.sdc"}]
-set tile_abstract [expr {[info exists ::env(RLX_TILE_ABSTRACT)] ? $::env(RLX_TILE_ABSTRACT) : "build/rlx_tile/abstract"}]
+set tile_abstract [expr {[info exists ::env(RLX_TILE_ABSTRACT)] ? $::env(RLX_TILE_ABSTRACT) : "$tile_build/abstract"}]
 set level_lefs [list $tile_abstract/rlx_tile.lef]
 # Timing views: the placed tile's up to placement, the routed tile's after
 set tile_timing [expr {[info exists ::env(RLX_TILE_TIMING)] ? $::env(RLX_TILE_TIMING) : $tile_abstract}]
 set level_libs [list SS $tile_timing/rlx_tile_slow.lib TT $tile_timing/rlx_tile_typ.lib FF $tile_timing/rlx_tile_fast.lib]
-set level_gds [list build/rlx_tile/final.gds]
+set level_gds [list $tile_build/final.gds]
 
 # Floorplan: two rows of four tiles about the spine, the upper row mirrored
 # so that both rows' north edges face it
@@ -42,24 +52,56 @@ set tap_distance 25
 # Rows start a row above the south edge and end a row below the north edge
 set core_margin 0.27
 
-# Power grid: rails and M5 straps in the spine and channels, M8 straps laid
-# over the tiles' M6 supply pins, M9 straps across
+# Power grid: rails and M5 straps in the spine and channels, a dense M8 and
+# M9 mesh across the die, M7 straps joining the mesh to the tiles' M6 supply
+# pins (Engine floorplan, clock tree and routing runs, Power grid)
 set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
-# M7 straps over the tiles only, about 6% of the M7 tracks there
+# Cut rows of the M5 to M8 via stacks. Six keep the M6 and M7 bars at
+# 0.444 um, under the deck's 0.64 um (M6.W.2); at eight, the stacks on the
+# 0.5 um M8 straps of the north margin got 7-row V7 arrays over 6-row V6
+# ones, whose M7 left the end cuts bare (V7.M7.EN.1).
+set m5_m8_cut_rows 6
+# Spine side of the tiles: the spine's first row rail lies 20 nm outside
+# the 1.0 um placement halo, and the full halo kept the M5 straps off it
+set spine_side_halo 0.5
+# M7 pairs over the tiles, one at each end and one at the middle of the
+# tile's M6 supply rows, about 6% of the M7 tracks there
 set m7_strap_width 0.16
 set m7_strap_spacing 0.16
-set m7_strap_pitch 8.0
+set m7_strap_pairs 21
+set m7_strap_margin 0.313
+# M8 straps alternate every 2.7 um, a third of them on the tiles' M6 supply
+# rows, and only those take the M5 via stacks, so the spine keeps its M6
+# and M7 tracks. M9 straps alternate every 2.5 um, with a supply strap
+# centred on every bump column of scripts/power_sources.tcl. Both keep the
+# deck's 1.0 um spacing of wide metal; wider M8 straps lose the ones in
+# between in the grid generator.
 set m8_strap_width 1.0
-set m9_strap_width 1.6
-set m9_strap_pitch 25.0
+set m9_strap_width 1.5
+set m9_strap_pitch 5.0
+set m9_strap_offset 1.25
 set strap_keepouts {}
 
-# Clock tree: the tiles are sinks of their own clocks' trees
+# Clock tree: an own trunk along the spine with equal taps to the tiles'
+# clock pins and the lane stages (flow/rlx_engine/clock_tree.tcl). The
+# tiles stay on their clocks' nets until the trunk takes them over.
 set tree_clock_masters {rlx_tile}
+set tree_buffer BUFx12_ASAP7_75t_SL
+set cts_cluster_size 14
+set cts_cluster_diameter 30
+set repeater_spacing 80.0
+# Pads ahead of early register groups, in rounds, with a first guess of
+# their delay in ps; a group later than the tiles' registers by more than
+# the tolerance moves the tiles instead
+set pad_buffer BUFx4_ASAP7_75t_SL
+set pad_steps {SS 27.0 FF 17.0}
+set pad_rounds 4
+set pad_group_size 100
+set tile_tolerance 15.0
 
 # Scan: the engine's own chains; the tiles' chains are wired in the RTL
 set scan_chains {8 core_clk 10 noc_clk}
@@ -133,3 +175,8 @@ proc level_outline {} {
   return [list [expr {2 * $edge_margin + 4 * $tile_width + 3 * $tile_channel}] \
     [expr {2 * $edge_margin + 2 * $tile_height + $spine}]]
 }
+
+# Buffer ECO on the routed database. Flat timing reads hold inside a block
+# 4 to 6 ps worse than the block alone, so the hold margin covers that.
+set hold_eco_margin 8
+set buffer_eco_route_iterations 10

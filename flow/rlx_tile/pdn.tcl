@@ -36,3 +36,65 @@ for {set band_low $first_band} {$band_low + $m6_band_height <= [ord::dbu_to_micr
   incr band_count
 }
 puts "pdn: $band_count M6 bands of $m6_band_height um kept for the top"
+
+pdngen
+
+# Rail stacks at the west pins
+# The first M5 strap pair starts 8 nm east of the west pins' ends on M4, so
+# the M4 landings of its rail stacks break the deck's end spacing (M4.S.2).
+# Stacks of that pair within half a micron of a west pin are removed, with
+# their M3 and M4 patches; those rails are fed by the next pair, 5.4 um east.
+set dbu [$block getDefUnits]
+set west_reach [microns [expr {$m5_strap_offset + 2 * $m5_strap_width + $m5_strap_spacing}]]
+set west_margin [microns 0.5]
+set west_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      if {[$bterm getSigType] ni {POWER GROUND} && [[$shape getTechLayer] getName] eq $pin_layer_side &&
+          [$shape xMin] == [$die xMin]} {
+        lappend west_pins [list [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+}
+set removed_stacks {}
+set removed_shapes 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set doomed {}
+    foreach box [$swire getWires] {
+      if {[$box xMax] > [$die xMin] + $west_reach} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+        if {$layer ni {M2 M3 M4}} {
+          continue
+        }
+      } elseif {[[$box getTechLayer] getName] ni {M3 M4}} {
+        continue
+      }
+      foreach pin $west_pins {
+        lassign $pin low high
+        if {[$box yMax] >= $low - $west_margin && [$box yMin] <= $high + $west_margin} {
+          lappend doomed $box
+          dict set removed_stacks "$net_name [expr {([$box yMin] + [$box yMax]) / 2}]" 1
+          break
+        }
+      }
+    }
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+      incr removed_shapes
+    }
+  }
+}
+puts "pdn: [llength $west_pins] west pins, [dict size $removed_stacks] rail stacks removed beside them ($removed_shapes vias and patches)"
+if {![llength $west_pins] || ![dict size $removed_stacks]} {
+  error "pdn: no rail stack removed at the west pins"
+}

@@ -6,6 +6,15 @@ set netlist [expr {[info exists ::env(RLX_NETLIST)] ? $::env(RLX_NETLIST) : "bui
 set sdc [expr {[info exists ::env(RLX_SDC)] ? $::env(RLX_SDC) : "constraints/rlx_tile.sdc"}]
 set level_lefs {}
 set level_libs {SS {} TT {} FF {}}
+# Revision B0 is laid out from A0's netlist in a folder of its own
+set revision [expr {[info exists ::env(RLX_REVISION)] ? $::env(RLX_REVISION) : "A0"}]
+if {$revision ni {A0 B0}} {
+  error "RLX_REVISION is $revision, not A0 or B0"
+}
+if {$revision eq "B0" && ![info exists ::env(RLX_BUILD)]} {
+  set build build/rlx_tile_b0
+  file mkdir $build
+}
 
 # Floorplan
 set target_utilization 0.51
@@ -14,6 +23,13 @@ set aspect_ratio 1.8
 set repair_growth 0.10
 # East strip that B0 removes: no macro, halo or north pin in it
 set b0_strip_fraction 0.05
+# B0's die ends at the strip's west edge, on a whole site. Its macro and pin
+# plan is still drawn on A0's outline, so that only the east pins move, and
+# the floorplan check has no strip left to judge.
+if {$revision eq "B0"} {
+  set die_width_fraction [expr {1.0 - $b0_strip_fraction}]
+  unset b0_strip_fraction
+}
 set macro_halo 1.5
 # Between the pins of a facing bank pair: both banks' pipelines and tables
 set bank_channel 16.0
@@ -58,15 +74,22 @@ set m5_strap_offset 0.3
 # M8 pattern; the bands between them stay free for the top. Offsets are from
 # the die's south edge. A 2.7 um band held 39 or 40 usable tracks of the 126
 # in a half pitch, since a top wire keeps 72 nm from the obstruction on each
-# side (29.7% free); 3.0 um holds 44 (34.8%).
+# side (29.7% free). At 3.0 um the whole tile kept 441 of its 1,325 tracks
+# free, one short of a third; 3.2 um leaves margin.
 set m6_strap_width 0.288
 set m6_strap_pitch 16.2
 set m6_strap_offset 1.341
-set m6_band_height 3.0
+set m6_band_height 3.2
 
 # Scan
 set scan_chains {0 core_clk 1 noc_clk}
 set sync_first_stage_pattern {*sync*stage1*}
+
+# Clock tree: leaf clusters of 16 registers within 30 um. The stock
+# clusters left six registers of bank 3's lookup stage on one leaf at
+# 66.9 ps of clock slew at TT once routed, over the 60 ps limit.
+set cts_cluster_size 16
+set cts_cluster_diameter 30
 
 # Placement
 set place_density 0.62
@@ -79,4 +102,11 @@ set strap_keepouts [list M5 $m5_strap_offset $m5_strap_pitch [expr {2 * $m5_stra
 # Limits held by scripts/check_floorplan.tcl
 set check_utilization {45 57}
 set check_aspect_ratio {1.6 2.0}
-set check_m6_free_fraction {0.30 0.37}
+# Bands for the top: at least a third of M6, at most 40% so the tile keeps
+# its own M6 routing
+set check_m6_free_fraction {0.334 0.40}
+
+# Buffer ECO on the routed database. Flat timing reads hold inside a block
+# 4 to 6 ps worse than the block alone, so the hold margin covers that.
+set hold_eco_margin 8
+set buffer_eco_route_iterations 10

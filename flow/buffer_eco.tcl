@@ -1,0 +1,119 @@
+# Buffer ECO on the routed database, after the timing ECO: slew and hold
+
+source flow/setup.tcl
+source flow/corners.tcl
+read_db $build/6_eco.odb
+set block [ord::get_db_block]
+read_corner_libraries {SS FF}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set reports $build/reports
+file mkdir $reports
+
+# The timing ECO swaps flavors only, so the extracted parasitics still hold
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_eco.spef
+}
+set scan_enable [get_ports scan_en]
+set report [open $reports/6_buffer_before.rpt w]
+report_stage_slack $report
+unset_case_analysis $scan_enable
+lassign [clock_slack core_clk FF min] worst
+puts $report [format "hold   core_clk FF  wns %7.1f ps  with scan_en free" $worst]
+set_case_analysis 0 $scan_enable
+close $report
+exec cat $reports/6_buffer_before.rpt >@ stdout
+
+# Routed cells locked, so that legalization moves only new and resized cells
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Slew and load with the route stage's margin, on long nets that routing
+# made longer than their global routes (tile outputs to the crossbar)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+
+# Hold buffers at FF and SS with scan_en free, as at the tree stage
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin $hold_eco_margin -max_buffer_percent 5
+set_case_analysis 0 $scan_enable
+
+# Legal places for new and resized cells
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 2]} {
+    lappend resized $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before] + [llength $added]} {
+  error "buffer_eco: instances were removed"
+}
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lsearch -exact $resized $inst] >= 0} {
+    continue
+  }
+  lassign [dict get $before $name] location status
+  if {[$inst getLocation] ne $location} {
+    error "buffer_eco: routed instance $name moved"
+  }
+  $inst setPlacementStatus $status
+}
+foreach inst $resized {
+  $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 1]
+}
+
+# Nets on new and resized cells lose their wires and are routed again
+set nets {}
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "buffer_eco: [llength $added] buffers, [llength $resized] cells resized, [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/6_buffer_congestion.rpt
+if {[dict size $nets]} {
+  detailed_route -output_drc $reports/6_buffer_route_drc.rpt -verbose 1 -droute_end_iter $buffer_eco_route_iterations
+}
+if {![design_is_routed]} {
+  error "buffer_eco: unrouted nets left"
+}
+stage_done $build/6_eco.odb
+
+# Figures on the new routes, extracted again
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_buffer.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_buffer.spef
+}
+set report [open $reports/6_buffer.rpt w]
+report_stage_slack $report
+unset_case_analysis $scan_enable
+lassign [clock_slack core_clk FF min] worst
+puts $report [format "hold   core_clk FF  wns %7.1f ps  with scan_en free" $worst]
+set_case_analysis 0 $scan_enable
+close $report
+exec cat $reports/6_buffer.rpt >@ stdout
