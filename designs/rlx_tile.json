@@ -67,8 +67,10 @@
       "+test=fanout",
       "+test=delta",
       "+test=rerun",
-      "+test=reset +seed=4",
-      "+test=errors"
+      "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=errors",
+      "+test=stream",
+      "+test=twins"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,13 +43,8 @@ set cluster_args {}
 if {[info exists cts_cluster_size]} {
   lappend cluster_args -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 }
-# A level with a trunk of its own builds its trees in flow/LEVEL/clock_tree.tcl
-if {[file exists flow/$level/clock_tree.tcl]} {
-  source flow/$level/clock_tree.tcl
-} else {
-  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
-    -dont_use_dummy_load {*}$cluster_args
-}
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
+  -dont_use_dummy_load {*}$cluster_args
 
 # Leaf nets of a tree: below its root through tree buffers only, so a net
 # behind a clock gate is never chosen

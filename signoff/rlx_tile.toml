@@ -5,10 +5,14 @@ design = "designs/rlx_tile.json"
 # or a mutant that changes nothing is left a survivor when the machine is busy
 patience = 3
 
+# The tile's build folder, which a trial layout may replace
+[vars]
+tile_build = "build/rlx_tile"
+
 [files]
 synth = "build/rlx_tile/results/asap7/rlx_tile/base/1_2_yosys.v"
-odb = "build/rlx_tile/final.odb"
-gds = "build/rlx_tile/final.gds"
+odb = "$tile_build/final.odb"
+gds = "$tile_build/final.gds"
 
 # Port budgets, derived in the specification from the engine's paths (ns at
 # core_clk 1.111 and noc_clk 1.0). The first entry that names a port binds.

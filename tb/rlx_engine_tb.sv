@@ -12,6 +12,7 @@ module rlx_engine_tb;
   localparam int DONE_LIMIT = 60000;
   localparam int CLEAR_CYCLES = 256;
   localparam int QUIET_CYCLES = 32;
+  localparam int RESET_OFFSETS = 10;
   localparam real RATE_GOAL = 8000.0;
   localparam logic [31:0] INFINITY = 32'hFFFF_FFFF;
   localparam logic [31:0] SATURATED = 32'hFFFF_FFFE;
@@ -22,7 +23,8 @@ module rlx_engine_tb;
   // Clocks and reset
   logic core_clk = 1'b0;
   logic noc_clk = 1'b0;
-  logic rst_n = 1'b0;
+  // rst_n falls at time 0, so that the reset flops with an asynchronous clear see an edge
+  logic rst_n = 1'b1;
   real core_period = 1.111;
   real core_high = 0.556;
   real core_phase = 0.3;
@@ -120,6 +122,10 @@ module rlx_engine_tb;
   int ready_hold = 0;
   logic ready_value = 1'b1;
   bit ready_alternate = 1'b0;
+  int ready_low_left = 0;
+  longint stream_held = 0;
+  longint stream_stretch = 0;
+  longint stream_longest = 0;
   bit host_reset = 1'b1;
 
   // Counters
@@ -132,6 +138,7 @@ module rlx_engine_tb;
   longint last_fetch_cycle = 0;
   longint last_edge_cycle = 0;
   int reset_count = 0;
+  real reset_fall = 0.0;
   int reset_noc_edges = 0;
   int reset_core_edges = 0;
   int release_core_edges = 0;
@@ -149,12 +156,34 @@ module rlx_engine_tb;
   longint run_fetch_base = 0;
   longint run_edge_base = 0;
 
-  // Steady window counts
+  // Steady window, with the lanes' states traced per noc cycle
+  localparam int TRACE_CYCLES = 16384;
+  localparam int LANE_CAPACITY = 130;
+  localparam int STEADY_CYCLES = 8000;
+  localparam int STEADY_SEARCH_PERIODS = 2;
+  localparam int STEADY_EXTRA_PERIODS = 1;
+  localparam logic [1:0] LANE_IDLE = 2'd0;
+  localparam logic [1:0] LANE_MOVING = 2'd1;
+  localparam logic [1:0] LANE_HELD = 2'd2;
   bit measuring = 1'b0;
-  longint lane_moving = 0;
-  longint lane_blocked = 0;
-  longint lane_starved = 0;
+  bit tracing = 1'b0;
+  int trace_length = 0;
+  logic [1:0] lane_trace [8][TRACE_CYCLES];
+  bit edge_trace [8][TRACE_CYCLES];
   longint window_fetches = 0;
+
+  // Twin lane records
+  localparam int TWIN_RECORD = 256;
+  bit twin_recording = 1'b0;
+  int twin_lane = 0;
+  int twin_target = 0;
+  longint twin_noc_base = 0;
+  longint twin_core_base = 0;
+  int twin_words = 0;
+  int twin_requests = 0;
+  longint twin_word_cycle [TWIN_RECORD];
+  longint twin_request_cycle [TWIN_RECORD];
+  int twin_request_vertex [TWIN_RECORD];
 
   // Output rule state
   bit request_waiting = 1'b0;
@@ -572,6 +601,8 @@ module rlx_engine_tb;
   endfunction
 
   function automatic void lane_accepted(int lane, logic [63:0] word);
+    if (twin_recording && lane == twin_lane && twin_words < TWIN_RECORD)
+      twin_word_cycle[twin_words++] = noc_cycle - twin_noc_base;
     lane_words[lane]++;
     if (!word[63] && !word[61])
       edges_relaxed++;
@@ -588,11 +619,13 @@ module rlx_engine_tb;
     logic [63:0] word;
     noc_cycle = noc_cycle + 1;
 
-    if (!rst_n)
+    // An edge in the same picosecond as the fall of rst_n is not counted, since its order is not defined
+    if (!rst_n && $realtime > reset_fall + 0.002)
       reset_noc_edges++;
-    else
+    else if (rst_n)
       reset_noc_edges = 0;
-    if (!rst_n && reset_noc_edges >= 5 && edge_tready != 8'h00)
+    // Both resets assert with rst_n, and the registers clear on the next edge
+    if (!rst_n && reset_noc_edges >= 2 && edge_tready != 8'h00)
       fail($sformatf("edge_tready 0x%02h in reset", edge_tready));
     // The core side leaves reset at its second edge after release at the earliest, and its release needs two more noc edges
     if (rst_n && release_core_edges >= 2 && noc_after_core < 1000)
@@ -602,12 +635,10 @@ module rlx_engine_tb;
 
     for (int lane = 0; lane < 8; lane++) begin
       taken = edge_tvalid[lane] && edge_tready[lane];
-      if (measuring && taken)
-        lane_moving++;
-      else if (measuring && edge_tvalid[lane])
-        lane_blocked++;
-      else if (measuring)
-        lane_starved++;
+      if (tracing && trace_length < TRACE_CYCLES) begin
+        lane_trace[lane][trace_length] = taken ? LANE_MOVING : edge_tvalid[lane] ? LANE_HELD : LANE_IDLE;
+        edge_trace[lane][trace_length] = taken && !lane_word[lane][63] && !lane_word[lane][61];
+      end
       if (taken && !host_reset)
         lane_accepted(lane, lane_word[lane]);
       if (host_reset) begin
@@ -625,6 +656,8 @@ module rlx_engine_tb;
         end
       end
     end
+    if (tracing && trace_length < TRACE_CYCLES)
+      trace_length++;
   end
 
   // The engine must not end a run while the host still owes adjacency words
@@ -654,6 +687,11 @@ module rlx_engine_tb;
                        core_cycle - run_start_cycle));
       if (first_fetch_cycle[vertex] == 0)
         first_fetch_cycle[vertex] = core_cycle;
+      if (twin_recording && tile == twin_target && twin_requests < TWIN_RECORD) begin
+        twin_request_cycle[twin_requests] = core_cycle - twin_core_base;
+        twin_request_vertex[twin_requests] = int'(vertex[9:0]);
+        twin_requests++;
+      end
       if (last)
         fail($sformatf("req_tlast on the fetch request of vertex %0d", vertex));
       if (dump_count != 0)
@@ -664,6 +702,9 @@ module rlx_engine_tb;
         fail($sformatf("fetch request of vertex %0d at 0x%08h, below its shortest distance 0x%08h", vertex, distance, expected[vertex]));
       if (reference_ready && distance == expected[vertex])
         fetched_final[vertex] = 1'b1;
+      // A vertex is queued again only when an update lowers it below the distance of its last pop
+      if (last_fetched[vertex] != INFINITY && distance >= last_fetched[vertex])
+        fail($sformatf("fetch request of vertex %0d at 0x%08h after one at 0x%08h", vertex, distance, last_fetched[vertex]));
       last_fetched[vertex] = distance;
       if (measuring)
         window_fetches++;
@@ -701,6 +742,11 @@ module rlx_engine_tb;
   endfunction
 
   function automatic logic next_ready();
+    if (ready_low_left > 0) begin
+      ready_low_left--;
+      ready_value = 1'b0;
+      return 1'b0;
+    end
     if (ready_alternate && dump_count != 0 && (dump_count % 1024 >= 1000 || dump_count % 1024 < 8)) begin
       ready_value = ~ready_value;
       ready_hold = 0;
@@ -720,7 +766,8 @@ module rlx_engine_tb;
     core_cycle = core_cycle + 1;
 
     if (!rst_n) begin
-      reset_core_edges++;
+      if ($realtime > reset_fall + 0.002)
+        reset_core_edges++;
       release_core_edges = 0;
     end else begin
       reset_core_edges = 0;
@@ -730,7 +777,7 @@ module rlx_engine_tb;
         noc_after_core = 0;
     end
 
-    if (!rst_n && reset_core_edges >= 6) begin
+    if (!rst_n && reset_core_edges >= 2) begin
       if (status_busy || status_done || status_error)
         fail($sformatf("status busy %0b done %0b error %0b in reset", status_busy, status_done, status_error));
       if (req_tvalid)
@@ -767,6 +814,13 @@ module rlx_engine_tb;
 
     if (rst_n && !host_reset && req_tvalid && req_tready)
       request_beat(req_tdata, req_tlast);
+    if (rst_n && req_tvalid && !req_tready) begin
+      stream_held++;
+      stream_stretch++;
+      if (stream_stretch > stream_longest)
+        stream_longest = stream_stretch;
+    end else
+      stream_stretch = 0;
 
     req_tready <= next_ready();
   end
@@ -941,6 +995,7 @@ module rlx_engine_tb;
     #(phase);
     $display("reset at %0.3f ns for %0.3f ns (%0d noc cycles after the mark, phase %0.2f)", $realtime, length, offset, phase);
     rst_n = 1'b0;
+    reset_fall = $realtime;
     host_reset = 1'b1;
     reset_count++;
     flush_host();
@@ -1038,17 +1093,92 @@ module rlx_engine_tb;
     finish_run(1'b0, done_limit);
   endtask
 
+  // The core_clk period as the clock process draws it, in whole picoseconds
+  function automatic int core_picoseconds();
+    return $rtoi(core_high * 1000.0 + 0.5) + $rtoi((core_period - core_high) * 1000.0 + 0.5);
+  endfunction
+
+  function automatic int gcd(int a, int b);
+    while (b != 0) begin
+      int rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // Lane words count as relaxations only between cycles in which the lane is held. The lane stage and
+  // the edge buffer are then full as the writer sees them, so the words taken so far equal the words
+  // that the tile has read by a core edge that the clock phase sets. A window therefore runs from a
+  // lane's first held cycle to its last held cycle at the same phase of the two clocks and at least
+  // STEADY_CYCLES later, and its words are the words read in exactly its core cycles, one a cycle
+  // at most. A lane that is not held at the end gives a lower bound.
+  function automatic real steady_rate(int period_core, int period_noc, int periods, int search_noc);
+    int start;
+    int stop;
+    int span;
+    longint edges;
+    real total;
+    longint fill_words;
+    int counts [3];
+    int ends_held;
+    string note;
+    total = 0.0;
+    fill_words = 0;
+    ends_held = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      start = -1;
+      for (int cycle = 0; cycle < search_noc && start < 0; cycle++)
+        if (lane_trace[lane][cycle] == LANE_HELD)
+          start = cycle;
+      edges = 0;
+      note = "";
+      if (start < 0) begin
+        // The words that the lane held at the start are not known, so a full lane's worth is taken off
+        start = 0;
+        edges = -longint'(LANE_CAPACITY);
+        note = ", never held, less 130 words";
+      end
+      span = periods;
+      for (int extra = (trace_length - 1 - start) / period_noc; extra > periods; extra--)
+        if (lane_trace[lane][start + extra * period_noc] == LANE_HELD && span == periods)
+          span = extra;
+      stop = start + span * period_noc;
+      counts = '{0, 0, 0};
+      for (int cycle = start; cycle < stop; cycle++) begin
+        counts[lane_trace[lane][cycle]]++;
+        edges += longint'(edge_trace[lane][cycle]);
+      end
+      if (lane_trace[lane][stop] == LANE_HELD)
+        ends_held++;
+      else
+        note = {note, ", not held at the end"};
+      for (int cycle = 0; cycle < periods * period_noc; cycle++)
+        fill_words += longint'(edge_trace[lane][cycle]);
+      $display("workload: lane %0d, noc cycles %0d to %0d%s: %0d edges in %0d core cycles; %0d cycles moving, %0d held, %0d with no word",
+               lane, start, stop, note, edges, span * period_core, counts[LANE_MOVING], counts[LANE_HELD], counts[LANE_IDLE]);
+      total += 1000.0 * real'(edges) / real'(span * period_core);
+    end
+    $display("workload: %0d of 8 lanes held at both ends; lane words per 1,000 core cycles over %0d cycles from the mark, with the buffers' fill: %0.1f",
+             ends_held, periods * period_core, 1000.0 * real'(fill_words) / real'(periods * period_core));
+    return total;
+  endfunction
+
   task automatic test_workload();
     logic [31:0] delta;
     int source;
-    longint first_cycle;
-    longint first_edges;
-    longint last_cycle;
+    int core_ps;
+    int step;
+    int period_core;
+    int period_noc;
+    int periods;
+    int search_noc;
+    int trace_noc;
     longint last_edges;
     real first_time;
     real last_time;
     real rate;
-    real lane_cycles;
     graph_clear();
     for (int vertex = 0; vertex < VERTICES; vertex++) begin
       int count;
@@ -1063,27 +1193,35 @@ module rlx_engine_tb;
     $display("workload: %0d edges, source %0d, delta %0d", edge_total, source, delta);
     start_run("workload", delta, source);
 
+    // Phase period of the two clocks
+    core_ps = core_picoseconds();
+    step = gcd(core_ps, 1000);
+    period_core = 1000 / step;
+    period_noc = core_ps / step;
+    periods = (STEADY_CYCLES + period_core - 1) / period_core;
+    search_noc = STEADY_SEARCH_PERIODS * period_noc;
+    trace_noc = period_noc * (periods + STEADY_EXTRA_PERIODS) + search_noc + 1;
+    if (trace_noc > TRACE_CYCLES)
+      abort($sformatf("the steady window at core_clk %0d ps needs %0d traced noc cycles, more than %0d",
+                      core_ps, trace_noc, TRACE_CYCLES));
+
     // Steady window
     wait_edges(1);
     repeat (1024) @(posedge core_clk);
-    first_cycle = core_cycle;
-    first_edges = edges_relaxed;
     first_time = $realtime;
     measuring = 1'b1;
-    repeat (8192) @(posedge core_clk);
+    tracing = 1'b1;
+    while (trace_length < trace_noc)
+      @(posedge noc_clk);
+    tracing = 1'b0;
     measuring = 1'b0;
-    last_cycle = core_cycle;
     last_edges = edges_relaxed;
     last_time = $realtime;
     if (dump_count != 0)
       fail("the steady window reached the dump");
-    rate = 1000.0 * real'(last_edges - first_edges) / real'(last_cycle - first_cycle);
-    lane_cycles = real'(lane_moving + lane_blocked + lane_starved);
-    $display("workload: %0d edges in %0d core cycles from %0.3f ns to %0.3f ns", last_edges - first_edges,
-             last_cycle - first_cycle, first_time, last_time);
-    $display("workload: lane cycles %0.1f%% moving, %0.1f%% held by edge_tready, %0.1f%% with no word; %0d fetch requests",
-             100.0 * real'(lane_moving) / lane_cycles, 100.0 * real'(lane_blocked) / lane_cycles,
-             100.0 * real'(lane_starved) / lane_cycles, window_fetches);
+    rate = steady_rate(period_core, period_noc, periods, search_noc);
+    $display("workload: lanes traced from %0.3f ns to %0.3f ns, windows of at least %0d core cycles (%0d noc cycles); %0d fetch requests",
+             first_time, last_time, period_core * periods, period_noc * periods, window_fetches);
     finish_run(1'b0, 200000);
     if (edges_relaxed == last_edges)
       fail("relaxation ended inside the steady window");
@@ -1573,9 +1711,9 @@ module rlx_engine_tb;
     graph_build();
     source = reaching_source(8'hFF, 400);
 
-    // Mid-traffic, and again at each noc cycle after a lane transfer, with the core clock at a random phase
+    // Mid-traffic, at each of ten noc cycles after a lane transfer, with the core clock at a random phase
     start_run("reset.1", 32'd1000, source);
-    for (int offset = 0; offset < 4; offset++) begin
+    for (int offset = 0; offset < RESET_OFFSETS; offset++) begin
       wait_edges(40 + host_pick(120));
       reset_engine(offset, 10.0, 1'b1, 32'd1000, source);
       run_label = $sformatf("reset.%0d", offset + 2);
@@ -1585,7 +1723,7 @@ module rlx_engine_tb;
     // During clearing
     repeat (10 + host_pick(150)) @(posedge core_clk);
     reset_engine(0, 10.0, 1'b1, 32'd700, source);
-    run_label = "reset.6";
+    run_label = "reset.clear";
     await_start();
 
     // During the dump, then a full run presented on the first cycle after reset
@@ -1597,13 +1735,188 @@ module rlx_engine_tb;
         abort("no dump before the reset");
     end
     reset_engine(0, 10.0, 1'b1, 32'd3000, source);
-    run_label = "reset.7";
+    run_label = "reset.dump";
     await_start();
     finish_run(1'b0, DONE_LIMIT);
 
     // With status_done high, and no packet waiting
     reset_engine(0, 17.3, 1'b0, 32'd0, 0);
     check_idle(50);
+
+    reset_in_flight(source);
+  endtask
+
+  // A lone word caught by reset at each of ten noc cycles after its transfer, with the engine idle: a
+  // stray edge word, whose error must not outlast the reset, and a START packet, which must not start
+  // a run after it
+  task automatic reset_in_flight(int source);
+    longint target;
+    int lane;
+    int waited;
+    for (int offset = 0; offset < RESET_OFFSETS; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        lane = kind == 0 ? 5 : 0;
+        run_label = $sformatf("reset.%s.%0d", kind == 0 ? "stray" : "start", offset);
+        target = lane_words[lane] + (kind == 0 ? 1 : 3);
+        if (kind == 0)
+          inject(5, edge_word(13'(source), 32'd0, 1'b1));
+        else
+          send_packet(32'd100, 32'(source));
+        waited = 0;
+        while (lane_words[lane] < target) begin
+          @(posedge noc_clk);
+          #0.001;
+          waited++;
+          if (waited > 200)
+            abort("lane did not take the word");
+        end
+        reset_engine(offset, 10.0, 1'b0, 32'd0, 0);
+        check_idle(100);
+      end
+    end
+  endtask
+
+  // Request stream under back-pressure. req_tready is low in random stretches of up to 150 cycles,
+  // for 1,500 cycles once while fetch requests flow and for 1,000 cycles once in the dump, and it
+  // toggles around each tile's last dump beat. Each fetch request must arrive once and each dump
+  // beat once in vertex order, and lists answered in request order must give the right distances.
+  task automatic test_stream();
+    int source;
+    int waited;
+    vertex_span = 256;
+    graph_random(60, 6, 1, 8'hFF);
+    graph_build();
+    source = reaching_source(8'hFF, 1000);
+    set_stalls(0, 1, 75, 150, 0, 4);
+    ready_alternate = 1'b1;
+    $display("stream: %0d edges, source %0d", edge_total, source);
+    start_run("stream", 32'd2000, source);
+    waited = 0;
+    while (fetch_total - run_fetch_base < 200 && dump_count == 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > DONE_LIMIT)
+        abort("fewer than 200 fetch requests");
+    end
+    ready_low_left = 1500;
+    waited = 0;
+    while (dump_count < 3000) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4 * DONE_LIMIT)
+        abort("no dump");
+    end
+    ready_low_left = 1000;
+    finish_run(1'b0, 4 * DONE_LIMIT);
+    $display("stream: req_tvalid held by req_tready in %0d cycles, longest %0d", stream_held, stream_longest);
+    if (stream_longest < 1000)
+      fail($sformatf("req_tvalid was held for at most %0d cycles in a row, less than the 1,000 of the dump's stall", stream_longest));
+  endtask
+
+  // Twin lanes. Tiles 3 and 7 are the same block at the east ends of the two rows. After a reset
+  // each in turn gets the same list of misses into bank 0 of tile 1 or 5, at one word every two noc
+  // cycles, faster than the bank takes them, so the update output is held back while the edge buffer
+  // is nearly empty. Both lists start at the same phase of the two clocks. With one source for each
+  // target port and every arbiter fresh from reset, the two sides must take their words and send
+  // their fetch requests in the same cycles. The start steps through five phases 0.22 ns apart.
+  localparam int TWIN_ROWS = 64;
+  localparam int TWIN_PHASES = 5;
+  localparam logic [31:0] TWIN_DELTA = 32'd1000000;
+
+  int phase_noc = 1111;
+
+  function automatic void twin_graph(int side, output int source, output int feeder);
+    graph_clear();
+    source = vertex_id(2 + 4 * side, 5, 0);
+    feeder = vertex_id(3 + 4 * side, 3, 2);
+    add_edge(source, feeder, 32'd0);
+    for (int row = 0; row < TWIN_ROWS; row++)
+      add_edge(feeder, vertex_id(1 + 4 * side, row, 0), 32'(20000 + row));
+    graph_build();
+  endfunction
+
+  task automatic twin_side(int side, int phase);
+    int source;
+    int feeder;
+    int lane;
+    int waited;
+    lane = 3 + 4 * side;
+    reset_engine(0, 10.0, 1'b0, 32'd0, 0);
+    repeat (20) @(posedge core_clk);
+    twin_graph(side, source, feeder);
+    set_stalls(0, 1, 100, 1, 0, 1);
+    lane_gap[lane] = 1;
+    start_run($sformatf("twins.%0d.%0d", phase, side), TWIN_DELTA, source);
+    stall_left[lane] = 1 << 30;
+    waited = 0;
+    while (first_fetch_cycle[feeder] == 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4000)
+        abort($sformatf("feeder %0d was not fetched", feeder));
+    end
+
+    // Start on a fixed noc cycle of the phase period
+    repeat (20) @(posedge noc_clk);
+    while (noc_cycle % phase_noc != 2 * phase)
+      @(posedge noc_clk);
+    #0.2;
+    twin_lane = lane;
+    twin_target = 1 + 4 * side;
+    twin_noc_base = noc_cycle;
+    twin_core_base = core_cycle;
+    twin_words = 0;
+    twin_requests = 0;
+    twin_recording = 1'b1;
+    stall_left[lane] = 0;
+    waited = 0;
+    while (twin_words < TWIN_ROWS || twin_requests < TWIN_ROWS) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 8000)
+        abort($sformatf("side %0d took %0d words and sent %0d fetch requests", side, twin_words, twin_requests));
+    end
+    repeat (100) @(posedge core_clk);
+    twin_recording = 1'b0;
+    lane_gap[lane] = 0;
+  endtask
+
+  task automatic test_twins();
+    longint words [TWIN_RECORD];
+    longint requests [TWIN_RECORD];
+    int vertices [TWIN_RECORD];
+    int word_count;
+    int request_count;
+    int core_ps;
+    core_ps = core_picoseconds();
+    phase_noc = core_ps / gcd(core_ps, 1000);
+    for (int phase = 0; phase < TWIN_PHASES; phase++) begin
+      twin_side(0, phase);
+      word_count = twin_words;
+      request_count = twin_requests;
+      words = twin_word_cycle;
+      requests = twin_request_cycle;
+      vertices = twin_request_vertex;
+      twin_side(1, phase);
+      run_label = $sformatf("twins.%0d", phase);
+      if (word_count != twin_words || request_count != twin_requests)
+        fail($sformatf("tile 3 took %0d words and tile 1 sent %0d fetch requests, against %0d and %0d for tiles 7 and 5",
+                       word_count, request_count, twin_words, twin_requests));
+      for (int index = 0; index < word_count && index < twin_words; index++)
+        if (words[index] != twin_word_cycle[index]) begin
+          fail($sformatf("lane 3 took word %0d at noc cycle %0d of its list, lane 7 at %0d", index, words[index], twin_word_cycle[index]));
+          break;
+        end
+      for (int index = 0; index < request_count && index < twin_requests; index++)
+        if (requests[index] != twin_request_cycle[index] || vertices[index] != twin_request_vertex[index]) begin
+          fail($sformatf("fetch request %0d: tile 1 local vertex %0d at core cycle %0d, tile 5 local vertex %0d at %0d",
+                         index, vertices[index], requests[index], twin_request_vertex[index], twin_request_cycle[index]));
+          break;
+        end
+      $display("twins: phase %0d, %0d words and %0d fetch requests on each side", phase, word_count, request_count);
+    end
+    reset_engine(0, 10.0, 1'b0, 32'd0, 0);
+    check_idle(20);
   endtask
 
   task automatic test_errors();
@@ -1716,9 +2029,9 @@ module rlx_engine_tb;
     clocks_configured = 1'b1;
     $display("test %s, seed %0d, core_clk %0.3f ns, phase %0.2f ns", test_name, seed, core_period, core_phase);
 
-    // Reset from power-up, longer than the minimum
+    // Reset from power-up, of the minimum length in the reset test
     rst_n = 1'b0;
-    #(20.3);
+    #(test_name == "reset" ? 10.0 : 20.3);
     host_reset = 1'b0;
     rst_n = 1'b1;
     repeat (8) @(posedge core_clk);
@@ -1734,6 +2047,8 @@ module rlx_engine_tb;
       "rerun": test_rerun();
       "reset": test_reset();
       "errors": test_errors();
+      "twins": test_twins();
+      "stream": test_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);

@@ -86,22 +86,8 @@ set m9_strap_pitch 5.0
 set m9_strap_offset 1.25
 set strap_keepouts {}
 
-# Clock tree: an own trunk along the spine with equal taps to the tiles'
-# clock pins and the lane stages (flow/rlx_engine/clock_tree.tcl). The
-# tiles stay on their clocks' nets until the trunk takes them over.
+# Clock tree: the tiles are sinks of their own clocks' trees
 set tree_clock_masters {rlx_tile}
-set tree_buffer BUFx12_ASAP7_75t_SL
-set cts_cluster_size 14
-set cts_cluster_diameter 30
-set repeater_spacing 80.0
-# Pads ahead of early register groups, in rounds, with a first guess of
-# their delay in ps; a group later than the tiles' registers by more than
-# the tolerance moves the tiles instead
-set pad_buffer BUFx4_ASAP7_75t_SL
-set pad_steps {SS 27.0 FF 17.0}
-set pad_rounds 4
-set pad_group_size 100
-set tile_tolerance 15.0
 
 # Scan: the engine's own chains; the tiles' chains are wired in the RTL
 set scan_chains {8 core_clk 10 noc_clk}
