@@ -18,10 +18,7 @@ foreach corner {SS FF} {
 set scan_enable [get_ports scan_en]
 set report [open $reports/6_buffer_before.rpt w]
 report_stage_slack $report
-unset_case_analysis $scan_enable
-lassign [clock_slack core_clk FF min] worst
-puts $report [format "hold   core_clk FF  wns %7.1f ps  with scan_en free" $worst]
-set_case_analysis 0 $scan_enable
+report_shift_hold $report $scan_enable
 close $report
 exec cat $reports/6_buffer_before.rpt >@ stdout
 
@@ -111,9 +108,6 @@ foreach corner {SS FF} {
 }
 set report [open $reports/6_buffer.rpt w]
 report_stage_slack $report
-unset_case_analysis $scan_enable
-lassign [clock_slack core_clk FF min] worst
-puts $report [format "hold   core_clk FF  wns %7.1f ps  with scan_en free" $worst]
-set_case_analysis 0 $scan_enable
+report_shift_hold $report $scan_enable
 close $report
 exec cat $reports/6_buffer.rpt >@ stdout

@@ -47,6 +47,14 @@ proc report_stage_slack {report} {
   }
 }
 
+# Hold of core_clk at FF with scan_en free, so that the shift paths count
+proc report_shift_hold {report scan_enable} {
+  unset_case_analysis $scan_enable
+  lassign [clock_slack core_clk FF min] worst
+  puts $report [format "hold   core_clk FF  wns %7.1f ps  with scan_en free" $worst]
+  set_case_analysis 0 $scan_enable
+}
+
 # Clock arrival at the registers, macros and clock gates left out, as the
 # port budgets count it (the SDC has sourced /opt/signoff/sdc.tcl)
 proc report_register_arrival {report} {

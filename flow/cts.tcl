@@ -188,10 +188,7 @@ stage_done $build/4_cts.odb
 estimate_parasitics -placement
 set report [open $reports/4_cts.rpt w]
 report_stage_slack $report
-unset_case_analysis $scan_enable
-lassign [clock_slack core_clk FF min] worst
-puts $report [format "hold   core_clk FF  wns %7.1f ps  with scan_en free" $worst]
-set_case_analysis 0 $scan_enable
+report_shift_hold $report $scan_enable
 report_register_arrival $report
 foreach corner {SS FF} {
   sta::redirect_string_begin
