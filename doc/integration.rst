@@ -14,15 +14,15 @@ Views
 reads are listed below, with the stage that writes them. Routed views are not
 built yet, so the engine's views are still those of the placed design.
 
-============ ===================================== =========================
-view         file                                  stage
-============ ===================================== =========================
-netlist      ``build/rlx_engine/results/.../1_2_yosys.v``  synthesis
-placed DB    ``build/rlx_engine/3_place.odb``      ``make place-engine``
-tile LEF     ``build/rlx_tile/abstract/rlx_tile.lef``        ``make abstract-tile``
-tile timing  ``build/rlx_tile/abstract/rlx_tile_*.lib``      ``make abstract-tile``
-SDC          ``constraints/rlx_engine.sdc``        committed
-============ ===================================== =========================
+=========== ============================================ ======================
+view        file                                         stage
+=========== ============================================ ======================
+netlist     ``build/rlx_engine/results/.../1_2_yosys.v`` synthesis
+placed DB   ``build/rlx_engine/3_place.odb``             ``make place-engine``
+tile LEF    ``build/rlx_tile/abstract/rlx_tile.lef``     ``make abstract-tile``
+tile timing ``build/rlx_tile/abstract/rlx_tile_*.lib``   ``make abstract-tile``
+SDC         ``constraints/rlx_engine.sdc``               committed
+=========== ============================================ ======================
 
 Clocks and reset
 ----------------

@@ -36,13 +36,22 @@ tile run 4, ECO         sign-off   +8.4 / +50.5  0             -1.0      0      
 engine run 2, tree      CTS        -1.9 / -15.2  -1.9          -87.5     --         --    8,140 hold buffers
 engine run 2, 2 rounds  GRT        -13.6 / -41.6 -19.4         -31.5     0          --    M2 reserve 0.30
 engine run 2, ECO       route      +3.2 / +28.7  0             -45.6     0          25    5 passes, extracted
-engine run 2, sign-off  sign-off   +3.2          0             -50.0     0          698† core 179,081 um2
+engine run 2, sign-off  sign-off   +3.2          0             -50.0     0          698†  core 179,081 um2
 engine + tiles, flat    flat STA   -48.9 / +18.0 -197.2        -50.3     --         --    290,663 cells
-engine run 2, grid ECO  --only     not judged    --            --        0          8‡   0 router markers
+engine run 2, grid ECO  --only     not judged    --            --        0          8‡    0 router markers
+tile run 5, tree        CTS        +5.2 / +7.7   0             +7.9      --         --    3,293 hold buffers
+tile run 5, 3 rounds    GRT        -45.0 / -27.4 -972.6        -9.9      0          --    3.2 um M6 bands
+tile run 5, flavor ECO  sign-off   +0.5 / -13.5  0             -6.4      0          0*    no buffer ECO
+engine run 3, placed    place      +10.5/+130.6  0             --        --         --    new RTL and grid
+engine grid, trial      --only ir  --            --            --        --         --    IR 1.43% / 1.32%
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Rows of tile run 4 and engine run 2 come from the flow of commits
-``f60003e`` (tile) and ``f0146c2`` (engine). Their hold figures are the
+``f60003e`` (tile) and ``f0146c2`` (engine). Tile run 5's rows come from the flow of
+commit ``dd765f0`` (its sign-off row on a copy without the buffer ECO,
+*Tile clock tree and routing runs*), engine run 3's from commit
+``123aee7``'s synthesis and placement, and the grid trial from commit
+``23fedb2`` on run 2's placement. Their hold figures are the
 worse clock's: tile run 4 misses on core_clk, the engine on noc_clk
 (core_clk -15.3 ps after its ECO). The engine's DRC column is the router's
 marker count.

@@ -262,7 +262,7 @@ scan stitch, ``bank[2].unit/lookup_dist[13]`` QN into
 capture clock arrives 44 ps after the launch at FF; the flavor-swap ECO
 repairs setup only.
 
- A first tree of run 4, with each SRAM clock pin
+A first tree of run 4, with each SRAM clock pin
 still on its leaf, gave +6.4 / +15.2 ps and a 61.8 ps spread; its route was
 stopped when the route stage changed.
 

@@ -80,7 +80,9 @@ tools and installing what is missing.
 | `make model` | the Murphi models of the bank pipeline and the window protocol (outside CI) |
 | `make synth-tile synth-engine` | synthesis of each level |
 | `make place-tile place-engine` | floorplan, power grid, scan and placement |
-| `make final-tile final-engine` | clock tree, routing, ECO, fill and GDS |
+| `make final-tile final-engine` | clock tree, routing, the flavor and buffer ECOs, fill and GDS |
+| `make place-tile-b0 final-tile-b0`, `make place-engine-b0 final-engine-b0` | the B0 revision of each level, from A0's netlists |
+| `make compare-pins` | the B0 tile's north and west pins and east pin order against A0's (`compare-pins-fault` moves one pin) |
 | `make own-checks`, `make flat-timing`, `make scan-sim scan-sim-engine`, `make xcheck` | the project's own checks; each has a `-fault` target that runs it on a broken input |
 
 ## Closed and open
