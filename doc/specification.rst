@@ -629,11 +629,17 @@ Depth 8 synthesizes to 23,039 tile cells against the 23,000 planned.
 The testbench's workload run (``+test=workload``) relaxes a graph with lists
 of 4 to 20 edges, uniform random destinations over all 8,192 vertices and
 weights of 1 to 1,023, at DELTA 256, with every fetch answered at once. It
-counts the edge words taken in a steady window of 8,192 core cycles. In
-``make -f mk/bench.mk bench`` it gives 8,019.7 per 1,000 cycles, with the
-lanes moving in 90.2% of ``noc_clk`` cycles and held by ``edge_tready`` in
-9.8%. The table gives the same run on other graphs (``+seed=N``) and with
-the design built at other depths.
+counts a lane's words only between two cycles in which the lane is held by
+``edge_tready`` with a word waiting, at the same phase of the two clocks
+(which recurs every 1,000 core cycles) and at least 8,000 core cycles
+apart. The lane stage and the edge buffer are then full at both ends, so
+the count equals the words the tile read in exactly those core cycles, and
+it can never pass one per cycle. In ``make bench`` seed 1 gives 8,000.0 per
+1,000 cycles, the ceiling, and seeds 2, 3 and 4 give 8,000.0, 7,970.9 and
+7,991.3. An earlier count of every word taken over 8,192 cycles also counted
+the rise in the buffers' fill and read 8,019.7 on seed 1. The depth table
+below was measured with that earlier count, so its figures sit up to 20
+above the true rate.
 
 ====== =========== =========== ============
 graph  depth 8     depth 9     depth 12
