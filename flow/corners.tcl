@@ -106,3 +106,78 @@ proc skew_failing_clock_gates {stage parasitics setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
   }
 }
+
+# Useful skew at port registers. The port budgets count from the mean
+# register arrival, so an input path into a register whose clock arrives
+# well before the mean loses that difference. Routing moved the noc_clk
+# capture register edge_buffer/ready_q from 19 to 37 ps before the mean on
+# the tile's fifth run (-13.5 ps through twelve SLVT gates). A buffer ahead
+# of such a register's clock pin brings it back towards the mean; hold
+# repair follows in the caller.
+proc skew_early_port_registers {stage parasitics setup_margin} {
+  set skew_buffer BUFx2_ASAP7_75t_L
+  set early_limit 8.0
+
+  # Candidates first: the paths are gone once the netlist changes
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set start [get_property $path startpoint]
+    if {![llength [get_ports -quiet [get_full_name $start]]]} {
+      continue
+    }
+    set inst [get_cells -of_objects [get_property $path endpoint]]
+    if {[string match ICG* [get_property $inst ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $inst -filter "is_clock"]
+    if {[llength $clock_pin] == 1} {
+      dict set candidates [get_full_name $clock_pin] [get_name [get_property $path endpoint_clock]]
+    }
+  }
+
+  set skew_count 0
+  set means {}
+  dict for {pin_name clock} $candidates {
+    if {![dict exists $means $clock]} {
+      dict set means $clock [mean_clock_arrival $clock SS]
+    }
+    set clock_pin [get_pins $pin_name]
+    set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock SS]} {
+      continue
+    }
+    set early [expr {[dict get $means $clock] - [sta::time_sta_ui [dict get $arrivals $clock SS]]}]
+    if {$early < $early_limit} {
+      continue
+    }
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $clock_pin]] getBBox]
+    insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name ${stage}_port_skew_[incr skew_count]
+    puts [format "%s: %s ahead of %s, clock %.1f ps before the %s mean" $stage $skew_buffer $pin_name $early $clock]
+  }
+  if {$skew_count} {
+    estimate_parasitics $parasitics
+  }
+  return $skew_count
+}
+
+# Clock slew at SS on every register, gate and macro clock pin: the worst
+# ten and the count over a limit, in ps
+proc report_clock_slew {report limit} {
+  set rows {}
+  foreach pin [sta::all_registers -clock_pins] {
+    lappend rows [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+  set sorted [lsort -real -decreasing -index 0 $rows]
+  set over 0
+  foreach row $sorted {
+    if {[lindex $row 0] > $limit} {
+      incr over
+    }
+  }
+  puts $report [format "clock slew SS  pins %d  worst %.1f ps  over %.0f ps %d" [llength $rows] [lindex $sorted 0 0] $limit $over]
+  foreach row [lrange $sorted 0 9] {
+    puts $report [format "  %6.1f  %s" {*}$row]
+  }
+}

@@ -46,6 +46,54 @@ if {[info exists cts_cluster_size]} {
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
   -dont_use_dummy_load {*}$cluster_args
 
+# Leaf buffers at their registers. Below a clock gate the tree builder left
+# the buffers that drive registers at its branch points: the buffer of bank
+# 3's lookup registers stood 50 um east of them, and bank 2's 25 um away,
+# whose eleven registers then saw 90 to 94 ps of clock slew at TT once
+# routed. Each buffer that drives only sinks moves to their centre, and is
+# legalized with the rest below.
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "" || $output eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set sinks_only 1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set sinks_only 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$sinks_only || ![llength $xs]} {
+    continue
+  }
+  set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$inst getLocation] x y
+  if {abs($centre_x - $x) + abs($centre_y - $y) > [microns 5.0]} {
+    $inst setLocation $centre_x $centre_y
+    incr leaf_moves
+  }
+}
+puts "cts: $leaf_moves leaf buffers moved to their sinks' centre"
+
 # Leaf nets of a tree: below its root through tree buffers only, so a net
 # behind a clock gate is never chosen
 proc leaf_nets {root} {
@@ -165,8 +213,12 @@ close $report
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 
-# Useful skew at the clock gates that still fail
+# Useful skew at the clock gates that still fail, and at port registers
+# clocked well before the mean
 skew_failing_clock_gates cts -placement 10
+if {[skew_early_port_registers cts -placement 10]} {
+  repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+}
 
 # Hold at FF and SS. scan_en is freed meanwhile, so that the shift paths
 # into every SI pin are repaired too; with no input delay in the functional
@@ -190,6 +242,7 @@ set report [open $reports/4_cts.rpt w]
 report_stage_slack $report
 report_shift_hold $report $scan_enable
 report_register_arrival $report
+report_clock_slew $report 40
 foreach corner {SS FF} {
   sta::redirect_string_begin
   report_clock_skew -setup -scenes $corner -digits 1

@@ -21,7 +21,9 @@ TILE_DIR := build/rlx_tile
 ENGINE_DIR := build/rlx_engine
 
 # Tile floorplan and grid
-$(TILE_DIR)/floorplan.sha: $(SRAM_LIBS) FORCE
+# The synthesis stamp is a prerequisite, so that a first build hashes it
+# after synthesis has written it, not before (a missing file drops its line)
+$(TILE_DIR)/floorplan.sha: $(SRAM_LIBS) $(TILE_DIR)/synth.out.sha FORCE
 	$(call stamp,$(PNR_COMMON) flow/floorplan.tcl flow/scan.tcl flow/rlx_tile/settings.tcl flow/rlx_tile/floorplan.tcl $(TILE_DIR)/synth.out.sha)
 
 $(TILE_DIR)/1_floorplan.odb: $(TILE_DIR)/floorplan.sha $(TILE_DIR)/synth.out.sha
@@ -68,7 +70,7 @@ ENGINE_TILE_INPUTS := $(TILE_ABSTRACT)/rlx_tile.lef $(TILE_ABSTRACT)/rlx_tile_sl
 
 # The tile's views join the stamp by content, so that rewriting them unchanged
 # starts nothing again
-$(ENGINE_DIR)/floorplan.sha: $(SRAM_LIBS) $(ENGINE_TILE_INPUTS) FORCE
+$(ENGINE_DIR)/floorplan.sha: $(SRAM_LIBS) $(ENGINE_DIR)/synth.out.sha $(ENGINE_TILE_INPUTS) FORCE
 	$(call stamp,$(PNR_COMMON) flow/floorplan.tcl flow/scan.tcl flow/rlx_engine/settings.tcl flow/rlx_engine/floorplan.tcl $(ENGINE_DIR)/synth.out.sha $(ENGINE_TILE_INPUTS))
 
 $(ENGINE_DIR)/1_floorplan.odb: $(ENGINE_DIR)/floorplan.sha $(ENGINE_DIR)/synth.out.sha

@@ -3,9 +3,9 @@
 .PHONY: cts-tile route-tile eco-tile final-tile views-tile cts-engine route-engine eco-engine final-engine route-images
 
 # Stages after placement are pinned at six threads, whatever placement
-# uses; the engine's routing at twelve, since it is the longest step
+# uses; the routing of both levels at more, since it is the longest step
 ROUTE_THREADS := 6
-ROUTE_THREADS_rlx_tile := 6
+ROUTE_THREADS_rlx_tile := 10
 ROUTE_THREADS_rlx_engine := 12
 
 # The engine's clock tree and routing read the tile's views with its clock

@@ -60,6 +60,7 @@ if {!$from_global} {
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
     skew_failing_clock_gates grt -global_routing 5
+    skew_early_port_registers grt$round -global_routing 5
     unset_case_analysis $scan_enable
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 $scan_enable
@@ -74,9 +75,21 @@ if {!$from_global} {
     exec cat $reports/5_1_grt_round$round.rpt >@ stdout
   }
 
+  # Hold once more on the last round's routes, which the round repaired only
+  # on the routes before it: the tile's sixth run left -9.9 ps at FF on four
+  # scan stitches there. Hold buffers are small and local, so routing them
+  # moves little else.
+  unset_case_analysis $scan_enable
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 $scan_enable
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion_hold.rpt -verbose
+
   estimate_parasitics -global_routing
   set report [open $reports/5_1_grt.rpt w]
   report_stage_slack $report
+  report_clock_slew $report 40
   close $report
   exec cat $reports/5_1_grt.rpt >@ stdout
 
