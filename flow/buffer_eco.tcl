@@ -31,15 +31,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Slew and load with the route stage's margin, on long nets that routing
-# made longer than their global routes (tile outputs to the crossbar)
+# What the flavor ECO could not mend: slew and load over the limits with
+# a 5% margin, and hold under a small margin at FF and SS with scan_en
+# free. Any change here means a detailed route of the touched nets.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-
-# Hold buffers at FF and SS with scan_en free, as at the tree stage
+repair_design -slew_margin 5 -cap_margin 5
 unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin $hold_eco_margin -max_buffer_percent 5
+repair_timing -hold -hold_margin $buffer_eco_hold_margin -max_buffer_percent 5
 set_case_analysis 0 $scan_enable
 
 # Legal places for new and resized cells

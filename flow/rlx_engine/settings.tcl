@@ -162,7 +162,9 @@ proc level_outline {} {
     [expr {2 * $edge_margin + 2 * $tile_height + $spine}]]
 }
 
-# Buffer ECO on the routed database. Flat timing reads hold inside a block
-# 4 to 6 ps worse than the block alone, so the hold margin covers that.
+# ECOs on the routed database. The flavor ECO holds hold to 8 ps, since
+# flat timing reads hold inside a block 4 to 6 ps worse than the block
+# alone; the buffer ECO mends only what is left under 2 ps.
 set hold_eco_margin 8
+set buffer_eco_hold_margin 2
 set buffer_eco_route_iterations 10

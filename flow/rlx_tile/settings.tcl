@@ -106,7 +106,9 @@ set check_aspect_ratio {1.6 2.0}
 # its own M6 routing
 set check_m6_free_fraction {0.334 0.40}
 
-# Buffer ECO on the routed database. Flat timing reads hold inside a block
-# 4 to 6 ps worse than the block alone, so the hold margin covers that.
+# ECOs on the routed database. The flavor ECO holds hold to 8 ps, since
+# flat timing reads hold inside a block 4 to 6 ps worse than the block
+# alone; the buffer ECO mends only what is left under 2 ps.
 set hold_eco_margin 8
+set buffer_eco_hold_margin 2
 set buffer_eco_route_iterations 10
