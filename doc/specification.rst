@@ -367,6 +367,38 @@ configuration path passes through tile 0's edge buffer, so it adds no
 crossing. The reset synchronizers are the only other cells that sample a
 signal from outside their domain.
 
+Clock budgets
+~~~~~~~~~~~~~
+
+Every check at SS carries 5% of derate early and late. Pessimism removal
+gives back the part of the tree that launch and capture share, so a check
+loses about a tenth of the latency that its two registers do not share. We
+allow 35 ps for that, close to the 30 ps of setup uncertainty, which bounds
+the unshared latency of any register pair to 350 ps. Spread is bounded
+separately at 10% of the period over a level's own registers (111 ps on
+``core_clk``, 100 ps on ``noc_clk``), and port registers must lie within 5%
+of the period of their mean, since the port budgets count from that mean.
+
+Inside a tile every register pair shares the tile's clock pin, so the
+tile's whole latency counts: at most 350 ps at SS from its clock pin. The
+engine reaches a tile pin at *T*, and the tile's registers at *T* + *I*,
+where *I* is the insertion that the tile's timing view states (the middle
+of its earliest and latest sink; about 167 ps on ``core_clk`` and 118 ps
+on ``noc_clk`` at SS on tile run 6's tree). The engine's own registers are
+balanced to *T* + *I*, so their latency *L* contains the tile's insertion
+once more. The two clock paths of a path between an engine register and a
+tile register part at the spine's centre (arrival *C*), and the budget is
+*L* - *C* at most 350 ps, not *L* at most 350 ps: a flat 350 ps at the
+engine would count the tile's insertion twice.
+
+=========================== ========================================================
+level                       budget at SS
+=========================== ========================================================
+tile                        latency 350 ps from the clock pin, spread 10% of the period
+engine                      *L* - *C* 350 ps, spread 10% of the period, mean at *T* + *I*
+                            within one pad buffer (about 24 ps), port registers within 5%
+=========================== ========================================================
+
 Resets
 ------
 

@@ -43,8 +43,14 @@ set cluster_args {}
 if {[info exists cts_cluster_size]} {
   lappend cluster_args -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 }
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load {*}$cluster_args
+# A level may build its trees by a script of its own
+set own_tree [file exists flow/$level/clock_tree.tcl]
+if {$own_tree} {
+  source flow/$level/clock_tree.tcl
+} else {
+  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
+    -dont_use_dummy_load {*}$cluster_args
+}
 
 # Leaf buffers at their registers. Below a clock gate the tree builder left
 # the buffers that drive registers at its branch points: the buffer of bank
@@ -53,7 +59,7 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clust
 # routed. Each buffer that drives only sinks moves to their centre, and is
 # legalized with the rest below.
 set leaf_moves 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$own_tree ? {} : [$block getInsts]}] {
   if {![string match clkbuf* [$inst getName]]} {
     continue
   }

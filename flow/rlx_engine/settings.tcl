@@ -86,8 +86,27 @@ set m9_strap_pitch 5.0
 set m9_strap_offset 1.25
 set strap_keepouts {}
 
-# Clock tree: the tiles are sinks of their own clocks' trees
+# Clock tree
+# The tiles stay on their clocks' nets, and flow/rlx_engine/clock_tree.tcl
+# builds the trunk to their clock pins and the registers' trees, padded to
+# the tiles' registers
 set tree_clock_masters {rlx_tile}
+set tree_buffer BUFx12_ASAP7_75t_L
+set tree_arm_buffer BUFx24_ASAP7_75t_L
+set cts_cluster_size 16
+set cts_cluster_diameter 30
+# An 83 um link driven by a BUFx24 reached 44 ps of clock slew at TT, at a
+# limit of 45 ps; at 75 um every arm of the H took a second repeater, and
+# core_clk's latency rose by 180 ps in a trial of the tree alone
+set repeater_spacing 85.0
+set pad_buffer BUFx4_ASAP7_75t_L
+set pad_group_size 64
+set group_diameter 60.0
+# A pad's delay as first guessed; each round measures it again
+set pad_steps {SS 18.0 FF 9.0}
+set pad_rounds 5
+# How late a group may come before the tiles are padded later
+set tile_tolerance 20.0
 
 # Scan: the engine's own chains; the tiles' chains are wired in the RTL
 set scan_chains {8 core_clk 10 noc_clk}
