@@ -31,14 +31,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# What the flavor ECO could not mend: slew and load over the limits with
-# a 5% margin, and hold under a small margin at FF and SS with scan_en
-# free. Any change here means a detailed route of the touched nets.
+# What the flavor ECO could not mend: slew and load over their limits, and
+# hold misses at FF and SS with scan_en free. Any change here costs a
+# detailed route of the whole block: on the reloaded database the router's
+# first pass reroutes every net and leaves about 950 markers that later
+# passes do not clear (B0 tile, run 6: 954, then 951), so it acts on true
+# misses only.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 0 -cap_margin 0
 unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin $buffer_eco_hold_margin -max_buffer_percent 5
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 set_case_analysis 0 $scan_enable
 
 # Legal places for new and resized cells
