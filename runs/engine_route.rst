@@ -348,3 +348,73 @@ moved, and the first rail took new stacks), so it judges drop alone. On
 the trial, ``--only grid,macros`` passes as well. Routing, DRC, LVS and
 timing on the new grid need the engine built again from its grid stage,
 and have not been run.
+
+Run 3: the clock trunk
+----------------------
+
+Run 3 rebuilt the engine on a new checkout from synthesis of the new RTL
+(reset synchronizers and the registered ``req_tready``), on the new grid
+and on tile run 6's placed abstract and tree-stage views (``make
+place-engine cts-engine route-engine``, flow of commit ``10b7e0b``).
+
+Run 2's stock tree spread the registers over 337 ps (core_clk) and 257 ps
+(noc_clk) with up to 978 ps of latency, and its noc_clk port registers lay
+up to 172 ps from their mean. The tree builder clusters no net of fewer
+than 200 sinks, so its trees for the clock gates drove registers 100 um
+apart from one leaf, and it spans tiles with one tree, putting branch
+buffers at a tile's edge far from the registers beyond it. The engine now
+builds its trees in ``flow/rlx_engine/clock_tree.tcl``:
+
+- A trunk from each clock port down the nearest channel to the spine's
+  centre, then an H along the spine to one buffer a column and one tap a
+  tile, with repeaters at most 85 um apart (an 83 um link driven by a
+  BUFx24 reached 44 ps of clock slew at TT).
+- Register trees of our own by region (spine, margins, channels), in
+  groups of at most 64 registers within 60 um and leaves of 16 within
+  30 um. A clock gate whose registers lie in several regions is cloned
+  into each (155 clones), and stands at its registers driving one buffer
+  beside it.
+- Pad buffers (BUFx4) ahead of each group root balance the registers to the
+  tile pins' arrival plus the insertion that the tile's view states, in up
+  to five rounds at SS. Pads go ahead of a gate's clock pin: padded below
+  it, a lane stage's gate took its clock 388 ps before its registers'
+  744 ps, and the enable that a tile's ``edge_tready`` drives missed the
+  gate's check by hundreds of ps (the draft's -255.8 ps).
+- A last design repair with ``scan_en`` free, since the clones' test
+  enables across the spine kept up to 740 ps of slew.
+
+=============================== ================ ================
+tree stage, SS                  core_clk         noc_clk
+=============================== ================ ================
+spread, run 2 / run 3           337.1 / 54.9     257.4 / 39.6
+spread at FF, run 3             29.0             27.8
+register mean, run 3            580.9            676.1
+target, tile pin + insertion    581.1            677.5
+port registers from their mean  31.4             24.6
+latency below the centre        426              521
+setup after repair              +11.4            +11.2
+hold FF after repair            +8.4             +8.6
+=============================== ================ ================
+
+No clock pin is over 45 ps of slew at TT at the tree estimate (worst 44.2 ps,
+on the trunk), from a session that read the TT libraries. The stage added
+3,217 tree cells (1,719 tree buffers, 100 repeaters, 1,950 pads and the
+clones), 55 setup and 5,251 hold buffers.
+
+The latency below the spine's centre misses the 350 ps that the
+specification's clock budgets allow (*Clock budgets*), by 76 ps on
+core_clk, most of it the H along the spine, and by 171 ps on noc_clk: the
+lane stages' skid registers sit along the south edge, farther from the
+clock port than any tile pin, so every noc_clk tile tap carries eight pads
+(about 190 ps) to meet them. A lower noc_clk latency needs those registers
+nearer the spine or a clock port nearer the south edge, not another tree.
+The own clock check (``scripts/check_clock_tree.tcl``) still holds a flat
+350 ps and fails on the engine by construction; it has not been changed to
+the derived budget.
+
+Other weaknesses of the tree: 1,950 pads in chains of up to ten on
+branches that launch and capture do not share (area, leakage and OCV),
+pads sized at SS only so that FF balance is left to hold repair, trunk nets
+without the tree builder's double-spacing rule, and a script that assumes
+eight tiles in four columns. The 16 crossbar ``value[45]`` D pins at 716 to
+738 ps of slew at SS, seen since placement, remain.

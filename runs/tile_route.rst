@@ -339,6 +339,115 @@ found: the swapped and new cells' outlines are those of the kit, every
 routed cell kept its place, and the flavors' LEFs differ only in their
 implant layers.
 
+Run 6: leaf buffers, port skew and the flavor ECO for hold and slew
+--------------------------------------------------------------------
+
+Run 6 starts again from synthesis on a new checkout (``make place-tile``,
+then ``make route-tile``, with the flow of commit ``6b3ea88``). Netlist,
+floorplan, grid and placement are run 5's. We read run 5's clock pins
+first. Below a clock gate the tree builder leaves the buffers that drive
+registers at its branch points, not at the registers: the buffer of bank
+3's lookup registers stood 50 um east of them and bank 2's 25 um away. At
+the tree estimate those registers already had the worst clock slew in the
+tile (44.9 ps at SS), and a global route of run 6's first attempt, which
+still had run 5's tree, gave them 89.5 ps. The changes:
+
+- ``flow/cts.tcl`` moves every clock buffer that drives only sinks to the
+  centre of its sinks before legalization (82 buffers moved). The worst
+  clock slew at the tree estimate fell from 44.9 to 32.5 ps at SS. On the
+  final global routes it is 38.9 ps, but for one register
+  (``bank[2].unit/lower_q``, 58.8 ps, 24 um from its leaf buffer).
+- ``skew_early_port_registers`` (``flow/corners.tcl``) puts a BUFx2 ahead
+  of a port register's clock pin where an input path misses its margin and
+  the register's clock arrives over 8 ps before the mean. On a trial of
+  run 5's tree it took ``edge_buffer/ready_q`` from +6.8 to +22.9 ps. Run 6
+  did not call on it: with the leaf buffers moved, the noc_clk input paths
+  kept +18.4 ps at global route, against -27.4 ps in run 5.
+- A last hold pass on the final global routes, since each round repaired
+  hold only on the routes before it.
+- The flavor ECO (``flow/eco.tcl``) also mends slew and load, by the
+  driver's next faster flavor, and hold, by one cell of each path under
+  8 ps with 40 ps of setup to spare taking its next slower flavor. Neither
+  moves a wire.
+- The buffer ECO acts on true misses only (see below).
+
+=============================== ============== ==============
+figure                          run 5          run 6
+=============================== ============== ==============
+core_clk spread at SS, tree     64.3           63.9
+worst clock slew SS, tree       44.9           32.5
+global route round 3 setup      -45.0 / -27.4  -37.5 / +6.3
+hold FF after the last pass     -9.9 (4)       +4.0
+final global route setup        -45.0 / -27.4  -29.1 / +18.4
+=============================== ============== ==============
+
+Slack is in ps, core_clk / noc_clk, on global-route parasitics. The
+detailed route did not finish. It went from 11,404 markers after the first
+pass to 2,071, 1,624, 48 after about an hour at ten threads, 4 after
+90 minutes and 3 after 40 passes (two and a half hours), where it stood
+when this record was written. Every marker left lies at the west face of
+the edge buffer's register file (x = 62.3 to 62.5 um), where its M4 pins
+meet the wires of the banks' channel, and two of them are on clock root
+nets, which carry the tree's double-spacing rule (bank 3's lookup gate and
+bank 1's row gate, whose roots now run there). Run 5's route of the same
+placement converged in 11 passes. The pin face needs more room before the
+next run: a wider halo on that macro's pin side, or a global-route
+adjustment over it.
+
+Revision B0 took the same flow on its narrower die (``make place-tile-b0
+route-tile-b0 final-tile-b0``). Its detailed route converged in seven
+passes (9,829 markers after the first, 0 after the seventh, 45 minutes).
+
+=============================== ============== ==============
+B0 figure                       core_clk       noc_clk
+=============================== ============== ==============
+spread at SS, tree              67.6           15.5
+final global route setup        -14.4          +9.7
+extracted setup                 -5.1           +8.4
+after flavor ECO, setup         +3.3           +8.4
+after flavor ECO, hold FF       +1.6           +11.8
+=============================== ============== ==============
+
+The flavor ECO swapped 27 cells (21 for setup, 2 for slew, 4 for hold). A
+sign-off run of the layout, timing and logic checks on the B0 tile
+(``signoff run signoff/rlx_tile_b0.toml --only placement,...,goals``; the
+function checks and ``frozen``, which reads A0's final database, left
+out) passed placement, structure, LVS, equivalence, parasitics, corners,
+routing, grid, crossings, constraints, exceptions and SDC, and the clock
+slew limit everywhere. It failed three items::
+
+    FAIL  electrical   slew/func/SS: 23 pins over; worst bank[0].unit/_4461_/C 0.3599 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.002009 ns, window_bound[28] to bank[2].unit/window/bound_gate/gate/ENA
+    FAIL  clocks       port_skew/func/SS/core_clk: 0.059638 ns (at most 0.05555), bank[2].unit/window/bound[18]$_SDFF_PN0_/CLK; 33 of 1462 port registers over
+
+- The slews are one net: ``bank[0].unit/clear_active`` through a
+  BUFx6f (already SLVT) to 48 loads spread over the bank, 51.5 fF. Its far
+  pins see 360 ps while the driver's output sees 38 ps, so the wire, not
+  the driver, sets it, and no flavor can mend it. Global routing left it
+  within its 20% margin on its estimate.
+- The setup miss and the port skew come from one step: the useful-skew
+  buffer ahead of bank 2's window-bound gate makes the gate meet its enable
+  budget, and delays that bank's bound registers, which are port registers
+  of ``window_bound``, to 59.6 ps after the mean (55.6 ps allowed).
+
+The buffer ECO
+~~~~~~~~~~~~~~
+
+On B0 the flavor ECO left hold at FF at +1.6 ps, and the buffer ECO, then
+at a 2 ps hold margin and a 5% slew margin, inserted one buffer and
+rerouted two nets. Its
+detailed route took ten minutes a pass and reported 954 markers after the
+first and 951 after the second, on a database that the route stage had
+left at none. This is what runs 4 and 5 saw (960, then 959), now at four
+times the speed: the router's first pass on the reloaded database reroutes
+nets all over the block, and its later passes clear nothing. The buffer
+ECO now acts only on true misses (hold under 0, slew and load over their
+limits), so that it routes nothing when the flavor ECO suffices; B0's ECO
+then ended with no change. The cause inside the router is still open. Its
+``repair_design`` also judged slew on its own estimate, not on the
+extracted parasitics, and found nothing over 320 ps, where sign-off finds
+the 23 pins above.
+
 Sign-off
 --------
 

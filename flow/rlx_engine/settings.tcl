@@ -183,7 +183,6 @@ proc level_outline {} {
 
 # ECOs on the routed database. The flavor ECO holds hold to 8 ps, since
 # flat timing reads hold inside a block 4 to 6 ps worse than the block
-# alone; the buffer ECO mends only what is left under 2 ps.
+# alone.
 set hold_eco_margin 8
-set buffer_eco_hold_margin 2
 set buffer_eco_route_iterations 10

@@ -108,7 +108,6 @@ set check_m6_free_fraction {0.334 0.40}
 
 # ECOs on the routed database. The flavor ECO holds hold to 8 ps, since
 # flat timing reads hold inside a block 4 to 6 ps worse than the block
-# alone; the buffer ECO mends only what is left under 2 ps.
+# alone.
 set hold_eco_margin 8
-set buffer_eco_hold_margin 2
 set buffer_eco_route_iterations 10

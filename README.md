@@ -12,18 +12,19 @@ and the engine relaxes one edge per tile per cycle.
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
 **Status: not signed off.** Revision A0 of both levels has been taken
-through placement, clock trees, routing and an ECO to a GDS, and each has a
-whole sign-off run on record. Since then two RTL changes called for by
-sign-off reports have landed in the engine (reset synchronizers with an
-asynchronous clear, and a stream mux whose `req_tready` comes from a
-register), and the tile's fifth run passes port skew, DRC on its sampled
-windows, IR, grid, LVS and mutants on a copy without its buffer ECO, but
-misses setup by 13.5 ps on one noc_clk input path, hold by 6.4 ps on three
-scan stitches, clock slew (94 ps against 60) and three data slews. The
-engine has a new power grid (1.43% static drop on a trial against 6.96%),
-tile timing views that agree with flat timing within a few ps, and a
-placed database of the new RTL on that grid; it has not been routed since.
-The B0 revision has its scripts and a trial placement of its tile.
+through placement, clock trees, routing and an ECO to a GDS before (tile
+run 5, engine run 2), and each has a whole sign-off run on record. Since
+then the tile's tree puts its leaf buffers at their registers, which cured
+the clock slew that run 5 missed, and its routed ECO mends hold and slew by
+threshold-voltage swaps that move no wire. Tile run 6, built that way, did
+not finish its detailed route (three router markers at the edge buffer's
+pin face after 40 passes), but its B0 twin did: a B0 tile 5% narrower, from
+the same netlist and flow, passes routing, LVS, equivalence, grid, power
+and the clock slew limit, and misses setup by 2.0 ps, port skew by 4.0 ps
+and slew on one 48-load net. The engine has a new power grid, reset
+synchronizers and stream ready from the new RTL, and its own clock trunk,
+which meets spread, port skew and clock slew at its tree stage; it has not
+been routed since.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
@@ -33,22 +34,24 @@ their report in the design review (rows D3 and D4).
 Tile figures come from the whole sign-off run of tile run 5 (`signoff run
 signoff/rlx_tile.toml -D tile_build=...`), on a copy of its routed
 database taken through the flavor ECO and the final stage of commit
-`dd765f0`'s flow, without the buffer ECO, whose detailed route did not
-finish. Engine figures come from the whole sign-off run of its second run
-(flow of commit `f0146c2` on tile run 4, run from commit `0239d02` with
-the configuration of `fab4f1b`), except where a row names a trial: the
+`dd765f0`'s flow, except where a row names run 6 or B0: tile run 6's tree
+and global route come from commit `6b3ea88`'s flow, and the B0 figures from
+`signoff run signoff/rlx_tile_b0.toml --only` the layout, timing and logic
+checks on B0 run 6's final database (flow of commit `d63f507`). Engine
+figures come from the whole sign-off run of its second run (flow of commit
+`f0146c2` on tile run 4), except where a row names a trial or run 3: the
 engine's IR on the new grid comes from `signoff --only ir` on run 2's
-placement with the grid of commit `23fedb2`, and the view-against-flat
-figures from the tile views of commit `4a5e9e9`. Flat timing and the
-engine's own checks ran on run 2's exports. The records in `runs/` give
-each run.
+placement with the grid of commit `23fedb2`, the view-against-flat figures
+from the tile views of commit `4a5e9e9`, and run 3's tree from commit
+`10b7e0b`. Flat timing and the engine's own checks ran on run 2's exports.
+The records in `runs/` give each run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 8,000 relaxations per 1,000 cycles | 8,000.0 on seed 1, counted between held lane cycles so that it cannot pass the ceiling (8,019.7 before, which counted the buffers' fill) | bench `+test=workload`, `signoff` bench |
-| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile +0.5 ps after its flavor ECO (run 5); engine +3.2 ps (run 2); flat -48.9 ps on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
-| noc_clk | 1.0 GHz, asynchronous | tile -13.5 ps on edge_tvalid into edge_buffer/ready_q (run 5, miss); engine +28.7 ps extracted after its ECO, flat +18.0 ps | `signoff run`, `make flat-timing` |
-| hold | met at FF | tile -6.4 ps on three scan stitches (run 5, without its buffer ECO); engine -50.0 ps (487 endpoints at FF, 185 at SS), flat -50.3 ps | `signoff run`, `make flat-timing` |
+| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile +0.5 ps after its flavor ECO (run 5), B0 run 6 -2.0 ps on window_bound into bank 2's bound gate (miss); engine +3.2 ps (run 2); flat -48.9 ps on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
+| noc_clk | 1.0 GHz, asynchronous | tile -13.5 ps on edge_tvalid into edge_buffer/ready_q (run 5, miss), +18.4 ps at run 6's global route, +8.4 ps on B0 after its ECO; engine +28.7 ps extracted after its ECO (run 2), flat +18.0 ps | `signoff run`, `make flat-timing` |
+| hold | met at FF | tile -6.4 ps on three scan stitches (run 5, without its buffer ECO), met on B0 run 6 (+1.6 ps at FF in the flow after its flavor ECO); engine -50.0 ps (487 endpoints at FF, 185 at SS), flat -50.3 ps | `signoff run`, `make flat-timing` |
 | tile size | about 23,000 cells | 23,039 cells at PENDING_DEPTH 8 | `make synth-tile` |
 | top size | about 16,000 cells | 40,202 cells (crossbar about 35,000) | `make synth-engine` |
 | SLVT share | at most 25% of cells | tile 1.29%, engine 0.90% | `make own-vt-tile own-vt-engine` |
@@ -61,7 +64,7 @@ each run.
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
 | power | no limit; the workload run | tile 15.75 mW (run 5), engine 140.11 mW with the eight tiles (run 2) | `signoff` power |
 | DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean on its sampled windows (run 5, west-pin stacks removed); engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO, GDS trace clean | `signoff` drc, lvs |
-| clock trees | own limits: spread 10% of the period, latency 350 ps; sign-off: port skew 5%, clock slew 60 ps | tile port skew passes, clock slew 94.2 ps on 15 pins (run 5, miss); engine spread 337.1 ps core_clk and 257.4 ps noc_clk, latency up to 978.1 ps at SS (run 2, miss) | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
+| clock trees | own limits: spread 10% of the period, latency 350 ps (the specification's budgets: latency below the spine's centre at the engine); sign-off: port skew 5%, clock slew 60 ps | tile clock slew 94.2 ps on 15 pins (run 5, miss), within 60 ps everywhere on B0 run 6, whose port skew misses by 4.0 ps on bank 2's window-bound registers; engine spread 337.1 / 257.4 ps and latency up to 978.1 ps at SS (run 2, miss), 54.9 / 39.6 ps spread and port registers within 31.4 / 24.6 ps at run 3's tree stage, whose latency below the centre (426 / 521 ps) misses 350 ps | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
 
 ## Using it
 
@@ -89,21 +92,29 @@ tools and installing what is missing.
 
 Closed:
 - Specification, interface, design review table, Python reference model,
-  cycle-level rate model, and two Murphi models (`make model`).
+  cycle-level rate model, and two Murphi models (`make model`). The
+  specification derives each level's clock latency and spread budget.
 - Full RTL of both levels, frozen but for the two changes of design review
   rows D3 and D4, and the self-checking engine testbench with a second
   bench of the tile at its own ports. Coverage 100% of lines and branches
   on the tile, 99.8% and 99.7% on the engine.
 - Tile: rows a row inside the die edges, SRAM straps of their own, no rail
   stack beside the west pins, 3.2 um M6 bands (35.6% of the tracks for the
-  top), a clock buffer for each SRAM clock pin, routing to no router
-  marker, an ECO by threshold-voltage swaps, fill and GDS. Run 5 passes
-  port skew, grid, IR, DRC, LVS, power, gatesim, equivalence and mutants.
+  top), a clock buffer for each SRAM clock pin, leaf buffers at their
+  registers (clock slew within the limit on B0 run 6), an ECO by
+  threshold-voltage swaps for setup, hold and slew that moves no wire, fill
+  and GDS. Run 5 passes port skew, grid, IR, DRC, LVS, power, gatesim,
+  equivalence and mutants.
+- B0 tile: run 6 routed to no router marker and passes placement,
+  structure, LVS, equivalence, parasitics, corners, routing, grid,
+  crossings, constraints, exceptions, SDC, power, RTL and macros.
 - Engine: a 92.2 um spine that global routing takes without overflow, a
   bounded detailed route, an ECO that meets setup on extracted parasitics,
   fill and GDS; its run 2 whole sign-off run is on record. A new grid
   generated with 6-row M5 to M8 stacks and no stacks at the west pins
-  holds its static drop to 1.43% (VDD) and 1.32% (VSS) on a trial.
+  holds its static drop to 1.43% (VDD) and 1.32% (VSS) on a trial. Its
+  own clock trunk (`flow/rlx_engine/clock_tree.tcl`) meets spread, port
+  skew, clock slew, setup and hold at the tree stage of run 3.
 - Tile timing views written with derates and transition tables, which the
   engine reads within 8.1 ps of flat timing at SS and 6.3 ps at FF on
   every tile pin.
@@ -114,24 +125,31 @@ Closed:
   check; own layout checks on both levels.
 - B0: the tile's outline as a setting with A0's north and west pins, make
   targets and sign-off configurations for both levels, and a pin
-  comparison that a moved pin fails; its tile placed once as a trial.
+  comparison that a moved pin fails.
 
 Open (each sign-off item stands in `signoff/pending`):
-- Tile run 5 misses setup by 13.5 ps at SS on `edge_tvalid` into
-  `edge_buffer/ready_q`, whose routed clock arrives 37 ps before the
-  noc_clk mean, hold by 6.4 ps at FF on three scan stitches, clock slew on
-  gated leaves of the lookup stages (94 to 103 ps at TT against 60), and
-  three data slews in the fetch list. Smaller leaf clusters did not cure
-  the clock slew.
-- The buffer ECO (`flow/buffer_eco.tcl`) inserts the hold and slew buffers,
-  but its detailed route of the reloaded tile database reports about 950
-  M1 and M2 spacing markers after its first pass, where the route stage
-  left none, and did not converge in the time given; the cause is open.
-- Engine: not rebuilt from the new RTL, grid and views beyond placement.
-  Run 2's hold (-50.0 ps), clock tree (337 and 257 ps spread, 978 ps
-  latency, port skew 172 ps), crossbar slews (86 pins), DRC (8 M4.S.2 in
-  run 4's tiles, 3 V7.M7.EN.1) and IR stand until it is. A trunk along the
-  spine for its clock trees is being written and is not in the flow.
+- Tile run 6's detailed route stood at three router markers after 40
+  passes, all at the west pin face of the edge buffer's register file, two
+  of them on clock root nets with the tree's double-spacing rule. A0 has
+  no final database from this flow yet; that pin face needs more room.
+- On B0 run 6, with the same flow: setup -2.0 ps at SS on `window_bound`
+  into bank 2's bound gate, port skew 59.6 ps (55.6 allowed) on that bank's
+  window-bound registers, both from the useful-skew buffer ahead of the
+  gate, and 23 pins at 360 ps of slew on one 48-load net
+  (`bank[0].unit/clear_active`), which no flavor swap mends.
+- The buffer ECO (`flow/buffer_eco.tcl`) acts on true misses only: its
+  detailed route of a reloaded tile reroutes nets all over the block and
+  leaves about 950 markers that later passes do not clear (954 and 951 on
+  B0), and its `repair_design` judges slew on its own estimate, so it did
+  not see the 360 ps above. The router's cause is open.
+- The tile's whole sign-off run and the recorded figures are still run 5's
+  and run 4's; no recording run since.
+- Engine: run 3 (new RTL, grid and trunk) is placed and has its tree; its
+  routing, ECO and sign-off have not been run. Run 2's hold (-50.0 ps),
+  crossbar slews (86 pins), DRC (8 M4.S.2 in run 4's tiles, 3 V7.M7.EN.1)
+  and IR stand until then. The trunk's latency below the spine's centre
+  (426 and 521 ps) misses the specification's 350 ps, and the own clock
+  check still holds a flat 350 ps, which the engine cannot meet.
 - The tile views give their input pins no transition limit, so the
   engine's own run does not see tile inputs over 320 ps (57 pins at SS,
   worst 626 ps); flat timing does.
@@ -141,9 +159,9 @@ Open (each sign-off item stands in `signoff/pending`):
   run does not count (80% by the engine bench alone).
 - The own clock check reads one cloned clock gate's nets without
   parasitics: its name holds a `/` that the SPEF gives unescaped.
-- B0: no layout beyond the tile's trial placement; the specification's B0
-  outline (144.717 um, near 54%) differs from A0 scaled by 0.95 (144.612
-  um, 52.7% placed).
+- B0: the engine has no layout, and B0's frozen check needs A0's final
+  database. The specification's B0 outline (144.717 um, near 54%) differs
+  from A0 scaled by 0.95 (144.612 um, 52.7% placed).
 - The top is 2.5 times its planned size (40,202 cells against 16,000),
   almost all in the crossbar.
 - The bench takes 30 s on RTL but about 43 to 47 s on the flattened netlist
