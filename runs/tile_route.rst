@@ -397,6 +397,9 @@ adjustment over it.
 Revision B0 took the same flow on its narrower die (``make place-tile-b0
 route-tile-b0 final-tile-b0``). Its detailed route converged in seven
 passes (9,829 markers after the first, 0 after the seventh, 45 minutes).
+Its routed picture is ``runs/images/rlx_tile_b0_routed.png``, drawn by
+``scripts/layout_image.py`` from ``5_route.def`` as the route stage writes
+it.
 
 =============================== ============== ==============
 B0 figure                       core_clk       noc_clk
