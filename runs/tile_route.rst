@@ -415,9 +415,11 @@ The flavor ECO swapped 27 cells (21 for setup, 2 for slew, 4 for hold). A
 sign-off run of the layout, timing and logic checks on the B0 tile
 (``signoff run signoff/rlx_tile_b0.toml --only placement,...,goals``; the
 function checks and ``frozen``, which reads A0's final database, left
-out) passed placement, structure, LVS, equivalence, parasitics, corners,
-routing, grid, crossings, constraints, exceptions and SDC, and the clock
-slew limit everywhere. It failed three items::
+out, 10 minutes at four jobs) passed 18 checks: placement, structure,
+LVS, equivalence, parasitics, corners, routing, grid, crossings,
+constraints, exceptions, SDC, power (15.63 mW), RTL, macros, IR, DRC (36
+of 135 windows drawn) and the goals (width 94.998% of A0's), and the clock
+slew limit everywhere. Hold at FF came out +6.7 ps. It failed three items::
 
     FAIL  electrical   slew/func/SS: 23 pins over; worst bank[0].unit/_4461_/C 0.3599 ns (at most 0.32)
     FAIL  slack        setup/func/SS: -0.002009 ns, window_bound[28] to bank[2].unit/window/bound_gate/gate/ENA

@@ -63,7 +63,7 @@ The records in `runs/` give each run.
 | static IR drop | tile 1%, engine 2% per rail, 3% summed | tile within 1% (run 5); engine 6.96% VDD, 2.47% VSS on run 2, 1.43% and 1.32% on the new grid's trial; sums 2.13% and 2.25% on the trial | `signoff` ir, `scripts/check_ir_sum.py` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
 | power | no limit; the workload run | tile 15.75 mW (run 5), engine 140.11 mW with the eight tiles (run 2) | `signoff` power |
-| DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean on its sampled windows (run 5, west-pin stacks removed); engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO, GDS trace clean | `signoff` drc, lvs |
+| DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean on its sampled windows (run 5, west-pin stacks removed; B0 run 6 likewise); engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO, GDS trace clean | `signoff` drc, lvs |
 | clock trees | own limits: spread 10% of the period, latency 350 ps (the specification's budgets: latency below the spine's centre at the engine); sign-off: port skew 5%, clock slew 60 ps | tile clock slew 94.2 ps on 15 pins (run 5, miss), within 60 ps everywhere on B0 run 6, whose port skew misses by 4.0 ps on bank 2's window-bound registers; engine spread 337.1 / 257.4 ps and latency up to 978.1 ps at SS (run 2, miss), 54.9 / 39.6 ps spread and port registers within 31.4 / 24.6 ps at run 3's tree stage, whose latency below the centre (426 / 521 ps) misses 350 ps | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
 
 ## Using it
@@ -107,7 +107,8 @@ Closed:
   equivalence and mutants.
 - B0 tile: run 6 routed to no router marker and passes placement,
   structure, LVS, equivalence, parasitics, corners, routing, grid,
-  crossings, constraints, exceptions, SDC, power, RTL and macros.
+  crossings, constraints, exceptions, SDC, power, RTL, macros, IR, DRC on
+  its sampled windows and its outline goals (94.998% of A0's width).
 - Engine: a 92.2 um spine that global routing takes without overflow, a
   bounded detailed route, an ECO that meets setup on extracted parasitics,
   fill and GDS; its run 2 whole sign-off run is on record. A new grid
