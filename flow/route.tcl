@@ -32,6 +32,38 @@ if {[info exists route_layer_adjustments]} {
   }
 }
 
+# Pin faces of the macros. On the tile's sixth run the detailed route
+# stood at three markers for 40 passes, all where the banks' channel wires
+# meet the edge buffer's M4 pins. A level may reserve part of M2 to M4 in a
+# strip in front of each macro's pin face (pin_face_adjustment: depth in
+# um, then the adjustment), so that global routing leaves the pins room.
+if {[info exists pin_face_adjustment]} {
+  lassign $pin_face_adjustment face_depth face_adjustment
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pin_x {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend pin_x $x
+      }
+    }
+    if {![llength $pin_x]} {
+      continue
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set west [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x]) < $centre}]
+    set x1 [expr {$west ? [ord::dbu_to_microns [$box xMin]] - $face_depth : [ord::dbu_to_microns [$box xMax]]}]
+    set region [list $x1 [ord::dbu_to_microns [$box yMin]] [expr {$x1 + $face_depth}] [ord::dbu_to_microns [$box yMax]]]
+    foreach layer {M2 M3 M4} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $face_adjustment
+    }
+  }
+}
+
 if {!$from_global} {
   # Global route: stops on any overflow left
   pin_access

@@ -96,6 +96,9 @@ set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M6
 
+# Routing: half of M2 to M4 kept free within 3 um of each macro's pin face
+set pin_face_adjustment {3.0 0.5}
+
 # Supply straps that pins on the same layer must miss: layer, offset, pitch, span
 set strap_keepouts [list M5 $m5_strap_offset $m5_strap_pitch [expr {2 * $m5_strap_width + $m5_strap_spacing}]]
 
