@@ -418,3 +418,22 @@ pads sized at SS only so that FF balance is left to hold repair, trunk nets
 without the tree builder's double-spacing rule, and a script that assumes
 eight tiles in four columns. The 16 crossbar ``value[45]`` D pins at 716 to
 738 ps of slew at SS, seen since placement, remain.
+
+Global routing of run 3 (two repair rounds and the last hold pass, at
+twelve threads) ended without overflow, with M2 at 24.8% and M4 at 22.1%
+of their resources, and these figures on global-route parasitics:
+
+=============================== ================ ================
+final global route              run 2            run 3
+=============================== ================ ================
+setup core_clk / noc_clk        -13.6 / -41.6    -6.5 / -15.9
+failing endpoints               --               20 / 4
+hold FF, worse clock            -31.5            +9.7
+worst clock slew at SS          --               38.4
+=============================== ================ ================
+
+The detailed route of run 3 was started and stopped in its first minutes,
+so that the tile's seventh run had the machine; ``build/rlx_engine/
+5_1_grt.odb`` holds the global routes for a detailed route from them
+(``RLX_ROUTE_FROM=detail``). The engine's ECO, final stages and sign-off
+on the new RTL, grid and trunk have not been run.

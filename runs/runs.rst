@@ -50,6 +50,7 @@ tile run 6, route       route      not reached   --            --        0      
 tile B0 run 6, GRT      GRT        -14.4 / +9.7  -14.4         +9.3      0          --    144.612 x 84.780 um
 tile B0 run 6, ECO      --only     -2.0 / +8.4   -2.0          +1.6      0          0     27 flavor swaps
 engine run 3, trunk     CTS        +11.4 / +11.2 0             +8.4      --         --    spread 54.9 / 39.6 ps
+engine run 3, final GRT GRT        -6.5 / -15.9  -56.1         +9.7      0          --    clock slew 38.4 ps SS
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits

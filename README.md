@@ -23,8 +23,8 @@ the same netlist and flow, passes routing, LVS, equivalence, grid, power
 and the clock slew limit, and misses setup by 2.0 ps, port skew by 4.0 ps
 and slew on one 48-load net. The engine has a new power grid, reset
 synchronizers and stream ready from the new RTL, and its own clock trunk,
-which meets spread, port skew and clock slew at its tree stage; it has not
-been routed since.
+which meets spread, port skew and clock slew at its tree stage and routes
+globally without overflow; it has not been routed in detail since.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
@@ -145,8 +145,9 @@ Open (each sign-off item stands in `signoff/pending`):
   not see the 360 ps above. The router's cause is open.
 - The tile's whole sign-off run and the recorded figures are still run 5's
   and run 4's; no recording run since.
-- Engine: run 3 (new RTL, grid and trunk) is placed and has its tree; its
-  routing, ECO and sign-off have not been run. Run 2's hold (-50.0 ps),
+- Engine: run 3 (new RTL, grid and trunk) is routed globally without
+  overflow (setup -6.5 / -15.9 ps on global-route parasitics, hold +9.7 ps
+  at FF); its detailed route, ECO and sign-off have not been run. Run 2's hold (-50.0 ps),
   crossbar slews (86 pins), DRC (8 M4.S.2 in run 4's tiles, 3 V7.M7.EN.1)
   and IR stand until then. The trunk's latency below the spine's centre
   (426 and 521 ps) misses the specification's 350 ps, and the own clock
