@@ -47,6 +47,8 @@ engine grid, trial      --only ir  --            --            --        --     
 tile run 6, tree        CTS        +5.2 / +8.7   0             +8.7      --         --    82 leaf buffers moved
 tile run 6, final GRT   GRT        -29.1 / +18.4 -691.1        +4.0      0          --    clock slew 58.8 ps SS
 tile run 6, route       route      not reached   --            --        0          3§    40 passes, unfinished
+tile run 7, final GRT   GRT        -56.6 / +11.7 -1,851.3      +6.1      0          --    pin faces reserved
+tile run 7, flavor ECO  --only     +3.4 / +22.1  0             +8.5      0          0     7 slew pins over
 tile B0 run 6, GRT      GRT        -14.4 / +9.7  -14.4         +9.3      0          --    144.612 x 84.780 um
 tile B0 run 6, ECO      --only     -2.0 / +8.4   -2.0          +1.6      0          0     27 flavor swaps
 engine run 3, trunk     CTS        +11.4 / +11.2 0             +8.4      --         --    spread 54.9 / 39.6 ps
@@ -57,7 +59,8 @@ Tile run 6's rows and its B0 twin's come from the flow of commits
 ``6b3ea88`` (tree and global route) and ``d63f507`` (ECO); the B0 ECO row's
 setup is sign-off's (``--only`` the layout, timing and logic checks), its
 hold the flow's own at FF after the flavor ECO. Engine run 3's tree row
-comes from commit ``10b7e0b``. § Router markers when the run was stopped
+comes from commit ``10b7e0b``, tile run 7's from commit ``e4e6461``
+(its ECO row's setup and hold are sign-off's). § Router markers when the run was stopped
 or recorded, all at the edge buffer's pin face.
 
 Rows of tile run 4 and engine run 2 come from the flow of commits

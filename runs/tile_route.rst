@@ -435,6 +435,31 @@ slew limit everywhere. Hold at FF came out +6.7 ps. It failed three items::
   budget, and delays that bank's bound registers, which are port registers
   of ``window_bound``, to 59.6 ps after the mean (55.6 ps allowed).
 
+Run 7 of A0 repeats run 6's tree and reserves half of M2 to M4 in global
+routing within 3 um of each macro's pin face (``pin_face_adjustment`` in
+the tile's settings, commit ``e4e6461``). Its global route has no overflow,
+but the reserved strips push wires round the macros: setup ends at
+-56.6 ps (60 endpoints) on core_clk and +11.7 ps on noc_clk, against
+-29.1 and +18.4 in run 6, hold at FF at +6.1 ps, and one lookup register of
+bank 3 at 53.8 ps of clock slew at SS. Its detailed route went from 11,292
+markers after the first pass to 2,277, 1,462, 204 and 141 after the fifth
+(35 minutes), and to none after the tenth (41 minutes), so the reserved
+strips cured the pin face. The flavor ECO took setup from -88.7 ps on the
+extracted parasitics to +3.4 ps (109 swaps: 107 for setup, 3 for slew, 5
+for hold), hold at FF stayed +8.5 ps, and the buffer ECO had nothing to
+mend. The same layout, timing and logic checks as on B0 (``signoff run
+signoff/rlx_tile.toml --only ...``, 6 minutes at eight jobs) passed 18
+checks, among them slack (setup +3.4 ps, hold +8.5 ps), clocks (clock slew
+and port skew) and routing, LVS, equivalence, DRC on its sampled windows,
+IR and power (15.73 mW), and failed one::
+
+    OPEN  electrical   slew/func/SS: 7 pins over; worst min_chain/_1373_/A 0.4777 ns (at most 0.32)
+
+The seven pins lie on min_chain nets whose drivers the flavor ECO could
+not swap further (two drivers over after its second slew round). The
+routed picture is ``runs/images/rlx_tile_routed.png``. The function checks,
+gatesim, mutants and the record were not run on this database.
+
 The buffer ECO
 ~~~~~~~~~~~~~~
 

@@ -11,20 +11,19 @@ and the engine relaxes one edge per tile per cycle.
 
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
-**Status: not signed off.** Revision A0 of both levels has been taken
-through placement, clock trees, routing and an ECO to a GDS before (tile
-run 5, engine run 2), and each has a whole sign-off run on record. Since
-then the tile's tree puts its leaf buffers at their registers, which cured
-the clock slew that run 5 missed, and its routed ECO mends hold and slew by
-threshold-voltage swaps that move no wire. Tile run 6, built that way, did
-not finish its detailed route (three router markers at the edge buffer's
-pin face after 40 passes), but its B0 twin did: a B0 tile 5% narrower, from
-the same netlist and flow, passes routing, LVS, equivalence, grid, power
-and the clock slew limit, and misses setup by 2.0 ps, port skew by 4.0 ps
-and slew on one 48-load net. The engine has a new power grid, reset
-synchronizers and stream ready from the new RTL, and its own clock trunk,
-which meets spread, port skew and clock slew at its tree stage and routes
-globally without overflow; it has not been routed in detail since.
+**Status: not signed off.** The tile's seventh run (A0) is routed to no
+router marker and passes, in a sign-off run of its layout, timing and logic
+checks, setup (+3.4 ps), hold (+8.5 ps), clock slew, port skew, routing,
+LVS, equivalence, DRC on its sampled windows, IR and power; it misses the
+slew limit on 7 pins of min_chain nets (478 ps against 320), and its
+function checks and record have not been run on that database. Its leaf
+buffers now sit at their registers, its routed ECO mends setup, hold and
+slew by threshold-voltage swaps that move no wire, and global routing
+keeps room at the macros' pin faces. The B0 tile (run 6) is routed and
+checked the same way, with three misses. The engine has a new power grid,
+the new RTL's reset synchronizers and stream ready, and its own clock
+trunk, which meets spread, port skew and clock slew at its tree stage and
+routes globally without overflow; it has not been routed in detail since.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
@@ -34,8 +33,11 @@ their report in the design review (rows D3 and D4).
 Tile figures come from the whole sign-off run of tile run 5 (`signoff run
 signoff/rlx_tile.toml -D tile_build=...`), on a copy of its routed
 database taken through the flavor ECO and the final stage of commit
-`dd765f0`'s flow, except where a row names run 6 or B0: tile run 6's tree
-and global route come from commit `6b3ea88`'s flow, and the B0 figures from
+`dd765f0`'s flow, except where a row names run 7, run 6 or B0: tile run
+7's figures come from `signoff run signoff/rlx_tile.toml --only` the
+layout, timing and logic checks on its final database (flow of commit
+`e4e6461`), tile run 6's tree and global route from commit `6b3ea88`'s
+flow, and the B0 figures from
 `signoff run signoff/rlx_tile_b0.toml --only` the layout, timing and logic
 checks on B0 run 6's final database (flow of commit `d63f507`). Engine
 figures come from the whole sign-off run of its second run (flow of commit
@@ -49,9 +51,9 @@ The records in `runs/` give each run.
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 8,000 relaxations per 1,000 cycles | 8,000.0 on seed 1, counted between held lane cycles so that it cannot pass the ceiling (8,019.7 before, which counted the buffers' fill) | bench `+test=workload`, `signoff` bench |
-| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile +0.5 ps after its flavor ECO (run 5), B0 run 6 -2.0 ps on window_bound into bank 2's bound gate (miss); engine +3.2 ps (run 2); flat -48.9 ps on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
-| noc_clk | 1.0 GHz, asynchronous | tile -13.5 ps on edge_tvalid into edge_buffer/ready_q (run 5, miss), +18.4 ps at run 6's global route, +8.4 ps on B0 after its ECO; engine +28.7 ps extracted after its ECO (run 2), flat +18.0 ps | `signoff run`, `make flat-timing` |
-| hold | met at FF | tile -6.4 ps on three scan stitches (run 5, without its buffer ECO), met on B0 run 6 (+1.6 ps at FF in the flow after its flavor ECO); engine -50.0 ps (487 endpoints at FF, 185 at SS), flat -50.3 ps | `signoff run`, `make flat-timing` |
+| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile +3.4 ps after its flavor ECO (run 7), B0 run 6 -2.0 ps on window_bound into bank 2's bound gate (miss); engine +3.2 ps (run 2); flat -48.9 ps on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
+| noc_clk | 1.0 GHz, asynchronous | tile +22.1 ps after its flavor ECO (run 7; run 5 missed by 13.5 ps), +8.4 ps on B0 after its ECO; engine +28.7 ps extracted after its ECO (run 2), flat +18.0 ps | `signoff run`, `make flat-timing` |
+| hold | met at FF | tile +8.5 ps at FF (run 7; run 5 missed by 6.4 ps on three scan stitches), met on B0 run 6 (+1.6 ps at FF in the flow after its flavor ECO); engine -50.0 ps (487 endpoints at FF, 185 at SS), flat -50.3 ps | `signoff run`, `make flat-timing` |
 | tile size | about 23,000 cells | 23,039 cells at PENDING_DEPTH 8 | `make synth-tile` |
 | top size | about 16,000 cells | 40,202 cells (crossbar about 35,000) | `make synth-engine` |
 | SLVT share | at most 25% of cells | tile 1.29%, engine 0.90% | `make own-vt-tile own-vt-engine` |
@@ -63,8 +65,8 @@ The records in `runs/` give each run.
 | static IR drop | tile 1%, engine 2% per rail, 3% summed | tile within 1% (run 5); engine 6.96% VDD, 2.47% VSS on run 2, 1.43% and 1.32% on the new grid's trial; sums 2.13% and 2.25% on the trial | `signoff` ir, `scripts/check_ir_sum.py` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
 | power | no limit; the workload run | tile 15.75 mW (run 5), engine 140.11 mW with the eight tiles (run 2) | `signoff` power |
-| DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean on its sampled windows (run 5, west-pin stacks removed; B0 run 6 likewise); engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO, GDS trace clean | `signoff` drc, lvs |
-| clock trees | own limits: spread 10% of the period, latency 350 ps (the specification's budgets: latency below the spine's centre at the engine); sign-off: port skew 5%, clock slew 60 ps | tile clock slew 94.2 ps on 15 pins (run 5, miss), within 60 ps everywhere on B0 run 6, whose port skew misses by 4.0 ps on bank 2's window-bound registers; engine spread 337.1 / 257.4 ps and latency up to 978.1 ps at SS (run 2, miss), 54.9 / 39.6 ps spread and port registers within 31.4 / 24.6 ps at run 3's tree stage, whose latency below the centre (426 / 521 ps) misses 350 ps | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
+| DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean on its sampled windows (run 7; B0 run 6 likewise); engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO, GDS trace clean | `signoff` drc, lvs |
+| clock trees | own limits: spread 10% of the period, latency 350 ps (the specification's budgets: latency below the spine's centre at the engine); sign-off: port skew 5%, clock slew 60 ps | tile clock slew and port skew pass (run 7; run 5 had 94.2 ps of clock slew on 15 pins), and on B0 run 6 the clock slew passes, whose port skew misses by 4.0 ps on bank 2's window-bound registers; engine spread 337.1 / 257.4 ps and latency up to 978.1 ps at SS (run 2, miss), 54.9 / 39.6 ps spread and port registers within 31.4 / 24.6 ps at run 3's tree stage, whose latency below the centre (426 / 521 ps) misses 350 ps | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
 
 ## Using it
 
@@ -101,10 +103,11 @@ Closed:
 - Tile: rows a row inside the die edges, SRAM straps of their own, no rail
   stack beside the west pins, 3.2 um M6 bands (35.6% of the tracks for the
   top), a clock buffer for each SRAM clock pin, leaf buffers at their
-  registers (clock slew within the limit on B0 run 6), an ECO by
-  threshold-voltage swaps for setup, hold and slew that moves no wire, fill
-  and GDS. Run 5 passes port skew, grid, IR, DRC, LVS, power, gatesim,
-  equivalence and mutants.
+  registers (clock slew within the limit on runs 6 and 7), an ECO by
+  threshold-voltage swaps for setup, hold and slew that moves no wire,
+  room at the macros' pin faces in global routing, fill and GDS. Run 7
+  passes setup, hold, clock slew, port skew, routing, grid, IR, DRC, LVS,
+  power and equivalence; run 5 passed gatesim and mutants.
 - B0 tile: run 6 routed to no router marker and passes placement,
   structure, LVS, equivalence, parasitics, corners, routing, grid,
   crossings, constraints, exceptions, SDC, power, RTL, macros, IR, DRC on
@@ -129,11 +132,14 @@ Closed:
   comparison that a moved pin fails.
 
 Open (each sign-off item stands in `signoff/pending`):
-- Tile run 6's detailed route stood at three router markers after 40
-  passes, all at the west pin face of the edge buffer's register file, two
-  of them on clock root nets with the tree's double-spacing rule. A0 has
-  no final database from this flow yet; that pin face needs more room.
-- On B0 run 6, with the same flow: setup -2.0 ps at SS on `window_bound`
+- Tile run 7 misses the slew limit on 7 pins of min_chain nets (up to
+  478 ps at SS), whose drivers have no faster flavor left; the buffer ECO
+  does not see them. Its bench, coverage, mutants, gatesim and record were
+  not run on this database, so the tile has no whole sign-off run since
+  run 5. Run 6's detailed route had stood at three markers at the edge
+  buffer's pin face after 40 passes, which run 7's pin-face reservation
+  cured, at the cost of 27 ps of setup at global route.
+- On B0 run 6 (run 6's flow, without the pin-face reservation): setup -2.0 ps at SS on `window_bound`
   into bank 2's bound gate, port skew 59.6 ps (55.6 allowed) on that bank's
   window-bound registers, both from the useful-skew buffer ahead of the
   gate, and 23 pins at 360 ps of slew on one 48-load net
@@ -143,8 +149,8 @@ Open (each sign-off item stands in `signoff/pending`):
   leaves about 950 markers that later passes do not clear (954 and 951 on
   B0), and its `repair_design` judges slew on its own estimate, so it did
   not see the 360 ps above. The router's cause is open.
-- The tile's whole sign-off run and the recorded figures are still run 5's
-  and run 4's; no recording run since.
+- The recorded figures (`runs/signoff.csv`) are still run 4's; no
+  recording run since.
 - Engine: run 3 (new RTL, grid and trunk) is routed globally without
   overflow (setup -6.5 / -15.9 ps on global-route parasitics, hold +9.7 ps
   at FF); its detailed route, ECO and sign-off have not been run. Run 2's hold (-50.0 ps),
@@ -161,8 +167,9 @@ Open (each sign-off item stands in `signoff/pending`):
   run does not count (80% by the engine bench alone).
 - The own clock check reads one cloned clock gate's nets without
   parasitics: its name holds a `/` that the SPEF gives unescaped.
-- B0: the engine has no layout, and B0's frozen check needs A0's final
-  database. The specification's B0 outline (144.717 um, near 54%) differs
+- B0: the engine has no layout, the B0 tile has not been judged against
+  A0 run 7's final database (frozen check, pin record), and it has not
+  been rebuilt with the pin-face reservation. The specification's B0 outline (144.717 um, near 54%) differs
   from A0 scaled by 0.95 (144.612 um, 52.7% placed).
 - The top is 2.5 times its planned size (40,202 cells against 16,000),
   almost all in the crossbar.
