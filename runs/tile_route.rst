@@ -460,6 +460,13 @@ not swap further (two drivers over after its second slew round). The
 routed picture is ``runs/images/rlx_tile_routed.png``. The function checks,
 gatesim, mutants and the record were not run on this database.
 
+B0 run 6 against A0 run 7: ``make compare-pins`` finds all 459 pins on
+their edges, the 393 north and 33 west pins with A0's layer and box, and
+the 33 east pins in A0's order (``CHECK PASS``; ``make compare-pins-fault``,
+which moves the clock pin a track, fails as it should), and
+``signoff run signoff/rlx_tile_b0.toml --only frozen`` passes the ports
+and their order against A0 run 7's final database.
+
 The buffer ECO
 ~~~~~~~~~~~~~~
 

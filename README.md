@@ -167,9 +167,9 @@ Open (each sign-off item stands in `signoff/pending`):
   run does not count (80% by the engine bench alone).
 - The own clock check reads one cloned clock gate's nets without
   parasitics: its name holds a `/` that the SPEF gives unescaped.
-- B0: the engine has no layout, the B0 tile has not been judged against
-  A0 run 7's final database (frozen check, pin record), and it has not
-  been rebuilt with the pin-face reservation. The specification's B0 outline (144.717 um, near 54%) differs
+- B0: the engine has no layout, and the B0 tile has not been rebuilt with
+  the pin-face reservation. Its north and west pins and east pin order
+  match A0 run 7's (`make compare-pins`, and the frozen check). The specification's B0 outline (144.717 um, near 54%) differs
   from A0 scaled by 0.95 (144.612 um, 52.7% placed).
 - The top is 2.5 times its planned size (40,202 cells against 16,000),
   almost all in the crossbar.
