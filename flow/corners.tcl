@@ -80,8 +80,47 @@ proc report_register_arrival {report} {
 # budgets count from; the window bound into the banks' gates misses by that.
 # A buffer ahead of a failing gate's clock pin moves the gate and its
 # registers later, and repair then settles the paths out of them.
+# A gate whose registers already arrive late_limit after the mean gets no
+# further buffer: the port registers among them must stay within 5% of the
+# period of the mean (55.6 ps on core_clk). Tile run 8 gave bank 2's
+# bound gate a third buffer at global route, and its window-bound
+# registers ended 72 ps after the mean.
+proc gated_registers_late {gate clock} {
+  set block [ord::get_db_block]
+  set inst [sta::sta_to_db_inst $gate]
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  set arrivals {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set pin [get_pins "[$load getName]/CLK"]
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $arrival $clock SS]} {
+          lappend arrivals [sta::time_sta_ui [dict get $arrival $clock SS]]
+        }
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [mean_clock_arrival $clock SS]}]
+}
+
 proc skew_failing_clock_gates {stage parasitics setup_margin} {
   set skew_buffer BUFx4_ASAP7_75t_L
+  set late_limit 25.0
   set skew_count 0
   for {set round 1} {$round <= 2} {incr round} {
     set gates {}
@@ -89,18 +128,31 @@ proc skew_failing_clock_gates {stage parasitics setup_margin} {
       set inst [get_cells -of_objects [get_property $path endpoint]]
       if {[string match ICG* [get_property $inst ref_name]] && [lsearch -exact $gates $inst] < 0} {
         lappend gates $inst
+        dict set gate_clocks [get_full_name $inst] [get_name [get_property $path endpoint_clock]]
       }
     }
-    if {![llength $gates]} {
-      break
+    # Lateness of each gate's registers first, since an insertion frees
+    # the paths and arrivals
+    set late {}
+    foreach gate $gates {
+      dict set late [get_full_name $gate] [gated_registers_late $gate [dict get $gate_clocks [get_full_name $gate]]]
     }
+    set kept 0
     foreach gate $gates {
       set name [get_full_name $gate]
+      if {[dict get $late $name] > $late_limit} {
+        puts [format "%s: round %d, %s/CLK kept, its registers %.1f ps after the mean" $stage $round $name [dict get $late $name]]
+        incr kept
+        continue
+      }
       set box [[sta::sta_to_db_inst $gate] getBBox]
       insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
         -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
         -buffer_name ${stage}_skew_[incr skew_count]
-      puts "$stage: round $round, $skew_buffer ahead of $name/CLK"
+      puts [format "%s: round %d, %s ahead of %s/CLK, its registers %.1f ps after the mean" $stage $round $skew_buffer $name [dict get $late $name]]
+    }
+    if {$kept == [llength $gates]} {
+      break
     }
     estimate_parasitics $parasitics
     repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"

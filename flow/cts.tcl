@@ -216,7 +216,7 @@ report_stage_slack $report
 close $report
 
 # Setup at SS, with margin for routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical 10
 repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 
 # Useful skew at the clock gates that still fail, and at port registers

@@ -42,13 +42,16 @@ foreach inst [$block getInsts] {
 # detailed route of this database broke connectivity on untouched nets and
 # crashed (Tile clock tree and routing runs). The global router's callbacks
 # follow every swap and crash unless its incremental mode is open; it is
-# never closed, since no net is routed again.
+# never closed, since no net is routed again. Paths within 6 ps of failing
+# are swapped too: on B0 tile run 6 this extraction read +3.3 ps where
+# sign-off read -2.0 ps on the same path.
+set setup_eco_margin 6.0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 global_route -start_incremental
 set db [ord::get_db]
 for {set round 1} {$round <= 4} {incr round} {
   set swaps 0
-  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_eco_margin] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} {

@@ -36,9 +36,10 @@ foreach master_name $tie_masters {
 # 0, which hides its net (every SE pin) from repair: free it meanwhile.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+buffer_blind_block_outputs BUFx4_ASAP7_75t_R
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical 10
 set_case_analysis 0 $scan_enable
 
 # Setup repair on the placed netlist

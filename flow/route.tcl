@@ -89,7 +89,7 @@ if {!$from_global} {
   # Slew and load keep a 20% margin here: with 10%, one data pin ended at
   # 331 ps (limit 320) and one output at 24.4 fF (limit 23.04) once routed
   for {set round 1} {$round <= $rounds} {incr round} {
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_electrical 20
     repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
     skew_failing_clock_gates grt -global_routing 5
     skew_early_port_registers grt$round -global_routing 5

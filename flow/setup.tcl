@@ -66,3 +66,80 @@ proc stage_done {path} {
   write_db $path
   puts "wrote $path"
 }
+
+# Electrical repair with a slew and load margin in percent. A level may set
+# max_wire_length (um): the placement and global-route estimates put about
+# half the wire load on a long net that extraction finds (tile run 7: 21.5
+# against 44.1 fF on a 121 um net), so long nets get repeaters whatever
+# their estimated slew.
+proc repair_electrical {margin} {
+  global max_wire_length
+  set options [list -slew_margin $margin -cap_margin $margin]
+  if {[info exists max_wire_length]} {
+    lappend options -max_wire_length $max_wire_length
+  }
+  repair_design {*}$options
+}
+
+# Outputs of a hardened block that have no timing arc in its view (a bit
+# that the block ties to a constant) give repair no driver to judge, so
+# their nets stay unbuffered however long: engine run 3 left 16 crossbar
+# pins at 716 ps of slew behind the tiles' tied upd_out_data[45]. Repair
+# skips such a net even behind a buffer (engine run 4's placement: a BUFx4
+# at the tile pin, 310 um to its loads, 806 ps), so each gets a buffer at
+# the block's pin and repeaters on the straight line to its loads' centre,
+# at most half of max_wire_length apart.
+proc buffer_blind_block_outputs {buffer_cell} {
+  global max_wire_length
+  set spacing [expr {[info exists max_wire_length] ? $max_wire_length / 2.0 : 75.0}]
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] < 2} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength [get_timing_edges -to $pin]] > 0} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "buffer_blind_block_outputs: [get_full_name $pin] has no shape"
+      }
+      # Loads' centre, before any buffer
+      set xs {}
+      set ys {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [[$load getInst] getLocation] load_x load_y
+          lappend xs $load_x
+          lappend ys $load_y
+        }
+      }
+      foreach bterm [[$iterm getNet] getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+      set to_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+      set to_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+      set distance [ord::dbu_to_microns [expr {round(abs($to_x - $x) + abs($to_y - $y))}]]
+      set steps [expr {max(1, int(ceil($distance / $spacing)))}]
+      # insert_buffer -net puts the buffer after the net's driver, so each
+      # new one drives the loads; it crashes (signal 11 in makeNewName)
+      # without a name
+      set net_name [get_full_name [get_nets -of_objects $pin]]
+      for {set step 0} {$step < $steps} {incr step} {
+        set fraction [expr {double($step) / $steps}]
+        set at_x [ord::dbu_to_microns [expr {round($x + $fraction * ($to_x - $x))}]]
+        set at_y [ord::dbu_to_microns [expr {round($y + $fraction * ($to_y - $y))}]]
+        incr count
+        set buffer [insert_buffer -buffer_cell $buffer_cell -net $net_name -location [list $at_x $at_y] \
+          -buffer_name blind_output_$count -net_name blind_output_net_$count]
+        set net_name [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+      }
+      puts [format "buffer_blind_block_outputs: %s, %d buffers over %.0f um" [get_full_name $pin] $steps $distance]
+    }
+  }
+  puts "buffer_blind_block_outputs: $count buffers on block outputs without a timing arc"
+  return $count
+}

@@ -53,6 +53,11 @@ tile B0 run 6, GRT      GRT        -14.4 / +9.7  -14.4         +9.3      0      
 tile B0 run 6, ECO      --only     -2.0 / +8.4   -2.0          +1.6      0          0     27 flavor swaps
 engine run 3, trunk     CTS        +11.4 / +11.2 0             +8.4      --         --    spread 54.9 / 39.6 ps
 engine run 3, final GRT GRT        -6.5 / -15.9  -56.1         +9.7      0          --    clock slew 38.4 ps SS
+tile run 8, final GRT   GRT        -28.8 / -2.2  -494.8        +9.6      0          --    70 um repeater limit
+tile run 8, flavor ECO  --only     +10.5         0             +8.3      0          0     no slew pin over
+engine run 4, tree      CTS        +6.1 / -6.3   0             +7.9      --         --    spread 54.7 / 39.1 ps
+engine run 4, final GRT GRT        -4.2 / -29.2  -6.6          +11.6     0          --    blind outputs buffered
+engine run 4, route     route      not judged    --            --        0          1§    5 passes, 18 min
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits
@@ -60,7 +65,13 @@ Tile run 6's rows and its B0 twin's come from the flow of commits
 setup is sign-off's (``--only`` the layout, timing and logic checks), its
 hold the flow's own at FF after the flavor ECO. Engine run 3's tree row
 comes from commit ``10b7e0b``, tile run 7's from commit ``e4e6461``
-(its ECO row's setup and hold are sign-off's). § Router markers when the run was stopped
+(its ECO row's setup and hold are sign-off's). Tile run 8 and engine
+run 4 come from the flow of the commit that adds the repeater limit and
+the blind-output buffers; tile run 8's ECO row is sign-off's setup and
+hold (``--only`` the layout, timing and logic checks), which failed
+only clocks (port skew 72.0 ps) and a pending row left over for its
+fixed slew. Engine run 4's route row: the router's marker count when
+its pass limit (then 4) stopped it, one M2 short. § Router markers when the run was stopped
 or recorded, all at the edge buffer's pin face.
 
 Rows of tile run 4 and engine run 2 come from the flow of commits

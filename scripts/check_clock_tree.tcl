@@ -7,6 +7,14 @@ set spread_limit_share 0.10
 # of a tree that two registers don't share, here 35 ps, near the 30 ps of
 # setup uncertainty
 set latency_limit_ps 350.0
+# Where a level's latency counts from (Clock budgets in the specification):
+# the tile's clock pin, and on the engine the trunk's buffer at the spine's
+# centre, where the clock paths of an engine register and a tile register
+# part
+set latency_origins {
+  rlx_tile {}
+  rlx_engine {core_clk clkbuf_trunk_core_clk_centre/Y noc_clk clkbuf_trunk_noc_clk_centre/Y}
+}
 
 source flow/setup.tcl
 set corner $::env(RLX_CORNER)
@@ -98,8 +106,29 @@ foreach clock {core_clk noc_clk} {
   if {$verdict eq "FAIL"} {
     incr failures
   }
-  set verdict [expr {[lindex $sorted end] <= $latency_limit_ps ? "PASS" : "FAIL"}]
-  puts [format "%s %s/%s/latency: mean %.1f, max %.1f ps (limit %.1f ps)" $verdict $clock $corner $mean [lindex $sorted end] $latency_limit_ps]
+  set origins [dict get $latency_origins $level]
+  set origin 0.0
+  set origin_name "the clock port"
+  if {[dict exists $origins $clock]} {
+    set origin_name [dict get $origins $clock]
+    set origin_pin [get_pins -quiet $origin_name]
+    if {[llength $origin_pin] != 1} {
+      puts "FAIL $clock/$corner/latency: no pin $origin_name"
+      incr failures
+      continue
+    }
+    set origin_arrival [::clock_arrival::at_vertex [lindex [$origin_pin vertices] 0] rise]
+    if {![dict exists $origin_arrival $clock $corner]} {
+      puts "FAIL $clock/$corner/latency: no $clock arrival at $origin_name"
+      incr failures
+      continue
+    }
+    set origin [expr {[dict get $origin_arrival $clock $corner] * 1e12}]
+  }
+  set latency [expr {[lindex $sorted end] - $origin}]
+  set verdict [expr {$latency <= $latency_limit_ps ? "PASS" : "FAIL"}]
+  puts [format "%s %s/%s/latency: mean %.1f, max %.1f ps, %.1f ps after %s at %.1f ps (limit %.1f ps)" $verdict $clock $corner \
+    $mean [lindex $sorted end] $latency $origin_name $origin $latency_limit_ps]
   if {$verdict eq "FAIL"} {
     incr failures
   }

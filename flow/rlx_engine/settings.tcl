@@ -114,17 +114,23 @@ set sync_first_stage_pattern {*sync*stage1*}
 
 # Placement
 set place_density 0.40
+# Repeaters on every net longer than this (um): estimates put about half
+# the extracted load on long nets (see the tile's setting); the engine's
+# own nets run up to M7, where a longer span serves
+set max_wire_length 150
 set min_routing_layer M2
 set max_routing_layer M7
 # Routing: the first detailed route of this floorplan left 34,733 markers
 # after its first pass, most of them M2 end-of-line and short markers in the
 # spine, and took 15 to 21 minutes a pass at ten threads. Global routing
 # reserves 30% of M2 here (0.10 elsewhere), so that more of the spine's
-# horizontal wiring goes to M4 and M6. The router stops after its fifth
-# pass (iteration 4): its first pass alone took over 20 minutes, and a
-# run must end with a database and a marker report in the time it has.
+# horizontal wiring goes to M4 and M6. The router stops after its
+# eleventh pass (iteration 10), so that a run ends with a database and a
+# marker report in the time it has. Engine run 4 took 18 minutes for five
+# passes at twelve threads and left one M2 short after the fifth (25,615,
+# 5,918, 4,867, 162, 1 markers), where the limit then stood.
 set route_layer_adjustments {M2 0.30}
-set route_end_iteration 4
+set route_end_iteration 10
 # Two repair rounds on global routes, not three: hold repair after the tree
 # took 20 minutes a round here
 set route_repair_rounds 2

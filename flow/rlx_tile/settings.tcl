@@ -93,6 +93,11 @@ set cts_cluster_diameter 30
 
 # Placement
 set place_density 0.62
+# Repeaters on every net longer than this (um). Tile run 7 left 30 nets of
+# 118 to 128 um from the west ports' buffers (BUFx2) to the minimum chain in
+# the east at 250 to 478 ps of slew at SS once extracted, against 170 to
+# 184 ps estimated, since extraction put twice the estimated load on them.
+set max_wire_length 70
 set min_routing_layer M2
 set max_routing_layer M6
 
