@@ -11,26 +11,27 @@ and the engine relaxes one edge per tile per cycle.
 
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
-**Status: not signed off.** The tile's seventh run (A0) is routed to no
+**Status: not signed off.** The tile's eighth run (A0) is routed to no
 router marker and passes, in a sign-off run of its layout, timing and logic
-checks, setup (+3.4 ps), hold (+8.5 ps), clock slew, port skew, routing,
-LVS, equivalence, DRC on its sampled windows, IR and power; it misses the
-slew limit on 7 pins of min_chain nets (478 ps against 320), and its
-function checks and record have not been run on that database. Its leaf
-buffers now sit at their registers, its routed ECO mends setup, hold and
-slew by threshold-voltage swaps that move no wire, and global routing
-keeps room at the macros' pin faces. The B0 tile (run 6) is routed and
-checked the same way, with three misses. The engine has a new power grid,
-the new RTL's reset synchronizers and stream ready, and its own clock
-trunk, which meets spread, port skew and clock slew at its tree stage and
-routes globally without overflow; it has not been routed in detail since.
+checks, setup (+10.5 ps), hold (+8.3 ps), electrical (no pin over the
+slew limit since long nets get repeaters), routing, LVS, equivalence, DRC
+on its sampled windows, IR and power; it misses port skew (72.0 ps
+against 55.6) on bank 2's window-bound registers, behind three
+useful-skew buffers at their clock gate. Its function checks and record
+have not been run on that database. The B0 tile (run 6) is routed and
+checked with three misses. The engine's fourth run (new grid, own clock
+trunk, repeaters on the tiles' tied outputs) is routed in detail to one
+router marker; its ECO, final stage and sign-off have not been run.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
 
 ## Targets and results
 
-Tile figures come from the whole sign-off run of tile run 5 (`signoff run
+Figures of tile run 8 and engine run 4 come from the flow of commit
+`89b04cd` (tile run 8: `signoff run signoff/rlx_tile.toml --only` the
+layout, timing and logic checks on its final database). Other tile
+figures come from the whole sign-off run of tile run 5 (`signoff run
 signoff/rlx_tile.toml -D tile_build=...`), on a copy of its routed
 database taken through the flavor ECO and the final stage of commit
 `dd765f0`'s flow, except where a row names run 7, run 6 or B0: tile run
@@ -51,9 +52,9 @@ The records in `runs/` give each run.
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 8,000 relaxations per 1,000 cycles | 8,000.0 on seed 1, counted between held lane cycles so that it cannot pass the ceiling (8,019.7 before, which counted the buffers' fill) | bench `+test=workload`, `signoff` bench |
-| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile +3.4 ps after its flavor ECO (run 7), B0 run 6 -2.0 ps on window_bound into bank 2's bound gate (miss); engine +3.2 ps (run 2); flat -48.9 ps on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
+| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile +10.5 ps, worse clock, after its flavor ECO (run 8; run 7 +3.4 ps), B0 run 6 -2.0 ps on window_bound into bank 2's bound gate (miss); engine +3.2 ps (run 2); flat -48.9 ps on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
 | noc_clk | 1.0 GHz, asynchronous | tile +22.1 ps after its flavor ECO (run 7; run 5 missed by 13.5 ps), +8.4 ps on B0 after its ECO; engine +28.7 ps extracted after its ECO (run 2), flat +18.0 ps | `signoff run`, `make flat-timing` |
-| hold | met at FF | tile +8.5 ps at FF (run 7; run 5 missed by 6.4 ps on three scan stitches), met on B0 run 6 (+1.6 ps at FF in the flow after its flavor ECO); engine -50.0 ps (487 endpoints at FF, 185 at SS), flat -50.3 ps | `signoff run`, `make flat-timing` |
+| hold | met at FF | tile +8.3 ps at FF (run 8; run 7 +8.5 ps; run 5 missed by 6.4 ps on three scan stitches), met on B0 run 6 (+1.6 ps at FF in the flow after its flavor ECO); engine -50.0 ps (487 endpoints at FF, 185 at SS), flat -50.3 ps | `signoff run`, `make flat-timing` |
 | tile size | about 23,000 cells | 23,039 cells at PENDING_DEPTH 8 | `make synth-tile` |
 | top size | about 16,000 cells | 40,202 cells (crossbar about 35,000) | `make synth-engine` |
 | SLVT share | at most 25% of cells | tile 1.29%, engine 0.90% | `make own-vt-tile own-vt-engine` |
@@ -105,9 +106,10 @@ Closed:
   top), a clock buffer for each SRAM clock pin, leaf buffers at their
   registers (clock slew within the limit on runs 6 and 7), an ECO by
   threshold-voltage swaps for setup, hold and slew that moves no wire,
-  room at the macros' pin faces in global routing, fill and GDS. Run 7
-  passes setup, hold, clock slew, port skew, routing, grid, IR, DRC, LVS,
-  power and equivalence; run 5 passed gatesim and mutants.
+  room at the macros' pin faces in global routing, repeaters on nets over
+  70 um, fill and GDS. Run 8 passes setup, hold, slew and load, clock
+  slew, routing, grid, IR, DRC, LVS, power and equivalence (run 7 passed
+  port skew too); run 5 passed gatesim and mutants.
 - B0 tile: run 6 routed to no router marker and passes placement,
   structure, LVS, equivalence, parasitics, corners, routing, grid,
   crossings, constraints, exceptions, SDC, power, RTL, macros, IR, DRC on
@@ -132,13 +134,16 @@ Closed:
   comparison that a moved pin fails.
 
 Open (each sign-off item stands in `signoff/pending`):
-- Tile run 7 misses the slew limit on 7 pins of min_chain nets (up to
-  478 ps at SS), whose drivers have no faster flavor left; the buffer ECO
-  does not see them. Its bench, coverage, mutants, gatesim and record were
-  not run on this database, so the tile has no whole sign-off run since
-  run 5. Run 6's detailed route had stood at three markers at the edge
-  buffer's pin face after 40 passes, which run 7's pin-face reservation
-  cured, at the cost of 27 ps of setup at global route.
+- Tile run 8 misses port skew: bank 2's window-bound registers arrive
+  72.0 ps after the mean (55.6 ps allowed; 66 of 1,462 port registers
+  over), behind three useful-skew buffers at their bound gate. The flow
+  now adds no skew buffer at a gate whose registers arrive 25 ps after
+  the mean; run 9, built with that limit, had not reached sign-off at
+  this commit. Run 7's 7 slew pins (min_chain nets up to 478 ps) were
+  closed in run 8 by repeaters on nets over 70 um, since extraction puts
+  about twice the estimated load on a long net. The tile's bench,
+  coverage, mutants, gatesim and record were not run on runs 7 or 8, so
+  the tile has no whole sign-off run since run 5.
 - On B0 run 6 (run 6's flow, without the pin-face reservation): setup -2.0 ps at SS on `window_bound`
   into bank 2's bound gate, port skew 59.6 ps (55.6 allowed) on that bank's
   window-bound registers, both from the useful-skew buffer ahead of the
@@ -151,13 +156,18 @@ Open (each sign-off item stands in `signoff/pending`):
   not see the 360 ps above. The router's cause is open.
 - The recorded figures (`runs/signoff.csv`) are still run 4's; no
   recording run since.
-- Engine: run 3 (new RTL, grid and trunk) is routed globally without
-  overflow (setup -6.5 / -15.9 ps on global-route parasitics, hold +9.7 ps
-  at FF); its detailed route, ECO and sign-off have not been run. Run 2's hold (-50.0 ps),
+- Engine: run 4 (new RTL, grid and trunk; the tiles' tied
+  `upd_out_data[45]` outputs now buffered with repeaters, which repair
+  skipped since the tile view has no arc for them) routes globally without
+  overflow (setup -4.2 / -29.2 ps on global-route parasitics, hold +11.6 ps
+  at FF) and in detail to one M2 short, where the router's pass limit
+  (then 4, now 10) stopped it; its ECO, final stage and sign-off have not
+  been run. Run 2's hold (-50.0 ps),
   crossbar slews (86 pins), DRC (8 M4.S.2 in run 4's tiles, 3 V7.M7.EN.1)
   and IR stand until then. The trunk's latency below the spine's centre
-  (426 and 521 ps) misses the specification's 350 ps, and the own clock
-  check still holds a flat 350 ps, which the engine cannot meet.
+  (426 and 521 ps on run 3) misses the specification's 350 ps. The own
+  clock check now counts the engine's latency from the trunk buffer at
+  the spine's centre; it has not yet run on an engine database.
 - The tile views give their input pins no transition limit, so the
   engine's own run does not see tile inputs over 320 ps (57 pins at SS,
   worst 626 ps); flat timing does.
