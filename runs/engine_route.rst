@@ -437,3 +437,26 @@ so that the tile's seventh run had the machine; ``build/rlx_engine/
 5_1_grt.odb`` holds the global routes for a detailed route from them
 (``RLX_ROUTE_FROM=detail``). The engine's ECO, final stages and sign-off
 on the new RTL, grid and trunk have not been run.
+
+Run 4: repeaters on the tiles' tied outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 3's sixteen crossbar pins at 716 to 738 ps of slew hang on the tiles'
+``upd_out_data[45]``, the update's flag bit, which the tile ties low. The
+tile's timing view has no arc for a tied output, so repair has no driver
+to judge and leaves the net alone; it skipped it even behind a BUFx4 at
+the tile pin (806 ps estimated on a 310 um net in run 4's first
+placement). Placement now puts a buffer at each such block pin and
+repeaters at most 75 um apart on the straight line to the loads' centre
+(``buffer_blind_block_outputs`` in ``flow/setup.tcl``; 8 pins), and
+every engine net over 150 um gets repeaters as in the tile. Run 4
+(commit ``89b04cd``'s flow on tile run 8's tree views) placed at
++7.8 / +139.3 ps with 56,390 cells; its tree stage ended at +6.1 /
+-6.3 ps, hold +7.9 ps at FF, spread 54.7 / 39.1 ps at SS and clock slew
+27.4 ps; its final global route at -4.2 / -29.2 ps, hold +11.6 ps, clock
+slew 32.8 ps, no overflow. The detailed route took 18 minutes at twelve
+threads for five passes (25,615, 5,918, 4,867, 162 and 1 markers) and
+stopped on the pass limit of 4 with one M2 short in the crossbar. The
+limit is now 10. Its ECO, final stage and sign-off were not run; run 5,
+from the tree stage with the new limit, had started at this commit and has
+no result here.

@@ -460,6 +460,41 @@ not swap further (two drivers over after its second slew round). The
 routed picture is ``runs/images/rlx_tile_routed.png``. The function checks,
 gatesim, mutants and the record were not run on this database.
 
+Run 8: repeaters on long nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seven slew pins of run 7 lie on two of about thirty nets that run
+118 to 128 um from the west ports' input buffers (BUFx2) to the minimum
+chain at the east edge. On run 7's final database the placement estimate
+gave ``net2053`` 21.5 fF of wire and 184 ps of slew at its far pin, its
+SPEF 44.1 fF and 478 ps: extraction puts about twice the estimated load
+on a long net, so every repair stage, which judges its own estimate, left
+these nets inside their margin. Run 8 (commit ``89b04cd``) gives every net
+over 70 um repeaters at placement, after the tree and in each global-route
+round (``max_wire_length`` in the tile's settings; placement put 673
+buffers on 189 nets). Placement ended at +1.5 / +2.6 ps, the tree stage
+at +2.4 / +8.1 ps, the final global route at -28.8 / -2.2 ps (run 7:
+-56.6 / +11.7) with hold +9.6 ps at FF, and the detailed route converged
+to no marker (39 minutes at ten threads). The flavor ECO, which now also
+swaps paths within 6 ps of failing, took setup from -22.3 ps on the
+extracted parasitics to +8.0 ps (118 swaps), hold at FF +8.3 ps, with no
+slew driver left over; the buffer ECO had nothing to mend. The same
+``--only`` sign-off run passed 19 checks, among them slack (setup
++10.5 ps, hold +8.3 ps) and electrical (no pin over 320 ps; it failed
+only for the pending row of the fixed slew, which is now removed), and
+failed one::
+
+    FAIL  clocks       port_skew/func/SS/core_clk: 0.071976 ns (at most 0.05555), bank[2].unit/window/bound[16]$_SDFF_PN0_/CLK at 0.3478, mean 0.2758; 66 of 1462 port registers over
+
+Bank 2's bound gate received a useful-skew buffer at the tree stage and
+two more in the first global-route round, so its window-bound registers,
+which are port registers of ``window_bound``, arrive 72 ps after the mean;
+on the final parasitics the bound registers of banks 0 to 3 sit 41, 62,
+71 and 46 ps after the mean. The skew step now leaves a gate alone once
+its registers arrive 25 ps after the mean on the stage's parasitics
+(``gated_registers_late`` in ``flow/corners.tcl``). Run 9, with that
+limit, was in global routing at this commit and has no result here.
+
 B0 run 6 against A0 run 7: ``make compare-pins`` finds all 459 pins on
 their edges, the 393 north and 33 west pins with A0's layer and box, and
 the 33 east pins in A0's order (``CHECK PASS``; ``make compare-pins-fault``,
