@@ -448,10 +448,12 @@ to judge and leaves the net alone; it skipped it even behind a BUFx4 at
 the tile pin (806 ps estimated on a 310 um net in run 4's first
 placement). Placement now puts a buffer at each such block pin and
 repeaters at most 75 um apart on the straight line to the loads' centre
-(``buffer_blind_block_outputs`` in ``flow/setup.tcl``; 8 pins), and
+(``buffer_blind_block_outputs`` in ``flow/setup.tcl``; 20 buffers on
+the 8 pins), and
 every engine net over 150 um gets repeaters as in the tile. Run 4
 (commit ``89b04cd``'s flow on tile run 8's tree views) placed at
-+7.8 / +139.3 ps with 56,390 cells; its tree stage ended at +6.1 /
++7.8 / +139.3 ps with 56,402 cells and no slew or load pin over its
+limit in the flow's report; its tree stage ended at +6.1 /
 -6.3 ps, hold +7.9 ps at FF, spread 54.7 / 39.1 ps at SS and clock slew
 27.4 ps; its final global route at -4.2 / -29.2 ps, hold +11.6 ps, clock
 slew 32.8 ps, no overflow. The detailed route took 18 minutes at twelve
