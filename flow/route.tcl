@@ -114,6 +114,12 @@ if {!$from_global} {
   unset_case_analysis $scan_enable
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 $scan_enable
+
+  # Repeaters again on nets that the last round's setup and hold repair
+  # drew out past max_wire_length. On the tile's ninth run two window_bound
+  # input buffers were left driving 80 and 84 um to banks 2 and 3, whose
+  # extracted wire slowed the bound gates' enables by about 30 ps.
+  repair_electrical 20
   detailed_placement
   check_placement -verbose
   global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion_hold.rpt -verbose
