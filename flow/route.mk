@@ -8,17 +8,17 @@ ROUTE_THREADS := 6
 ROUTE_THREADS_rlx_tile := 10
 ROUTE_THREADS_rlx_engine := 12
 
-# The engine's clock tree and routing read the tile's views with its clock
-# tree built, so that they can start before the tile is routed. Its ECO and
-# final stages read the routed tile's views, and it merges the tile's GDS.
+# The engine's clock tree balances its registers to the insertion that the
+# routed tile's views state. The views of the tile's tree stage put its
+# clock 40 to 69 ps earlier than the routed tile's at SS, and engine run 5,
+# built on them, read setup -75.4 ps and hold -38.9 ps at FF once the
+# routed views came in. Its final stage also merges the tile's GDS.
 TILE_VIEWS := $(TILE_DIR)/views
-TILE_CTS_VIEWS := $(TILE_DIR)/views_cts
 TILE_VIEW_FILES := $(foreach view,slow typ fast,$(TILE_VIEWS)/rlx_tile_$(view).lib)
-TILE_CTS_VIEW_FILES := $(foreach view,slow typ fast,$(TILE_CTS_VIEWS)/rlx_tile_$(view).lib)
-EARLY_INPUTS_rlx_engine := $(TILE_CTS_VIEW_FILES) $(TILE_ABSTRACT)/rlx_tile.lef
+EARLY_INPUTS_rlx_engine := $(TILE_VIEW_FILES) $(TILE_ABSTRACT)/rlx_tile.lef
 LATE_INPUTS_rlx_engine := $(TILE_VIEW_FILES) $(TILE_ABSTRACT)/rlx_tile.lef
 FINISH_INPUTS_rlx_engine := $(TILE_DIR)/final.gds
-EARLY_ENV_rlx_engine := RLX_TILE_TIMING=$(TILE_CTS_VIEWS)
+EARLY_ENV_rlx_engine := RLX_TILE_TIMING=$(TILE_VIEWS)
 # Rail stacks under the router's supply markers are removed after the
 # engine's timing ECO; the tile has no such step
 GRID_ECO_rlx_engine := flow/rlx_engine/grid_eco.tcl
@@ -77,12 +77,9 @@ IMAGE_LEFS_rlx_engine = --lef $(TILE_ABSTRACT)/rlx_tile.lef
 $(eval $(call route_stages,rlx_tile,tile))
 $(eval $(call route_stages,rlx_engine,engine))
 
-# Timing views of the tile with its clock tree and when routed, one corner a session
+# Timing views of the routed tile, one corner a session
 $(TILE_DIR)/views.sha: FORCE
 	$(call stamp,$(PNR_COMMON) flow/abstract.tcl flow/rlx_tile/settings.tcl constraints/rlx_tile.sdc)
-
-$(TILE_CTS_VIEWS)/rlx_tile_%.lib: $(TILE_DIR)/4_cts.odb $(TILE_DIR)/views.sha
-	$(TILE_ENV) RLX_ABSTRACT_FROM=cts RLX_CORNER=$(CORNER_$*) $(OPENROAD_RUN) flow/abstract.tcl > $(TILE_DIR)/logs/pnr_4_views_$*.log 2>&1 || { tail -20 $(TILE_DIR)/logs/pnr_4_views_$*.log; exit 1; }
 
 $(TILE_VIEWS)/rlx_tile_%.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef $(TILE_DIR)/views.sha
 	$(TILE_ENV) RLX_ABSTRACT_FROM=final RLX_CORNER=$(CORNER_$*) $(OPENROAD_RUN) flow/abstract.tcl > $(TILE_DIR)/logs/pnr_8_views_$*.log 2>&1 || { tail -20 $(TILE_DIR)/logs/pnr_8_views_$*.log; exit 1; }

@@ -502,6 +502,39 @@ which moves the clock pin a track, fails as it should), and
 ``signoff run signoff/rlx_tile_b0.toml --only frozen`` passes the ports
 and their order against A0 run 7's final database.
 
+Run 9: no useful skew past the gate limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 9 (commit ``89b04cd``'s flow, global route and onward on run 8's
+tree) left each bound gate alone once its registers came 25 ps after the
+mean. In every global-route round the gates of banks 1 to 3 were kept,
+their registers 32 to 36 ps late::
+
+    grt: round 1, bank[2].unit/window/bound_gate/gate/CLK kept, its registers 33.1 ps after the mean
+
+The detailed route converged to no marker in 50 minutes at ten threads.
+The flavor ECO took setup from -26.4 ps on the extracted parasitics to
+-6.0 ps (113 swaps, hold at FF +8.1 ps), and ``signoff --only
+slack,clocks,electrical`` gave::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        setup/func/SS: -0.01204 ns (at least 0), window_bound[27] to bank[3].unit/window/bound_gate/gate/ENA; 2 of 10365 endpoints miss
+    PASS  port_skew/func/SS/core_clk: 0.0454 ns (at most 0.05555), bank[2].unit/clear_row[6]$_SDFF_PP0_/CLK; 0 of 1462 port registers over
+
+(clocks failed only for the pending row of the fixed port skew). Port
+skew is closed, and clock slew at TT stands at 57.1 ps. The two misses
+are bank 3's and bank 2's bound-gate enables (-12.0 and -3.2 ps). Their
+paths start at two ``window_bound`` input buffers (BUFx12f) that drive
+80 and 84 um to banks 2 and 3, on nets of 30.7 fF. Extraction gave the
+far XOR input 162 ps of slew and 54 ps of wire delay, and the XOR took
+59 ps on that slew. Both nets were within 70 um at placement and after
+the tree. The last global-route round's setup and hold repair
+(``rebuffer3122`` at bank 1, ``hold4646``) left them longer, and no
+electrical repair came after it. The global-route stage now runs
+``repair_electrical`` once more after its last hold repair. On run 9's
+global routes that puts a BUFx6f repeater on each of the two nets
+(``wire8440`` and ``wire8441``). Run 10 is built with it.
+
 The buffer ECO
 ~~~~~~~~~~~~~~
 
