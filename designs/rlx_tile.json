@@ -43,34 +43,15 @@
     }
   ],
   "bench": {
-    "top": "rlx_engine_tb",
+    "top": "rlx_tile_tb",
     "files": [
-      "rtl/rlx_engine.v",
-      "rtl/rlx_crossbar.v",
-      "rtl/rlx_min_reduce.v",
-      "rtl/rlx_termination.v",
-      "rtl/rlx_config.v",
-      "rtl/rlx_stream_mux.v",
-      "rtl/rlx_lane_stage.v",
-      "rtl/rlx_reset_sync.v",
-      "tb/rlx_engine_tb.sv"
+      "tb/rlx_tile_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.tile[0].u_tile",
     "seconds": 40,
     "plusargs": [
-      "+test=basic",
-      "+test=random +seed=1",
-      "+test=workload",
-      "+test=stalls +seed=3",
-      "+test=chain",
-      "+test=fanout",
-      "+test=delta",
-      "+test=rerun",
-      "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=errors",
-      "+test=stream",
-      "+test=twins"
+      "+test=ports",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

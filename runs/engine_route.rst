@@ -462,3 +462,34 @@ stopped on the pass limit of 4 with one M2 short in the crossbar. The
 limit is now 10. Its ECO, final stage and sign-off were not run; run 5,
 from the tree stage with the new limit, had started at this commit and has
 no result here.
+
+Run 5: tree views against routed views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 5 repeated run 4's tree stage and global route with the same
+figures (-4.2 / -29.2 ps, hold +11.6 ps at FF) and routed in detail to
+no marker in five passes. Its ECO then read the routed tile's views
+(tile run 9) on the extracted parasitics::
+
+    setup  core_clk SS  wns   -75.4 ps  tns   -7354.9 ps  failing 242
+    hold   core_clk FF  wns   -38.9 ps  tns   -4115.6 ps  failing 328
+    hold   noc_clk  FF  wns   -31.0 ps  tns   -4451.9 ps  failing 325
+
+The tree and global route had read the tile's views from its tree stage.
+Those state the tile's clock insertion 40 to 69 ps earlier than the
+routed tile's views at SS and 28 to 55 ps earlier at FF, and its
+clock-to-output and hold times follow by 24 to 45 ps:
+
+============================= ============ ============
+``core_clk`` at SS (ps)       tree views   routed views
+============================= ============ ============
+earliest tile register        106.3        147.0
+latest tile register          258.8        317.6
+============================= ============ ============
+
+The trunk balanced the engine's registers to the earlier insertion, so
+engine-to-tile paths lost hold and tile-to-engine paths lost setup by
+about that difference. The engine's tree and routing now read the routed
+tile's views, so the engine starts once the tile is routed. The ECO was
+stopped there. Run 6 builds the tree again from run 4's placement on
+tile run 9's routed views.

@@ -184,10 +184,9 @@ what = "constant_output"
 names = ["upd_out_data[45]"]
 reason = "the seed flag of a tile's own updates is always low; only the engine seeds a run"
 
-# The tile at its own ports: clear, window, sweeps and overflow, relaxation
-# under stalls, the dump, configuration words, the error bit and a reset
-# during clearing, which the engine bench reaches only through the crossbar
-[[extra_bench]]
-top = "rlx_tile_tb"
-files = ["tb/rlx_tile_tb.sv"]
-plusargs = ["+test=ports"]
+# Power from the bench's sustained run, over its steady window only, so that
+# clearing, the drain and the dump do not dilute it
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

@@ -11,7 +11,7 @@ module rlx_tile_tb;
   localparam int CLEAR_ROWS = 256;
   localparam int WAIT_LIMIT = 2000;
   localparam int QUIET_CYCLES = 32;
-  localparam int MAX_EDGES = 4096;
+  localparam int MAX_EDGES = 20480;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -95,6 +95,7 @@ module rlx_tile_tb;
   endfunction
 
   task automatic finish_bench();
+    $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0) begin
       $display("test %s: all checks passed", test_name);
       $display("BENCH PASS");
@@ -115,6 +116,7 @@ module rlx_tile_tb;
   longint unsigned graph_state = 64'h9E37_79B9_7F4A_7C15;
   longint unsigned lane_state = 64'h2545_F491_4F6C_DD1D;
   longint unsigned junk_state = 64'h5851_F42D_4C95_7F2D;
+  longint unsigned traffic_state = 64'hBF58_476D_1CE4_E5B9;
 
   function automatic longint unsigned xorshift(longint unsigned value);
     value ^= value << 13;
@@ -136,6 +138,11 @@ module rlx_tile_tb;
   function automatic int unsigned lane_pick(int unsigned range);
     lane_state = xorshift(lane_state);
     return int'((lane_state >> 20) % longint'(range));
+  endfunction
+
+  function automatic int unsigned traffic_pick(int unsigned range);
+    traffic_state = xorshift(traffic_state);
+    return int'((traffic_state >> 20) % longint'(range));
   endfunction
 
   // Word formats
@@ -209,6 +216,7 @@ module rlx_tile_tb;
   int fetch_count [VERTICES];
   int fetches = 0;
   logic [41:0] seeds [$];
+  logic [41:0] arrivals [$];
 
   function automatic void model_clear();
     for (int vertex = 0; vertex < VERTICES; vertex++) begin
@@ -218,6 +226,7 @@ module rlx_tile_tb;
     end
     fetches = 0;
     seeds.delete();
+    arrivals.delete();
   endfunction
 
   function automatic void note_sent(logic [45:0] update);
@@ -227,7 +236,8 @@ module rlx_tile_tb;
       received[local_vertex] = update[31:0];
   endfunction
 
-  // Reference distances: Dijkstra from the seeds over the edges inside the tile
+  // Reference distances: Dijkstra over the edges inside the tile, from the seeds and from the
+  // updates that other tiles sent
   logic [31:0] reference [VERTICES];
 
   function automatic void compute_reference();
@@ -242,6 +252,9 @@ module rlx_tile_tb;
     foreach (seeds[index])
       if (seeds[index][31:0] < reference[seeds[index][41:32]])
         reference[seeds[index][41:32]] = seeds[index][31:0];
+    foreach (arrivals[index])
+      if (arrivals[index][31:0] < reference[arrivals[index][41:32]])
+        reference[arrivals[index][41:32]] = arrivals[index][31:0];
     forever begin
       best = -1;
       for (int vertex = 0; vertex < VERTICES; vertex++)
@@ -320,6 +333,7 @@ module rlx_tile_tb;
   logic [63:0] held_data;
   logic held_last;
   bit ready_random = 1'b0;
+  int ready_stall = 0;
   bit request_hold = 1'b0;
 
   always @(posedge core_clk) begin
@@ -343,7 +357,7 @@ module rlx_tile_tb;
     request_waiting = core_rst_n && req_tvalid && !req_tready;
     held_data = req_tdata;
     held_last = req_tlast;
-    req_tready <= request_hold ? 1'b0 : ready_random ? host_pick(100) < 70 : 1'b1;
+    req_tready <= request_hold ? 1'b0 : ready_random ? host_pick(100) < 70 : ready_stall == 0 || host_pick(100) >= ready_stall;
   end
 
   // Updates leaving on upd_out_, in the order of the lists. With loopback on, the bench
@@ -489,6 +503,62 @@ module rlx_tile_tb;
   always @(posedge core_clk) begin
     if (window_track)
       window_bound <= {1'b0, min_out_dist} + {1'b0, window_delta};
+  end
+
+  // The engine around a tile in the middle of a row during a run. The tile's minimum passes the
+  // next tile's chain stage and two registers of rlx_min_reduce, and the third forms the bound.
+  // The tiles to the west hold work just above the engine minimum. Each of the other seven tiles
+  // relaxes one edge a cycle with uniform destinations, so one update in eight comes here, at a
+  // distance that a vertex popped inside the window gives, while the crossbar has room.
+  localparam int CROSSBAR_BACKLOG = 16;
+  bit engine_track = 1'b0;
+  bit traffic_on = 1'b0;
+  logic [31:0] east_chain [3] = '{INFINITY, INFINITY, INFINITY};
+  int traffic_sent = 0;
+
+  function automatic int backlog();
+    return bank_queue[0].size() + bank_queue[1].size() + bank_queue[2].size() + bank_queue[3].size();
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [12:0] vertex;
+    logic [31:0] distance;
+    if (engine_track) begin
+      east_chain[0] <= min_out_dist;
+      east_chain[1] <= east_chain[0];
+      east_chain[2] <= east_chain[1];
+      window_bound <= {1'b0, east_chain[2]} + {1'b0, window_delta};
+      if (traffic_on && east_chain[2] != INFINITY)
+        min_in_dist <= saturating_add(east_chain[2], 32'(1 + traffic_pick(window_delta)));
+      else
+        min_in_dist <= INFINITY;
+    end
+    if (traffic_on && east_chain[2] != INFINITY)
+      for (int source = 0; source < 7; source++)
+        if (traffic_pick(8) == 0 && backlog() < CROSSBAR_BACKLOG) begin
+          vertex = {TILE, 10'(traffic_pick(VERTICES))};
+          distance = saturating_add(east_chain[2], 32'(traffic_pick(window_delta) + 1 + traffic_pick(1023)));
+          bank_queue[vertex[1:0]].push_back({1'b0, vertex, distance});
+          arrivals.push_back({vertex[9:0], distance});
+          traffic_sent++;
+        end
+  end
+
+  // Lane cycles in the steady window
+  bit lane_count = 1'b0;
+  int lane_moving = 0;
+  int lane_held = 0;
+  int lane_empty = 0;
+
+  always @(posedge noc_clk) begin
+    if (lane_count) begin
+      if (edge_tvalid && edge_tready)
+        lane_moving++;
+      else if (edge_tvalid)
+        lane_held++;
+      else
+        lane_empty++;
+    end
   end
 
   task automatic cycles(int count);
@@ -707,6 +777,98 @@ module rlx_tile_tb;
         lowest = received[vertex];
     return lowest;
   endfunction
+
+  // Sustained operation, with the graph and window of the engine's workload run: lists of 4 to
+  // 20 edges, destinations uniform over all 8,192 vertices, weights of 1 to 1,023 and DELTA 256.
+  // Every fetch is answered at once on a lane that carries one word a noc_clk cycle.
+  localparam int WARM_CYCLES = 1000;
+  localparam int STEADY_CYCLES = 8000;
+
+  task automatic test_workload();
+    logic [12:0] source;
+    longint sent_cycle;
+    longint drain_start;
+    int seed;
+    int count;
+    int waited;
+    int relaxed;
+    int fetched;
+    real steady_start;
+    real steady_end;
+    real rate;
+
+    step = "workload";
+    if ($value$plusargs("seed=%d", seed)) begin
+      graph_state = xorshift(graph_state + 64'(seed) * 64'hC2B2_AE3D_27D4_EB4F);
+      traffic_state = xorshift(traffic_state + 64'(seed) * 64'h1656_67B1_9E37_79F9);
+    end
+    clear_tile();
+    graph_clear();
+    for (int local_vertex = 0; local_vertex < VERTICES; local_vertex++) begin
+      count = 4 + int'(graph_pick(17));
+      for (int index = 0; index < count; index++)
+        add_edge({TILE, 10'(local_vertex)}, 13'(graph_pick(8192)), 32'(1 + graph_pick(1023)));
+    end
+    source = {TILE, 10'(graph_pick(VERTICES))};
+    window_delta = 32'd256;
+    $display("workload: %0d edges, source %0d, delta %0d", edge_total, source, window_delta);
+
+    // The stream mux serves other tiles in about one cycle in ten
+    answering = 1'b1;
+    loopback = 1'b1;
+    ready_stall = 10;
+    min_in_idle = 1'b0;
+    engine_track = 1'b1;
+    traffic_on = 1'b1;
+    send_update(source, 32'd0, 1'b1, sent_cycle);
+
+    // Warm-up from the first relaxation
+    waited = 0;
+    while (updates_out == 0) begin
+      drive_edge();
+      waited++;
+      if (waited > WAIT_LIMIT)
+        abort("no update on upd_out_ after the seed");
+    end
+    repeat (WARM_CYCLES) drive_edge();
+
+    // Steady window
+    steady_start = $realtime;
+    relaxed = updates_out;
+    fetched = fetches;
+    lane_count = 1'b1;
+    repeat (STEADY_CYCLES) drive_edge();
+    lane_count = 1'b0;
+    steady_end = $realtime;
+    relaxed = updates_out - relaxed;
+    fetched = fetches - fetched;
+    rate = 1000.0 * real'(relaxed) / real'(STEADY_CYCLES);
+    $display("workload: %0d relaxations and %0d fetches in %0d core cycles from %0.3f ns to %0.3f ns",
+             relaxed, fetched, STEADY_CYCLES, steady_start, steady_end);
+    $display("workload: lane %0d noc cycles moving, %0d held, %0d with no word", lane_moving, lane_held, lane_empty);
+    if (relaxed < STEADY_CYCLES)
+      fail($sformatf("%0.1f relaxations per 1,000 core cycles, below one a cycle", rate));
+
+    // The other tiles run out of work, and the tile finishes its own with the window still moving
+    traffic_on = 1'b0;
+    drain_start = core_cycle;
+    cycles(4);
+    min_in_idle = 1'b1;
+    await_quiet("after the workload", 40000);
+    $display("workload: %0d updates from other tiles, %0d fetches in all, quiet %0d core cycles after the window",
+             traffic_sent, fetches, core_cycle - drain_start);
+    engine_track = 1'b0;
+    window_bound = {1'b1, 32'd0};
+    min_in_dist = INFINITY;
+    check_reference();
+    check_dump(1'b0);
+    ready_stall = 0;
+    loopback = 1'b0;
+
+    $display("FIGURE steady_start_ns %0.3f", steady_start);
+    $display("FIGURE steady_end_ns %0.3f", steady_end);
+    $display("FIGURE relax_per_kcycle %0.1f", rate);
+  endtask
 
   task automatic test_ports();
     logic [12:0] source;
@@ -1148,6 +1310,7 @@ module rlx_tile_tb;
 
     case (test_name)
       "ports": test_ports();
+      "workload": test_workload();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(10);
