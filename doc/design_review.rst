@@ -219,7 +219,11 @@ Runs that cover R1 to R8
 ------------------------
 
 The last run of each case on record, with its result. Sign-off runs are
-those of *Sign-off runs*; bench runs were run inside them.
+those of *Sign-off runs*; bench runs were run inside them. The tile's
+runs below used the engine testbench, which was then the tile's sign-off
+bench. The tile is now signed off with its own testbench (``ports`` and
+``workload``), and the engine testbench's runs named here run in the
+engine's sign-off only.
 
 .. list-table::
    :header-rows: 1

@@ -52,6 +52,100 @@ if {$own_tree} {
     -dont_use_dummy_load {*}$cluster_args
 }
 
+# Sinks across a macro from their leaf buffer. The tree builder clusters
+# sinks by distance alone: on the tile's tenth run one leaf buffer east of
+# bank 2's SRAM drove five registers on its west side, the router took
+# that branch 90 um round the macro on M2 to M4, and the five saw 113.6 ps
+# of clock slew at TT. Such a sink moves to the nearest leaf buffer of the
+# same parent net that no macro separates from it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc crosses_macro {x1 y1 x2 y2} {
+  global macro_boxes
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set bottom [expr {min($y1, $y2)}]
+  set top [expr {max($y1, $y2)}]
+  foreach box $macro_boxes {
+    lassign $box box_left box_bottom box_right box_top
+    if {$left < $box_right && $right > $box_left && $bottom < $box_top && $top > $box_bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaves_by_parent {}
+foreach inst [expr {$own_tree ? {} : [$block getInsts]}] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  if {$input eq "" || $input eq "NULL" || $output eq "" || $output eq "NULL"} {
+    continue
+  }
+  set sinks_only 1
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set sinks_only 0
+    }
+  }
+  if {$sinks_only} {
+    dict lappend leaves_by_parent [$input getName] [list $inst $output]
+  }
+}
+
+set sink_moves 0
+dict for {parent leaves} $leaves_by_parent {
+  foreach leaf $leaves {
+    lassign $leaf inst net
+    lassign [$inst getLocation] buffer_x buffer_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      if {![crosses_macro $buffer_x $buffer_y $sink_x $sink_y]} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach other $leaves {
+        lassign $other other_inst other_net
+        lassign [$other_inst getLocation] other_x other_y
+        if {$other_inst eq $inst || [crosses_macro $other_x $other_y $sink_x $sink_y]} {
+          continue
+        }
+        set distance [expr {abs($other_x - $sink_x) + abs($other_y - $sink_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        incr sink_moves
+      }
+    }
+  }
+}
+puts "cts: $sink_moves sinks moved to a leaf buffer on their side of a macro"
+
 # Leaf buffers at their registers. Below a clock gate the tree builder left
 # the buffers that drive registers at its branch points: the buffer of bank
 # 3's lookup registers stood 50 um east of them, and bank 2's 25 um away,

@@ -535,6 +535,34 @@ electrical repair came after it. The global-route stage now runs
 global routes that puts a BUFx6f repeater on each of the two nets
 (``wire8440`` and ``wire8441``). Run 10 is built with it.
 
+Run 10: repeaters after the last repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 10 (commit ``dfdaded``'s flow, global route onward on run 8's tree)
+put repeaters on 56 nets after the last hold repair (63 buffers) and
+routed in detail to no marker. The flavor ECO took setup from -28.3 ps
+to +3.1 ps in the flow's extraction (hold +8.1 ps at FF), and the same
+``--only`` run gave::
+
+    FAIL  slack   setup/func/SS: -0.002329 ns (at least 0), window_bound[1] to bank[3].unit/window/bound_gate/gate/ENA; 2 of 10365 endpoints miss
+    FAIL  slew/func/TT: 113.55 ps (at most 60), frontier/queue_min[0][5]$_SDFF_PP1_/CLK; 5 of 4914 pins over
+
+Port skew and electrical passed. The bound-gate path now starts at a
+BUFx12f repeater (``wire2584``) 62 um from bank 3's window compare, and
+that wire still gives the XOR 117 ps. The clock slew is new: one leaf
+buffer (``clkbuf_leaf_36_core_clk_regs``) east of bank 2's SRAM drives
+five ``queue_min`` registers on its west side, and the last global
+route, after the extra repeaters, took that branch up the macro's east
+side, over its top on M4 and down its west side on M3, about 90 um,
+where run 9 had routed it within the limit. The tree builder's clusters
+are drawn by distance alone (30 um), and leaf clock nets take the signal
+layers, so such a branch can run round the macro.
+
+Run 11 changes both causes. Tile repeaters come every 45 um (wire delay
+grows with the square of the length), and after the tree is built, a
+sink that a macro separates from its leaf buffer moves to the nearest
+leaf buffer of the same parent net on its side.
+
 The buffer ECO
 ~~~~~~~~~~~~~~
 
