@@ -137,6 +137,7 @@ include mk/checks.mk
 include mk/flat_timing.mk
 include mk/own_checks.mk
 include mk/b0.mk
+include mk/handoff.mk
 
 # Whole sign-off: both levels built to GDS, the command on each level, then
 # the own checks. Every step runs; the target fails if any of them failed.
