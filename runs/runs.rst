@@ -58,6 +58,14 @@ tile run 8, flavor ECO  --only     +10.5         0             +8.3      0      
 engine run 4, tree      CTS        +6.1 / -6.3   0             +7.9      --         --    spread 54.7 / 39.1 ps
 engine run 4, final GRT GRT        -4.2 / -29.2  -6.6          +11.6     0          --    blind outputs buffered
 engine run 4, route     route      not judged    --            --        0          1§    5 passes, 18 min
+tile run 9, final GRT   GRT        -25.3 / +1.4  -145.1        +6.1      0          --    gate skew limit 25 ps
+tile run 9, flavor ECO  --only     -12.0         -15.2         +8.1      0          0     port skew 45.4 ps
+tile run 10, final GRT  GRT        -29.8 / -5.2  -249.6        +8.8      0          --    clock slew 126.3 ps SS
+tile run 10, flavor ECO --only     -2.3          -3.8          +8.1      0          0     clock slew 113.6 ps TT
+engine run 5, ECO in    route      -75.4 / -14.6 -7,354.9      -38.9     0          0     on the tree views
+engine run 6, tree      CTS        +8.4 / +2.0   0             +6.1      --         --    spread 43.4 / 47.7 ps
+engine run 6, final GRT GRT        -14.6 / -21.7 -62.6         -6.4      0          --    routed tile views
+engine run 6, ECO       route      +8.2 / +13.6  0             -21.3     0          0     955 flavor swaps
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits
@@ -71,7 +79,13 @@ the blind-output buffers; tile run 8's ECO row is sign-off's setup and
 hold (``--only`` the layout, timing and logic checks), which failed
 only clocks (port skew 72.0 ps) and a pending row left over for its
 fixed slew. Engine run 4's route row: the router's marker count when
-its pass limit (then 4) stopped it, one M2 short. § Router markers when the run was stopped
+its pass limit (then 4) stopped it, one M2 short. Tile runs 9 and 10
+come from the flow of commits ``89b04cd`` and ``dfdaded``; their ECO rows
+are sign-off's setup, TNS and hold (``--only slack,clocks,electrical``).
+Engine run 5's ECO row is the flow's own extraction when the routed
+tile's views were read, engine run 6's rows the flow's own figures
+(commit ``5020ee7``, tree and routing on tile run 9's routed views, ECO
+on tile run 10's). § Router markers when the run was stopped
 or recorded, all at the edge buffer's pin face.
 
 Rows of tile run 4 and engine run 2 come from the flow of commits

@@ -558,10 +558,27 @@ where run 9 had routed it within the limit. The tree builder's clusters
 are drawn by distance alone (30 um), and leaf clock nets take the signal
 layers, so such a branch can run round the macro.
 
-Run 11 changes both causes. Tile repeaters come every 45 um (wire delay
-grows with the square of the length), and after the tree is built, a
-sink that a macro separates from its leaf buffer moves to the nearest
+Run 11 changed both causes. Tile repeaters came every 45 um (wire
+delay grows with the square of the length), and after the tree is built,
+a sink that a macro separates from its leaf buffer moves to the nearest
 leaf buffer of the same parent net on its side.
+
+Run 11: 45 um repeaters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement ended at +3.4 / +3.0 ps with 27,434 cells (50.9%). The tree
+stage moved 34 sinks to a leaf buffer on their side of a macro and ended
+at +9.5 / +10.9 ps, hold +4.3 ps at FF, clock slew 32.5 ps at SS. On the
+global routes setup stood at -123.4 ps before repair, and the first
+round's electrical repair found 505 nets over 45 um on the routes and
+put 550 repeaters on them. The global route after that round stopped on
+congestion::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The run was stopped there and the repeater limit is back at 70 um.
+Run 12 keeps the sink moves at the tree stage with the 70 um limit; the
+bound-gate enables have no fix of their own in it.
 
 The buffer ECO
 ~~~~~~~~~~~~~~

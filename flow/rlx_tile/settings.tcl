@@ -97,10 +97,9 @@ set place_density 0.62
 # 118 to 128 um from the west ports' buffers (BUFx2) to the minimum chain in
 # the east at 250 to 478 ps of slew at SS once extracted, against 170 to
 # 184 ps estimated, since extraction put twice the estimated load on them.
-# At 70 um, run 10 still lost its bound-gate enables by 2.3 ps: a BUFx12f
-# repeater 62 um from bank 3's window compare gave the XOR 117 ps with its
-# wire. Wire delay grows with the square of the length, so 45 um halves it.
-set max_wire_length 45
+# At 45 um, run 11's first global-route round put 550 more repeaters on
+# 505 nets and its global route stopped on congestion (GRT-0232).
+set max_wire_length 70
 set min_routing_layer M2
 set max_routing_layer M6
 
