@@ -11,26 +11,34 @@ and the engine relaxes one edge per tile per cycle.
 
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
-**Status: not signed off.** The tile's eighth run (A0) is routed to no
-router marker and passes, in a sign-off run of its layout, timing and logic
-checks, setup (+10.5 ps), hold (+8.3 ps), electrical (no pin over the
-slew limit since long nets get repeaters), routing, LVS, equivalence, DRC
-on its sampled windows, IR and power; it misses port skew (72.0 ps
-against 55.6) on bank 2's window-bound registers, behind three
-useful-skew buffers at their clock gate. Its function checks and record
-have not been run on that database. The B0 tile (run 6) is routed and
-checked with three misses. The engine's fourth run (new grid, own clock
-trunk, repeaters on the tiles' tied outputs) is routed in detail to one
-router marker; its ECO, final stage and sign-off have not been run.
+**Status: not signed off.** The tile's tenth run (A0) is routed to no
+router marker and, in a sign-off run of its slack, clocks and electrical
+checks, passes hold (+8.1 ps), port skew and slew; it misses setup by
+2.3 ps on bank 3's bound-gate enable behind a 62 um repeater wire, and
+clock slew (113.6 ps at TT, 60 allowed) on five registers whose leaf
+branch was routed round bank 2's SRAM. Run 9 closed the port skew of
+run 8. Run 11 (repeaters every 45 um) stopped on global-route
+congestion; run 12, whose tree moves a macro's far-side sinks to a leaf
+buffer on their side, had not finished at this commit. The engine's sixth
+run, whose tree and routing now read the routed tile's views, is routed
+to no router marker, meets setup after its ECOs and misses hold by 2.7 ps
+at FF on four `noc_clk` endpoints. The B0 engine is placed; the B0 tile
+was not rebuilt with this flow.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
 
 ## Targets and results
 
+Figures of tile runs 9 and 10 come from the flow of commits `89b04cd`
+and `dfdaded` (`signoff run signoff/rlx_tile.toml --only
+slack,clocks,electrical` on each final database), engine run 6's from
+the flow of commit `5020ee7` with its ECO on tile run 10's views.
 Figures of tile run 8 and engine run 4 come from the flow of commit
 `89b04cd` (tile run 8: `signoff run signoff/rlx_tile.toml --only` the
-layout, timing and logic checks on its final database). Other tile
+layout, timing and logic checks on its final database). The tile's
+bench, coverage and mutant figures come from its own testbench at commit
+`bda803c` (`make ci` on a clean clone). Other tile
 figures come from the whole sign-off run of tile run 5 (`signoff run
 signoff/rlx_tile.toml -D tile_build=...`), on a copy of its routed
 database taken through the flavor ECO and the final stage of commit
@@ -52,22 +60,22 @@ The records in `runs/` give each run.
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 8,000 relaxations per 1,000 cycles | 8,000.0 on seed 1, counted between held lane cycles so that it cannot pass the ceiling (8,019.7 before, which counted the buffers' fill) | bench `+test=workload`, `signoff` bench |
-| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile +10.5 ps, worse clock, after its flavor ECO (run 8; run 7 +3.4 ps), B0 run 6 -2.0 ps on window_bound into bank 2's bound gate (miss); engine +3.2 ps (run 2); flat -48.9 ps on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
+| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile -2.3 ps on window_bound into bank 3's bound gate (run 10, miss; run 9 -12.0 ps; run 8 +10.5 ps with useful skew that broke port skew), B0 run 6 -2.0 ps on window_bound into bank 2's bound gate (miss); engine +3.2 ps (run 2); flat -48.9 ps on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
 | noc_clk | 1.0 GHz, asynchronous | tile +22.1 ps after its flavor ECO (run 7; run 5 missed by 13.5 ps), +8.4 ps on B0 after its ECO; engine +28.7 ps extracted after its ECO (run 2), flat +18.0 ps | `signoff run`, `make flat-timing` |
-| hold | met at FF | tile +8.3 ps at FF (run 8; run 7 +8.5 ps; run 5 missed by 6.4 ps on three scan stitches), met on B0 run 6 (+1.6 ps at FF in the flow after its flavor ECO); engine -50.0 ps (487 endpoints at FF, 185 at SS), flat -50.3 ps | `signoff run`, `make flat-timing` |
+| hold | met at FF | tile +8.1 ps at FF (runs 9 and 10; run 8 +8.3 ps; run 7 +8.5 ps; run 5 missed by 6.4 ps on three scan stitches), met on B0 run 6 (+1.6 ps at FF in the flow after its flavor ECO); engine run 6 -2.7 ps at FF on four noc_clk endpoints in the flow after its buffer ECO (run 2: -50.0 ps), flat -50.3 ps on run 2 | `signoff run`, `make flat-timing` |
 | tile size | about 23,000 cells | 23,039 cells at PENDING_DEPTH 8 | `make synth-tile` |
 | top size | about 16,000 cells | 40,202 cells (crossbar about 35,000) | `make synth-engine` |
 | SLVT share | at most 25% of cells | tile 1.29%, engine 0.90% | `make own-vt-tile own-vt-engine` |
 | tile outline | near 1.8:1 at 51% | 152.2 x 84.8 um, core 12,823.5 um2, cells 4,283.2 um2 | `signoff` placement |
 | M6 left to the top | a third of the tracks | 472 of 1,325 tracks (35.6%) with 3.2 um bands (run 5) | `scripts/check_m6_tracks.tcl` |
 | engine channels | at most 12 um | 11.5 um on the final layout, spine 92.2 um, die 655.4 x 273.8 um | `make own-floorplan-engine` |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | tile 90% and 95% (27 of 30 by its own bench, which a release does not count; 80% by the engine bench alone); engine 86.7% (26 of 30) and 85% | `signoff` mutants |
+| coverage | 90% of lines and branches | 100% and 100% (tile by its own testbench) | `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 in control | tile 90% and 95% (27 of 30 and 19 of 20 by its own testbench, now the tile's sign-off bench); engine 86.7% (26 of 30) and 85% | `signoff` mutants |
 | static IR drop | tile 1%, engine 2% per rail, 3% summed | tile within 1% (run 5); engine 6.96% VDD, 2.47% VSS on run 2, 1.43% and 1.32% on the new grid's trial; sums 2.13% and 2.25% on the trial | `signoff` ir, `scripts/check_ir_sum.py` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
-| power | no limit; the workload run | tile 15.75 mW (run 5), engine 140.11 mW with the eight tiles (run 2) | `signoff` power |
+| power | no limit; the workload run | tile 16.95 mW over the tile bench's steady workload window on run 9's database (15.80 mW by the engine bench's workload on the same database), engine 140.11 mW with the eight tiles (run 2) | `signoff` power |
 | DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean on its sampled windows (run 7; B0 run 6 likewise); engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO, GDS trace clean | `signoff` drc, lvs |
-| clock trees | own limits: spread 10% of the period, latency 350 ps (the specification's budgets: latency below the spine's centre at the engine); sign-off: port skew 5%, clock slew 60 ps | tile clock slew and port skew pass (run 7; run 5 had 94.2 ps of clock slew on 15 pins), and on B0 run 6 the clock slew passes, whose port skew misses by 4.0 ps on bank 2's window-bound registers; engine spread 337.1 / 257.4 ps and latency up to 978.1 ps at SS (run 2, miss), 54.9 / 39.6 ps spread and port registers within 31.4 / 24.6 ps at run 3's tree stage, whose latency below the centre (426 / 521 ps) misses 350 ps | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
+| clock trees | own limits: spread 10% of the period, latency 350 ps (the specification's budgets: latency below the spine's centre at the engine); sign-off: port skew 5%, clock slew 60 ps | tile port skew 45.4 ps (run 9, pass), clock slew 113.6 ps at TT on five pins (run 10, miss; run 9 57.1 ps); engine run 6 spread 43.4 / 47.7 ps at its tree stage; earlier: tile clock slew and port skew pass (run 7; run 5 had 94.2 ps of clock slew on 15 pins), and on B0 run 6 the clock slew passes, whose port skew misses by 4.0 ps on bank 2's window-bound registers; engine spread 337.1 / 257.4 ps and latency up to 978.1 ps at SS (run 2, miss), 54.9 / 39.6 ps spread and port registers within 31.4 / 24.6 ps at run 3's tree stage, whose latency below the centre (426 / 521 ps) misses 350 ps | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
 
 ## Using it
 
@@ -82,13 +90,14 @@ tools and installing what is missing.
 |---|---|
 | `make ci` | `signoff --only lock,design,bench,coverage,mutants` at both levels, the tile flow through placement with its floorplan check, and `signoff --early` at both levels |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then the own checks, flat timing, scan shift and reset simulations |
-| `make bench` | the engine testbench |
+| `make bench` | the engine testbench (the tile is signed off with its own testbench, `tb/rlx_tile_tb.sv`) |
 | `make model` | the Murphi models of the bank pipeline and the window protocol (outside CI) |
 | `make synth-tile synth-engine` | synthesis of each level |
 | `make place-tile place-engine` | floorplan, power grid, scan and placement |
 | `make final-tile final-engine` | clock tree, routing, the flavor and buffer ECOs, fill and GDS |
 | `make place-tile-b0 final-tile-b0`, `make place-engine-b0 final-engine-b0` | the B0 revision of each level, from A0's netlists |
 | `make compare-pins` | the B0 tile's north and west pins and east pin order against A0's (`compare-pins-fault` moves one pin) |
+| `make views-a0`, `make views-b0`, `make views` | hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner, SDC a mode, under `build/handoff/` |
 | `make own-checks`, `make flat-timing`, `make scan-sim scan-sim-engine`, `make xcheck` | the project's own checks; each has a `-fault` target that runs it on a broken input |
 
 ## Closed and open
@@ -129,21 +138,30 @@ Closed:
 - Scan shift through both tile chains and all eleven engine chains, on the
   final databases and on a trial netlist of the new RTL; four-state reset
   check; own layout checks on both levels.
+- The tile is signed off with its own testbench: the ports test and a
+  sustained workload (edge lane at full rate, the other tiles' updates,
+  the window and chain as the engine drives them) that holds one
+  relaxation per cycle and gives the tile's power over its steady window.
+  Coverage 100%, mutants 27 of 30 and 19 of 20 in control by that bench.
+- Hand-off views (`make views-a0`, `views-b0`, `views`), tried on copies
+  of the tile's routed files; the engine's part has run only on a trial
+  database.
 - B0: the tile's outline as a setting with A0's north and west pins, make
   targets and sign-off configurations for both levels, and a pin
   comparison that a moved pin fails.
 
 Open (each sign-off item stands in `signoff/pending`):
-- Tile run 8 misses port skew: bank 2's window-bound registers arrive
-  72.0 ps after the mean (55.6 ps allowed; 66 of 1,462 port registers
-  over), behind three useful-skew buffers at their bound gate. The flow
-  now adds no skew buffer at a gate whose registers arrive 25 ps after
-  the mean; run 9, built with that limit, had not reached sign-off at
-  this commit. Run 7's 7 slew pins (min_chain nets up to 478 ps) were
-  closed in run 8 by repeaters on nets over 70 um, since extraction puts
-  about twice the estimated load on a long net. The tile's bench,
-  coverage, mutants, gatesim and record were not run on runs 7 or 8, so
-  the tile has no whole sign-off run since run 5.
+- Tile run 10 misses setup by 2.3 ps at SS on `window_bound` into bank 3's
+  bound gate, whose enable is computed from the port in the same cycle;
+  the path ends behind a repeater wire of 62 um that extraction makes
+  about 50 ps slow. Repeaters every 45 um (run 11) overflowed global
+  routing, and the useful skew that closed it in run 8 broke port skew
+  there. A register at the port (an RTL change) or a budget change is
+  the real fix. Run 10 also misses clock slew (113.6 ps at TT) on five
+  registers behind a leaf branch routed round bank 2's SRAM; the tree
+  stage now moves such sinks to a leaf buffer on their side (run 12, not
+  finished at this commit). The tile's whole sign-off run (gatesim,
+  record, LVS and DRC on runs 9 and 10) has not been made since run 5.
 - On B0 run 6 (run 6's flow, without the pin-face reservation): setup -2.0 ps at SS on `window_bound`
   into bank 2's bound gate, port skew 59.6 ps (55.6 allowed) on that bank's
   window-bound registers, both from the useful-skew buffer ahead of the
@@ -156,25 +174,27 @@ Open (each sign-off item stands in `signoff/pending`):
   not see the 360 ps above. The router's cause is open.
 - The recorded figures (`runs/signoff.csv`) are still run 4's; no
   recording run since.
-- Engine: run 4 (new RTL, grid and trunk; the tiles' tied
-  `upd_out_data[45]` outputs now buffered with repeaters, which repair
-  skipped since the tile view has no arc for them) routes globally without
-  overflow (setup -4.2 / -29.2 ps on global-route parasitics, hold +11.6 ps
-  at FF) and in detail to one M2 short, where the router's pass limit
-  (then 4, now 10) stopped it; its ECO, final stage and sign-off have not
-  been run. Run 2's hold (-50.0 ps),
-  crossbar slews (86 pins), DRC (8 M4.S.2 in run 4's tiles, 3 V7.M7.EN.1)
-  and IR stand until then. The trunk's latency below the spine's centre
-  (426 and 521 ps on run 3) misses the specification's 350 ps. The own
-  clock check now counts the engine's latency from the trunk buffer at
-  the spine's centre; it has not yet run on an engine database.
+- Engine run 6 (tree and routing on tile run 9's routed views, ECO on
+  run 10's) routes to no router marker and meets setup after its flavor
+  ECO (+8.2 / +13.6 ps in the flow); its buffer ECO (63 buffers, routed
+  again to no marker) leaves hold at -2.7 ps at FF on four `noc_clk`
+  endpoints. Engine run 5 showed that the tile's tree-stage views put the
+  tile's clock 40 to 69 ps early, so the engine's tree now waits for the
+  routed tile. Its sign-off run and own checks, flat timing and scan
+  shift on run 6 are listed below where they ran. The trunk's latency
+  below the spine's centre (426 and 521 ps on run 3) missed the
+  specification's 350 ps; the own clock check counts it from the trunk
+  buffer at the centre and has not run on an engine database.
 - The tile views give their input pins no transition limit, so the
   engine's own run does not see tile inputs over 320 ps (57 pins at SS,
   worst 626 ps); flat timing does.
 - Engine mutants: 26 of 30, at the bar, in one run with the new stream,
   twin and reset tests; a busier machine can leave a mutant undecided.
-- The tile reaches 27 of 30 mutants with its own bench, which a release
-  run does not count (80% by the engine bench alone).
+- The tile's workload run holds the tile at the engine minimum most of
+  the time, so it starts about 5 sweeps per 1,000 cycles against 12 in
+  the engine bench; three of the tile's four surviving mutants are in
+  the sweep and queue paths. Its rate check sits exactly at one
+  relaxation per cycle.
 - The own clock check reads one cloned clock gate's nets without
   parasitics: its name holds a `/` that the SPEF gives unescaped.
 - B0: the engine has no layout, and the B0 tile has not been rebuilt with
@@ -183,15 +203,17 @@ Open (each sign-off item stands in `signoff/pending`):
   from A0 scaled by 0.95 (144.612 um, 52.7% placed).
 - The top is 2.5 times its planned size (40,202 cells against 16,000),
   almost all in the crossbar.
-- The bench takes 30 s on RTL but about 43 to 47 s on the flattened netlist
-  that the mutant runs use, over the 40 s aim.
+- The engine bench takes 30 s on RTL but about 43 to 47 s on the
+  flattened netlist that the mutant runs use, over the 40 s aim.
+- Each corner's hand-off SPEF is the one extraction, since the kit has one
+  set of extraction rules.
 
 ## Layout
 
 | folder | holds |
 |---|---|
 | `rtl/` | one module per file |
-| `tb/` | the engine testbench and behavioural models of the SRAMs and the clock gate |
+| `tb/` | the engine and tile testbenches and behavioural models of the SRAMs and the clock gate |
 | `model/` | reference model, rate model, Murphi models |
 | `constraints/` | one SDC per level, both modes |
 | `flow/` | synthesis script and the Tcl stages |
