@@ -178,7 +178,8 @@ views and extracted parasitics the misses grow. The final stage (``make final-en
 placed 2,202,885 fill cells and wrote the GDS with the tile's GDS merged
 (321 MB) and the final parasitics; its report gives the same slack as the
 ECO's. The 25 router markers, the hold misses and the whole sign-off run
-are open. The routed picture is ``runs/images/rlx_engine_routed.png``.
+are open. The routed picture ``runs/images/rlx_engine_routed.png`` now
+shows run 6.
 
 Grid ECO
 --------

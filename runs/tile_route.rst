@@ -139,8 +139,8 @@ Placement parasitics had given these paths +8.6 ps, global-route ones
 global route (``skew_failing_clock_gates`` in ``flow/corners.tcl``). That
 version of ``flow/route.tcl`` has not been run yet.
 
-The routed picture is ``runs/images/rlx_tile_routed.png``, drawn by
-``scripts/layout_image.py`` from run 1's routed DEF before fill. Signal
+The routed picture ``runs/images/rlx_tile_routed.png`` is drawn by
+``scripts/layout_image.py`` from a routed DEF before fill (now run 10's). Signal
 wires on M6 are drawn in the straps' colour; they keep out of the hatched
 bands left for the top.
 
@@ -457,7 +457,7 @@ IR and power (15.73 mW), and failed one::
 
 The seven pins lie on min_chain nets whose drivers the flavor ECO could
 not swap further (two drivers over after its second slew round). The
-routed picture is ``runs/images/rlx_tile_routed.png``. The function checks,
+function checks,
 gatesim, mutants and the record were not run on this database.
 
 Run 8: repeaters on long nets
