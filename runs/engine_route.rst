@@ -494,3 +494,34 @@ about that difference. The engine's tree and routing now read the routed
 tile's views, so the engine starts once the tile is routed. The ECO was
 stopped there. Run 6 builds the tree again from run 4's placement on
 tile run 9's routed views.
+
+Run 6: the tree on the routed tile's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 6 (commit ``5020ee7``'s flow) built the tree and the routes from run
+4's placement on tile run 9's routed views. The trunk's targets rose with
+the tile's insertion (``core_clk`` 689.7 ps at SS, against 593.1 ps on the
+tree views), and the tree stage ended at +8.4 / +2.0 ps, hold +6.1 ps at
+FF, spread 43.4 / 47.7 ps at SS and clock slew 27.4 ps, with 7,633 hold
+buffers. The final global route stood at -14.6 / -21.7 ps with hold at
+-6.4 ps on one ``noc_clk`` endpoint, and the detailed route converged to
+no marker in 68 minutes at twelve threads, on a machine shared with two
+tile routes.
+
+The ECO ran on tile run 10's routed views (the tile's clock tree was the
+same as run 9's). Its flavor swaps (955 cells) took setup from -28.8 /
+-5.5 ps to +8.2 / +13.6 ps and hold at FF from -6.6 / -28.9 ps to +1.6 /
+-21.3 ps, the worst on a lane stage's scan input
+(``tile[0].u_lane_stage/skid_word[58]`` SI, timed with ``scan_en``
+free). The buffer ECO then added 63 buffers in 24 hold repairs and routed
+126 nets again. Unlike the tile's reloaded databases (about 950 markers), the
+router's first pass left 224 markers and the later passes none, and the
+grid ECO found no supply marker to cut. The final stage reads::
+
+    setup  core_clk SS  wns     8.2 ps  tns       0.0 ps  failing 0
+    hold   core_clk FF  wns     1.6 ps  tns       0.0 ps  failing 0
+    setup  noc_clk  SS  wns    13.6 ps  tns       0.0 ps  failing 0
+    hold   noc_clk  FF  wns    -2.7 ps  tns      -5.0 ps  failing 4
+
+The buffer ECO repairs hold to a margin of 0 on its own estimate, so four
+endpoints fell just short once routed.
