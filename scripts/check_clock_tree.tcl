@@ -117,13 +117,15 @@ foreach clock {core_clk noc_clk} {
       incr failures
       continue
     }
+    # One corner is loaded, and sta names it default, as the register
+    # arrivals above take it
     set origin_arrival [::clock_arrival::at_vertex [lindex [$origin_pin vertices] 0] rise]
-    if {![dict exists $origin_arrival $clock $corner]} {
-      puts "FAIL $clock/$corner/latency: no $clock arrival at $origin_name"
+    if {![dict exists $origin_arrival $clock] || [dict size [dict get $origin_arrival $clock]] != 1} {
+      puts "FAIL $clock/$corner/latency: no single $clock arrival at $origin_name"
       incr failures
       continue
     }
-    set origin [expr {[dict get $origin_arrival $clock $corner] * 1e12}]
+    set origin [expr {[lindex [dict values [dict get $origin_arrival $clock]] 0] * 1e12}]
   }
   set latency [expr {[lindex $sorted end] - $origin}]
   set verdict [expr {$latency <= $latency_limit_ps ? "PASS" : "FAIL"}]
