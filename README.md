@@ -21,8 +21,11 @@ run 8. Run 11 (repeaters every 45 um) stopped on global-route
 congestion; run 12, whose tree moves a macro's far-side sinks to a leaf
 buffer on their side, had not finished at this commit. The engine's sixth
 run, whose tree and routing now read the routed tile's views, is routed
-to no router marker, meets setup after its ECOs and misses hold by 2.7 ps
-at FF on four `noc_clk` endpoints. The B0 engine is placed; the B0 tile
+to no router marker and, in a sign-off run of its layout, timing and
+logic checks without DRC, passes setup, LVS, equivalence, grid, power,
+crossings and constraints; it misses hold by 0.2 ps at FF on one scan
+stitch, `noc_clk` port skew by 0.9 ps (4 of 1,064 registers), and slew on
+23 pins (worst 368 ps at SS). The B0 engine is placed; the B0 tile
 was not rebuilt with this flow.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
@@ -33,7 +36,9 @@ their report in the design review (rows D3 and D4).
 Figures of tile runs 9 and 10 come from the flow of commits `89b04cd`
 and `dfdaded` (`signoff run signoff/rlx_tile.toml --only
 slack,clocks,electrical` on each final database), engine run 6's from
-the flow of commit `5020ee7` with its ECO on tile run 10's views.
+the flow of commit `5020ee7` with its ECO on tile run 10's views, and its
+sign-off figures from `signoff run signoff/rlx_engine.toml --only` the
+layout, timing and logic checks but DRC, with tile run 10's views.
 Figures of tile run 8 and engine run 4 come from the flow of commit
 `89b04cd` (tile run 8: `signoff run signoff/rlx_tile.toml --only` the
 layout, timing and logic checks on its final database). The tile's
@@ -62,7 +67,7 @@ The records in `runs/` give each run.
 | sustained rate | 8,000 relaxations per 1,000 cycles | 8,000.0 on seed 1, counted between held lane cycles so that it cannot pass the ceiling (8,019.7 before, which counted the buffers' fill) | bench `+test=workload`, `signoff` bench |
 | core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile -2.3 ps on window_bound into bank 3's bound gate (run 10, miss; run 9 -12.0 ps; run 8 +10.5 ps with useful skew that broke port skew), B0 run 6 -2.0 ps on window_bound into bank 2's bound gate (miss); engine +3.2 ps (run 2); flat -48.9 ps on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
 | noc_clk | 1.0 GHz, asynchronous | tile +22.1 ps after its flavor ECO (run 7; run 5 missed by 13.5 ps), +8.4 ps on B0 after its ECO; engine +28.7 ps extracted after its ECO (run 2), flat +18.0 ps | `signoff run`, `make flat-timing` |
-| hold | met at FF | tile +8.1 ps at FF (runs 9 and 10; run 8 +8.3 ps; run 7 +8.5 ps; run 5 missed by 6.4 ps on three scan stitches), met on B0 run 6 (+1.6 ps at FF in the flow after its flavor ECO); engine run 6 -2.7 ps at FF on four noc_clk endpoints in the flow after its buffer ECO (run 2: -50.0 ps), flat -50.3 ps on run 2 | `signoff run`, `make flat-timing` |
+| hold | met at FF | tile +8.1 ps at FF (runs 9 and 10; run 8 +8.3 ps; run 7 +8.5 ps; run 5 missed by 6.4 ps on three scan stitches), met on B0 run 6 (+1.6 ps at FF in the flow after its flavor ECO); engine run 6 -0.2 ps at FF on one scan stitch in sign-off (run 2: -50.0 ps), flat -50.3 ps on run 2 | `signoff run`, `make flat-timing` |
 | tile size | about 23,000 cells | 23,039 cells at PENDING_DEPTH 8 | `make synth-tile` |
 | top size | about 16,000 cells | 40,202 cells (crossbar about 35,000) | `make synth-engine` |
 | SLVT share | at most 25% of cells | tile 1.29%, engine 0.90% | `make own-vt-tile own-vt-engine` |
@@ -177,14 +182,20 @@ Open (each sign-off item stands in `signoff/pending`):
 - Engine run 6 (tree and routing on tile run 9's routed views, ECO on
   run 10's) routes to no router marker and meets setup after its flavor
   ECO (+8.2 / +13.6 ps in the flow); its buffer ECO (63 buffers, routed
-  again to no marker) leaves hold at -2.7 ps at FF on four `noc_clk`
-  endpoints. Engine run 5 showed that the tile's tree-stage views put the
+  again to no marker) leaves hold at -0.2 ps at FF on one scan stitch in
+  sign-off. Sign-off also finds `noc_clk` port skew at 50.9 ps (50
+  allowed) and 23 slew pins (worst 368 ps at SS); LVS, equivalence,
+  grid, power and crossings pass, and DRC was not run on it. Engine run 5 showed that the tile's tree-stage views put the
   tile's clock 40 to 69 ps early, so the engine's tree now waits for the
   routed tile. Its sign-off run and own checks, flat timing and scan
   shift on run 6 are listed below where they ran. The trunk's latency
   below the spine's centre (426 and 521 ps on run 3) missed the
   specification's 350 ps; the own clock check counts it from the trunk
-  buffer at the centre and has not run on an engine database.
+  buffer at the centre and, on run 6, measures 579.9 ps (`core_clk`) and
+  534.4 ps (`noc_clk`) at SS against 350 ps, while spread passes (55.7 and
+  85.9 ps). The trunk carries the tile's insertion (about 230 ps at SS on
+  the routed views) below the centre, so that budget cannot hold as
+  derived.
 - The tile views give their input pins no transition limit, so the
   engine's own run does not see tile inputs over 320 ps (57 pins at SS,
   worst 626 ps); flat timing does.
