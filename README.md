@@ -22,8 +22,8 @@ congestion; run 12, whose tree moves a macro's far-side sinks to a leaf
 buffer on their side, had not finished at this commit. The engine's sixth
 run, whose tree and routing now read the routed tile's views, is routed
 to no router marker and, in a sign-off run of its layout, timing and
-logic checks without DRC, passes setup, LVS, equivalence, grid, power,
-crossings and constraints; it misses hold by 0.2 ps at FF on one scan
+logic checks without DRC, passes setup, IR (1.43% VDD, 1.12% VSS), LVS,
+equivalence, grid, power, crossings and constraints; it misses hold by 0.2 ps at FF on one scan
 stitch, `noc_clk` port skew by 0.9 ps (4 of 1,064 registers), and slew on
 23 pins (worst 368 ps at SS). The B0 engine is placed; the B0 tile
 was not rebuilt with this flow.
@@ -76,7 +76,7 @@ The records in `runs/` give each run.
 | engine channels | at most 12 um | 11.5 um on the final layout, spine 92.2 um, die 655.4 x 273.8 um | `make own-floorplan-engine` |
 | coverage | 90% of lines and branches | 100% and 100% (tile by its own testbench) | `signoff` coverage |
 | mutants | 85% of 30, 70% of 20 in control | tile 90% and 95% (27 of 30 and 19 of 20 by its own testbench, now the tile's sign-off bench); engine 86.7% (26 of 30) and 85% | `signoff` mutants |
-| static IR drop | tile 1%, engine 2% per rail, 3% summed | tile within 1% (run 5); engine 6.96% VDD, 2.47% VSS on run 2, 1.43% and 1.32% on the new grid's trial; sums 2.13% and 2.25% on the trial | `signoff` ir, `scripts/check_ir_sum.py` |
+| static IR drop | tile 1%, engine 2% per rail, 3% summed | tile within 1% (run 5); engine 1.43% VDD and 1.12% VSS on run 6's routed layout (pass; run 2 6.96% and 2.47%); sums 2.13% and 2.25% on the trial | `signoff` ir, `scripts/check_ir_sum.py` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
 | power | no limit; the workload run | tile 16.95 mW over the tile bench's steady workload window on run 9's database (15.80 mW by the engine bench's workload on the same database), engine 140.11 mW with the eight tiles (run 2) | `signoff` power |
 | DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean on its sampled windows (run 7; B0 run 6 likewise); engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO, GDS trace clean | `signoff` drc, lvs |
