@@ -62,6 +62,9 @@ tile run 9, final GRT   GRT        -25.3 / +1.4  -145.1        +6.1      0      
 tile run 9, flavor ECO  --only     -12.0         -15.2         +8.1      0          0     port skew 45.4 ps
 tile run 10, final GRT  GRT        -29.8 / -5.2  -249.6        +8.8      0          --    clock slew 126.3 ps SS
 tile run 10, flavor ECO --only     -2.3          -3.8          +8.1      0          0     clock slew 113.6 ps TT
+tile run 12, tree       CTS        +1.4 / +8.1   0             +7.7      --         --    34 sinks moved
+tile run 12, final GRT  GRT        -45.6 / -21.8 -143.6        +6.6      0          --    clock slew 55.0 ps SS
+tile run 12, flavor ECO route      -16.5 / -7.3  -23.6         +8.2      0          0     flow's extraction
 engine run 5, ECO in    route      -75.4 / -14.6 -7,354.9      -38.9     0          0     on the tree views
 engine run 6, tree      CTS        +8.4 / +2.0   0             +6.1      --         --    spread 43.4 / 47.7 ps
 engine run 6, final GRT GRT        -14.6 / -21.7 -62.6         -6.4      0          --    routed tile views

@@ -580,6 +580,20 @@ The run was stopped there and the repeater limit is back at 70 um.
 Run 12 keeps the sink moves at the tree stage with the 70 um limit; the
 bound-gate enables have no fix of their own in it.
 
+Run 12: sinks on their side of a macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 12 (commit ``18a0362``'s flow, from placement) moved 34 sinks at the
+tree stage to a leaf buffer on their side of a macro and ended the tree
+at +1.4 ps, hold +7.7 ps at FF. Its final global route stood at -45.6 /
+-21.8 ps with clock slew at most 55.0 ps at SS on the global routes (run
+10: 126.3 ps), and the detailed route converged to no marker. On the
+extracted parasitics setup stood at -48.5 ps, and the flavor ECO left
+-16.5 / -7.3 ps in the flow's extraction, worse than run 10's +3.1 ps.
+Its buffer ECO (three buffers, six nets routed again) was still in its
+detailed route at this commit, so run 12 has no sign-off figure here, and
+whether the sink moves close the clock slew once extracted is not known.
+
 The buffer ECO
 ~~~~~~~~~~~~~~
 

@@ -18,8 +18,10 @@ checks, passes hold (+8.1 ps), port skew and slew; it misses setup by
 clock slew (113.6 ps at TT, 60 allowed) on five registers whose leaf
 branch was routed round bank 2's SRAM. Run 9 closed the port skew of
 run 8. Run 11 (repeaters every 45 um) stopped on global-route
-congestion; run 12, whose tree moves a macro's far-side sinks to a leaf
-buffer on their side, had not finished at this commit. The engine's sixth
+congestion. Run 12, whose tree moves a macro's far-side sinks to a leaf
+buffer on their side, routed to no marker with its clock slew at 55.0 ps
+on the global routes, but its flavor ECO left setup at -16.5 ps in the
+flow, and its buffer ECO had not finished at this commit. The engine's sixth
 run, whose tree and routing now read the routed tile's views, is routed
 to no router marker and, in a sign-off run of its layout, timing and
 logic checks without DRC, passes setup, IR (1.43% VDD, 1.12% VSS), LVS,
@@ -164,8 +166,9 @@ Open (each sign-off item stands in `signoff/pending`):
   there. A register at the port (an RTL change) or a budget change is
   the real fix. Run 10 also misses clock slew (113.6 ps at TT) on five
   registers behind a leaf branch routed round bank 2's SRAM; the tree
-  stage now moves such sinks to a leaf buffer on their side (run 12, not
-  finished at this commit). The tile's whole sign-off run (gatesim,
+  stage now moves such sinks to a leaf buffer on their side (run 12:
+  55.0 ps on its global routes, setup -16.5 ps after its flavor ECO, no
+  sign-off figure). The tile's whole sign-off run (gatesim,
   record, LVS and DRC on runs 9 and 10) has not been made since run 5.
 - On B0 run 6 (run 6's flow, without the pin-face reservation): setup -2.0 ps at SS on `window_bound`
   into bank 2's bound gate, port skew 59.6 ps (55.6 allowed) on that bank's
