@@ -13,7 +13,7 @@ and the engine relaxes one edge per tile per cycle.
 
 **Status: not signed off.** The tile's tenth run (A0) is routed to no
 router marker and, in a sign-off run of its slack, clocks and electrical
-checks, passes hold (+8.1 ps), port skew and slew; it misses setup by
+checks, passes hold (+8.1 ps), port skew and data-pin slew; it misses setup by
 2.3 ps on bank 3's bound-gate enable behind a 62 um repeater wire, and
 clock slew (113.6 ps at TT, 60 allowed) on five registers whose leaf
 branch was routed round bank 2's SRAM. Run 9 closed the port skew of
