@@ -529,8 +529,8 @@ endpoints fell just short once routed.
 ``signoff run signoff/rlx_engine.toml --only`` the layout, timing and
 logic checks but DRC (``-D tile_views=`` tile run 10's views) passed
 structure, equivalence, RTL, placement, parasitics, corners, crossings,
-power, grid, constraints, exceptions, SDC, macros, LVS and IR (static
-drop 1.43% on VDD and 1.12% on VSS, 2% allowed), and found::
+power, grid, constraints, exceptions, SDC, macros, LVS, routing and IR
+(static drop 1.43% on VDD and 1.12% on VSS, 2% allowed), and found::
 
     fail hold/func/FF: -0.000208 ns (at least 0), tile[0].u_lane_stage/skid_valid$_SDFF_PN0_/QN to tile[0].u_lane_stage/skid_word[58]$_DFF_P_/SI; 1 of 14281 endpoints miss
     fail port_skew/func/SS/noc_clk: 0.05088 ns (at most 0.05), tile[6].u_lane_stage/main_valid$_SDFF_PN0_/CLK at 0.6722, mean 0.6213; 4 of 1064 port registers over
@@ -542,5 +542,9 @@ was mended on this database, gives spread 55.7 / 85.9 ps and latency
 Each engine register is balanced to a tile pin's arrival plus the tile's
 insertion, so the tile's insertion (about 230 ps at SS on the routed
 views) sits below the centre on every engine path, and the specification's
-350 ps for *L* - *C* cannot hold as derived. DRC, gatesim, flat
+350 ps for *L* - *C* cannot hold as derived. Its power figure, 23.9 mW,
+is far under run 2's 140.11 mW with the eight tiles, so the tiles' share
+was not counted in this run; the cause was not looked into. Its goals
+check stopped for want of the bench's rate figure, since the bench was
+left out. DRC, gatesim, flat
 timing and scan shift were not run on run 6 by this commit.

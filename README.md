@@ -24,7 +24,7 @@ on the global routes, but its flavor ECO left setup at -16.5 ps in the
 flow, and its buffer ECO had not finished at this commit. The engine's sixth
 run, whose tree and routing now read the routed tile's views, is routed
 to no router marker and, in a sign-off run of its layout, timing and
-logic checks without DRC, passes setup, IR (1.43% VDD, 1.12% VSS), LVS,
+logic checks without DRC, passes setup, IR (1.43% VDD, 1.12% VSS), routing, LVS,
 equivalence, grid, power, crossings and constraints; it misses hold by 0.2 ps at FF on one scan
 stitch, `noc_clk` port skew by 0.9 ps (4 of 1,064 registers), and slew on
 23 pins (worst 368 ps at SS). The B0 engine is placed; the B0 tile
