@@ -82,7 +82,27 @@ foreach cell [expr {[info exists ::env(RLX_ABC_DONT_USE)] ? $::env(RLX_ABC_DONT_
   lappend gate_dont_use -dont_use $cell
 }
 set abc_script [expr {$::env(ABC_AREA) ? "abc_area.script" : "abc_speed.script"}]
-abc -script $::env(SCRIPTS_DIR)/$abc_script {*}$lib_args {*}$gate_dont_use -constr $constraints -D $::env(ABC_CLOCK_PERIOD_IN_PS)
+set abc_args [concat -script $::env(SCRIPTS_DIR)/$abc_script $lib_args $gate_dont_use -constr $constraints -D $::env(ABC_CLOCK_PERIOD_IN_PS)]
+
+# Cones that a late input port makes critical are mapped alone first. ABC
+# sees every input at time 0 and recovers area wherever the module's
+# deepest path leaves room: the tile's bound-gate enable, a 33-bit compare
+# of window_bound that starts 667 ps into the cycle, came out as a chain of
+# five AND gates behind the XORs (339 ps from its register at SS, 241 ps
+# mapped alone). Each entry is a module and its root cells; the reader
+# gives every instance's module a name of its own after a $.
+set delay_cones [expr {[info exists ::env(RLX_ABC_DELAY_CONES)] ? $::env(RLX_ABC_DELAY_CONES) : {}}]
+foreach {module roots} $delay_cones {
+  set modules "$module\$*"
+  set cone [list $modules/$roots {%ci*:-[QN]} $modules/t:\$_* %i]
+  set count [tee -q -s result.string select -count {*}$cone]
+  puts "delay cone: $module $roots, $count"
+  if {![regexp {^[1-9]} $count]} {
+    error "synth: no cells in the cone of $roots in $module"
+  }
+  yosys abc {*}$abc_args {*}$cone
+}
+abc {*}$abc_args
 
 # Netlist clean-up
 splitnets

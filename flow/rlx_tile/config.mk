@@ -27,3 +27,4 @@ export ABC_AREA               = 0
 # the resizer, which swaps it in by slack.
 export RLX_ABC_DONT_USE       = *_ASAP7_75t_SL
 export ABC_CLOCK_PERIOD_IN_PS = 1111
+export RLX_ABC_DELAY_CONES    = rlx_window c:bound_gate rlx_edge_buffer c:ready_q*
