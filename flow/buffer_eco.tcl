@@ -41,7 +41,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+set hold_margin [expr {[info exists buffer_eco_hold_margin] ? $buffer_eco_hold_margin : 0}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_case_analysis 0 $scan_enable
 
 # Legal places for new and resized cells

@@ -87,9 +87,11 @@ if {!$from_global} {
   set hold_margin 12
   set rounds [expr {[info exists route_repair_rounds] ? $route_repair_rounds : 3}]
   # Slew and load keep a 20% margin here: with 10%, one data pin ended at
-  # 331 ps (limit 320) and one output at 24.4 fF (limit 23.04) once routed
+  # 331 ps (limit 320) and one output at 24.4 fF (limit 23.04) once routed.
+  # A level may keep more (route_electrical_margin).
+  set electrical_margin [expr {[info exists route_electrical_margin] ? $route_electrical_margin : 20}]
   for {set round 1} {$round <= $rounds} {incr round} {
-    repair_electrical 20
+    repair_electrical $electrical_margin
     repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
     skew_failing_clock_gates grt -global_routing 5
     skew_early_port_registers grt$round -global_routing 5
@@ -119,7 +121,7 @@ if {!$from_global} {
   # drew out past max_wire_length. On the tile's ninth run two window_bound
   # input buffers were left driving 80 and 84 um to banks 2 and 3, whose
   # extracted wire slowed the bound gates' enables by about 30 ps.
-  repair_electrical 20
+  repair_electrical $electrical_margin
   detailed_placement
   check_placement -verbose
   global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion_hold.rpt -verbose

@@ -134,6 +134,10 @@ set route_end_iteration 10
 # Two repair rounds on global routes, not three: hold repair after the tree
 # took 20 minutes a round here
 set route_repair_rounds 2
+# Slew and load margin on global routes. Run 6 met slew at its flavor ECO
+# but ended with 23 pins over 320 ps at SS once routed and extracted, worst
+# a 41-load crossbar net at 352 ps and a scan-enable branch at 368 ps.
+set route_electrical_margin 40
 
 # Limits held by scripts/check_floorplan.tcl
 set check_utilization {55 75}
@@ -192,3 +196,6 @@ proc level_outline {} {
 # alone.
 set hold_eco_margin 8
 set buffer_eco_route_iterations 10
+# Run 6's buffer ECO repaired hold to 0 ps on the parasitics before its
+# reroute, and sign-off then read -0.2 ps at FF on the routed stitch
+set buffer_eco_hold_margin 5
