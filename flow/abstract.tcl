@@ -172,7 +172,10 @@ if {$earliest} {
 }
 
 # The view: delay tables over the clock pin's transition and the load,
-# checks over the data and clock transitions
+# checks over the data and clock transitions. Data inputs get the kit's
+# transition limit, which every cell input behind them has, so that the
+# top judges the slew it brings to the tile's pins as flat timing does.
+set input_max_transition 320
 proc row {values} {
   return "\"[join [lmap value $values { format %.5f $value }] {, }]\""
 }
@@ -185,6 +188,9 @@ foreach line $base_lines {
   regexp {^(\s*)} $line -> indent
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set arc -1
+  } elseif {[regexp {^\s*direction : input;} $line] && ![dict exists $clock_of_port $pin]} {
+    lappend lines $line "${indent}max_transition : $input_max_transition;"
+    continue
   } elseif {[regexp {^\s*timing\(\)} $line]} {
     incr arc
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
