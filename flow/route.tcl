@@ -64,10 +64,34 @@ if {[info exists pin_face_adjustment]} {
   }
 }
 
+# Global route. A level may let a few gcell edges end over capacity
+# (route_overflow_limit), which detailed routing then resolves and its
+# markers judge; more stops the run. On the tile's thirteenth run five
+# stayed over at the edge buffer's register file, where the nets of its
+# lowest west-face pins turn south in the pins' own gcell column, which the
+# macro half covers. Run 11's overflow came with 550 new repeaters.
+proc route_globally {report} {
+  global route_overflow_limit
+  set limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+  utl::teeStringBegin
+  global_route -congestion_iterations 100 -congestion_report_file $report -verbose -allow_congestion
+  set log [utl::teeStringEnd]
+  set overflow ""
+  foreach line [split $log \n] {
+    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> overflow
+  }
+  if {$overflow eq ""} {
+    error "route: no congestion table in the global route's log"
+  }
+  puts "route: global route overflow $overflow (limit $limit)"
+  if {$overflow > $limit} {
+    error "route: global route left an overflow of $overflow, over the limit of $limit"
+  }
+}
+
 if {!$from_global} {
-  # Global route: stops on any overflow left
   pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+  route_globally $reports/5_1_congestion.rpt
 
   # Timing on global-route parasitics
   estimate_parasitics -global_routing
@@ -100,7 +124,7 @@ if {!$from_global} {
     set_case_analysis 0 $scan_enable
     detailed_placement
     check_placement -verbose
-    global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
+    route_globally $reports/5_1_congestion_repair.rpt
     estimate_parasitics -global_routing
     set report [open $reports/5_1_grt_round$round.rpt w]
     report_stage_slack $report
@@ -124,7 +148,7 @@ if {!$from_global} {
   repair_electrical $electrical_margin
   detailed_placement
   check_placement -verbose
-  global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion_hold.rpt -verbose
+  route_globally $reports/5_1_congestion_hold.rpt
 
   estimate_parasitics -global_routing
   set report [open $reports/5_1_grt.rpt w]

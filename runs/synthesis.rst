@@ -4,12 +4,13 @@ Synthesis of both levels
 ``make synth-tile synth-engine`` runs ORFS's Yosys step with our own script
 (``flow/synth.tcl``) at the slow corner. The counts below are from
 ``scripts/cell_count.py`` on the synthesized netlists of the RTL at commit
-``adf906f``.
+``adf906f``, and for the tile's second row at commit ``4fc367e``.
 
 ================ ========== ========== ======= =========== ====== =========
 level            cells      logic      flops   clock gates SLVT   slack
 ================ ========== ========== ======= =========== ====== =========
 ``rlx_tile``     23,039     21,558     4,914   153         0%     +14.7 ps
+``rlx_tile``     23,051     21,575     4,914   153         0%     +38.5 ps
 ``rlx_engine``   40,394     36,329     6,162   128         0%     +320 ps
 ================ ========== ========== ======= =========== ====== =========
 
@@ -32,3 +33,34 @@ The top is 2.5 times its planned 16,000 cells. The crossbar alone is about
 sixteen bank-pair ports picks among all 64 buffer entries. Nothing is padded
 or cut, and the specification records the size. A leaner allocator that picks
 each source's head entry per port first is the obvious next step.
+
+Delay cones
+-----------
+
+The tile's bound-gate enable missed setup by 2 to 17 ps on every routed run
+from the eighth to the twelfth. Its enable is ``window_bound != bound``, and
+``window_bound`` arrives 667 ps into the cycle. ABC sees every input at time 0,
+so within the window module this compare was far from the deepest path, and
+area recovery turned its 33-input OR into a chain of five AND gates behind
+the XORs::
+
+    window_bound[22] -> XOR2 -> AND4 -> AND5 -> AND4 -> AND4 -> AND3 -> INV -> ENA
+
+The synthesis script now maps a short list of cones alone, ahead of the rest
+of the module (``RLX_ABC_DELAY_CONES`` in the tile's ORFS settings). Mapped
+alone, a cone is the deepest path that ABC sees, so it keeps its delay
+mapping. The tile lists the bound gate's cone and the edge buffer's ready
+register, whose input is ``edge_tvalid`` at 550 ps. Both cones stop at
+register outputs.
+
+================================================ ======== =========
+path at SS, ideal clocks, no wires               before   after
+================================================ ======== =========
+``window_bound`` to ``bound_gate`` ENA           +86.4 ps +170.9 ps
+``edge_tvalid`` to the edge buffer's ``ready_q`` +14.7 ps +38.5 ps
+cells                                            23,039   23,051
+================================================ ======== =========
+
+The compare now maps to an XNOR and three levels of OR4. The ready path is
+still eight gates deep after the input, because ABC cannot be told that
+``edge_tvalid`` arrives late, so it gained less.

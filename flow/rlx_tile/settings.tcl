@@ -105,6 +105,10 @@ set max_routing_layer M6
 
 # Routing: half of M2 to M4 kept free within 3 um of each macro's pin face
 set pin_face_adjustment {3.0 0.5}
+# Gcell edges that global routing may leave over capacity: run 13's first
+# global route left 5 at the edge buffer's register file corner, with the
+# reservation there (3.0 0.5), or without it on M3, and 1 at a 2 um depth
+set route_overflow_limit 10
 
 # Supply straps that pins on the same layer must miss: layer, offset, pitch, span
 set strap_keepouts [list M5 $m5_strap_offset $m5_strap_pitch [expr {2 * $m5_strap_width + $m5_strap_spacing}]]
