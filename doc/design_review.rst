@@ -4,8 +4,8 @@ Titawin-RLX design review
 The architecture was reviewed before design work by readers who had no part
 in it, working concrete cases through it. Findings R1 to R9 came from that
 review, and S1 to S6 from a second review of the same architecture. D1 to
-D4 were found in the built design, by the engine testbench, the flow's
-synthesis, gate simulation and flat timing in that order. Each row gives the
+D5 were found in the built design, by the engine testbench, the flow's
+synthesis, gate simulation, flat timing and the own clock check in that order. Each row gives the
 failing case, its severity, the fix taken into the specification or the
 reason for none, and where the case is covered. Testbench runs are named
 by their ``+test=`` name, and the Murphi models by their names in *Model
@@ -214,6 +214,18 @@ D2, D4, R7 and S6, this table does not record their results.
        served is granted again, so a single tile keeps one beat a cycle. The
        tile is unchanged.
      - ``stalls``, ``workload``, every run's dump, flat timing
+   * - D5
+     - The engine's clock budget counted 350 ps of latency below the
+       spine's centre, the tile's own budget. The routed tile's insertion
+       alone is about 230 ps at SS, so engine run 6's trunk read 580 ps
+       (``core_clk``) and 534 ps (``noc_clk``) below the centre, and no
+       trunk across a 655 um die could meet it.
+     - low
+     - The specification derives the engine's budget from the trunk to the
+       farthest tile pin (about 295 um) and the tile's insertion: 600 ps
+       below the centre, with up to 60 ps of derate loss on paths between
+       the engine and a tile. Both levels' setup checks include that loss.
+     - own clock check, setup in the engine's sign-off and flat timing
 
 Runs that cover R1 to R8
 ------------------------

@@ -383,19 +383,27 @@ Inside a tile every register pair shares the tile's clock pin, so the
 tile's whole latency counts: at most 350 ps at SS from its clock pin. The
 engine reaches a tile pin at *T*, and the tile's registers at *T* + *I*,
 where *I* is the insertion that the tile's timing view states (the middle
-of its earliest and latest sink; about 167 ps on ``core_clk`` and 118 ps
-on ``noc_clk`` at SS on tile run 6's tree). The engine's own registers are
-balanced to *T* + *I*, so their latency *L* contains the tile's insertion
-once more. The two clock paths of a path between an engine register and a
-tile register part at the spine's centre (arrival *C*), and the budget is
-*L* - *C* at most 350 ps, not *L* at most 350 ps: a flat 350 ps at the
-engine would count the tile's insertion twice.
+of its earliest and latest sink, about 230 ps on ``core_clk`` at SS on the
+routed tile). The engine's own registers are balanced to *T* + *I*, so
+their latency *L* contains the tile's insertion as well. The clock paths
+of a path between an engine register and a tile register part at the
+spine's centre (arrival *C*), so the engine's budget is on *L* - *C*.
+
+The trunk sets that budget. The farthest tile clock pin lies 248 um along
+the spine from its centre and 46 um across it, about 295 um of buffered
+wire, or about 295 ps at SS. With the tile's insertion, *L* - *C* comes to
+about 530 ps, and the budget is 600 ps. A path between an engine register
+and a tile register then loses up to 60 ps to the derates. That loss is not
+part of the port budgets, because both levels' sign-off runs time it: the
+engine times its trunk with derates against the tiles' derated views, and
+flat timing repeats it. The 350 ps of the tile cannot hold at the engine,
+since the tile's insertion alone takes two thirds of it.
 
 =========================== ========================================================
 level                       budget at SS
 =========================== ========================================================
 tile                        latency 350 ps from the clock pin, spread 10% of the period
-engine                      *L* - *C* 350 ps, spread 10% of the period, mean at *T* + *I*
+engine                      *L* - *C* 600 ps, spread 10% of the period, mean at *T* + *I*
                             within one pad buffer (about 24 ps), port registers within 5%
 =========================== ========================================================
 

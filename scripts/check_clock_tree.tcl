@@ -3,10 +3,12 @@
 # Spread at most 10% of the period, the width of the band about the mean
 # (5% either side) that sign-off holds port registers to
 set spread_limit_share 0.10
-# Latency at most 350 ps: the 5% early and late derates cost about a tenth
-# of a tree that two registers don't share, here 35 ps, near the 30 ps of
-# setup uncertainty
-set latency_limit_ps 350.0
+# Latency limits (Clock budgets in the specification). In a tile, 350 ps:
+# the 5% early and late derates cost about a tenth of a tree that two
+# registers don't share, here 35 ps, near the 30 ps of setup uncertainty.
+# At the engine, 600 ps from the spine's centre: about 295 ps of trunk to
+# the farthest tile pin and the tile's own insertion.
+set latency_limits {rlx_tile 350.0 rlx_engine 600.0}
 # Where a level's latency counts from (Clock budgets in the specification):
 # the tile's clock pin, and on the engine the trunk's buffer at the spine's
 # centre, where the clock paths of an engine register and a tile register
@@ -107,6 +109,7 @@ foreach clock {core_clk noc_clk} {
     incr failures
   }
   set origins [dict get $latency_origins $level]
+  set latency_limit_ps [dict get $latency_limits $level]
   set origin 0.0
   set origin_name "the clock port"
   if {[dict exists $origins $clock]} {
