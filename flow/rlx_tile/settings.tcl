@@ -103,11 +103,13 @@ set max_wire_length 70
 set min_routing_layer M2
 set max_routing_layer M6
 
-# Routing: half of M2 to M4 kept free within 3 um of each macro's pin face
-set pin_face_adjustment {3.0 0.5}
-# Gcell edges that global routing may leave over capacity: run 13's first
-# global route left 5 at the edge buffer's register file corner, with the
-# reservation there (3.0 0.5), or without it on M3, and 1 at a 2 um depth
+# Routing: half of M2 to M4 kept free within 2 um of each macro's pin face.
+# At 3 um, run 13's global routes ended 5 and then 12 gcell edges over
+# capacity where the strip in front of the edge buffer's west face meets
+# the channel above bank 1; a trial global route of the same placement
+# left 5 with the strip off M3 and 1 at 2 um.
+set pin_face_adjustment {2.0 0.5}
+# Gcell edges that global routing may leave over capacity
 set route_overflow_limit 10
 
 # Supply straps that pins on the same layer must miss: layer, offset, pitch, span
