@@ -594,6 +594,42 @@ Its buffer ECO (three buffers, six nets routed again) was still in its
 detailed route at this commit, so run 12 has no sign-off figure here, and
 whether the sink moves close the clock slew once extracted is not known.
 
+Run 13: delay cones, and the register file's corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every routed run from the eighth to the twelfth missed setup by a few ps
+on a bound gate's enable. The cause was in synthesis: the 33-bit compare
+behind the enable had been mapped as a chain of five AND gates, because
+ABC saw no reason to keep it shallow (*Synthesis of both levels*, section
+"Delay cones"). Run 13 starts from the netlist whose compare and edge
+buffer ready cone are mapped for delay, and otherwise from run 12's flow.
+
+Its tree stage ended at +13.9 / +10.6 ps with hold at +6.8 ps at FF and
+clock slew at most 55.2 ps at SS on placement parasitics, after moving 26
+sinks to a leaf buffer on their side of a macro. The first global route
+then ended with five gcell edges over capacity::
+
+    M4            16217805         65176            0.40%             2 /  0 /  4
+    M6              175826         44270           25.18%             1 /  0 /  1
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All five lie in the corner between bank 1's SRAM and the edge buffer's
+register file (x 59 to 63 um, y 49 to 51 um). The register file's west
+face holds its pins, and the nets of the lowest ones turn south in their
+own gcell column, which the macro half covers (four vertical tracks).
+The 3 um strip in front of each pin face, where global routing keeps half
+of M2 to M4 free, also covers that corner. Trial global routes of the
+same placement left 5 edges over with the strip off M3 and 1 with a strip
+2 um deep.
+
+The flow now lets a level leave a few edges over capacity (the tile 10),
+read from the router's final congestion table, and detailed routing
+judges them by its markers. Run 13 went on with its 5 and stood at
+-194.8 ps before repair and -89.6 ps after the first round; which paths
+those were was not read. The second round's global route ended with 12
+edges over, in the same corner. The run was stopped there,
+and the strip is now 2 um deep. Run 14 is run 13 with that strip.
+
 The buffer ECO
 ~~~~~~~~~~~~~~
 
