@@ -42,10 +42,12 @@ foreach inst [$block getInsts] {
 # detailed route of this database broke connectivity on untouched nets and
 # crashed (Tile clock tree and routing runs). The global router's callbacks
 # follow every swap and crash unless its incremental mode is open; it is
-# never closed, since no net is routed again. Paths within 6 ps of failing
+# never closed, since no net is routed again. Paths within 15 ps of failing
 # are swapped too: on B0 tile run 6 this extraction read +3.3 ps where
-# sign-off read -2.0 ps on the same path.
-set setup_eco_margin 6.0
+# sign-off read -2.0 ps on the same path, and on B0 run 8 the flow's worst
+# setup was +7.7 ps where sign-off read -4.1 ps on the output
+# min_out_dist[12]; the cause of that gap was not traced.
+set setup_eco_margin 15.0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 global_route -start_incremental
 set db [ord::get_db]
