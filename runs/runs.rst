@@ -69,6 +69,12 @@ engine run 5, ECO in    route      -75.4 / -14.6 -7,354.9      -38.9     0      
 engine run 6, tree      CTS        +8.4 / +2.0   0             +6.1      --         --    spread 43.4 / 47.7 ps
 engine run 6, final GRT GRT        -14.6 / -21.7 -62.6         -6.4      0          --    routed tile views
 engine run 6, ECO       route      +8.2 / +13.6  0             -21.3     0          0     955 flavor swaps
+tile run 13, tree       CTS        +13.9 / +10.6 0             +6.8      --         --    delay-cone netlist
+tile run 13, GRT        GRT        -89.6 / +21.4 -2,442.0      +6.4      5, 12      --    stopped, round 2
+tile run 14, final GRT  GRT        -44.5 / -52.5 -1,116.4      -32.7     2          --    clock slew 148.3 ps SS
+tile run 14, flavor ECO --only     -32.2 noc     -33.0         -18.5     2          0     clock slew 129.6 ps TT
+tile B0 run 8, GRT      GRT        -15.5 / +7.7  -36.6         +0.5      0          --    clock slew 43.0 ps SS
+tile B0 run 8, ECO      sign-off   +1.9          0             +7.7      0          0     whole run, 15 ps ECO
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits
@@ -88,7 +94,11 @@ are sign-off's setup, TNS and hold (``--only slack,clocks,electrical``).
 Engine run 5's ECO row is the flow's own extraction when the routed
 tile's views were read, engine run 6's rows the flow's own figures
 (commit ``5020ee7``, tree and routing on tile run 9's routed views, ECO
-on tile run 10's). § Router markers when the run was stopped
+on tile run 10's). Tile runs 13 and 14 and B0 run 8 come from the flow
+of commits ``4fc367e`` to ``a82d822``; tile run 14's ECO row is sign-off's
+(``--only slack,clocks,electrical``) on its flavor ECO's database, whose
+buffer ECO was stopped, and B0 run 8's is its whole sign-off run. §
+Router markers when the run was stopped
 or recorded, all at the edge buffer's pin face.
 
 Rows of tile run 4 and engine run 2 come from the flow of commits

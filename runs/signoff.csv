@@ -16,20 +16,38 @@ rlx_engine,setup_slack_ns,0.003152
 rlx_engine,synth_cells,40394
 rlx_engine,timed_endpoints,28402
 rlx_engine,wire_length_um,1.04819e+06
-rlx_tile,bench_cycles,22397
-rlx_tile,bench_relax_per_kcycle,8019.7
-rlx_tile,bench_steady_end_ns,10637
-rlx_tile,bench_steady_start_ns,1535.65
-rlx_tile,cell_area_um2,4283.15
-rlx_tile,core_area_um2,12823.5
-rlx_tile,die_area_um2,12905.7
+rlx_tile,bench_cycles,15484
+rlx_tile,bench_relax_per_kcycle,1000
+rlx_tile,bench_steady_end_ns,10347
+rlx_tile,bench_steady_start_ns,1450.95
+rlx_tile,cell_area_um2,4409.53
+rlx_tile,core_area_um2,12828.1
+rlx_tile,die_area_um2,12910.3
 rlx_tile,excepted_endpoints,64
 rlx_tile,exceptions,6
-rlx_tile,hold_slack_ns,-0.001033
+rlx_tile,hold_slack_ns,-0.018521
 rlx_tile,max_delays_ns,1
 rlx_tile,period_ns,1.111
-rlx_tile,power_mw,15.8203
-rlx_tile,setup_slack_ns,0.008411
-rlx_tile,synth_cells,23039
+rlx_tile,power_mw,16.9631
+rlx_tile,setup_slack_ns,-0.032193
+rlx_tile,synth_cells,23051
 rlx_tile,timed_endpoints,21166
-rlx_tile,wire_length_um,216337
+rlx_tile,wire_length_um,223754
+rlx_tile_b0,b0_width_share,0.950337
+rlx_tile_b0,bench_cycles,15484
+rlx_tile_b0,bench_relax_per_kcycle,1000
+rlx_tile_b0,bench_steady_end_ns,10347
+rlx_tile_b0,bench_steady_start_ns,1450.95
+rlx_tile_b0,cell_area_um2,4357.73
+rlx_tile_b0,core_area_um2,12186.7
+rlx_tile_b0,die_area_um2,12264.8
+rlx_tile_b0,excepted_endpoints,64
+rlx_tile_b0,exceptions,6
+rlx_tile_b0,hold_slack_ns,0.007716
+rlx_tile_b0,max_delays_ns,1
+rlx_tile_b0,period_ns,1.111
+rlx_tile_b0,power_mw,16.8009
+rlx_tile_b0,setup_slack_ns,0.001913
+rlx_tile_b0,synth_cells,23051
+rlx_tile_b0,timed_endpoints,21166
+rlx_tile_b0,wire_length_um,215043

@@ -6,6 +6,43 @@ every corner. The figures are the command's own. The SRAMs are timed from
 the kit's one view and their power is the specification's 1.2 mW each, so
 timing near them and all power and IR figures are estimates.
 
+Tile A0 run 14 and B0 run 8
+---------------------------
+
+``signoff run signoff/rlx_tile.toml --record -j 6`` on A0 run 14's final
+database (its flavor ECO's, finished without the buffer ECO, *Tile clock
+tree and routing runs*), about 10 minutes, and ``signoff run
+signoff/rlx_tile_b0.toml -j 6`` on B0 run 8's, about 8 minutes, both on the
+flow of commit ``a82d822``. Verdicts, once the pending rows below stood::
+
+    SIGNOFF OPEN rlx_tile_b0 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rlx_tile (not signed off): 25 passed; failed: record; open: slack, clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A0's ``record`` failed only on the old pending row for the record, which
+this recording run made empty; the row is gone. B0's first whole run
+(with ``--record``) failed the same goal before its pending row was written.
+
+=========== ============================== ==============================
+figure      A0 run 14                      B0 run 8
+=========== ============================== ==============================
+setup       -32.2 ps (``edge_tvalid``)     +1.9 ps
+hold (FF)   -18.5 ps, 9 scan stitches      +7.7 ps
+clock slew  129.6 ps at TT, 13 pins        33.2 ps
+port skew   43.4 ps                        27.6 ps
+die         152.280 x 84.780 um            144.666 x 84.780 um
+cells       4,409.5 um2, 55.3%             4,357.7 um2, 57.8%
+power       16.96 mW                       16.80 mW
+IR drop     0.93%                          0.93%
+mutants     90% and 95%                    90% and 95%
+coverage    100% and 100%                  100% and 100%
+=========== ============================== ==============================
+
+The open goals are A0's die area (12,910 um2 against the locked 12,906
+um2) and B0's width share (0.95034 against 0.95), both from the A0
+outline that the flow sizes from the cell area. DRC, LVS, equivalence,
+gatesim, IR, power, crossings, the frozen pins of B0 and the bench pass
+at both.
+
 Tile, run 3
 -----------
 

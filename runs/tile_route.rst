@@ -140,7 +140,7 @@ global route (``skew_failing_clock_gates`` in ``flow/corners.tcl``). That
 version of ``flow/route.tcl`` has not been run yet.
 
 The routed picture ``runs/images/rlx_tile_routed.png`` is drawn by
-``scripts/layout_image.py`` from a routed DEF before fill (now run 10's). Signal
+``scripts/layout_image.py`` from a routed DEF before fill (now run 14's). Signal
 wires on M6 are drawn in the straps' colour; they keep out of the hatched
 bands left for the top.
 
@@ -397,7 +397,7 @@ adjustment over it.
 Revision B0 took the same flow on its narrower die (``make place-tile-b0
 route-tile-b0 final-tile-b0``). Its detailed route converged in seven
 passes (9,829 markers after the first, 0 after the seventh, 45 minutes).
-Its routed picture is ``runs/images/rlx_tile_b0_routed.png``, drawn by
+Its routed picture is ``runs/images/rlx_tile_b0_routed.png`` (now run 8's), drawn by
 ``scripts/layout_image.py`` from ``5_route.def`` as the route stage writes
 it.
 
@@ -629,6 +629,63 @@ judges them by its markers. Run 13 went on with its 5 and stood at
 those were was not read. The second round's global route ended with 12
 edges over, in the same corner. The run was stopped there,
 and the strip is now 2 um deep. Run 14 is run 13 with that strip.
+
+Run 14: the A0 tile with the new netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 14 has run 13's placement and tree. Its global routes ended 1, 1, 0,
+2 and 2 gcell edges over capacity. Setup stood at -182.6 ps after the
+first repair round (the frontier's ``note_dist`` registers, behind weak
+cells on long nets), -18.8 ps after the second and -46.6 ps after the
+third. The final global route read -44.5 / -52.5 ps, hold -32.7 ps at FF
+and clock slew up to 148.3 ps at SS on 48 of the frontier's
+``queue_min`` clock pins. Detailed routing converged to no marker in
+eight passes (9,205, 1,930, 1,567, 181, 98, 7, 7, 0). On the extracted
+parasitics the flavor ECO swapped 232 cells and left +15.7 / -31.7 ps with
+hold at -18.5 ps at FF. The buffer ECO put in 12 hold buffers and routed
+23 nets again, and its router's first pass on the reloaded database left
+991 markers, as on runs 4, 5 and B0 run 6. It was stopped, and the final
+stage was run by hand on the flavor ECO's database, so run 14's final
+database has no buffer ECO.
+
+Sign-off (``--only slack,clocks,electrical``) on it::
+
+    fail setup/func/SS: -0.032193 ns, edge_tvalid to edge_buffer/ready_q$_SDFF_PN0_/D; 2 of 10365 endpoints miss
+    fail hold/func/FF: -0.018521 ns, bank[2].unit/table_entry[7].value[9]$_DFF_P_/QN to frontier/read_pending$_SDFF_PP0_/SI; 9 of 10365 endpoints miss
+    fail slew/func/TT: 129.62 ps (at most 60), frontier/queue_min[0][17]$_SDFF_PP1_/CLK; 13 of 4914 pins over
+
+Every bound-gate enable now meets setup, and so does all of ``core_clk``;
+electrical checks and port skew pass. Three misses remain:
+
+- ``edge_tvalid`` to the edge buffer's ready register, -32.2 ps at SS.
+  The path is eight gates deep after the input buffers, because ABC
+  folds the RTL's select between two precomputed room flags into the
+  pointer compare, and it starts at the SDC's 550 ps lane budget. The
+  specification gives the lane inputs 0.45 ns, and on engine run 6 the
+  lane stage's data reach the tile pins at most 305 ps after the engine's
+  mean ``noc_clk`` arrival at SS (``edge_tvalid`` 260 ps). Bringing the SDC
+  to the specification's 0.45 ns is the next fix, and it needs both
+  tiles laid out again. B0 run 8 meets this path (+26.4 ps in the flow).
+- Hold at FF on nine scan stitches, -18.5 ps, which the buffer ECO would
+  have mended but could not route.
+- Clock slew on the frontier's ``queue_min`` registers, 129.6 ps at TT:
+  the same registers as in run 10, whose leaf branch the sink moves of
+  the tree stage did not keep short on this placement. Its route was
+  not read.
+
+B0 run 8
+~~~~~~~~
+
+B0 run 8 is the same flow and netlist on the B0 outline. Its global routes
+ended with no edge over capacity, the final one at -15.5 / +7.7 ps with
+hold +0.5 ps at FF and clock slew at most 43.0 ps at SS, and detailed
+routing converged to no marker in eight passes. On the extracted
+parasitics the flavor ECO at a 6 ps margin left +7.7 / +10.7 ps in the
+flow, where sign-off then read -4.1 ps on ``min_out_dist[12]``. At a
+15 ps margin the ECO swapped 116 cells and left +12.8 / +26.4 ps, hold
++7.7 ps at FF, and the buffer ECO had nothing to do. Sign-off then read
+setup +1.9 ps and hold +7.7 ps, with clocks and electrical passing. Its
+whole sign-off run is in *Sign-off runs*.
 
 The buffer ECO
 ~~~~~~~~~~~~~~

@@ -11,31 +11,31 @@ and the engine relaxes one edge per tile per cycle.
 
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
-**Status: not signed off.** The tile's tenth run (A0) is routed to no
-router marker and, in a sign-off run of its slack, clocks and electrical
-checks, passes hold (+8.1 ps), port skew and data-pin slew; it misses setup by
-2.3 ps on bank 3's bound-gate enable behind a 62 um repeater wire, and
-clock slew (113.6 ps at TT, 60 allowed) on five registers whose leaf
-branch was routed round bank 2's SRAM. Run 9 closed the port skew of
-run 8. Run 11 (repeaters every 45 um) stopped on global-route
-congestion. Run 12, whose tree moves a macro's far-side sinks to a leaf
-buffer on their side, routed to no marker with its clock slew at 55.0 ps
-on the global routes, but its flavor ECO left setup at -16.5 ps in the
-flow, and its buffer ECO had not finished at this commit. The engine's sixth
-run, whose tree and routing now read the routed tile's views, is routed
-to no router marker and, in a sign-off run of its layout, timing and
-logic checks without DRC, passes setup, IR (1.43% VDD, 1.12% VSS), routing, LVS,
-equivalence, grid, power, crossings and constraints; it misses hold by 0.2 ps at FF on one scan
-stitch, `noc_clk` port skew by 0.9 ps (4 of 1,064 registers), and slew on
-23 pins (worst 368 ps at SS). The B0 engine is placed; the B0 tile
-was not rebuilt with this flow.
+**Status: not signed off.** The B0 tile (run 8) passes its whole sign-off
+run but for one goal of its own configuration: its width is 95.03% of the
+specification's A0 width, where 95% is allowed, because the A0 outline is
+sized from the cell area and came out one site wider with this netlist.
+The A0 tile's fourteenth run now meets setup on every `core_clk` path,
+the bound-gate enables included, after synthesis maps their compare for
+delay; it misses setup on `noc_clk` by 32.2 ps (`edge_tvalid` into the
+edge buffer's ready register), hold at FF by 18.5 ps on nine scan
+stitches (its buffer ECO was stopped at 991 router markers), clock slew on
+13 frontier registers (129.6 ps at TT) and, by 4 um2, the locked die area.
+The engine's sixth run, on earlier tiles, is routed to no router marker and
+misses hold by 0.2 ps, `noc_clk` port skew by 0.9 ps and slew on 23 pins;
+it has not been rebuilt on the new tile, and the B0 engine is placed only.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
 
 ## Targets and results
 
-Figures of tile runs 9 and 10 come from the flow of commits `89b04cd`
+Figures of A0 tile run 14 and B0 tile run 8 come from their whole
+sign-off runs (`signoff run signoff/rlx_tile.toml` and
+`signoff/rlx_tile_b0.toml`) on the flow of commit `a82d822`; run 14's final
+database is its flavor ECO's, finished by hand without its buffer ECO,
+whose detailed route was stopped. Rows that name an earlier run keep that
+run's figures. Figures of tile runs 9 and 10 come from the flow of commits `89b04cd`
 and `dfdaded` (`signoff run signoff/rlx_tile.toml --only
 slack,clocks,electrical` on each final database), engine run 6's from
 the flow of commit `5020ee7` with its ECO on tile run 10's views, and its
@@ -67,22 +67,22 @@ The records in `runs/` give each run.
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 8,000 relaxations per 1,000 cycles | 8,000.0 on seed 1, counted between held lane cycles so that it cannot pass the ceiling (8,019.7 before, which counted the buffers' fill) | bench `+test=workload`, `signoff` bench |
-| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile -2.3 ps on window_bound into bank 3's bound gate (run 10, miss; run 9 -12.0 ps; run 8 +10.5 ps with useful skew that broke port skew), B0 run 6 -2.0 ps on window_bound into bank 2's bound gate (miss); engine +3.2 ps (run 2); flat -48.9 ps on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
-| noc_clk | 1.0 GHz, asynchronous | tile +22.1 ps after its flavor ECO (run 7; run 5 missed by 13.5 ps), +8.4 ps on B0 after its ECO; engine +28.7 ps extracted after its ECO (run 2), flat +18.0 ps | `signoff run`, `make flat-timing` |
-| hold | met at FF | tile +8.1 ps at FF (runs 9 and 10; run 8 +8.3 ps; run 7 +8.5 ps; run 5 missed by 6.4 ps on three scan stitches), met on B0 run 6 (+1.6 ps at FF in the flow after its flavor ECO); engine run 6 -0.2 ps at FF on one scan stitch in sign-off (run 2: -50.0 ps), flat -50.3 ps on run 2 | `signoff run`, `make flat-timing` |
-| tile size | about 23,000 cells | 23,039 cells at PENDING_DEPTH 8 | `make synth-tile` |
+| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile A0 run 14 met on every path, bound-gate enables included (runs 8 to 12 missed by 2 to 17 ps there); B0 run 8 +1.9 ps; engine run 6 met (+8.2 ps in the flow), flat -48.9 ps on run 2 on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
+| noc_clk | 1.0 GHz, asynchronous | tile A0 run 14 -32.2 ps on `edge_tvalid` into the edge buffer ready register (miss; run 7 +22.1 ps), B0 run 8 met; engine run 6 met (+13.6 ps in the flow), flat +18.0 ps on run 2 | `signoff run`, `make flat-timing` |
+| hold | met at FF | tile A0 run 14 -18.5 ps at FF on nine scan stitches (miss, no buffer ECO; runs 9 and 10 +8.1 ps), B0 run 8 +7.7 ps; engine run 6 -0.2 ps at FF on one scan stitch (run 2: -50.0 ps), flat -50.3 ps on run 2 | `signoff run`, `make flat-timing` |
+| tile size | about 23,000 cells | 23,051 cells at PENDING_DEPTH 8 (23,039 before the delay cones) | `make synth-tile` |
 | top size | about 16,000 cells | 40,202 cells (crossbar about 35,000) | `make synth-engine` |
 | SLVT share | at most 25% of cells | tile 1.29%, engine 0.90% | `make own-vt-tile own-vt-engine` |
-| tile outline | near 1.8:1 at 51% | 152.2 x 84.8 um, core 12,823.5 um2, cells 4,283.2 um2 | `signoff` placement |
+| tile outline | near 1.8:1 at 51% | A0 152.28 x 84.78 um, 12,910 um2 against the locked 12,906 (miss by one site column; run 10 152.226 um), cells 4,409.5 um2, 55.3% placed; B0 144.666 um, 95.03% of 152.226 (95% allowed, miss) | `signoff` placement |
 | M6 left to the top | a third of the tracks | 472 of 1,325 tracks (35.6%) with 3.2 um bands (run 5) | `scripts/check_m6_tracks.tcl` |
 | engine channels | at most 12 um | 11.5 um on the final layout, spine 92.2 um, die 655.4 x 273.8 um | `make own-floorplan-engine` |
-| coverage | 90% of lines and branches | 100% and 100% (tile by its own testbench) | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | tile 90% and 95% (27 of 30 and 19 of 20 by its own testbench, now the tile's sign-off bench); engine 86.7% (26 of 30) and 85% | `signoff` mutants |
-| static IR drop | tile 1%, engine 2% per rail, 3% summed | tile within 1% (run 5); engine 1.43% VDD and 1.12% VSS on run 6's routed layout (pass; run 2 6.96% and 2.47%); sums 2.13% and 2.25% on the trial | `signoff` ir, `scripts/check_ir_sum.py` |
+| coverage | 90% of lines and branches | 100% and 100% (tile by its own testbench, A0 run 14 and B0 run 8 sign-off); engine 99.8% and 99.7% | `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 in control | tile 90% and 95% (27 of 30 and 19 of 20 by its own testbench, A0 run 14 and B0 run 8); engine 86.7% (26 of 30) and 85% | `signoff` mutants |
+| static IR drop | tile 1%, engine 2% per rail, 3% summed | tile 0.93% (A0 run 14 and B0 run 8, 1% allowed); engine 1.43% VDD and 1.12% VSS on run 6 (2% allowed; run 2 6.96% and 2.47%); sums 2.13% and 2.25% on the trial | `signoff` ir, `scripts/check_ir_sum.py` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
-| power | no limit; the workload run | tile 16.95 mW over the tile bench's steady workload window on run 9's database (15.80 mW by the engine bench's workload on the same database), engine 140.11 mW with the eight tiles (run 2) | `signoff` power |
-| DRC, LVS | kit deck, no class beyond a stock block's | tile DRC and GDS trace clean on its sampled windows (run 7; B0 run 6 likewise); engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO, GDS trace clean | `signoff` drc, lvs |
-| clock trees | own limits: spread 10% of the period, latency 350 ps (the specification's budgets: latency below the spine's centre at the engine); sign-off: port skew 5%, clock slew 60 ps | tile port skew 45.4 ps (run 9, pass), clock slew 113.6 ps at TT on five pins (run 10, miss; run 9 57.1 ps); engine run 6 spread 43.4 / 47.7 ps at its tree stage; earlier: tile clock slew and port skew pass (run 7; run 5 had 94.2 ps of clock slew on 15 pins), and on B0 run 6 the clock slew passes, whose port skew misses by 4.0 ps on bank 2's window-bound registers; engine spread 337.1 / 257.4 ps and latency up to 978.1 ps at SS (run 2, miss), 54.9 / 39.6 ps spread and port registers within 31.4 / 24.6 ps at run 3's tree stage, whose latency below the centre (426 / 521 ps) misses 350 ps | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
+| power | no limit; the workload run | tile 16.96 mW (A0 run 14) and 16.80 mW (B0 run 8) over the tile bench's steady workload window; engine 140.11 mW with the eight tiles (run 2) | `signoff` power |
+| DRC, LVS | kit deck, no class beyond a stock block's | tile A0 run 14 and B0 run 8: DRC passes on the sampled windows, LVS passes; engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO | `signoff` drc, lvs |
+| clock trees | own limits: spread 10% of the period, latency 350 ps in a tile and 600 ps below the spine's centre at the engine (the specification's budgets); sign-off: port skew 5%, clock slew 60 ps | tile A0 run 14 port skew 43.4 ps (pass), clock slew 129.6 ps at TT on 13 frontier pins (miss; run 10 113.6 ps); B0 run 8 port skew 27.6 ps and clock slew 33.2 ps (pass); engine run 6 spread 55.7 / 85.9 ps and latency below the centre 579.9 / 534.4 ps at SS (measured against the earlier 350 ps, not run again with the 600 ps budget) | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
 
 ## Using it
 
@@ -126,10 +126,15 @@ Closed:
   70 um, fill and GDS. Run 8 passes setup, hold, slew and load, clock
   slew, routing, grid, IR, DRC, LVS, power and equivalence (run 7 passed
   port skew too); run 5 passed gatesim and mutants.
-- B0 tile: run 6 routed to no router marker and passes placement,
-  structure, LVS, equivalence, parasitics, corners, routing, grid,
-  crossings, constraints, exceptions, SDC, power, RTL, macros, IR, DRC on
-  its sampled windows and its outline goals (94.998% of A0's width).
+- B0 tile: run 8 routes to no router marker and passes every check of
+  its whole sign-off run (timing, clocks, electrical, DRC, LVS, IR,
+  equivalence, gatesim, mutants, frozen pins against A0) but one goal of
+  its own configuration, the width share (below). Verdict SIGNOFF OPEN.
+- Tile A0 run 14: every `core_clk` path meets setup, with the bound-gate
+  compares mapped for delay in synthesis (`RLX_ABC_DELAY_CONES`); port
+  skew, electrical, DRC, LVS, IR (0.93%), power, gatesim and mutants
+  pass in its whole sign-off run, whose figures are recorded in
+  `runs/signoff.csv`.
 - Engine: a 92.2 um spine that global routing takes without overflow, a
   bounded detailed route, an ECO that meets setup on extracted parasitics,
   fill and GDS; its run 2 whole sign-off run is on record. A new grid
@@ -158,30 +163,28 @@ Closed:
   comparison that a moved pin fails.
 
 Open (each sign-off item stands in `signoff/pending`):
-- Tile run 10 misses setup by 2.3 ps at SS on `window_bound` into bank 3's
-  bound gate, whose enable is computed from the port in the same cycle;
-  the path ends behind a repeater wire of 62 um that extraction makes
-  about 50 ps slow. Repeaters every 45 um (run 11) overflowed global
-  routing, and the useful skew that closed it in run 8 broke port skew
-  there. A register at the port (an RTL change) or a budget change is
-  the real fix. Run 10 also misses clock slew (113.6 ps at TT) on five
-  registers behind a leaf branch routed round bank 2's SRAM; the tree
-  stage now moves such sinks to a leaf buffer on their side (run 12:
-  55.0 ps on its global routes, setup -16.5 ps after its flavor ECO, no
-  sign-off figure). The tile's whole sign-off run (gatesim,
-  record, LVS and DRC on runs 9 and 10) has not been made since run 5.
-- On B0 run 6 (run 6's flow, without the pin-face reservation): setup -2.0 ps at SS on `window_bound`
-  into bank 2's bound gate, port skew 59.6 ps (55.6 allowed) on that bank's
-  window-bound registers, both from the useful-skew buffer ahead of the
-  gate, and 23 pins at 360 ps of slew on one 48-load net
-  (`bank[0].unit/clear_active`), which no flavor swap mends.
-- The buffer ECO (`flow/buffer_eco.tcl`) acts on true misses only: its
-  detailed route of a reloaded tile reroutes nets all over the block and
-  leaves about 950 markers that later passes do not clear (954 and 951 on
-  B0), and its `repair_design` judges slew on its own estimate, so it did
-  not see the 360 ps above. The router's cause is open.
-- The recorded figures (`runs/signoff.csv`) are still run 4's; no
-  recording run since.
+- Tile A0 run 14 misses setup on `noc_clk` by 32.2 ps at SS on
+  `edge_tvalid` into the edge buffer's ready register, eight gates deep
+  behind the SDC's 550 ps lane budget. The specification gives the lane
+  inputs 0.45 ns, and the engine's lane stage reaches the tile pin within
+  305 ps of its mean clock arrival (engine run 6), so the SDC's budget is
+  the next change; it needs both tiles laid out again.
+- Run 14 misses hold at FF by 18.5 ps on nine scan stitches. Its buffer
+  ECO (12 hold buffers) was stopped: its detailed route of the reloaded
+  tile left 991 markers after the first pass, as on earlier runs (954 and
+  951 on B0 run 6), and the router's cause is open.
+- Run 14 misses clock slew on 13 of the frontier's `queue_min`
+  registers (129.6 ps at TT, 60 allowed), the registers of run 10's miss;
+  the tree stage's sink moves did not keep their leaf branch short on
+  this placement.
+- The A0 outline is sized from the cell area, and with the delay-cone
+  netlist it came out one site wider (152.280 um): 12,910 um2 against the
+  locked 12,906 um2. B0, cut to 95% of that, is 95.03% of the
+  specification's 152.226 um. The outline must be fixed at the
+  specification's width, and both tiles laid out again.
+- The tile's global route may now leave 10 gcell edges over capacity
+  (run 14: 2), which detailed routing resolves; run 13 stopped at 12 with
+  a 3 um pin-face strip.
 - Engine run 6 (tree and routing on tile run 9's routed views, ECO on
   run 10's) routes to no router marker and meets setup after its flavor
   ECO (+8.2 / +13.6 ps in the flow); its buffer ECO (63 buffers, routed
@@ -193,15 +196,17 @@ Open (each sign-off item stands in `signoff/pending`):
   routed tile. Its sign-off run and own checks, flat timing and scan
   shift on run 6 are listed below where they ran. The trunk's latency
   below the spine's centre (426 and 521 ps on run 3) missed the
-  specification's 350 ps; the own clock check counts it from the trunk
-  buffer at the centre and, on run 6, measures 579.9 ps (`core_clk`) and
-  534.4 ps (`noc_clk`) at SS against 350 ps, while spread passes (55.7 and
-  85.9 ps). The trunk carries the tile's insertion (about 230 ps at SS on
-  the routed views) below the centre, so that budget cannot hold as
-  derived.
-- The tile views give their input pins no transition limit, so the
-  engine's own run does not see tile inputs over 320 ps (57 pins at SS,
-  worst 626 ps); flat timing does.
+  specification's old 350 ps budget, which the specification now derives
+  from the trunk as 600 ps below the centre (design review D5); run 6
+  measured 579.9 ps (`core_clk`) and 534.4 ps (`noc_clk`) at SS with the
+  own clock check before that change. The engine has not been rebuilt on
+  tile run 14, so its levels check has no signed-off tile to stand on.
+- The tile views now give every data input the kit's 320 ps transition
+  limit, so that the engine's repair and sign-off see slew at tile pins
+  (57 pins over it at SS on engine run 2 in flat timing); no engine run
+  has been made with such views yet. The engine's global-route repair
+  keeps a 40% slew margin and its buffer ECO a 5 ps hold margin, also not
+  yet run.
 - Engine mutants: 26 of 30, at the bar, in one run with the new stream,
   twin and reset tests; a busier machine can leave a mutant undecided.
 - The tile's workload run holds the tile at the engine minimum most of
@@ -211,10 +216,10 @@ Open (each sign-off item stands in `signoff/pending`):
   relaxation per cycle.
 - The own clock check reads one cloned clock gate's nets without
   parasitics: its name holds a `/` that the SPEF gives unescaped.
-- B0: the engine has no layout, and the B0 tile has not been rebuilt with
-  the pin-face reservation. Its north and west pins and east pin order
-  match A0 run 7's (`make compare-pins`, and the frozen check). The specification's B0 outline (144.717 um, near 54%) differs
-  from A0 scaled by 0.95 (144.612 um, 52.7% placed).
+- B0: the engine is placed only. The B0 tile's north and west pins and
+  east pin order match A0's (the frozen check of B0 run 8's sign-off, and
+  `make compare-pins` on run 7). The specification's B0 outline (144.717
+  um, near 54%) differs from A0 scaled by 0.95.
 - The top is 2.5 times its planned size (40,202 cells against 16,000),
   almost all in the crossbar.
 - The engine bench takes 30 s on RTL but about 43 to 47 s on the
