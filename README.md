@@ -82,7 +82,7 @@ The records in `runs/` give each run.
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
 | power | no limit; the workload run | tile 16.96 mW (A0 run 14) and 16.80 mW (B0 run 8) over the tile bench's steady workload window; engine 140.11 mW with the eight tiles (run 2) | `signoff` power |
 | DRC, LVS | kit deck, no class beyond a stock block's | tile A0 run 14 and B0 run 8: DRC passes on the sampled windows, LVS passes; engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO | `signoff` drc, lvs |
-| clock trees | own limits: spread 10% of the period, latency 350 ps in a tile and 600 ps below the spine's centre at the engine (the specification's budgets); sign-off: port skew 5%, clock slew 60 ps | tile A0 run 14 port skew 43.4 ps (pass), clock slew 129.6 ps at TT on 13 frontier pins (miss; run 10 113.6 ps); B0 run 8 port skew 27.6 ps and clock slew 33.2 ps (pass); engine run 6 spread 55.7 / 85.9 ps and latency below the centre 579.9 / 534.4 ps at SS (measured against the earlier 350 ps, not run again with the 600 ps budget) | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
+| clock trees | own limits: spread 10% of the period, latency 350 ps in a tile and 600 ps below the spine's centre at the engine (the specification's budgets); sign-off: port skew 5%, clock slew 60 ps | tile A0 run 14 port skew 43.4 ps (pass), clock slew 129.6 ps at TT on 13 frontier pins (miss; run 10 113.6 ps); B0 run 8 port skew 27.6 ps and clock slew 33.2 ps (pass); engine run 6 spread 55.7 / 85.9 ps and latency below the centre 579.9 / 534.4 ps at SS, within the 600 ps budget (`make own-clocks-engine` on run 6's final database, with tile run 14's placed views loaded) | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
 
 ## Using it
 
@@ -130,6 +130,10 @@ Closed:
   its whole sign-off run (timing, clocks, electrical, DRC, LVS, IR,
   equivalence, gatesim, mutants, frozen pins against A0) but one goal of
   its own configuration, the width share (below). Verdict SIGNOFF OPEN.
+- Own checks on tile run 14's final database (`make own-vt-tile
+  own-floorplan-tile own-m6 own-clocks-tile own-sram-power`) pass: SLVT
+  2.12%, outline and macros, M6 35.6% for the top, spread 74.6 ps and
+  latency 297.4 ps at SS, SRAM power.
 - Tile A0 run 14: every `core_clk` path meets setup, with the bound-gate
   compares mapped for delay in synthesis (`RLX_ABC_DELAY_CONES`); port
   skew, electrical, DRC, LVS, IR (0.93%), power, gatesim and mutants
@@ -197,9 +201,9 @@ Open (each sign-off item stands in `signoff/pending`):
   shift on run 6 are listed below where they ran. The trunk's latency
   below the spine's centre (426 and 521 ps on run 3) missed the
   specification's old 350 ps budget, which the specification now derives
-  from the trunk as 600 ps below the centre (design review D5); run 6
-  measured 579.9 ps (`core_clk`) and 534.4 ps (`noc_clk`) at SS with the
-  own clock check before that change. The engine has not been rebuilt on
+  from the trunk as 600 ps below the centre (design review D5); on run 6
+  the own clock check now passes with 579.9 ps (`core_clk`) and 534.4 ps
+  (`noc_clk`) at SS. The engine has not been rebuilt on
   tile run 14, so its levels check has no signed-off tile to stand on.
 - The tile views now give every data input the kit's 320 ps transition
   limit, so that the engine's repair and sign-off see slew at tile pins
