@@ -151,9 +151,11 @@ Closed:
   every tile pin.
 - Flat timing of the engine with its eight tiles on both levels' routed
   exports, in both modes at SS and FF.
-- Scan shift through both tile chains and all eleven engine chains, on the
-  final databases and on a trial netlist of the new RTL; four-state reset
-  check; own layout checks on both levels.
+- Scan shift through both tile chains on tile run 14's final database
+  (`make scan-sim SCANSIM_DATABASE=build/rlx_tile/final.odb`: 4,809 and
+  105 flops), and through all eleven engine chains on engine run 2's and a
+  trial netlist of the new RTL; four-state reset check (`make xcheck`,
+  passed at this commit); own layout checks on both levels.
 - The tile is signed off with its own testbench: the ports test and a
   sustained workload (edge lane at full rate, the other tiles' updates,
   the window and chain as the engine drives them) that holds one
