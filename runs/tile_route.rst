@@ -673,6 +673,18 @@ electrical checks and port skew pass. Three misses remain:
   the tree stage did not keep short on this placement. Its route was
   not read.
 
+The outline
+~~~~~~~~~~~
+
+Run 14's die is 152.280 um wide, one site column more than the
+specification's 152.226 um, because the floorplan sized the core from the
+cell area and the delay-cone netlist has 12 more cells. That breaks the
+locked die area (12,910 um2 against 12,906) and B0's width share. The
+tile's settings now give the floorplan the specification's outline. A
+trial placement with it (not a numbered run) placed at 50.4%, with setup
+at -9.6 ps on one endpoint on placement parasitics and the floorplan
+check passing; it was not routed.
+
 B0 run 8
 ~~~~~~~~
 

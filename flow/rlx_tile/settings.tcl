@@ -16,7 +16,12 @@ if {$revision eq "B0" && ![info exists ::env(RLX_BUILD)]} {
   file mkdir $build
 }
 
-# Floorplan
+# Floorplan: the specification's A0 outline, which the locked die area
+# holds. Sized from the cell area, the outline grew a site column with the
+# delay-cone netlist (tile run 14: 152.280 um, 12,910 um2 against 12,906).
+proc level_outline {} {
+  return {152.226 84.780}
+}
 set target_utilization 0.51
 set aspect_ratio 1.8
 # Cell area expected from repair and the clock tree, over the scan netlist

@@ -186,8 +186,10 @@ Open (each sign-off item stands in `signoff/pending`):
 - The A0 outline is sized from the cell area, and with the delay-cone
   netlist it came out one site wider (152.280 um): 12,910 um2 against the
   locked 12,906 um2. B0, cut to 95% of that, is 95.03% of the
-  specification's 152.226 um. The outline must be fixed at the
-  specification's width, and both tiles laid out again.
+  specification's 152.226 um. The tile's settings now fix the outline at
+  the specification's 152.226 x 84.780 um; judged at placement only (a
+  trial placement at 50.4%, -9.6 ps at SS on one endpoint, floorplan check
+  passing), and neither tile has been laid out again with it.
 - The tile's global route may now leave 10 gcell edges over capacity
   (run 14: 2), which detailed routing resolves; run 13 stopped at 12 with
   a 3 um pin-face strip.
