@@ -64,3 +64,10 @@ cells                                            23,039   23,051
 The compare now maps to an XNOR and three levels of OR4. The ready path is
 still eight gates deep after the input, because ABC cannot be told that
 ``edge_tvalid`` arrives late, so it gained less.
+
+A cone that selects no cell stops synthesis, so that a renamed instance
+cannot drop out of the list unseen. With ``RLX_ABC_DELAY_CONES="rlx_window
+c:no_such_gate"`` on make's command line the run stopped as it should::
+
+    delay cone: rlx_window c:no_such_gate, 0 objects.
+    ERROR: TCL interpreter returned an error: synth: no cells in the cone of c:no_such_gate in rlx_window
