@@ -144,12 +144,14 @@ if {$mode eq "shift"} {
 
   # Edge lane, noc_clk. The lane stage register in the spine sits next to
   # the tile's north edge, while the tile compares its buffer pointers with
-  # the beat's tvalid before the ready register; the engine keeps 550 ps and
-  # the tile 450 ps. edge_tready is the AND of a register and noc_rst_n, so
+  # the beat's tvalid before the ready register (eight gates after the input
+  # buffers); the engine keeps 450 ps and the tile 550 ps. On engine run 6
+  # the lane stage's data reached the tile pins at most 305 ps after the
+  # engine's mean noc_clk arrival at SS. edge_tready is the AND of a register and noc_rst_n, so
   # noc_rst_n passes straight through the tile: the engine's reset register
   # reaches the tile in 300 ps, the tile keeps 220 ps for the gate and its
   # wires, and the lane stage's ready logic keeps 450 ps.
-  set_input_delay {*}$noc -max 550 $lane_in
+  set_input_delay {*}$noc -max 450 $lane_in
   set_input_delay {*}$noc -min 0 $lane_in
   set_output_delay {*}$noc -max 450 $lane_ready
   set_output_delay {*}$noc -min 0 $lane_ready

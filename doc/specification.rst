@@ -499,46 +499,76 @@ The top's part is the tile's input or output delay, and the tile keeps the
 period less that delay and the 30 ps setup uncertainty. The two parts of one
 path add up to the period less the uncertainty, so a top and a tile that meet
 their own budgets meet the period together. Between two tiles the sender
-keeps 0.28 ns and the receiver 0.78 ns, which leaves about 20 ps for the
-channel. The budgets count from the mean clock arrival at the registers, and
+keeps 0.25 ns and the receiver 0.75 ns, and the two delays leave 55 ps of
+the period for the channel. The budgets count from the mean clock arrival at the registers, and
 hold budgets start at zero.
 
-The top's parts come from the spine. A crossbar or reduction register drives
-at most about 330 um along the spine and over the reserved M6 bands to the
-farthest tile pin. At about 1 ps/um of buffered wire at SS, plus clock to
-output and 5% OCV, that is about 400 ps, so 0.50 ns is given to the top for
-data from spine registers. ``upd_in_ready`` decides in the same cycle whether
-the crossbar's send stage loads its output register, so the top takes
-0.80 ns and the tile keeps 0.28 ns for a bank's ready register, at most
-85 um from the north edge. The chain
-between neighbouring tiles crosses one channel of at most 12 um. The sender
-only drives a register to its east pin, so ``min_in_`` gets 0.30 ns and
-``min_out_`` 0.80 ns, and the receiver keeps the 32-bit compare and select.
+The top's parts come from the spine, and the constraints of both levels
+hold the table below; the reasons follow it.
+
+- Update, request and configuration words leave a register on one side
+  and are registered again at the pin on the other. A crossbar or stream
+  register drives at most about 330 um along the spine and over the
+  reserved M6 bands to the farthest tile pin: at about 1 ps/um of
+  buffered wire at SS, plus clock to output and 5% OCV, about 400 ps. The
+  top gets 0.778 ns (70% of the period), and the tile keeps the input
+  buffer, the pin register's setup and the uncertainty. ``upd_in_ready``
+  leaves a bank's ready register near the south edge and crosses the
+  tile in about 200 ps, so the crossbar's allocator keeps 0.778 ns too.
+- ``upd_out_ready`` and ``req_tready`` come from spine registers and stall
+  the relax stage or steer the request register inside the tile, which
+  keeps half the period.
+- The window broadcast leaves one spine register that drives all eight
+  tiles (about 350 um), and each bank registers the bound again near the
+  south edge, 80 um from the pins. The top gets 0.667 ns (60%); on engine
+  run 6 ``window_bound`` reached the tile pins 663 ps after the engine's
+  mean ``core_clk`` arrival at SS.
+- The chain between neighbouring tiles crosses one channel of at most
+  12 um. The sender only drives a register to its east pin, so
+  ``min_out_`` gets 0.833 ns, and the receiver keeps 0.778 ns for the
+  32-bit compare and select (``min_in_`` 0.333 ns). The two delays add up
+  to the period plus 55 ps for the channel.
+- ``core_rst_n`` leaves the engine's synchronizer and fans out inside the
+  tile to every register with a reset and into clock-gate enables, so the
+  tile keeps 60% of the period for its tree.
+- The lane stage register in the spine sits right at its tile's north
+  edge, while the tile compares its buffer pointers with the beat's
+  ``edge_tvalid`` before the ready register, eight gates after the input
+  buffers. The top gets 0.45 ns, as the engine's own lane ports do; on
+  engine run 6 the lane data reached the tile pins at most 305 ps after
+  the engine's mean ``noc_clk`` arrival at SS. ``edge_tready`` is the AND
+  of a register and ``noc_rst_n``, so ``noc_rst_n`` passes straight
+  through the tile: the engine's reset register reaches the tile in about
+  300 ps, and the lane stage's ready logic keeps 0.45 ns.
+- Scan ports outside shift get 20% of their chain's clock; in shift both
+  clocks run at 10 ns and every port gets 2.0 ns.
 
 ======================================================== ===== ========= =========== ===========
 ports                                                    dir   clock     delay (ns)  tile keeps
 ======================================================== ===== ========= =========== ===========
-``upd_in_valid``, ``upd_in_data``                        in    core_clk  0.50        0.58
-``upd_in_ready``                                         out   core_clk  0.80        0.28
-``upd_out_data``, ``upd_out_valid``                      out   core_clk  0.55        0.53
-``upd_out_ready``                                        in    core_clk  0.45        0.63
-``window_bound``, ``window_clear``, ``window_dump``      in    core_clk  0.50        0.58
-``req_tdata``, ``req_tvalid``, ``req_tlast``             out   core_clk  0.55        0.53
-``req_tready``                                           in    core_clk  0.50        0.58
-``cfg_tdata``, ``cfg_tvalid``, ``cfg_error``             out   core_clk  0.55        0.53
-``cfg_tile_id``                                          in    core_clk  0.50        0.58
-``min_in_dist``, ``min_in_idle``                         in    core_clk  0.30        0.78
-``min_out_dist``, ``min_out_idle``                       out   core_clk  0.80        0.28
-``core_rst_n``                                           in    core_clk  0.50        0.58
+``upd_in_valid``, ``upd_in_data``                        in    core_clk  0.778       0.303
+``upd_in_ready``                                         out   core_clk  0.778       0.303
+``upd_out_data``, ``upd_out_valid``                      out   core_clk  0.778       0.303
+``upd_out_ready``                                        in    core_clk  0.556       0.525
+``window_bound``, ``window_clear``, ``window_dump``      in    core_clk  0.667       0.414
+``req_tdata``, ``req_tvalid``, ``req_tlast``             out   core_clk  0.778       0.303
+``req_tready``                                           in    core_clk  0.556       0.525
+``cfg_tdata``, ``cfg_tvalid``, ``cfg_error``             out   core_clk  0.778       0.303
+``cfg_tile_id``                                          in    core_clk  0.556       0.525
+``min_in_dist``, ``min_in_idle``                         in    core_clk  0.333       0.748
+``min_out_dist``, ``min_out_idle``                       out   core_clk  0.833       0.248
+``core_rst_n``                                           in    core_clk  0.444       0.637
 ``edge_tdata``, ``edge_tvalid``, ``edge_tlast``          in    noc_clk   0.45        0.52
 ``edge_tready``                                          out   noc_clk   0.45        0.52
-``noc_rst_n``                                            in    noc_clk   0.45        0.52
+``noc_rst_n``                                            in    noc_clk   0.30        0.67
+``scan_in``, ``scan_out``                                both  own clock 20%         80% less 30 ps
 ``scan_in``, ``scan_en``, ``scan_out``                   both  shift     2.0         7.97
 ======================================================== ===== ========= =========== ===========
 
 ``cfg_tile_id`` is tied to a constant in each instance and meets any budget.
-The lane budget matches the engine's own lane budget, because each lane stage
-sits in the spine right at its tile's north edge.
+An earlier plan of this table gave the top 0.50 ns for data from spine
+registers and 0.80 ns for ``upd_in_ready``; the constraints were derived
+again from the engine's paths as above, and the table now states them.
 
 Floorplan
 ---------

@@ -194,6 +194,147 @@ foreach inst [expr {$own_tree ? {} : [$block getInsts]}] {
 }
 puts "cts: $leaf_moves leaf buffers moved to their sinks' centre"
 
+# Leaves split at a macro. A leaf whose sinks lie on both sides of a macro
+# keeps no good place for its buffer: on the tile's fourteenth run the leaf
+# of the frontier's queue_min registers had eight sinks west of bank 2's
+# SRAM and eight east of it, its buffer was moved to their centre, inside
+# the macro, and legalized to the east side, and the west eight saw
+# 129.6 ps of clock slew at TT once routed. The sink moves above judge a
+# sink from the buffer's place before that move, so they missed it. Here
+# the sinks of each leaf are grouped so that a macro separates no two
+# sinks of a group (both L-shaped routes between them cross it); the largest group keeps the buffer, moved to its
+# centre, and every other group gets a buffer of the same master on the
+# same parent net at its own centre. Leaves that drive clock gates are
+# left as built, since the tree builder balances the gated branches below
+# them.
+# A macro separates two points when both L-shaped routes between them
+# cross it
+proc segment_blocked {x1 y1 x2 y2} {
+  global macro_boxes
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set bottom [expr {min($y1, $y2)}]
+  set top [expr {max($y1, $y2)}]
+  foreach box $macro_boxes {
+    lassign $box box_left box_bottom box_right box_top
+    if {$left < $box_right && $right > $box_left && $bottom < $box_top && $top > $box_bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc macro_between {x1 y1 x2 y2} {
+  set first [expr {[segment_blocked $x1 $y1 $x2 $y1] || [segment_blocked $x2 $y1 $x2 $y2]}]
+  set second [expr {[segment_blocked $x1 $y1 $x1 $y2] || [segment_blocked $x1 $y2 $x2 $y2]}]
+  return [expr {$first && $second}]
+}
+
+proc sink_groups {sinks} {
+  set groups {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        lassign $other other_iterm other_x other_y
+        if {![macro_between $x $y $other_x $other_y]} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    lappend joined $sink
+    set groups [concat $rest [list $joined]]
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+}
+
+proc group_centre {group} {
+  set xs {}
+  set ys {}
+  foreach sink $group {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set leaf_splits 0
+foreach inst [expr {$own_tree ? {} : [$block getInsts]}] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  if {$input eq "" || $input eq "NULL" || $output eq "" || $output eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set sinks_only 1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set sinks_only 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {!$sinks_only || [llength $sinks] < 2} {
+    continue
+  }
+  set groups [sink_groups $sinks]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  $inst setLocation {*}[group_centre [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] {
+    set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$leaf_splits"]
+    set net [odb::dbNet_create $block "clknet_split_$leaf_splits"]
+    set name [$buffer getName]
+    incr leaf_splits
+    $net setSigType CLOCK
+    foreach buffer_pin [$buffer getITerms] {
+      set mterm [$buffer_pin getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        $buffer_pin connect $input
+      } else {
+        $buffer_pin connect $net
+      }
+    }
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[group_centre $group]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s split at a macro: %d sinks to %s" [$inst getName] [llength $group] $name]
+  }
+}
+puts "cts: $leaf_splits leaf buffers added where a leaf's sinks lay on both sides of a macro"
+
 # Leaf nets of a tree: below its root through tree buffers only, so a net
 # behind a clock gate is never chosen
 proc leaf_nets {root} {
@@ -362,6 +503,35 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "inserted cells $counts"
+# Leaf sinks that a macro separates from their legalized leaf buffer (both
+# L-shaped routes cross it)
+set separated 0
+foreach inst [expr {$own_tree ? {} : [$block getInsts]}] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "" || $output eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] buffer_x buffer_y
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[macro_between $buffer_x $buffer_y $x $y]} {
+      incr separated
+      puts $report "leaf sink across a macro: [[$iterm getInst] getName] from [$inst getName]"
+    }
+  }
+}
+puts $report "leaf sinks across a macro $separated"
 close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
 exec cat $reports/4_cts.rpt >@ stdout

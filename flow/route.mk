@@ -3,9 +3,10 @@
 .PHONY: cts-tile route-tile eco-tile final-tile views-tile cts-engine route-engine eco-engine final-engine route-images
 
 # Stages after placement are pinned at six threads, whatever placement
-# uses; the routing of both levels at more, since it is the longest step
+# uses; the routing of both levels at more, since it is the longest step.
+# The two tile revisions route side by side on 15 cores, seven threads each.
 ROUTE_THREADS := 6
-ROUTE_THREADS_rlx_tile := 10
+ROUTE_THREADS_rlx_tile := 7
 ROUTE_THREADS_rlx_engine := 12
 
 # The engine's clock tree balances its registers to the insertion that the

@@ -95,7 +95,7 @@ load_ff = 5
 [[timing.port]]
 name = "edge_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
