@@ -15,6 +15,9 @@ file mkdir $reports
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_eco.spef
 }
+# Port budgets from the mean arrival on the extracted parasitics, as in
+# flow/eco.tcl
+read_sdc $sdc
 set scan_enable [get_ports scan_en]
 set report [open $reports/6_buffer_before.rpt w]
 report_stage_slack $report
@@ -87,6 +90,27 @@ foreach inst [concat $added $resized] {
     }
   }
 }
+# The tile routes every signal net again from the new global routes, the
+# engine only the touched nets. On the tile the router's first pass over
+# the touched nets left 954 to 991 markers on M1 and M2 that later passes
+# did not clear (runs 4, 5 and 14, B0 run 6), while every routing of the
+# whole tile from its guides converged; the engine's touched nets converged
+# (run 6: 224 markers after the first pass). A level's settings may choose
+# (buffer_eco_reroute: all or touched).
+if {![info exists buffer_eco_reroute]} {
+  set buffer_eco_reroute [dict get {rlx_tile all rlx_engine touched} $level]
+}
+if {$buffer_eco_reroute ni {all touched}} {
+  error "buffer_eco: buffer_eco_reroute is $buffer_eco_reroute, not all or touched"
+}
+set reroute_all [expr {$buffer_eco_reroute eq "all" && [dict size $nets]}]
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 foreach net [dict values $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -94,7 +118,13 @@ foreach net [dict values $nets] {
 }
 puts "buffer_eco: [llength $added] buffers, [llength $resized] cells resized, [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/6_buffer_congestion.rpt
-if {[dict size $nets]} {
+if {$reroute_all} {
+  set route_limit {}
+  if {[info exists route_end_iteration]} {
+    set route_limit [list -droute_end_iter $route_end_iteration]
+  }
+  detailed_route -output_drc $reports/6_buffer_route_drc.rpt -verbose 1 {*}$route_limit
+} elseif {[dict size $nets]} {
   detailed_route -output_drc $reports/6_buffer_route_drc.rpt -verbose 1 -droute_end_iter $buffer_eco_route_iterations
 }
 if {![design_is_routed]} {
@@ -109,6 +139,7 @@ write_spef $build/6_buffer.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_buffer.spef
 }
+read_sdc $sdc
 set report [open $reports/6_buffer.rpt w]
 report_stage_slack $report
 report_shift_hold $report $scan_enable

@@ -24,6 +24,13 @@ if {[info exists ::env(RLX_ECO_STEP)] && $::env(RLX_ECO_STEP) eq "extract"} {
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_eco.spef
 }
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC finds when it is read: read before the parasitics, it chose
+# a register 16 ps later than the extracted mean on B0 run 9, so the flow
+# read +15.6 ps on upd_in_ready[0] where sign-off read -0.6 ps (and B0 run
+# 8 +7.7 against -4.1 ps on min_out_dist[12]). Read again on the extracted
+# parasitics, it gives -0.8 ps.
+read_sdc $sdc
 set report [open $reports/6_eco_before.rpt w]
 report_stage_slack $report
 close $report

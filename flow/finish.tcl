@@ -58,6 +58,9 @@ write_spef $build/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/final.spef
 }
+# Port budgets from the mean arrival on the extracted parasitics, as in
+# flow/eco.tcl
+read_sdc $sdc
 set report [open $reports/6_final.rpt w]
 report_stage_slack $report
 set scan_enable [get_ports scan_en]
