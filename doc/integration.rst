@@ -52,15 +52,13 @@ east pins moves.
 =============== ===================== ===================== ==========================
 block           A0 (um)               B0 (um)               source
 =============== ===================== ===================== ==========================
-``rlx_tile``    152.280 x 84.780      144.666 x 84.780      tile run 14, B0 run 8
+``rlx_tile``    152.226 x 84.780      144.612 x 84.780      tile run 15, B0 run 9
 ``rlx_engine``  655.614 x 273.780     not built             engine placement
 =============== ===================== ===================== ==========================
 
 The B0 tile is cut to a whole site below 95% of A0's width, which removes
-7.614 um. A0's outline is sized from its cell area, and tile run 14 came
-out one site wider than the specification's 152.226 um, so both figures
-above are one site over the specification's and will change once the
-outline is fixed. B0 run 8 is placed at 57.8% utilization (A0 55.3%).
+7.614 um. A0's outline is the specification's, fixed in the tile's
+settings. B0 run 9 is placed at 52.9% utilization (A0 run 15 50.3%).
 The engine keeps its 6 um margins and tile channels of 11.5 um, which fall
 to 11.34, 11.77 and 11.34 um once the tiles are put on the 0.432 um column
 grid. That leaves the height and the 12 um limit on the channels as they are.
@@ -77,7 +75,7 @@ tile north  configuration, window, updates,     M5    as A0, x 1.152 to 143.448
             clocks, test, ``cfg_tile_id``,
             lanes, requests
 tile west   ``min_in_*``                        M4    as A0, y 29.904 to 49.320
-tile east   ``min_out_*``                       M4    x 144.666, A0's y and order
+tile east   ``min_out_*``                       M4    x 144.612, A0's y and order
 engine west ``req_*``                           M4    as A0, level with the spine
 engine      ``edge_*``                          M7    below each lane's tile, moved with its
 south                                                 column
@@ -112,8 +110,8 @@ or bumps connect to its M9 straps. The static IR drop inside the engine is
 held to 2% of the supply from M9 down to the tiles' M6 supply pins, and to 1%
 inside each tile, so the chip grid above M9 must hold its own drop within what
 the chip's budget leaves. On the routed layouts the engine's drop is 1.43%
-(VDD) and 1.12% (VSS) (engine run 6) and each tile's 0.93% (tile run 14 and
-B0 run 8). A tile draws 16.96 mW over its workload window (tile run 14).
+(VDD) and 1.12% (VSS) (engine run 6) and each tile's 0.93% (tile run 15 and
+B0 run 9). A tile draws 16.90 mW over its workload window (tile run 15).
 Power figures count each SRAM at 1.2 mW, and the SRAM timing rests on the
 kit's one abstract view, so both are estimates.
 

@@ -98,11 +98,16 @@ run                       chain     flops (database)         result
 ========================= ========= ======================== ========================
 ``make scan-sim``         0         4,809 on ``core_clk``    PASS, 4,873 bits
 ``make scan-sim``         1         105 on ``noc_clk``       PASS, 9,577 bits
+run 15 ``final.odb``      0         4,809 on ``core_clk``    PASS, 4,873 bits
+run 15 ``final.odb``      1         105 on ``noc_clk``       PASS, 9,577 bits
 ``make scan-sim-fault``   0         4,809 on ``core_clk``    FAIL, 4,873 of 4,873 bits
 ``make scan-sim-fault``   1         105 on ``noc_clk``       PASS, 9,577 bits
 ========================= ========= ======================== ========================
 
-The database was the tile placement written at 23:58. The broken copy
+The database was the tile placement written at 23:58; the run 15 rows
+come from ``make scan-sim SCANSIM_DATABASE=build/rlx_tile/final.odb
+SCANSIM_DIR=build/scansim_final`` on tile run 15's final database (flow of
+commit ``5dfec7a``), with every hold buffer of its routed layout. The broken copy
 leaves the SI pin of the 2,000th scan flop in netlist order open
 (``bank[2].unit``, net ``bank[2].unit/_0278_``), which is on chain 0::
 

@@ -282,11 +282,32 @@ for it as a hierarchical path and drops it (STA-1650 in the final
 stage's log). The flat timing session, which links signoff's Verilog
 export, annotated every loaded net.
 
+Fifth run: tile run 15
+----------------------
+
+``make own-vt-tile own-floorplan-tile own-m6 own-clocks-tile
+own-sram-power`` on tile run 15's final database (flow of commit
+``5dfec7a``), its abstract and its whole sign-off run's reports:
+
+=================== ============================================================
+check               result
+=================== ============================================================
+own-vt-tile         PASS, 1.47% SLVT of 29,484 cells
+own-floorplan-tile  PASS, 152.226 x 84.780 um; chains of 4,809 and 105 flops,
+                    all 4,914 scan flops chained
+own-m6              PASS, 472 of 1,325 tracks free (35.6%), abstract and
+                    database outlines equal
+own-clocks-tile     PASS, core_clk spread 60.8 ps and latency up to 297.3 ps at
+                    SS, 39.1 ps and 173.2 ps at FF; noc_clk 6.3 and 164.3 ps at
+                    SS
+own-sram-power      PASS, 1.33 to 1.35 mW each, 8 instances
+=================== ============================================================
+
 Not run or not met
 ------------------
 
-- The M6 check fails on the tile: 29.7% of the tracks free on run 3,
-  33.28% on run 4, where one third is needed.
+- The M6 check failed on the tile's runs 3 and 4 (29.7% and 33.28% of
+  the tracks free, one third needed); it passes from run 5 on (35.6%).
 - The engine's clock check fails at SS, and its FF step did not run.
 - The IR sum fails on both rails, on the engine's own drop.
 - The IR check does not confirm that the engine's run used the same tile

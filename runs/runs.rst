@@ -75,6 +75,11 @@ tile run 14, final GRT  GRT        -44.5 / -52.5 -1,116.4      -32.7     2      
 tile run 14, flavor ECO --only     -32.2 noc     -33.0         -18.5     2          0     clock slew 129.6 ps TT
 tile B0 run 8, GRT      GRT        -15.5 / +7.7  -36.6         +0.5      0          --    clock slew 43.0 ps SS
 tile B0 run 8, ECO      sign-off   +1.9          0             +7.7      0          0     whole run, 15 ps ECO
+tile run 15, tree       CTS        +10.1 / +10.7 0             +8.2      --         --    15 leaves split at macros
+tile run 15, final GRT  GRT        -21.0 / +25.4 -135.2        +9.3      0          --    clock slew 42.4 ps SS
+tile run 15, ECO        sign-off   +15.8 / +30.3 0             +8.6      0          0     SIGNOFF PASS, whole run
+tile B0 run 9, GRT      GRT        -25.2 / +15.9 -27.8         +10.3     0          --    clock slew 41.1 ps SS
+tile B0 run 9, ECO      sign-off   +15.3 / +29.8 0             +8.5      0          0     SIGNOFF PASS, whole run
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits
@@ -97,7 +102,10 @@ tile's views were read, engine run 6's rows the flow's own figures
 on tile run 10's). Tile runs 13 and 14 and B0 run 8 come from the flow
 of commits ``4fc367e`` to ``a82d822``; tile run 14's ECO row is sign-off's
 (``--only slack,clocks,electrical``) on its flavor ECO's database, whose
-buffer ECO was stopped, and B0 run 8's is its whole sign-off run. §
+buffer ECO was stopped, and B0 run 8's is its whole sign-off run. Tile
+run 15 and B0 run 9 come from the flow of commit ``5dfec7a`` (tree and
+routing from commit ``df568e4``); their ECO rows give sign-off's setup and
+hold (``core_clk``) from the whole run and the flow's ``noc_clk`` setup. §
 Router markers when the run was stopped
 or recorded, all at the edge buffer's pin face.
 

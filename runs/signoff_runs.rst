@@ -6,6 +6,44 @@ every corner. The figures are the command's own. The SRAMs are timed from
 the kit's one view and their power is the specification's 1.2 mW each, so
 timing near them and all power and IR figures are estimates.
 
+Tile A0 run 15 and B0 run 9
+---------------------------
+
+``signoff run signoff/rlx_tile.toml --record -j 6`` on A0 run 15's final
+database and ``signoff run signoff/rlx_tile_b0.toml --record -j 6`` on B0
+run 9's, side by side, about 7 minutes each, on the flow of commit
+``5dfec7a`` (*Tile clock tree and routing runs*). Verdicts::
+
+    SIGNOFF PASS rlx_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rlx_tile_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The first runs on these layouts, before the ECO read the SDC again on the
+extracted parasitics, gave SIGNOFF PASS for A0 and one failed check for
+B0 (``upd_in_ready[0]`` at -0.6 ps); the ECO was then run again on the
+same routed databases, and these are the runs on its results.
+
+=========== ============================== ==============================
+figure      A0 run 15                      B0 run 9
+=========== ============================== ==============================
+setup       +15.8 ps                       +15.3 ps
+hold (FF)   +8.6 ps                        +8.5 ps
+clock slew  32.3 ps at TT                  29.7 ps at TT
+port skew   33.6 ps (core_clk, SS)         43.1 ps (core_clk, SS)
+die         152.226 x 84.780 um, 12,906    144.612 x 84.780 um, 12,260
+            um2                            um2, 94.998% of A0's width
+cells       4,363.3 um2                    4,313.8 um2
+power       16.90 mW                       16.74 mW
+IR drop     0.93% (VSS), 0.86% (VDD)       0.93% (VSS), 0.78% (VDD)
+mutants     90% and 95%                    90% and 95%
+coverage    100% and 100%                  100% and 100%
+=========== ============================== ==============================
+
+DRC (on the deck's sampled windows, 36 of 144 and of 135), LVS,
+equivalence, gatesim, crossings, electrical, the frozen ports and pin
+order of B0 against A0 run 15, the goals and the bench pass at both. The
+three survivors of the 30 mutants and the one of the 20 in control are
+the same as on run 14.
+
 Tile A0 run 14 and B0 run 8
 ---------------------------
 

@@ -140,7 +140,7 @@ global route (``skew_failing_clock_gates`` in ``flow/corners.tcl``). That
 version of ``flow/route.tcl`` has not been run yet.
 
 The routed picture ``runs/images/rlx_tile_routed.png`` is drawn by
-``scripts/layout_image.py`` from a routed DEF before fill (now run 14's). Signal
+``scripts/layout_image.py`` from a routed DEF before fill (now run 15's). Signal
 wires on M6 are drawn in the straps' colour; they keep out of the hatched
 bands left for the top.
 
@@ -397,7 +397,7 @@ adjustment over it.
 Revision B0 took the same flow on its narrower die (``make place-tile-b0
 route-tile-b0 final-tile-b0``). Its detailed route converged in seven
 passes (9,829 markers after the first, 0 after the seventh, 45 minutes).
-Its routed picture is ``runs/images/rlx_tile_b0_routed.png`` (now run 8's), drawn by
+Its routed picture is ``runs/images/rlx_tile_b0_routed.png`` (now run 9's), drawn by
 ``scripts/layout_image.py`` from ``5_route.def`` as the route stage writes
 it.
 
@@ -698,6 +698,84 @@ flow, where sign-off then read -4.1 ps on ``min_out_dist[12]``. At a
 +7.7 ps at FF, and the buffer ECO had nothing to do. Sign-off then read
 setup +1.9 ps and hold +7.7 ps, with clocks and electrical passing. Its
 whole sign-off run is in *Sign-off runs*.
+
+Run 15 and B0 run 9: lane budget, split leaves and the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both revisions were laid out again from run 14's netlist (23,051 cells;
+synthesis ran again for the new SDC and gave the same netlist) with three
+changes, each at the cause of a run-14 miss:
+
+- The SDC gives the lane inputs (``edge_*``) the specification's 0.45 ns
+  instead of 550 ps (run 14: -32.2 ps on ``edge_tvalid``).
+- The tree stage splits a leaf whose register sinks lie on both sides of
+  a macro, one buffer per side (run 14: the leaf of the frontier's
+  ``queue_min`` registers had eight sinks west of bank 2's SRAM and eight
+  east of it, its buffer stood east of the macro, and the west eight saw
+  148.3 ps of clock slew at SS on the global routes and 129.6 ps at TT once
+  routed). Two sinks belong to one side when one of the two L-shaped
+  routes between them misses every macro. Leaves that drive clock gates
+  are left as built.
+- The A0 outline is the specification's 152.226 x 84.780 um, and B0's
+  144.612 x 84.780 um follows from it.
+
+A0 run 15 (``make final-tile``) placed at 50.3% with setup +12.4 / +24.0
+ps on placement parasitics. The tree stage split 15 leaves (three of
+them register leaves of the frontier next to bank 2, with 6, 7 and 2
+sinks moved), left no register sink across a macro from its leaf buffer,
+and read +10.1 / +10.7 ps with hold +8.2 ps at FF. The three global-route
+repair rounds read -40.0, -14.0 and -6.2 ps on ``core_clk``; the final
+global route read -21.0 / +25.4 ps, hold +9.3 ps at FF and clock slew at
+most 42.4 ps at SS (run 14: 148.3 ps), with no gcell edge over capacity
+in any round. Detailed routing converged to no marker in seven passes
+(11,117, 1,693, 1,278, 65, 12, 12, 0) at seven threads, beside B0.
+
+B0 run 9 (``make final-tile-b0``) placed at 52.9%. Its tree stage split
+six leaves and read +12.1 / +11.8 ps, hold +7.1 ps at FF; its final global
+route read -25.2 / +15.9 ps, hold +10.3 ps at FF and clock slew at most
+41.1 ps at SS, and detailed routing converged to no marker in nine passes
+(9,764, 1,378, 1,013, 32, 10, 4, 3, 3, 0).
+
+The flavor ECO first left A0 at +17.1 / +32.0 ps (152 swaps) and B0 at
++15.6 / +26.9 ps (23 swaps), hold +8.6 and +9.6 ps at FF, and neither
+buffer ECO found anything to mend. A0's whole sign-off run then gave
+SIGNOFF PASS, and B0's failed one check::
+
+    fail output_setup/func/SS: -0.0006 ns (at least 0), bank[0].unit/ready_q$_SDFF_PN0_/QN to upd_in_ready[0]; 1 of 218 endpoints miss
+
+The arrival at the port was the same in the flow and in sign-off
+(578.3 ps); the required time was not. The port budgets count from the
+register nearest the mean clock arrival, which the SDC looks up when it is
+read, and the ECO read the SDC before the extracted parasitics: it chose
+``control/cfg_data_q[11]``, 290.9 ps from the clock pin at SS on the
+extracted parasitics, where sign-off chose a register at 274.7 ps. Read
+again after the parasitics, the flow chose one at 274.5 ps and read
+-0.8 ps on the same path. This is the gap seen on B0 run 8
+(+7.7 ps in the flow, -4.1 ps in sign-off on ``min_out_dist[12]``).
+``flow/eco.tcl``, ``flow/buffer_eco.tcl`` and ``flow/finish.tcl`` now read
+the SDC again once the parasitics are in. With that, the ECO of both
+revisions was run again on the same routed databases: A0 swapped 191
+cells (-27.1 -> +15.7 ps, noc_clk +30.3 ps, hold +8.6 ps at FF) and B0 55
+for setup and 5 to a slower flavor for hold (-11.2 -> +15.6 ps, noc_clk
++29.8 ps, hold +7.7 ps at FF); neither buffer ECO found anything.
+
+Sign-off (``signoff run signoff/rlx_tile.toml --record -j 6`` and
+``signoff/rlx_tile_b0.toml``) on these final databases::
+
+    SIGNOFF PASS rlx_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rlx_tile_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +15.8 ps (A0) and +15.3 ps (B0), hold +8.6 and +8.5 ps at FF,
+clock slew at most 32.3 and 29.7 ps at TT, port skew at most 33.6 and
+43.1 ps at SS. The figures are in *Sign-off runs*.
+
+The buffer ECO now routes every signal net of the tile again from its
+global routes when it changes anything, since its detailed route of the
+touched nets alone never converged on a reloaded tile. No run has needed
+it since: a trial on run 14's flavor-ECO database (12 hold buffers,
+30,525 nets) reported 11,319 markers after its first pass, as a full
+route does, and was stopped there to free the cores, so that this mode
+has not yet been seen to converge.
 
 The buffer ECO
 ~~~~~~~~~~~~~~

@@ -11,30 +11,28 @@ and the engine relaxes one edge per tile per cycle.
 
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
-**Status: not signed off.** The B0 tile (run 8) passes its whole sign-off
-run but for one goal of its own configuration: its width is 95.03% of the
-specification's A0 width, where 95% is allowed, because the A0 outline is
-sized from the cell area and came out one site wider with this netlist.
-The A0 tile's fourteenth run now meets setup on every `core_clk` path,
-the bound-gate enables included, after synthesis maps their compare for
-delay; it misses setup on `noc_clk` by 32.2 ps (`edge_tvalid` into the
-edge buffer's ready register), hold at FF by 18.5 ps on nine scan
-stitches (its buffer ECO was stopped at 991 router markers), clock slew on
-13 frontier registers (129.6 ps at TT) and, by 4 um2, the locked die area.
-The engine's sixth run, on earlier tiles, is routed to no router marker and
-misses hold by 0.2 ps, `noc_clk` port skew by 0.9 ps and slew on 23 pins;
-it has not been rebuilt on the new tile, and the B0 engine is placed only.
+**Status: the tile is signed off in both revisions; the engine is not.**
+`signoff run` gives SIGNOFF PASS for the A0 tile (run 15) and the B0 tile
+(run 9), each on its whole configuration with nothing pending, and every
+own check of the tile passes on run 15's final database. The engine is
+not signed off: its sixth run, on earlier tiles, misses hold by 0.2 ps,
+`noc_clk` port skew by 0.9 ps and slew on 23 pins, and its seventh run,
+on tile run 15, was in its clock-tree stage at this commit. The B0
+engine has reached its tree stage only.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
 
 ## Targets and results
 
-Figures of A0 tile run 14 and B0 tile run 8 come from their whole
+Figures of A0 tile run 15 and B0 tile run 9 come from their whole
 sign-off runs (`signoff run signoff/rlx_tile.toml` and
-`signoff/rlx_tile_b0.toml`) on the flow of commit `a82d822`; run 14's final
-database is its flavor ECO's, finished by hand without its buffer ECO,
-whose detailed route was stopped. Rows that name an earlier run keep that
+`signoff/rlx_tile_b0.toml`) on the flow of commit `5dfec7a`, and their own
+checks from `make own-vt-tile own-floorplan-tile own-m6 own-clocks-tile
+own-sram-power` on run 15's final database at the same commit. Figures of
+A0 tile run 14 and B0 tile run 8 come from their whole sign-off runs on
+the flow of commit `a82d822`; run 14's final database is its flavor
+ECO's, finished by hand without its buffer ECO. Rows that name an earlier run keep that
 run's figures. Figures of tile runs 9 and 10 come from the flow of commits `89b04cd`
 and `dfdaded` (`signoff run signoff/rlx_tile.toml --only
 slack,clocks,electrical` on each final database), engine run 6's from
@@ -67,22 +65,22 @@ The records in `runs/` give each run.
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 8,000 relaxations per 1,000 cycles | 8,000.0 on seed 1, counted between held lane cycles so that it cannot pass the ceiling (8,019.7 before, which counted the buffers' fill) | bench `+test=workload`, `signoff` bench |
-| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile A0 run 14 met on every path, bound-gate enables included (runs 8 to 12 missed by 2 to 17 ps there); B0 run 8 +1.9 ps; engine run 6 met (+8.2 ps in the flow), flat -48.9 ps on run 2 on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
-| noc_clk | 1.0 GHz, asynchronous | tile A0 run 14 -32.2 ps on `edge_tvalid` into the edge buffer ready register (miss; run 7 +22.1 ps), B0 run 8 met; engine run 6 met (+13.6 ps in the flow), flat +18.0 ps on run 2 | `signoff run`, `make flat-timing` |
-| hold | met at FF | tile A0 run 14 -18.5 ps at FF on nine scan stitches (miss, no buffer ECO; runs 9 and 10 +8.1 ps), B0 run 8 +7.7 ps; engine run 6 -0.2 ps at FF on one scan stitch (run 2: -50.0 ps), flat -50.3 ps on run 2 | `signoff run`, `make flat-timing` |
+| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile A0 run 15 +15.8 ps, B0 run 9 +15.3 ps (runs 8 to 12 missed by 2 to 17 ps at the bound-gate enables); engine run 6 met (+8.2 ps in the flow), flat -48.9 ps on run 2 on the request round trip that the RTL no longer has | `signoff run`, `make flat-timing` |
+| noc_clk | 1.0 GHz, asynchronous | tile A0 run 15 +30.3 ps and B0 run 9 +29.8 ps in the flow, met in sign-off, at the specification's 0.45 ns lane budget (run 14 -32.2 ps at the SDC's former 550 ps); engine run 6 met (+13.6 ps in the flow), flat +18.0 ps on run 2 | `signoff run`, `make flat-timing` |
+| hold | met at FF | tile A0 run 15 +8.6 ps, B0 run 9 +8.5 ps (run 14 -18.5 ps); engine run 6 -0.2 ps at FF on one scan stitch (run 2: -50.0 ps), flat -50.3 ps on run 2 | `signoff run`, `make flat-timing` |
 | tile size | about 23,000 cells | 23,051 cells at PENDING_DEPTH 8 (23,039 before the delay cones) | `make synth-tile` |
 | top size | about 16,000 cells | 40,202 cells (crossbar about 35,000) | `make synth-engine` |
-| SLVT share | at most 25% of cells | tile 1.29%, engine 0.90% | `make own-vt-tile own-vt-engine` |
-| tile outline | near 1.8:1 at 51% | A0 152.28 x 84.78 um, 12,910 um2 against the locked 12,906 (miss by one site column; run 10 152.226 um), cells 4,409.5 um2, 55.3% placed; B0 144.666 um, 95.03% of 152.226 (95% allowed, miss) | `signoff` placement |
-| M6 left to the top | a third of the tracks | 472 of 1,325 tracks (35.6%) with 3.2 um bands (run 5) | `scripts/check_m6_tracks.tcl` |
+| SLVT share | at most 25% of cells | tile 1.47% (run 15), engine 0.90% | `make own-vt-tile own-vt-engine` |
+| tile outline | near 1.8:1 at 51% | A0 152.226 x 84.780 um, 12,906 um2 (run 15; run 14 was one site wider), 50.3% at placement, cells 4,363.3 um2 routed; B0 144.612 um, 94.998% of A0's width, 52.9% at placement | `signoff` placement |
+| M6 left to the top | a third of the tracks | 472 of 1,325 tracks (35.6%) with 3.2 um bands (run 15) | `scripts/check_m6_tracks.tcl` |
 | engine channels | at most 12 um | 11.5 um on the final layout, spine 92.2 um, die 655.4 x 273.8 um | `make own-floorplan-engine` |
-| coverage | 90% of lines and branches | 100% and 100% (tile by its own testbench, A0 run 14 and B0 run 8 sign-off); engine 99.8% and 99.7% | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | tile 90% and 95% (27 of 30 and 19 of 20 by its own testbench, A0 run 14 and B0 run 8); engine 86.7% (26 of 30) and 85% | `signoff` mutants |
-| static IR drop | tile 1%, engine 2% per rail, 3% summed | tile 0.93% (A0 run 14 and B0 run 8, 1% allowed); engine 1.43% VDD and 1.12% VSS on run 6 (2% allowed; run 2 6.96% and 2.47%); sums 2.13% and 2.25% on the trial | `signoff` ir, `scripts/check_ir_sum.py` |
+| coverage | 90% of lines and branches | 100% and 100% (tile by its own testbench, A0 run 15 and B0 run 9 sign-off); engine 99.8% and 99.7% | `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 in control | tile 90% and 95% (27 of 30 and 19 of 20 by its own testbench, A0 run 15 and B0 run 9); engine 86.7% (26 of 30) and 85% | `signoff` mutants |
+| static IR drop | tile 1%, engine 2% per rail, 3% summed | tile 0.93% (A0 run 15 and B0 run 9, 1% allowed); engine 1.43% VDD and 1.12% VSS on run 6 (2% allowed; run 2 6.96% and 2.47%); sums 2.13% and 2.25% on the trial | `signoff` ir, `scripts/check_ir_sum.py` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
-| power | no limit; the workload run | tile 16.96 mW (A0 run 14) and 16.80 mW (B0 run 8) over the tile bench's steady workload window; engine 140.11 mW with the eight tiles (run 2) | `signoff` power |
-| DRC, LVS | kit deck, no class beyond a stock block's | tile A0 run 14 and B0 run 8: DRC passes on the sampled windows, LVS passes; engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO | `signoff` drc, lvs |
-| clock trees | own limits: spread 10% of the period, latency 350 ps in a tile and 600 ps below the spine's centre at the engine (the specification's budgets); sign-off: port skew 5%, clock slew 60 ps | tile A0 run 14 port skew 43.4 ps (pass), clock slew 129.6 ps at TT on 13 frontier pins (miss; run 10 113.6 ps); B0 run 8 port skew 27.6 ps and clock slew 33.2 ps (pass); engine run 6 spread 55.7 / 85.9 ps and latency below the centre 579.9 / 534.4 ps at SS, within the 600 ps budget (`make own-clocks-engine` on run 6's final database, with tile run 14's placed views loaded) | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
+| power | no limit; the workload run | tile 16.90 mW (A0 run 15) and 16.74 mW (B0 run 9) over the tile bench's steady workload window; engine 140.11 mW with the eight tiles (run 2) | `signoff` power |
+| DRC, LVS | kit deck, no class beyond a stock block's | tile A0 run 15 and B0 run 9: DRC passes on the sampled windows, LVS passes; engine 8 M4.S.2 inside run 4's tiles and 3 V7.M7.EN.1 after its grid ECO | `signoff` drc, lvs |
+| clock trees | own limits: spread 10% of the period, latency 350 ps in a tile and 600 ps below the spine's centre at the engine (the specification's budgets); sign-off: port skew 5%, clock slew 60 ps | tile A0 run 15 port skew 33.6 ps and clock slew 32.3 ps at TT, spread 60.8 ps and latency 297.3 ps at SS (own check); B0 run 9 port skew 43.1 ps and clock slew 29.7 ps (run 14 129.6 ps on 13 frontier pins); engine run 6 spread 55.7 / 85.9 ps and latency below the centre 579.9 / 534.4 ps at SS, within the 600 ps budget (`make own-clocks-engine` on run 6's final database, with tile run 14's placed views loaded) | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
 
 ## Using it
 
@@ -126,19 +124,21 @@ Closed:
   70 um, fill and GDS. Run 8 passes setup, hold, slew and load, clock
   slew, routing, grid, IR, DRC, LVS, power and equivalence (run 7 passed
   port skew too); run 5 passed gatesim and mutants.
-- B0 tile: run 8 routes to no router marker and passes every check of
-  its whole sign-off run (timing, clocks, electrical, DRC, LVS, IR,
-  equivalence, gatesim, mutants, frozen pins against A0) but one goal of
-  its own configuration, the width share (below). Verdict SIGNOFF OPEN.
-- Own checks on tile run 14's final database (`make own-vt-tile
+- Tile A0 run 15: SIGNOFF PASS on its whole run (28 checks, nothing
+  pending), figures recorded in `runs/signoff.csv`. It is laid out on the
+  specification's outline (152.226 x 84.780 um, the locked 12,906 um2),
+  with the lanes at the specification's 0.45 ns budget, clock leaves
+  split where a macro parts their registers (clock slew 32.3 ps at TT),
+  and ECO timing that reads the port budgets on the extracted
+  parasitics as sign-off does. The bound-gate compares are mapped for
+  delay in synthesis (`RLX_ABC_DELAY_CONES`).
+- B0 tile run 9: SIGNOFF PASS on its whole run (29 checks), with its
+  frozen ports and pin order against A0 run 15, equivalence to A0's
+  netlist and its own goals (width 94.998% of A0's).
+- Own checks on tile run 15's final database (`make own-vt-tile
   own-floorplan-tile own-m6 own-clocks-tile own-sram-power`) pass: SLVT
-  2.12%, outline and macros, M6 35.6% for the top, spread 74.6 ps and
-  latency 297.4 ps at SS, SRAM power.
-- Tile A0 run 14: every `core_clk` path meets setup, with the bound-gate
-  compares mapped for delay in synthesis (`RLX_ABC_DELAY_CONES`); port
-  skew, electrical, DRC, LVS, IR (0.93%), power, gatesim and mutants
-  pass in its whole sign-off run, whose figures are recorded in
-  `runs/signoff.csv`.
+  1.47%, outline, macros and both scan chains, M6 35.6% for the top,
+  spread 60.8 ps and latency 297.3 ps at SS, SRAM power.
 - Engine: a 92.2 um spine that global routing takes without overflow, a
   bounded detailed route, an ECO that meets setup on extracted parasitics,
   fill and GDS; its run 2 whole sign-off run is on record. A new grid
@@ -151,7 +151,7 @@ Closed:
   every tile pin.
 - Flat timing of the engine with its eight tiles on both levels' routed
   exports, in both modes at SS and FF.
-- Scan shift through both tile chains on tile run 14's final database
+- Scan shift through both tile chains on tile run 15's final database
   (`make scan-sim SCANSIM_DATABASE=build/rlx_tile/final.odb`: 4,809 and
   105 flops), and through all eleven engine chains on engine run 2's and a
   trial netlist of the new RTL; four-state reset check (`make xcheck`,
@@ -169,29 +169,13 @@ Closed:
   comparison that a moved pin fails.
 
 Open (each sign-off item stands in `signoff/pending`):
-- Tile A0 run 14 misses setup on `noc_clk` by 32.2 ps at SS on
-  `edge_tvalid` into the edge buffer's ready register, eight gates deep
-  behind the SDC's 550 ps lane budget. The specification gives the lane
-  inputs 0.45 ns, and the engine's lane stage reaches the tile pin within
-  305 ps of its mean clock arrival (engine run 6), so the SDC's budget is
-  the next change; it needs both tiles laid out again.
-- Run 14 misses hold at FF by 18.5 ps on nine scan stitches. Its buffer
-  ECO (12 hold buffers) was stopped: its detailed route of the reloaded
-  tile left 991 markers after the first pass, as on earlier runs (954 and
-  951 on B0 run 6), and the router's cause is open.
-- Run 14 misses clock slew on 13 of the frontier's `queue_min`
-  registers (129.6 ps at TT, 60 allowed), the registers of run 10's miss;
-  the tree stage's sink moves did not keep their leaf branch short on
-  this placement.
-- The A0 outline is sized from the cell area, and with the delay-cone
-  netlist it came out one site wider (152.280 um): 12,910 um2 against the
-  locked 12,906 um2. B0, cut to 95% of that, is 95.03% of the
-  specification's 152.226 um. The tile's settings now fix the outline at
-  the specification's 152.226 x 84.780 um; judged at placement only (a
-  trial placement at 50.4%, -9.6 ps at SS on one endpoint, floorplan check
-  passing), and neither tile has been laid out again with it.
+- The tile's buffer ECO now routes every signal net again when it
+  changes anything, because its detailed route of the touched nets left
+  950 to 990 markers on every reloaded tile (runs 4, 5 and 14, B0 run 6);
+  runs 15 and B0 run 9 did not need it, and that mode has not yet been
+  seen to converge. The router's cause is not known.
 - The tile's global route may now leave 10 gcell edges over capacity
-  (run 14: 2), which detailed routing resolves; run 13 stopped at 12 with
+  (run 15: 0), which detailed routing resolves; run 13 stopped at 12 with
   a 3 um pin-face strip.
 - Engine run 6 (tree and routing on tile run 9's routed views, ECO on
   run 10's) routes to no router marker and meets setup after its flavor
@@ -207,8 +191,9 @@ Open (each sign-off item stands in `signoff/pending`):
   specification's old 350 ps budget, which the specification now derives
   from the trunk as 600 ps below the centre (design review D5); on run 6
   the own clock check now passes with 579.9 ps (`core_clk`) and 534.4 ps
-  (`noc_clk`) at SS. The engine has not been rebuilt on
-  tile run 14, so its levels check has no signed-off tile to stand on.
+  (`noc_clk`) at SS. Engine run 7, on tile run 15's routed views, was in its
+  tree stage at this commit, so the levels check still has no engine
+  built on the signed-off tile.
 - The tile views now give every data input the kit's 320 ps transition
   limit, so that the engine's repair and sign-off see slew at tile pins
   (57 pins over it at SS on engine run 2 in flat timing); no engine run
@@ -224,9 +209,9 @@ Open (each sign-off item stands in `signoff/pending`):
   relaxation per cycle.
 - The own clock check reads one cloned clock gate's nets without
   parasitics: its name holds a `/` that the SPEF gives unescaped.
-- B0: the engine is placed only. The B0 tile's north and west pins and
-  east pin order match A0's (the frozen check of B0 run 8's sign-off, and
-  `make compare-pins` on run 7). The specification's B0 outline (144.717
+- B0: the engine's tree stage was running at this commit. The B0 tile's
+  north and west pins and east pin order match A0's (the frozen check of
+  B0 run 9's sign-off). The specification's B0 outline (144.717
   um, near 54%) differs from A0 scaled by 0.95.
 - The top is 2.5 times its planned size (40,202 cells against 16,000),
   almost all in the crossbar.
