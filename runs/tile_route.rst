@@ -769,6 +769,17 @@ Setup +15.8 ps (A0) and +15.3 ps (B0), hold +8.6 and +8.5 ps at FF,
 clock slew at most 32.3 and 29.7 ps at TT, port skew at most 33.6 and
 43.1 ps at SS. The figures are in *Sign-off runs*.
 
+Pin record of B0 run 9 against A0 run 15 (``make compare-pins`` on both
+final DEFs, ``build/owncheck/rlx_tile_b0/pins.log``)::
+
+    die: A0 152.226 x 84.780 um, B0 144.612 x 84.780 um
+    PASS edges: 459 pins in A0, 459 in B0, 0 on another edge or missing
+    PASS north: 393 pins in A0, 0 with another layer or box in B0
+    PASS west: 33 pins in A0, 0 with another layer or box in B0
+    PASS east/order: 33 pins, south to north as in A0
+    PASS east/layers: 0 east pins on another layer
+    CHECK PASS
+
 The buffer ECO now routes every signal net of the tile again from its
 global routes when it changes anything, since its detailed route of the
 touched nets alone never converged on a reloaded tile. No run has needed
