@@ -14,9 +14,10 @@ Views
 the hand-off views of both levels under ``build/handoff/``: GDS, the LEF
 abstract, Liberty at SS, TT and FF, the final netlist, SPEF a corner and the
 SDC of each mode. Each corner's SPEF is the one extraction, because the kit
-has one set of extraction rules. The views have so far been written from
-copies of routed tile databases only; the engine's part has not run on a
-final engine database of the current tile.
+has one set of extraction rules. The tile's views of both revisions have been
+written by these rules from the signed-off final databases (tile run 15
+and B0 run 9); the engine's part has not run on a final engine database
+of the current tile.
 
 Clocks and reset
 ----------------

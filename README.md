@@ -161,8 +161,10 @@ Closed:
   the window and chain as the engine drives them) that holds one
   relaxation per cycle and gives the tile's power over its steady window.
   Coverage 100%, mutants 27 of 30 and 19 of 20 in control by that bench.
-- Hand-off views (`make views-a0`, `views-b0`, `views`), tried on copies
-  of the tile's routed files; the engine's part has run only on a trial
+- Hand-off views (`make views-a0`, `views-b0`, `views`). The tile's part
+  (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF a corner, SDC a mode)
+  was written by these rules for both revisions from the final databases
+  of A0 run 15 and B0 run 9; the engine's part has run only on a trial
   database.
 - B0: the tile's outline as a setting with A0's north and west pins, make
   targets and sign-off configurations for both levels, and a pin
