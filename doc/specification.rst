@@ -575,11 +575,11 @@ Floorplan
 
 The tile was planned at 23,000 cells, and the flow's synthesis of the tile
 at ``PENDING_DEPTH`` 8 gives 23,039 cells, of which 4,914 are flops and 153
-clock gates. The outline follows from each netlist. The flow takes the cell
-area of the scan netlist, adds 10% for repair and the clock tree and the
-2,606 um2 of macros, and sizes the core for 51% utilization at 1.8:1. In the
-placement run recorded in *Floorplan and placement runs*, section "Tile",
-3,606 um2 of cells gave a core of 152.334 x 84.780 um. The four banks
+clock gates. The outline was sized from the netlist: the
+cell area of the scan netlist, 10% more for repair and the clock tree and
+the 2,606 um2 of macros, at 51% utilization and 1.8:1. That gave 152.226 x
+84.780 um (12,906 um2), which the tile's settings now fix, since a netlist
+a few cells larger grew the sized core by a site column. The four banks
 (8.93 x 42 um, pins on one long side on M4) stand along the south edge in
 two facing pairs, with each pair's bank logic in the channel between them.
 The queues lie at the south-west and south-east corners, and the fetch list
@@ -589,9 +589,10 @@ with supply straps on M5 and M6 and its supply pins on M6. One third of its
 M6 tracks are kept free in bands, and its abstract shows them open to the
 top.
 
-For B0 the east 5% of the width, 7.62 um, holds no macro, no halo and no
-north pin from the start. The B0 tile is 144.717 x 84.780 um and runs near
-54% utilization with the same cells. Every macro and every north and west pin
+For B0 the east 5% of the width, 7.61 um, holds no macro, no halo and no
+north pin from the start. The B0 tile is 144.612 x 84.780 um, a whole site
+below 95% of A0's width, and runs near 53% utilization with the same
+cells. Every macro and every north and west pin
 keeps its A0 position, and the east pins keep their order.
 
 The engine places the lower row R0 and the upper row MX, so both rows face the
@@ -615,7 +616,7 @@ that pattern alone would put it, so that its mirrored west and east pins lie
 on the M4 tracks. The lanes enter on the south edge below
 their tiles and rise on M7 over the lower row, about 95 um, to the lane
 stages. Each lane needs 67 wires, 4.3 um of M7 at full pitch. In B0 the engine
-loses four strips of 7.62 um, about 30.5 um on its east side, under the same
+loses four strips of 7.61 um, about 30.5 um on its east side, under the same
 channel limit.
 
 Signals use M1 to M7, and the engine grid is on M8 and M9, with M8 straps

@@ -213,8 +213,7 @@ Open (each sign-off item stands in `signoff/pending`):
   parasitics: its name holds a `/` that the SPEF gives unescaped.
 - B0: the engine's tree stage was running at this commit. The B0 tile's
   north and west pins and east pin order match A0's (the frozen check of
-  B0 run 9's sign-off). The specification's B0 outline (144.717
-  um, near 54%) differs from A0 scaled by 0.95.
+  B0 run 9's sign-off).
 - The top is 2.5 times its planned size (40,202 cells against 16,000),
   almost all in the crossbar.
 - The engine bench takes 30 s on RTL but about 43 to 47 s on the
