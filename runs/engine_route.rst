@@ -548,3 +548,27 @@ was not counted in this run; the cause was not looked into. Its goals
 check stopped for want of the bench's rate figure, since the bench was
 left out. DRC, gatesim, flat
 timing and scan shift were not run on run 6 by this commit.
+
+Run 7: on the signed-off tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 7 (``make final-engine``, flow of commit ``5dfec7a``) is placed on
+tile run 15's abstract (the specification's outline) and builds its tree
+and routes on tile run 15's routed views; it is the first engine run with
+the 40% slew and load margin of the global-route repair and the 5 ps hold
+margin of the buffer ECO. Placement: 655.4 x 273.2 um core, 61.5%, setup
++9.5 / +90.1 ps on placement parasitics. The trunk took 4 rounds of pads
+(``core_clk`` target 647.0 ps at SS, ``noc_clk`` 690.3 ps), and the tree
+stage ended at +12.7 / +6.6 ps, hold +6.6 ps at FF, spread 39.7 / 47.6 ps
+at SS and clock slew at most 26.6 ps, with 6,598 hold buffers. The global
+routes had no gcell edge over capacity in any round; setup stood at -4.4 /
+-31.4 ps after the first repair round, -30.6 / +4.9 ps after the second,
+and the final global route at -38.4 / +0.8 ps (209 endpoints, mostly
+clock-gate enables in the crossbar) with hold -2.0 ps at FF on one
+endpoint and clock slew at most 31.7 ps.
+
+The B0 engine (``make place-engine-b0 cts-engine-b0``, same commit) is
+placed on B0 tile run 9's abstract, 624.9 x 273.2 um core at 61.4%,
++6.8 / +104.2 ps, and its tree stage ended at +12.0 / +5.3 ps, hold
++7.1 ps at FF, spread 39.5 / 41.1 ps at SS and clock slew at most
+26.2 ps, with 5,875 hold buffers.
