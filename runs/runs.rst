@@ -80,6 +80,9 @@ tile run 15, final GRT  GRT        -21.0 / +25.4 -135.2        +9.3      0      
 tile run 15, ECO        sign-off   +15.8 / +30.3 0             +8.6      0          0     SIGNOFF PASS, whole run
 tile B0 run 9, GRT      GRT        -25.2 / +15.9 -27.8         +10.3     0          --    clock slew 41.1 ps SS
 tile B0 run 9, ECO      sign-off   +15.3 / +29.8 0             +8.5      0          0     SIGNOFF PASS, whole run
+engine run 7, tree      CTS        +12.7 / +6.6  0             +6.6      --         --    spread 39.7 / 47.6 ps
+engine run 7, final GRT GRT        -38.4 / +0.8  -3,509.5      -2.0      0          --    clock slew 31.7 ps SS
+engine B0, tree         CTS        +12.0 / +5.3  0             +7.1      --         --    spread 39.5 / 41.1 ps
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits
@@ -105,7 +108,9 @@ of commits ``4fc367e`` to ``a82d822``; tile run 14's ECO row is sign-off's
 buffer ECO was stopped, and B0 run 8's is its whole sign-off run. Tile
 run 15 and B0 run 9 come from the flow of commit ``5dfec7a`` (tree and
 routing from commit ``df568e4``); their ECO rows give sign-off's setup and
-hold (``core_clk``) from the whole run and the flow's ``noc_clk`` setup. §
+hold (``core_clk``) from the whole run and the flow's ``noc_clk`` setup. Engine run 7
+and the B0 engine's tree come from the flow of commit ``5dfec7a`` on tile
+run 15's and B0 run 9's routed views. §
 Router markers when the run was stopped
 or recorded, all at the edge buffer's pin face.
 
