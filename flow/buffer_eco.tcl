@@ -90,15 +90,17 @@ foreach inst [concat $added $resized] {
     }
   }
 }
-# The tile routes every signal net again from the new global routes, the
-# engine only the touched nets. On the tile the router's first pass over
-# the touched nets left 954 to 991 markers on M1 and M2 that later passes
-# did not clear (runs 4, 5 and 14, B0 run 6), while every routing of the
-# whole tile from its guides converged; the engine's touched nets converged
-# (run 6: 224 markers after the first pass). A level's settings may choose
-# (buffer_eco_reroute: all or touched).
+# Every signal net is routed again from the new global routes, not only
+# the touched ones. On the tile the router's first pass over the touched
+# nets left 954 to 991 markers on M1 and M2 that later passes did not clear
+# (runs 4, 5 and 14, B0 run 6); on engine run 7 it stopped in its second
+# pass with DRT-1231 (a scan flop's SE pin without an access point, on a
+# net the ECO had not touched), where engine run 6's touched nets had
+# converged. Every routing of either level from its guides converged. A
+# level's settings may still choose the touched nets (buffer_eco_reroute:
+# all or touched).
 if {![info exists buffer_eco_reroute]} {
-  set buffer_eco_reroute [dict get {rlx_tile all rlx_engine touched} $level]
+  set buffer_eco_reroute all
 }
 if {$buffer_eco_reroute ni {all touched}} {
   error "buffer_eco: buffer_eco_reroute is $buffer_eco_reroute, not all or touched"
