@@ -572,3 +572,43 @@ placed on B0 tile run 9's abstract, 624.9 x 273.2 um core at 61.4%,
 +6.8 / +104.2 ps, and its tree stage ended at +12.0 / +5.3 ps, hold
 +7.1 ps at FF, spread 39.5 / 41.1 ps at SS and clock slew at most
 26.2 ps, with 5,875 hold buffers.
+
+Run 7's detailed route converged to no marker in six passes (25,788,
+6,216, 4,811, 169, 1, 0) at twelve threads. On the extracted parasitics,
+with the SDC read again after them, the flavor ECO swapped 2,043 cells
+and took the figures from::
+
+    setup  core_clk SS  wns   -37.8 ps  tns   -1952.2 ps  failing 150
+    hold   core_clk FF  wns   -15.7 ps  tns   -1224.9 ps  failing 198
+    setup  noc_clk  SS  wns    -8.5 ps  tns     -19.2 ps  failing 3
+    hold   noc_clk  FF  wns    -4.6 ps  tns      -8.5 ps  failing 5
+
+to::
+
+    setup  core_clk SS  wns    12.4 ps  tns       0.0 ps  failing 0
+    hold   core_clk FF  wns    -9.1 ps  tns    -248.5 ps  failing 76
+    setup  noc_clk  SS  wns    20.1 ps  tns       0.0 ps  failing 0
+    hold   noc_clk  FF  wns     3.0 ps  tns       0.0 ps  failing 0
+
+The buffer ECO then put in 188 hold buffers (5 ps margin). Its detailed
+route of the 375 touched nets stopped in its second pass with::
+
+    [ERROR DRT-1231] Pin tile\[2\].u_lane_stage/main_word\[45\]$_DFF_P_/SE does not have access point
+
+on a net that the ECO had not touched. The buffer ECO now routes every
+signal net again from the global routes on both levels, as the tile's
+did since run 15. Changing ``flow/buffer_eco.tcl`` made the tiles' ECO
+stages stale; ``make final-tile final-tile-b0`` ran them again and gave
+final DEFs, netlists and ECO databases byte for byte equal to those of
+tile run 15 and B0 run 9 (their buffer ECOs add nothing), and the tile
+views came out equal too, so the engine's tree and routes stood. The
+engine's buffer ECO with all 60,791 signal nets routed again was in its
+first detailed-route pass at this commit; its final stage, sign-off,
+own checks, flat timing and scan shift have not run.
+
+The B0 engine's global routes (``make route-engine-b0``) had no edge over
+capacity; its final global route read -19.7 / -28.5 ps with hold +9.0 ps
+at FF, and detailed routing converged to no marker in six passes. Its
+flavor ECO swapped 2,350 cells (-70.5 / -44.6 -> +8.5 / +7.3 ps, hold at
+FF -23.8 / -14.0 -> -16.6 / -10.8 ps), and its buffer ECO (304 hold
+buffers, all 59,751 signal nets routed again) was running at this commit.

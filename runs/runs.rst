@@ -83,6 +83,9 @@ tile B0 run 9, ECO      sign-off   +15.3 / +29.8 0             +8.5      0      
 engine run 7, tree      CTS        +12.7 / +6.6  0             +6.6      --         --    spread 39.7 / 47.6 ps
 engine run 7, final GRT GRT        -38.4 / +0.8  -3,509.5      -2.0      0          --    clock slew 31.7 ps SS
 engine B0, tree         CTS        +12.0 / +5.3  0             +7.1      --         --    spread 39.5 / 41.1 ps
+engine run 7, flavor    route      +12.4 / +20.1 0             -9.1      0          0     2,043 swaps, extracted
+engine B0, final GRT    GRT        -19.7 / -28.5 -112.4        +9.0      0          --    clock slew 37.4 ps SS
+engine B0, flavor       route      +8.5 / +7.3   0             -16.6     0          0     2,350 swaps, extracted
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits

@@ -16,9 +16,11 @@ and the engine relaxes one edge per tile per cycle.
 (run 9), each on its whole configuration with nothing pending, and every
 own check of the tile passes on run 15's final database. The engine is
 not signed off: its sixth run, on earlier tiles, misses hold by 0.2 ps,
-`noc_clk` port skew by 0.9 ps and slew on 23 pins, and its seventh run,
-on tile run 15, was in its clock-tree stage at this commit. The B0
-engine has reached its tree stage only.
+`noc_clk` port skew by 0.9 ps and slew on 23 pins. Its seventh run, on
+tile run 15, is routed to no router marker and meets setup after its
+flavor ECO (+12.4 / +20.1 ps in the flow, hold -9.1 ps at FF); its
+buffer ECO was routing at this commit. The B0 engine is at the same
+stage.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
@@ -171,11 +173,12 @@ Closed:
   comparison that a moved pin fails.
 
 Open (each sign-off item stands in `signoff/pending`):
-- The tile's buffer ECO now routes every signal net again when it
-  changes anything, because its detailed route of the touched nets left
-  950 to 990 markers on every reloaded tile (runs 4, 5 and 14, B0 run 6);
-  runs 15 and B0 run 9 did not need it, and that mode has not yet been
-  seen to converge. The router's cause is not known.
+- The buffer ECO now routes every signal net again when it changes
+  anything, because its detailed route of the touched nets left 950 to
+  990 markers on every reloaded tile (runs 4, 5 and 14, B0 run 6) and
+  stopped on DRT-1231 on engine run 7; tile runs 15 and B0 run 9 did not
+  need it, and that mode had not yet been seen to converge at this
+  commit. The router's cause is not known.
 - The tile's global route may now leave 10 gcell edges over capacity
   (run 15: 0), which detailed routing resolves; run 13 stopped at 12 with
   a 3 um pin-face strip.
@@ -193,9 +196,10 @@ Open (each sign-off item stands in `signoff/pending`):
   specification's old 350 ps budget, which the specification now derives
   from the trunk as 600 ps below the centre (design review D5); on run 6
   the own clock check now passes with 579.9 ps (`core_clk`) and 534.4 ps
-  (`noc_clk`) at SS. Engine run 7, on tile run 15's routed views, was in its
-  tree stage at this commit, so the levels check still has no engine
-  built on the signed-off tile.
+  (`noc_clk`) at SS. Engine run 7, on tile run 15's routed views, reached its
+  buffer ECO at this commit (the first try stopped on DRT-1231, and the
+  ECO now routes every net again), so the levels check still has no
+  engine finished on the signed-off tile.
 - The tile views now give every data input the kit's 320 ps transition
   limit, so that the engine's repair and sign-off see slew at tile pins
   (57 pins over it at SS on engine run 2 in flat timing); no engine run
@@ -211,7 +215,8 @@ Open (each sign-off item stands in `signoff/pending`):
   relaxation per cycle.
 - The own clock check reads one cloned clock gate's nets without
   parasitics: its name holds a `/` that the SPEF gives unescaped.
-- B0: the engine's tree stage was running at this commit. The B0 tile's
+- B0: the engine is routed to no marker and was in its buffer ECO at
+  this commit. The B0 tile's
   north and west pins and east pin order match A0's (the frozen check of
   B0 run 9's sign-off).
 - The top is 2.5 times its planned size (40,202 cells against 16,000),
