@@ -179,7 +179,7 @@ placed 2,202,885 fill cells and wrote the GDS with the tile's GDS merged
 (321 MB) and the final parasitics; its report gives the same slack as the
 ECO's. The 25 router markers, the hold misses and the whole sign-off run
 are open. The routed picture ``runs/images/rlx_engine_routed.png`` now
-shows run 6.
+shows run 7 (its route stage, before the ECOs).
 
 Grid ECO
 --------
@@ -602,9 +602,21 @@ stages stale; ``make final-tile final-tile-b0`` ran them again and gave
 final DEFs, netlists and ECO databases byte for byte equal to those of
 tile run 15 and B0 run 9 (their buffer ECOs add nothing), and the tile
 views came out equal too, so the engine's tree and routes stood. The
-engine's buffer ECO with all 60,791 signal nets routed again was in its
-first detailed-route pass at this commit; its final stage, sign-off,
-own checks, flat timing and scan shift have not run.
+engine's buffer ECO then routed all 60,791 signal nets again from the
+global routes: the detailed route converged to no marker in six passes
+(26,085, 5,957, 4,674, 117, 3, 0) in about 45 minutes at six threads,
+beside the B0 engine's. The grid ECO found no supply marker, and the
+final stage reads::
+
+    setup  core_clk SS  wns    -6.3 ps  tns      -7.1 ps  failing 3
+    hold   core_clk FF  wns     1.4 ps  tns       0.0 ps  failing 0
+    setup  noc_clk  SS  wns    11.1 ps  tns       0.0 ps  failing 0
+    hold   noc_clk  FF  wns     4.1 ps  tns       0.0 ps  failing 0
+
+with register arrivals spread 45.8 ps (``core_clk``) and 85.2 ps
+(``noc_clk``) at SS. The new routes cost setup 18.7 ps against the flavor
+ECO's estimate, and the ECO does not run again after them. Sign-off, own
+checks, flat timing and scan shift have not run on run 7.
 
 The B0 engine's global routes (``make route-engine-b0``) had no edge over
 capacity; its final global route read -19.7 / -28.5 ps with hold +9.0 ps

@@ -84,6 +84,7 @@ engine run 7, tree      CTS        +12.7 / +6.6  0             +6.6      --     
 engine run 7, final GRT GRT        -38.4 / +0.8  -3,509.5      -2.0      0          --    clock slew 31.7 ps SS
 engine B0, tree         CTS        +12.0 / +5.3  0             +7.1      --         --    spread 39.5 / 41.1 ps
 engine run 7, flavor    route      +12.4 / +20.1 0             -9.1      0          0     2,043 swaps, extracted
+engine run 7, final     route      -6.3 / +11.1  -7.1          +1.4      0          0     188 hold buffers, rerouted
 engine B0, final GRT    GRT        -19.7 / -28.5 -112.4        +9.0      0          --    clock slew 37.4 ps SS
 engine B0, flavor       route      +8.5 / +7.3   0             -16.6     0          0     2,350 swaps, extracted
 ======================= ========== ============= ============= ========= ========== ===== ============================

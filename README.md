@@ -17,10 +17,10 @@ and the engine relaxes one edge per tile per cycle.
 own check of the tile passes on run 15's final database. The engine is
 not signed off: its sixth run, on earlier tiles, misses hold by 0.2 ps,
 `noc_clk` port skew by 0.9 ps and slew on 23 pins. Its seventh run, on
-tile run 15, is routed to no router marker and meets setup after its
-flavor ECO (+12.4 / +20.1 ps in the flow, hold -9.1 ps at FF); its
-buffer ECO was routing at this commit. The B0 engine is at the same
-stage.
+tile run 15, is finished (buffer ECO with every net routed again, to no
+router marker) at -6.3 / +11.1 ps setup and +1.4 ps hold at FF in the
+flow, and has not been through sign-off. The B0 engine was in its
+buffer ECO at this commit.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
@@ -177,8 +177,8 @@ Open (each sign-off item stands in `signoff/pending`):
   anything, because its detailed route of the touched nets left 950 to
   990 markers on every reloaded tile (runs 4, 5 and 14, B0 run 6) and
   stopped on DRT-1231 on engine run 7; tile runs 15 and B0 run 9 did not
-  need it, and that mode had not yet been seen to converge at this
-  commit. The router's cause is not known.
+  need it; on engine run 7 it converged in six passes. The router's
+  cause is not known.
 - The tile's global route may now leave 10 gcell edges over capacity
   (run 15: 0), which detailed routing resolves; run 13 stopped at 12 with
   a 3 um pin-face strip.
@@ -196,10 +196,12 @@ Open (each sign-off item stands in `signoff/pending`):
   specification's old 350 ps budget, which the specification now derives
   from the trunk as 600 ps below the centre (design review D5); on run 6
   the own clock check now passes with 579.9 ps (`core_clk`) and 534.4 ps
-  (`noc_clk`) at SS. Engine run 7, on tile run 15's routed views, reached its
-  buffer ECO at this commit (the first try stopped on DRT-1231, and the
-  ECO now routes every net again), so the levels check still has no
-  engine finished on the signed-off tile.
+  (`noc_clk`) at SS. Engine run 7, on tile run 15's routed views, is finished
+  at -6.3 ps setup on three `core_clk` endpoints in the flow (its buffer
+  ECO's first try stopped on DRT-1231; the ECO now routes every net
+  again, and the new routes cost 18.7 ps against the flavor ECO's
+  estimate); it has not been through sign-off, so the levels check
+  still stands on no signed-off engine.
 - The tile views now give every data input the kit's 320 ps transition
   limit, so that the engine's repair and sign-off see slew at tile pins
   (57 pins over it at SS on engine run 2 in flat timing); no engine run
