@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/slew_split.tcl
 read_db $build/6_eco.odb
 set block [ord::get_db_block]
 read_corner_libraries {SS FF}
@@ -40,10 +41,15 @@ foreach inst [$block getInsts] {
 # first pass reroutes every net and leaves about 950 markers that later
 # passes do not clear (B0 tile, run 6: 954, then 951), so it acts on true
 # misses only.
+# scan_en is free for slew too: held at 0, its nets carry no slew in the
+# flow's timer, and engine run 7's reroute left the cloned clock gates' SE
+# pins at up to 465 ps at SS (run 6: 368 ps in sign-off).
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
 unset_case_analysis $scan_enable
+repair_design -slew_margin 0 -cap_margin 0
+# Nets over the slew limit as extracted, less 5% for the new routes
+set split_buffers [split_slow_nets 304 BUFx6f_ASAP7_75t_L slew_split]
 set hold_margin [expr {[info exists buffer_eco_hold_margin] ? $buffer_eco_hold_margin : 0}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_case_analysis 0 $scan_enable
@@ -118,7 +124,7 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "buffer_eco: [llength $added] buffers, [llength $resized] cells resized, [dict size $nets] nets routed again"
+puts "buffer_eco: [llength $added] buffers ($split_buffers on slow nets), [llength $resized] cells resized, [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/6_buffer_congestion.rpt
 if {$reroute_all} {
   set route_limit {}

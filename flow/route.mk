@@ -23,6 +23,12 @@ EARLY_ENV_rlx_engine := RLX_TILE_TIMING=$(TILE_VIEWS)
 # Rail stacks under the router's supply markers are removed after the
 # engine's timing ECO; the tile has no such step
 GRID_ECO_rlx_engine := flow/rlx_engine/grid_eco.tcl
+# A flavor ECO on the buffer ECO's new routes: engine run 7's reroute cost
+# 18.7 ps of setup against the first flavor ECO's estimate. The signed-off
+# tile runs were finished without it, and stay so until their ECO stage is
+# run again.
+REROUTE_ECO_rlx_engine := flow/reroute_eco.tcl
+REROUTE_ECO_INPUTS_rlx_engine := flow/reroute_eco.tcl flow/flavor.tcl
 LATE_ENV_rlx_engine := RLX_TILE_TIMING=$(TILE_VIEWS)
 
 # Stages after placement for one level: $(1) is the level, $(2) its short name
@@ -52,13 +58,15 @@ route-$(2): build/$(1)/5_route.odb
 
 # Timing and buffer ECOs on the routed database
 build/$(1)/eco.sha: $$(LATE_INPUTS_$(1)) FORCE
-	$$(call stamp,$$($(1)_ROUTE_COMMON) $$(LATE_INPUTS_$(1)) flow/eco.tcl flow/buffer_eco.tcl $$(GRID_ECO_$(1)))
+	$$(call stamp,$$($(1)_ROUTE_COMMON) $$(LATE_INPUTS_$(1)) flow/eco.tcl flow/buffer_eco.tcl flow/slew_split.tcl $$(REROUTE_ECO_INPUTS_$(1)) $$(GRID_ECO_$(1)))
 
 build/$(1)/6_eco.odb: build/$(1)/5_route.odb build/$(1)/eco.sha
 	$$($(1)_ROUTE_ENV) $$(LATE_ENV_$(1)) RLX_ECO_STEP=extract $$(OPENROAD_RUN) flow/eco.tcl > build/$(1)/logs/pnr_6_eco_extract.log 2>&1 || { tail -20 build/$(1)/logs/pnr_6_eco_extract.log; exit 1; }
 	$$($(1)_ROUTE_ENV) $$(LATE_ENV_$(1)) $$(OPENROAD_RUN) flow/eco.tcl > build/$(1)/logs/pnr_6_eco.log 2>&1 || { tail -20 build/$(1)/logs/pnr_6_eco.log; exit 1; }
 	$$($(1)_ROUTE_ENV) $$(LATE_ENV_$(1)) $$(OPENROAD_RUN) flow/buffer_eco.tcl > build/$(1)/logs/pnr_6_eco_buffer.log 2>&1 || { tail -20 build/$(1)/logs/pnr_6_eco_buffer.log; exit 1; }
 	grep '^buffer_eco' build/$(1)/logs/pnr_6_eco_buffer.log
+	$$(if $$(REROUTE_ECO_$(1)),$$($(1)_ROUTE_ENV) $$(LATE_ENV_$(1)) $$(OPENROAD_RUN) $$(REROUTE_ECO_$(1)) > build/$(1)/logs/pnr_6_eco_reroute.log 2>&1 || { tail -20 build/$(1)/logs/pnr_6_eco_reroute.log; exit 1; })
+	$$(if $$(REROUTE_ECO_$(1)),grep '^reroute_eco' build/$(1)/logs/pnr_6_eco_reroute.log)
 	$$(if $$(GRID_ECO_$(1)),$$($(1)_ROUTE_ENV) $$(OPENROAD_RUN) $$(GRID_ECO_$(1)) > build/$(1)/logs/pnr_6_eco_grid.log 2>&1 || { tail -20 build/$(1)/logs/pnr_6_eco_grid.log; exit 1; })
 	$$(if $$(GRID_ECO_$(1)),grep '^grid_eco' build/$(1)/logs/pnr_6_eco_grid.log)
 

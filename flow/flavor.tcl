@@ -1,0 +1,216 @@
+# Threshold-voltage swaps on a routed database. A swap keeps the cell's
+# outline and pin shapes, so no wire moves and the extracted parasitics
+# still hold. The caller has read the database, both corners' Liberty and
+# parasitics, and the SDC with scan_en held at 0.
+
+# The flavor one step faster or slower than a master's, or ""
+proc flavor_next {name direction} {
+  set order {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavor]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $order $flavor] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+
+# Setup: every LVT or RVT cell on a path within margin of failing at SS
+# takes its SLVT twin, unless one of its pins is within hold_guard of a
+# hold miss with scan_en free, since a faster cell there would break hold
+# and the hold pass cannot slow a cell with little setup slack.
+proc flavor_setup_swaps {margin hold_guard scan_enable {rounds 4}} {
+  set db [ord::get_db]
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set name [[$inst getMaster] getName]
+        if {[regexp {_ASAP7_75t_SL$} $name]} {
+          continue
+        }
+        set faster [regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL}]
+        if {$faster ne $name && [$db findMaster $faster] ne "NULL"} {
+          dict set candidates [get_full_name $cell] [list $inst $faster]
+        }
+      }
+    }
+    # Hold on the candidates' pins, shift paths included
+    unset_case_analysis $scan_enable
+    set swaps 0
+    set guarded 0
+    dict for {cell_name candidate} $candidates {
+      lassign $candidate inst faster
+      set close 0
+      foreach pin [get_pins -of_objects [get_cells $cell_name]] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF" && $slack < $hold_guard} {
+          set close 1
+          break
+        }
+      }
+      if {$close} {
+        incr guarded
+        continue
+      }
+      $inst swapMaster [$db findMaster $faster]
+      incr swaps
+    }
+    set_case_analysis 0 $scan_enable
+    puts "flavor: setup round $round, $swaps cells swapped, $guarded kept for hold"
+    incr total $swaps
+    if {!$swaps} {
+      break
+    }
+  }
+  return $total
+}
+
+# Slew and load: the driver of each pin over limit (ps) or over its load
+# limit at SS takes its next faster flavor. scan_en is free here, since a
+# net held constant by case analysis carries no slew in the flow's timer.
+proc flavor_slew_swaps {limit scan_enable {rounds 3}} {
+  set db [ord::get_db]
+  set total 0
+  unset_case_analysis $scan_enable
+  set_max_transition $limit [current_design]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -scenes SS
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      if {![$iterm isOutputSignal]} {
+        set iterm [[$iterm getNet] getFirstOutput]
+      }
+      if {$iterm ne "NULL" && $iterm ne "" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+    set swaps 0
+    foreach inst [dict values $drivers] {
+      set faster [flavor_next [[$inst getMaster] getName] faster]
+      if {$faster ne "" && [$db findMaster $faster] ne "NULL"} {
+        $inst swapMaster [$db findMaster $faster]
+        incr swaps
+      }
+    }
+    puts "flavor: slew round $round, [dict size $drivers] drivers over, $swaps swapped"
+    incr total $swaps
+    if {!$swaps} {
+      break
+    }
+  }
+  set_case_analysis 0 $scan_enable
+  return $total
+}
+
+# Hold: on each path under margin at FF or SS, with scan_en free, one cell
+# with setup_reserve of setup slack takes its next slower flavor, from the
+# endpoint back. The capture register keeps its flavor, since its own hold
+# time would move.
+proc flavor_hold_swaps {margin setup_reserve scan_enable {rounds 6}} {
+  set db [ord::get_db]
+  set total 0
+  unset_case_analysis $scan_enable
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Output pins of each path by name first, since a slack query below
+    # frees the paths
+    set failing {}
+    foreach corner {FF SS} {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        set capture [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+        set outputs {}
+        foreach point [lreverse [get_property $path points]] {
+          set pin [get_property $point pin]
+          if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            lappend outputs [get_full_name $pin]
+          }
+        }
+        lappend failing $capture $outputs
+      }
+    }
+    set candidates {}
+    foreach {capture outputs} $failing {
+      foreach pin_name $outputs {
+        set pin [get_pins $pin_name]
+        set cell [get_cells -of_objects $pin]
+        if {[get_full_name $cell] eq $capture || [dict exists $candidates [get_full_name $cell]]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set slower [flavor_next [[$inst getMaster] getName] slower]
+        if {$slower eq "" || [get_property $pin slack_max] < $setup_reserve || [$db findMaster $slower] eq "NULL"} {
+          continue
+        }
+        dict set candidates [get_full_name $cell] [list $inst $slower]
+        break
+      }
+    }
+    foreach {inst slower} [concat {*}[dict values $candidates]] {
+      $inst swapMaster [$db findMaster $slower]
+    }
+    puts "flavor: hold round $round, [dict size $candidates] cells swapped to a slower flavor"
+    incr total [dict size $candidates]
+    if {![dict size $candidates]} {
+      break
+    }
+  }
+  set_case_analysis 0 $scan_enable
+  return $total
+}
+
+# Every instance's master by name, to compare after the swaps
+proc flavor_masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Only flavor swaps since before: an error on a new, removed or resized
+# cell. Returns the number of swapped cells.
+proc flavor_check {block before} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "flavor: new instance $name"
+    }
+    set old [dict get $before $name]
+    set new [[$inst getMaster] getName]
+    if {$old eq $new} {
+      continue
+    }
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new {}]} {
+      error "flavor: $name changed from $old to $new"
+    }
+    incr swapped
+  }
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    error "flavor: instances were removed"
+  }
+  return $swapped
+}
