@@ -139,15 +139,22 @@ include mk/own_checks.mk
 include mk/b0.mk
 include mk/handoff.mk
 
-# Whole sign-off: both levels built to GDS, the command on each level, then
-# the own checks. Every step runs; the target fails if any of them failed.
+# Whole sign-off: both levels of both revisions built to GDS, the command
+# on each configuration (a tile before its engine, whose levels check reads
+# the tile's run), then the own checks of each revision. Every step runs;
+# the target fails if any of them failed.
 .PHONY: signoff power-sources
-signoff: final-tile views-tile final-engine power-sources
+SIGNOFF_CONFIGS := rlx_tile rlx_engine rlx_tile_b0 rlx_engine_b0
+signoff: final-tile views-tile final-engine power-sources final-tile-b0 views-tile-b0 final-engine-b0 power-sources-b0
 	status=0; \
-	signoff run signoff/rlx_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/rlx_tile || status=1; \
-	signoff run signoff/rlx_engine.toml -j $(SIGNOFF_CORES) --out build/signoff/rlx_engine || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --out build/signoff/$$config || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks flat-timing xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim scan-sim-engine $(FINAL_SCANSIM) || status=1; \
+	$(B0_MAKE) own-checks flat-timing $(B0_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim scan-sim-engine $(FINAL_SCANSIM_B0) || status=1; \
+	$(MAKE) --no-print-directory compare-pins || status=1; \
 	exit $$status
 
 # Scan shift on the final databases. The engine's run is cut to the longest
@@ -155,6 +162,20 @@ signoff: final-tile views-tile final-engine power-sources
 # unload takes 40 minutes.
 FINAL_SCANSIM = SCANSIM_DATABASE=build/rlx_tile/final.odb SCANSIM_ENGINE_DATABASE=build/rlx_engine/final.odb \
 	SCANSIM_ENGINE_CYCLES=short
+FINAL_SCANSIM_B0 = SCANSIM_DATABASE=build/rlx_tile_b0/final.odb SCANSIM_ENGINE_DATABASE=build/rlx_engine_b0/final.odb \
+	SCANSIM_ENGINE_CYCLES=short SCANSIM_DIR=build/scansim_b0 SCANSIM_ENGINE_DIR=build/scansim_engine_b0
+
+# The own checks and flat timing on B0's databases and sign-off runs, each
+# in folders of their own, in the B0 make (mk/b0.mk), whose flow settings
+# are B0's
+B0_CHECKS = OWN_DIR=build/owncheck_b0 \
+	OWN_TILE_DB=build/rlx_tile_b0/final.odb OWN_TILE_SPEF=build/rlx_tile_b0/final.spef \
+	OWN_TILE_LEF=build/rlx_tile_b0/abstract/rlx_tile.lef \
+	OWN_ENGINE_DB=build/rlx_engine_b0/final.odb OWN_ENGINE_SPEF=build/rlx_engine_b0/final.spef \
+	OWN_TILE_REPORT=build/signoff/rlx_tile_b0/report.json OWN_ENGINE_REPORT=build/signoff/rlx_engine_b0/report.json \
+	OWN_TILE_POWER=build/signoff/rlx_tile_b0/power/instances.tsv \
+	FLAT_ENGINE_SIGNOFF=build/signoff/rlx_engine_b0 FLAT_TILE_SIGNOFF=build/signoff/rlx_tile_b0 \
+	FLAT_TIMING_DIR=build/flat_timing_b0
 
 # The engine's IR feed areas, committed as a sign-off include: the
 # generated copy must equal the committed one

@@ -591,8 +591,10 @@ top.
 
 For B0 the east 5% of the width, 7.61 um, holds no macro, no halo and no
 north pin from the start. The B0 tile is 144.612 x 84.780 um, a whole site
-below 95% of A0's width, and runs near 53% utilization with the same
-cells. Every macro and every north and west pin
+below 95% of A0's width, and holds the same cells at A0's utilization
+over 0.95 (52.9% at placement and 57.4% routed, against A0's 50.3% and
+55.0%); the floorplan check's utilization limits for B0 are A0's over the
+same fraction. Every macro and every north and west pin
 keeps its A0 position, and the east pins keep their order.
 
 The engine places the lower row R0 and the upper row MX, so both rows face the

@@ -624,3 +624,94 @@ at FF, and detailed routing converged to no marker in six passes. Its
 flavor ECO swapped 2,350 cells (-70.5 / -44.6 -> +8.5 / +7.3 ps, hold at
 FF -23.8 / -14.0 -> -16.6 / -10.8 ps), and its buffer ECO (304 hold
 buffers, all 59,751 signal nets routed again) was running at this commit.
+
+Run 7's sign-off, and run 8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rlx_engine.toml --only timing,layout,lvs -j 6`` on
+run 7's final database (flow of commit ``c0fba8f``) passed placement,
+LVS, power, grid, parasitics and corners, met hold in every mode and
+corner, and found::
+
+    fail setup/func/SS: -0.00635 ns (at least 0), tile[7].u_tile/upd_out_valid to u_crossbar/grant_entry[64]$_DFF_P_/D; 3 of 14289 endpoints miss
+    fail slew/func/SS: 3 pins over; worst clkgate_clone_278/SE 0.4646 ns (at most 0.32), clkgate_clone_280/SE 0.4556 ns (at most 0.32)
+
+The run was stopped before its clocks, sdc, constrained, exceptions,
+macros, routing and IR checks had reported, when memory ran short beside
+the two engines' buffer ECOs (the kernel had ended the B0 engine's; it
+was started again). Its DRC run beside it was stopped too.
+
+The setup miss is the reroute's cost, which no stage repaired. The slew
+misses are the SE pins of three copies of tile[0]'s lane-stage clock gate
+that the tree stage placed north and west of the tile: a BUFx12f in the
+south margin drives nine SE pins on both sides of the tile. Held at 0 by
+case analysis, scan_en's nets carry no slew in the flow's timer after the
+tree stage, and ``repair_design`` judges a net by its placement estimate
+(with a SPEF read it falls back to wire-load models, EST-0027): on a copy
+of run 7's flavor-ECO database, with scan_en free and the engine's
+``max_wire_length`` of 150 um, it found three other long wires and not
+this one.
+
+Two ECO steps were added (commit ``c131c22``):
+
+- The buffer ECO frees scan_en for design repair and gives the far loads
+  of each net over 304 ps as extracted (5% under the limit) a buffer of
+  their own, placed at the far load nearest their centre
+  (``flow/slew_split.tcl``). On the copy of run 7's database it found
+  this one net; on tile run 15's ECO database, none. The tiles' ECO
+  stages, run again for the changed script, gave byte-equal final
+  databases, DEFs, netlists and views; their GDS files differ in their
+  time stamps only, so both tiles' sign-off runs were repeated (A0:
+  SIGNOFF PASS, 28 checks, the same figures).
+- A flavor ECO on the buffer ECO's extracted routes
+  (``flow/reroute_eco.tcl`` with ``flow/flavor.tcl``, engine only):
+  setup swaps within 15 ps (a cell is kept where a pin of it lies within
+  the hold margin), slew swaps with scan_en free, and hold swaps. On the
+  copy of run 7's finished ECO database it swapped 34 cells for setup and
+  37 for hold: setup -6.3 -> +8.6 ps (``core_clk``) and +11.1 -> +19.0 ps
+  (``noc_clk``), hold at FF +1.4 ps unchanged.
+
+Run 8 (``make final-engine``, flow of commit ``c131c22``) keeps run 7's
+tree and routes. Its flavor ECO is run 7's (2,043 swaps). The buffer ECO
+put in 215 hold buffers and one buffer on a slow net (``net17606``, 4 of
+9 loads to a buffer at 3.9, 62.5 um, in the west margin) and routed all
+60,819 signal nets again; the detailed route converged to no marker in
+seven passes (25,859, 6,108, 4,698, 67, 7, 7, 0), about 55 minutes at six
+threads beside the B0 engine's. On its routes::
+
+    setup  core_clk SS  wns    -2.9 ps  tns      -2.9 ps  failing 1
+    hold   core_clk FF  wns     4.6 ps  tns       0.0 ps  failing 0
+    setup  noc_clk  SS  wns    19.3 ps  tns       0.0 ps  failing 0
+    hold   noc_clk  FF  wns     5.4 ps  tns       0.0 ps  failing 0
+
+The new flavor ECO swapped 55 cells for setup and 18 for hold, found no
+pin over 304 ps with scan_en free, and the final stage reads::
+
+    setup  core_clk SS  wns    16.0 ps  tns       0.0 ps  failing 0
+    hold   core_clk FF  wns     4.6 ps  tns       0.0 ps  failing 0
+    setup  noc_clk  SS  wns    19.3 ps  tns       0.0 ps  failing 0
+    hold   noc_clk  FF  wns     5.4 ps  tns       0.0 ps  failing 0
+
+with register arrivals spread 40.3 ps (``core_clk``) and 86.8 ps
+(``noc_clk``) at SS. The grid ECO found no supply marker.
+
+The B0 engine's ECO ran again on the same flow (``make final-engine-b0``,
+commit ``c131c22``; its first buffer ECO under commit ``a0d150e`` had
+been stopped, and the second was ended by the kernel when memory ran
+short). Its flavor ECO is as before (2,350 swaps, setup +8.5 / +7.3 ps,
+hold at FF -16.6 / -10.8 ps). The buffer ECO put in 420 hold buffers and
+two buffers on slow nets (``net16754``, tile[0]'s lane-stage gate enable
+as on A0, 4 of 9 loads to a buffer at 3.9, 57.9 um; ``net16777``, 2 of 8
+loads to a buffer at 210.4, 94.1 um) and routed all 59,874 signal nets
+again, to no marker in five passes (25,257, 5,597, 4,735, 116, 0). On
+those routes setup read -1.3 / +0.6 ps and hold +2.5 / +3.2 ps at FF; the
+new flavor ECO swapped 126 cells for setup and 38 for hold, and the final
+stage reads::
+
+    setup  core_clk SS  wns    15.0 ps  tns       0.0 ps  failing 0
+    hold   core_clk FF  wns     2.5 ps  tns       0.0 ps  failing 0
+    setup  noc_clk  SS  wns    22.0 ps  tns       0.0 ps  failing 0
+    hold   noc_clk  FF  wns     3.2 ps  tns       0.0 ps  failing 0
+
+with register arrivals spread 61.6 ps (``core_clk``) and 78.1 ps
+(``noc_clk``) at SS.

@@ -44,6 +44,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
 lassign $check_utilization low high
+# B0 holds A0's cells on a core narrowed to die_width_fraction of A0's
+# width, so its limits are A0's over that fraction
+if {[info exists die_width_fraction]} {
+  set low [format %.1f [expr {$low / $die_width_fraction}]]
+  set high [format %.1f [expr {$high / $die_width_fraction}]]
+}
 result [expr {$utilization >= $low && $utilization <= $high}] utilization [format "%.1f%% (limits %s to %s%%)" $utilization $low $high]
 set aspect [expr {$die_width / $die_height}]
 lassign $check_aspect_ratio low high
