@@ -14,10 +14,11 @@ Views
 the hand-off views of both levels under ``build/handoff/``: GDS, the LEF
 abstract, Liberty at SS, TT and FF, the final netlist, SPEF a corner and the
 SDC of each mode. Each corner's SPEF is the one extraction, because the kit
-has one set of extraction rules. The tile's views of both revisions have been
-written by these rules from the signed-off final databases (tile run 15
-and B0 run 9); the engine's part has not run on a final engine database
-of the current tile.
+has one set of extraction rules. These rules wrote the views of both
+levels of both revisions from the final databases of tile run 15 and
+engine run 8 (A0, both signed off) and of B0 tile run 9 and the B0 engine
+(the tile signed off, the engine not: one slew pin and one port register's
+clock over their limits).
 
 Clocks and reset
 ----------------
@@ -54,7 +55,7 @@ east pins moves.
 block           A0 (um)               B0 (um)               source
 =============== ===================== ===================== ==========================
 ``rlx_tile``    152.226 x 84.780      144.612 x 84.780      tile run 15, B0 run 9
-``rlx_engine``  655.614 x 273.780     not built             engine placement
+``rlx_engine``  655.398 x 273.780     624.942 x 273.780     engine run 8, B0 engine
 =============== ===================== ===================== ==========================
 
 The B0 tile is cut to a whole site below 95% of A0's width, which removes
@@ -110,9 +111,12 @@ Signals use M1 to M7. The engine grid is on M8 and M9, and the chip's grid
 or bumps connect to its M9 straps. The static IR drop inside the engine is
 held to 2% of the supply from M9 down to the tiles' M6 supply pins, and to 1%
 inside each tile, so the chip grid above M9 must hold its own drop within what
-the chip's budget leaves. On the routed layouts the engine's drop is 1.43%
-(VDD) and 1.12% (VSS) (engine run 6) and each tile's 0.93% (tile run 15 and
-B0 run 9). A tile draws 16.90 mW over its workload window (tile run 15).
+the chip's budget leaves. On the routed layouts, with each tile drawing
+its own run's power, the engine's drop is 1.67% (VDD) and 1.32% (VSS) in
+A0 (engine run 8) and 1.55% and 1.32% in B0, and each tile's 0.93% (tile
+run 15 and B0 run 9). The engine draws 159.0 mW in A0 and 157.4 mW in B0
+over the engine bench's workload window, of which the tiles draw 16.90 mW
+each in A0 and 16.74 mW in B0 (each tile's own workload run).
 Power figures count each SRAM at 1.2 mW, and the SRAM timing rests on the
 kit's one abstract view, so both are estimates.
 

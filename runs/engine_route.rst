@@ -715,3 +715,18 @@ stage reads::
 
 with register arrivals spread 61.6 ps (``core_clk``) and 78.1 ps
 (``noc_clk``) at SS.
+
+Both engines' whole sign-off runs are in *Sign-off runs*: engine run 8
+passes every check (SIGNOFF PASS once the pending rows that it had
+emptied were removed); the B0 engine fails on one slew pin (389 ps at SS
+at ``slew_split_228709/A``) and on ``noc_clk`` port skew (50.7 ps on
+``tile[3].u_lane_stage/ready``). The slew pin is the input of the buffer
+that the split put beside net16777's far loads in the spine: its driver
+stands in the south margin, so the buffer's input wire runs about 212 um
+round tile[1], and the split also moved tile[1]'s lane-stage gate west
+of the tile to it, since it compares straight Manhattan distances. A
+split that keeps to the driver's side of a macro, or puts repeaters
+along the route, is the next step; it needs the B0 engine's buffer ECO
+again (about 55 minutes) and a new run. The drop map of run 8 with the
+eight tiles' power is ``runs/images/rlx_engine_ir_run8.png``
+(``scripts/ir_map.py`` on its sign-off run's ir folder, 14 mV at red).

@@ -316,11 +316,40 @@ signoff/rlx_engine.toml --only macros`` with them passed
 ``lef/rlx_tile`` item failed because the tile's placed LEF had been
 rewritten by the tile's new build since the engine was laid out.
 
+Runs on engine run 8 and the B0 engine
+--------------------------------------
+
+``make flat-timing`` on engine run 8's and tile run 15's sign-off exports
+(``build/signoff/rlx_engine`` and ``build/signoff/rlx_tile``), and with
+``FLAT_ENGINE_SIGNOFF``, ``FLAT_TILE_SIGNOFF`` and ``FLAT_TIMING_DIR`` set
+to the B0 runs' exports (the B0 part of ``make signoff``), flow of commit
+``c131c22``. Worst slack in ps, setup at SS and hold at FF, against the
+engine's own sign-off run with the tile views:
+
+================ ================ ================ ================
+level            flat setup       flat hold        sign-off
+                 core / noc       core / noc       setup / hold
+================ ================ ================ ================
+A0 (run 8)       +15.3 / +16.8    +4.8 / +5.4      +16.0 / +4.6
+B0               +15.3 / +18.0    +2.7 / +2.8      +15.0 / +2.5
+================ ================ ================ ================
+
+Every session annotated every loaded net (987 drivers without
+parasitics at each level, none with a load), and both modes pass at both
+corners in both revisions. The
+worst B0 setup path runs from tile[0]'s bank 0 ``ready_q`` to a crossbar
+entry flag, the worst hold path from a crossbar output register into
+tile[5]'s ``port_data_1``: each crosses a tile boundary, and flat timing
+reads them within 0.3 ps of the engine's sign-off through the views. In
+A0 the worst setup path starts at tile[3]'s bank 0 ``ready_q`` too, and
+the worst hold path ends in tile[6]'s ``port_data_0``; flat timing reads
+0.7 ps under sign-off's setup and 0.2 ps over its hold.
+
 Open items
 ----------
 
-- The flat run fails: setup at SS on the request stream's round trip, and
-  hold at both corners (see *Run on routed inputs*).
+- The flat runs on engine runs 2 to 6 failed (see *Run on routed
+  inputs*); those on engine run 8 and the B0 engine pass.
 - The tile's exceptions are repeated in the script, not read from the
   tile's SDC, so a change there must be made here too.
 - signoff's figures are one worst slack a mode and corner, so the summary
@@ -328,8 +357,9 @@ Open items
 - The views carry one clock-to-output an output, so the slow view reads
   hold on tile outputs up to 20 ps better than flat timing at SS, and the
   fast view setup up to 16 ps better at FF. Flat timing covers both.
-- The views give their input pins no transition limit, so the engine's
-  sign-off does not see the 57 tile pins above 320 ps at SS (626 ps at
-  ``upd_in_valid[1]`` of tile[0], 471 ps at ``req_tready`` of tile[7]).
+- Views written before ``flow/abstract.tcl`` gave their input pins the
+  kit's 320 ps transition limit let the engine's sign-off miss the 57
+  tile pins above it at SS on engine run 2 (626 ps at ``upd_in_valid[1]``
+  of tile[0]); tile run 15's views carry the limit.
 - The view comparison is not a make target, and its scripts are not in the
   repository.

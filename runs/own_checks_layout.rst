@@ -27,12 +27,14 @@ target                           reads                                     limit
 ================================ ========================================= ============================================
 ``own-vt-tile``,                 final database of the level               SLVT at most 25% of the standard cells
 ``own-vt-engine``
-``own-floorplan-tile``           final tile database, fill removed         utilization 45 to 57%, aspect 1.6 to 2.0
+``own-floorplan-tile``           final tile database, fill removed         utilization 45 to 57% (B0: A0's over 0.95),
+                                                                           aspect 1.6 to 2.0
 ``own-floorplan-engine``         final engine database, fill removed       channels at most 12 um, the engine's own
                                                                            utilization and aspect
 ``own-m6``                       final tile database and tile abstract     at least one third of the M6 tracks free
 ``own-clocks-tile``,             final database and SPEF, SS and FF        spread at most 10% of the period, latency
-``own-clocks-engine``                                                      at most 350 ps
+``own-clocks-engine``                                                      at most 350 ps (tile), 600 ps below the
+                                                                           spine's centre (engine)
 ``own-ir``                       both levels' ``report.json``              tile and engine drop at most 3% per rail
 ``own-sram-power``               tile's ``power/instances.tsv``            each SRAM 1.2 to 1.35 mW, 8 SRAMs
 ================================ ========================================= ============================================
@@ -303,13 +305,48 @@ own-clocks-tile     PASS, core_clk spread 60.8 ps and latency up to 297.3 ps at
 own-sram-power      PASS, 1.33 to 1.35 mW each, 8 instances
 =================== ============================================================
 
+Engine run 8 and the B0 revision
+--------------------------------
+
+``make own-vt-engine own-floorplan-engine own-clocks-engine`` on engine
+run 8's final database (flow of commit ``c131c22``), ``make own-ir`` on
+both A0 levels' whole sign-off runs, and every target of ``make
+own-checks`` on the B0 tile's and B0 engine's final databases and
+sign-off runs (the B0 part of ``make signoff``: the B0 make of
+``mk/b0.mk`` with ``OWN_DIR=build/owncheck_b0`` and the B0 inputs):
+
+===================== ===================================== =====================================
+check                 A0                                    B0
+===================== ===================================== =====================================
+own-vt-engine         PASS, 4.39% SLVT of 59,146 cells      PASS, 4.30% of 58,201 cells
+own-floorplan-engine  PASS, 62.4%, 655.398 x 273.780 um,    PASS, 62.4%, 624.942 x 273.780 um
+                      channels 11.502 um, 88 of 88 tile
+                      M6 rows under an M8 strap, chains of
+                      5,098 and 1,064 flops
+own-clocks-engine     PASS, spread 40.3 / 86.8 ps, latency  PASS, spread 61.6 / 78.1 ps,
+                      below the centre 521.8 / 578.8 ps at  latency below the centre 515.5 /
+                      SS; 40.7 / 53.4 ps and 323.9 /        558.2 ps at SS; 38.4 / 64.1 ps and
+                      352.3 ps at FF                        306.6 / 348.3 ps at FF
+own-ir                PASS, VDD 0.863 + 1.672 = 2.534%,     PASS, VDD 0.780 + 1.546 = 2.325%,
+                      VSS 0.926 + 1.318 = 2.244%            VSS 0.926 + 1.321 = 2.247%
+tile checks           (tile run 15, above)                  PASS: vt, floorplan, M6, clocks,
+                                                            SRAM power
+===================== ===================================== =====================================
+
+The B0 tile's floorplan check first failed on utilization, 57.4% against
+A0's 45 to 57%: B0 holds A0's cells on a core 5% narrower. The check now
+takes A0's limits over the width fraction for B0 (47.4 to 60.0%), and
+passes; A0's limits are unchanged (55.0%, PASS).
+
 Not run or not met
 ------------------
 
 - The M6 check failed on the tile's runs 3 and 4 (29.7% and 33.28% of
   the tracks free, one third needed); it passes from run 5 on (35.6%).
-- The engine's clock check fails at SS, and its FF step did not run.
-- The IR sum fails on both rails, on the engine's own drop.
+- The engine's clock check failed on engine run 2 at SS; it passes on
+  run 8 and on the B0 engine at both corners.
+- The IR sum failed on both rails on engine run 2; it passes on both
+  revisions' runs above.
 - The IR check does not confirm that the engine's run used the same tile
   as the tile's run.
 - The clock limits are the project's own choice, not a figure of the

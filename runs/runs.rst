@@ -87,6 +87,11 @@ engine run 7, flavor    route      +12.4 / +20.1 0             -9.1      0      
 engine run 7, final     route      -6.3 / +11.1  -7.1          +1.4      0          0     188 hold buffers, rerouted
 engine B0, final GRT    GRT        -19.7 / -28.5 -112.4        +9.0      0          --    clock slew 37.4 ps SS
 engine B0, flavor       route      +8.5 / +7.3   0             -16.6     0          0     2,350 swaps, extracted
+engine run 7, sign-off  --only     -6.4          -7.1          met       0          --    3 SE pins at 465 ps
+engine run 8, rerouted  route      -2.9 / +19.3  -2.9          +4.6      0          0     215 hold, 1 slew buffer
+engine run 8, final     sign-off   +16.0 / +19.3 0             +4.6      0          0     SIGNOFF PASS, whole run
+engine B0, rerouted     route      -1.3 / +0.6   -1.3          +2.5      0          0     420 hold, 2 slew buffers
+engine B0, final        sign-off   +15.0 / +22.0 0             +2.5      0          0     1 slew pin at 389 ps
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits
@@ -114,7 +119,13 @@ run 15 and B0 run 9 come from the flow of commit ``5dfec7a`` (tree and
 routing from commit ``df568e4``); their ECO rows give sign-off's setup and
 hold (``core_clk``) from the whole run and the flow's ``noc_clk`` setup. Engine run 7
 and the B0 engine's tree come from the flow of commit ``5dfec7a`` on tile
-run 15's and B0 run 9's routed views. §
+run 15's and B0 run 9's routed views. Engine run 7's sign-off row is
+``--only timing,layout,lvs`` (stopped before clocks and IR), setup
+``core_clk``'s. Engine run 8 and the B0 engine's final ECO come from the
+flow of commit ``c131c22`` (buffer ECO with the slow-net split, then the
+flavor ECO on the new routes); their final rows give the flow's setup and
+hold at FF, with engine run 8's verdict from its whole sign-off run and
+the B0 engine's slew miss from its own. §
 Router markers when the run was stopped
 or recorded, all at the edge buffer's pin face.
 

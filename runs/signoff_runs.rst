@@ -6,6 +6,65 @@ every corner. The figures are the command's own. The SRAMs are timed from
 the kit's one view and their power is the specification's 1.2 mW each, so
 timing near them and all power and IR figures are estimates.
 
+Engine A0 run 8 and the B0 engine
+---------------------------------
+
+``signoff run signoff/rlx_engine.toml --record -j 6`` on engine run 8's
+final database (flow of commit ``c131c22``, *Engine floorplan, clock tree
+and routing runs*), about 95 minutes beside the B0 engine's run, failed
+only on its pending rows, each of which had nothing under it::
+
+    SIGNOFF FAIL rlx_engine (not signed off): 23 passed; failed: gatesim, drc, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every such item read ``nothing fails under the pending row ...: remove
+the row``. With the rows removed (commit ``c48cbe3``), ``signoff run
+signoff/rlx_engine.toml -j 6`` on the same database gave::
+
+    SIGNOFF PASS rlx_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run signoff/rlx_engine_b0.toml --record -j 5`` on the B0
+engine's final database (same flow) gave::
+
+    SIGNOFF FAIL rlx_engine_b0 (not signed off): 28 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, faults, record
+
+=============== ============================== ==============================
+figure          A0 run 8                       B0
+=============== ============================== ==============================
+setup           +16.0 ps (core_clk, SS)        +15.0 ps (core_clk, SS)
+hold (FF)       +4.6 ps                        +2.5 ps
+port skew       44.1 ps (noc_clk, SS; 50       50.7 ps (noc_clk, SS), 1 of
+                allowed), 13.1 ps (core_clk)   1,064 port registers over
+clock slew      22.6 ps at TT                  33.1 ps at TT
+slew            298.5 ps worst at SS           389.4 ps at SS, 1 pin over
+die             655.398 x 273.780 um,          624.942 x 273.780 um,
+                179,435 um2, 62.4%             171,097 um2, 62.4%
+cells           59,146 placed (208,772 with    58,201 placed (208,772 with
+                the tiles')                    the tiles')
+power           159.0 mW, 135.2 mW of it in    157.4 mW, 133.9 mW of it in
+                the eight tiles                the eight tiles
+IR drop         1.67% (VDD), 1.32% (VSS)       1.55% (VDD), 1.32% (VSS)
+DRC             0 markers judged (128,852 in   0 markers judged (124,575 in
+                rules that stock blocks break) rules that stock blocks break)
+mutants         86.7% and 85%                  90% and 85%
+coverage        99.8% and 99.7%                99.8% and 99.7%
+rate            8,000.0 relaxations per 1,000  8,000.0
+                cycles
+=============== ============================== ==============================
+
+LVS, equivalence to the synthesised netlist, the RTL check, gatesim
+(from three random starts and all ones, on both netlists), crossings,
+structure, constrained, exceptions, sdc, corners, parasitics, routing,
+grid and macros pass at both. The levels check finds the tile's own
+whole run passing on the same GDS and RTL (A0: tile run 15's run
+repeated on the GDS that the ECO stages wrote again; B0: B0 tile run
+9's), and B0's frozen check finds A0's RTL, netlist and constraints. The
+engine's power counts each tile at its own run's figure (16.90 mW in A0,
+16.74 mW in B0); the ``--only`` runs of engine runs 6 and 7 had counted
+the tiles at 0. The B0 engine's two misses were put in
+``signoff/pending`` after its run (rows ``rlx_engine_b0:clocks`` and
+``rlx_engine_b0:electrical``, with their causes), and its run was not
+repeated with them.
+
 Tile A0 run 15 and B0 run 9
 ---------------------------
 
