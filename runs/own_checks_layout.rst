@@ -333,6 +333,14 @@ tile checks           (tile run 15, above)                  PASS: vt, floorplan,
                                                             SRAM power
 ===================== ===================================== =====================================
 
+Scan shift on the B0 databases (``make scan-sim scan-sim-engine`` with
+the B0 tile's and engine's final databases, ``SCANSIM_ENGINE_CYCLES=short``
+and B0 folders, as ``make signoff`` runs it) passes both tile chains
+(4,809 and 105 flops) and all eleven engine chains (5,162 cycles: 64 bits
+through chain 8, 353 through each tile chain). On A0, ``make
+scan-sim-engine`` on engine run 8's and tile run 15's final databases ran
+the full 10,260 cycles and passed all eleven chains.
+
 The B0 tile's floorplan check first failed on utilization, 57.4% against
 A0's 45 to 57%: B0 holds A0's cells on a core 5% narrower. The check now
 takes A0's limits over the width fraction for B0 (47.4 to 60.0%), and

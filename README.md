@@ -180,7 +180,9 @@ Open (each sign-off item stands in `signoff/pending`):
   every other check, DRC, LVS and levels included, and was not repeated
   with them. Its own checks (each target of `make own-checks` on B0's
   databases and runs), IR sum (2.33% and 2.25%) and flat timing (setup +15.3 / +18.0 ps
-  at SS, hold +2.7 ps at FF) pass; scan shift was not run on B0.
+  at SS, hold +2.7 ps at FF) pass, and so does scan shift through both
+  B0 tile chains and all eleven B0 engine chains (cut to the longest
+  chain and 64 bits, as `make signoff` runs it).
 - Release 1.0 is not made. `make signoff` now builds and judges both
   revisions (four configurations, then each revision's own checks, flat
   timing, scan shift and the pin record), but has not been run from a
