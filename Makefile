@@ -140,21 +140,49 @@ include mk/b0.mk
 include mk/handoff.mk
 
 # Whole sign-off: both levels of both revisions built to GDS, the command
-# on each configuration (a tile before its engine, whose levels check reads
-# the tile's run), then the own checks of each revision. Every step runs;
+# on each configuration, then the own checks of each revision. A tile's run
+# comes before its engine's, whose levels check reads it. The revisions
+# are independent after synthesis, so with make -j2 or more their chains
+# run side by side, and a tile's run beside the builds that follow it.
+# Every step runs and leaves its exit status in build/signoff/STEP.status;
 # the target fails if any of them failed.
-.PHONY: signoff power-sources
 SIGNOFF_CONFIGS := rlx_tile rlx_engine rlx_tile_b0 rlx_engine_b0
-signoff: final-tile views-tile final-engine power-sources final-tile-b0 views-tile-b0 final-engine-b0 power-sources-b0
+SIGNOFF_STEPS := $(SIGNOFF_CONFIGS) checks_a0 checks_b0 compare_pins
+.PHONY: signoff power-sources $(SIGNOFF_CONFIGS:%=signoff-%) signoff-checks-a0 signoff-checks-b0
+
+signoff-rlx_tile: final-tile views-tile
+signoff-rlx_engine: signoff-rlx_tile final-engine power-sources
+signoff-rlx_tile_b0: final-tile-b0 views-tile-b0
+signoff-rlx_engine_b0: signoff-rlx_tile_b0 final-engine-b0 power-sources-b0
+$(SIGNOFF_CONFIGS:%=signoff-%):
+	@mkdir -p build/signoff
+	@rm -f build/signoff/$(@:signoff-%=%).status
+	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_CORES) --out build/signoff/$(@:signoff-%=%); \
+	echo $$? > build/signoff/$(@:signoff-%=%).status
+
+signoff-checks-a0: signoff-rlx_tile signoff-rlx_engine
+	@rm -f build/signoff/checks_a0.status
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --out build/signoff/$$config || status=1; \
-	done; \
 	$(MAKE) --no-print-directory own-checks flat-timing xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim scan-sim-engine $(FINAL_SCANSIM) || status=1; \
+	echo $$status > build/signoff/checks_a0.status
+
+signoff-checks-b0: signoff-rlx_tile_b0 signoff-rlx_engine_b0
+	@rm -f build/signoff/checks_b0.status
+	status=0; \
 	$(B0_MAKE) own-checks flat-timing $(B0_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim scan-sim-engine $(FINAL_SCANSIM_B0) || status=1; \
-	$(MAKE) --no-print-directory compare-pins || status=1; \
+	echo $$status > build/signoff/checks_b0.status
+
+signoff: signoff-checks-a0 signoff-checks-b0
+	@rm -f build/signoff/compare_pins.status
+	$(MAKE) --no-print-directory compare-pins; echo $$? > build/signoff/compare_pins.status
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  code=$$(cat build/signoff/$$step.status 2>/dev/null || echo missing); \
+	  echo "signoff step $$step: exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # Scan shift on the final databases. The engine's run is cut to the longest

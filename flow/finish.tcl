@@ -49,6 +49,10 @@ set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz -rd design_name=$design -rd in_def=$build/final.def -rd in_files=[join $cell_gds] \
   -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$objects/klayout.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py > $build/logs/6_gds.log 2>@1
+# The stream writer dates the library and each structure; with the dates
+# zeroed, the same database gives the same GDS, and a stage run again with
+# no change leaves the sign-off runs on that GDS standing
+exec $::env(PYTHON_EXE) scripts/gds_dates.py $build/final.gds >@ stdout 2>@1
 puts "wrote $build/final.gds"
 
 # Routed timing: extracted parasitics, read for each corner

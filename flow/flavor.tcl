@@ -181,6 +181,125 @@ proc flavor_hold_swaps {margin setup_reserve scan_enable {rounds 6}} {
   return $total
 }
 
+# Clock arrival at SS. Sign-off holds the registers at ports within 5% of
+# the period of their clock's mean arrival; after routing, the gated
+# branches of the engine's lane stages came about 23 ps earlier than the
+# placement estimate had them, ungated ones not, and the first finished B0
+# engine's tile[3].u_lane_stage/ready read 50.7 ps after the noc_clk mean
+# (50 allowed). Each register more than fraction of that limit after the
+# mean takes the next faster flavor on the clock buffers above it, from the
+# register up, one at a time until it is within, as long as every register
+# below the buffer arrives after the mean; one as far before the mean takes
+# slower ones, while every register below arrives before it. Clock gates
+# and macros are no registers here, as in the port budgets. A swap moves no
+# wire. Returns the number of swaps.
+proc flavor_clock_arrival {pin clock} {
+  # The arrival search reads the graph as it stands: timing is updated
+  # first, as the port budgets' own search does
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival $clock SS]} {
+    error "flavor: no SS arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {[dict get $arrival $clock SS] * 1e12}]
+}
+
+# Register clock pins below a clock buffer, through buffers and gates
+proc flavor_registers_below {inst} {
+  set pins {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {![[$load getMaster] isBlock]} {
+        lappend pins [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc flavor_skew_swaps {fraction} {
+  set db [ord::get_db]
+  set total 0
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {clock pins} $latencies {
+    set period [get_property [get_clocks $clock] period]
+    set bound [expr {$fraction * 0.05 * $period}]
+    set mean [mean_clock_arrival $clock SS]
+    set outliers {}
+    dict for {pin corners} $pins {
+      set off [expr {[dict get $corners SS] * 1e12 - $mean}]
+      if {abs($off) > $bound} {
+        lappend outliers [list [expr {abs($off)}] $pin]
+      }
+    }
+    foreach outlier [lsort -real -decreasing -index 0 $outliers] {
+      set pin [lindex $outlier 1]
+      set name [get_full_name $pin]
+      set off [expr {[flavor_clock_arrival $pin $clock] - $mean}]
+      set direction [expr {$off > 0 ? "faster" : "slower"}]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set swaps 0
+      while {abs($off) > $bound} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+          break
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          break
+        }
+        set same 1
+        foreach below [flavor_registers_below $inst] {
+          if {([flavor_clock_arrival $below $clock] - $mean) * $off <= 0} {
+            set same 0
+            break
+          }
+        }
+        if {!$same} {
+          break
+        }
+        set next [flavor_next [[$inst getMaster] getName] $direction]
+        if {$next ne "" && [$db findMaster $next] ne "NULL"} {
+          set old [[$inst getMaster] getName]
+          $inst swapMaster [$db findMaster $next]
+          incr swaps
+          set off [expr {[flavor_clock_arrival $pin $clock] - $mean}]
+          puts [format "flavor: skew, %s from %s to %s, %s now %+.1f ps from the %s mean" [$inst getName] $old $next \
+            $name $off $clock]
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+      puts [format "flavor: skew, %s %+.1f ps from the %s mean (%.1f allowed here) after %d swaps" $name $off $clock \
+        $bound $swaps]
+      incr total $swaps
+    }
+  }
+  return $total
+}
+
 # Every instance's master by name, to compare after the swaps
 proc flavor_masters {block} {
   set masters {}

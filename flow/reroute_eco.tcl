@@ -46,11 +46,16 @@ global_route -start_incremental
 # under the kit's 320 ps, hold the level's hold_eco_margin with 40 ps of
 # setup kept. A cell is not made faster where a pin of it lies within the
 # hold margin.
+# Clock arrivals first, since they move the paths: a register more than
+# 90% of its port limit from the mean (45 ps on noc_clk) takes faster or
+# slower clock buffers. Sign-off read the same arrival as this timer on the
+# first finished B0 engine (694.8 ps, mean 644.1 ps at SS).
+set skew_swaps [flavor_skew_swaps 0.9]
 set setup_swaps [flavor_setup_swaps 15.0 $hold_eco_margin $scan_enable]
 set slew_swaps [flavor_slew_swaps 304 $scan_enable]
 set hold_swaps [flavor_hold_swaps $hold_eco_margin 40.0 $scan_enable]
 set swapped [flavor_check $block $before]
-puts "reroute_eco: $setup_swaps setup, $slew_swaps slew and $hold_swaps hold swaps, $swapped cells of another flavor"
+puts "reroute_eco: $skew_swaps clock, $setup_swaps setup, $slew_swaps slew and $hold_swaps hold swaps, $swapped cells of another flavor"
 stage_done $build/6_eco.odb
 
 # Figures after the swaps, on the same parasitics, since no wire moved

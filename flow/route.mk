@@ -74,7 +74,7 @@ eco-$(2): build/$(1)/6_eco.odb
 
 # Fill, final database, netlist, GDS and parasitics
 build/$(1)/finish.sha: $$(LATE_INPUTS_$(1)) $$(FINISH_INPUTS_$(1)) FORCE
-	$$(call stamp,$$($(1)_ROUTE_COMMON) $$(LATE_INPUTS_$(1)) flow/finish.tcl $$(FINISH_INPUTS_$(1)))
+	$$(call stamp,$$($(1)_ROUTE_COMMON) $$(LATE_INPUTS_$(1)) flow/finish.tcl scripts/gds_dates.py $$(FINISH_INPUTS_$(1)))
 
 build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.spef &: build/$(1)/6_eco.odb build/$(1)/finish.sha
 	$$($(1)_ROUTE_ENV) $$(LATE_ENV_$(1)) $$(OPENROAD_RUN) flow/finish.tcl > build/$(1)/logs/pnr_7_finish.log 2>&1 || { tail -20 build/$(1)/logs/pnr_7_finish.log; exit 1; }

@@ -53,6 +53,16 @@ floorplan-engine-b0 place-engine-b0 check-floorplan-engine-b0 power-sources-b0:
 cts-tile-b0 route-tile-b0 eco-tile-b0 final-tile-b0 cts-engine-b0 route-engine-b0 eco-engine-b0 final-engine-b0:
 	+$(B0_MAKE) $@
 
+# Order for make -j: B0 starts from A0's netlists, and each B0 target runs
+# a make of its own, so two of them never build the same B0 files at once.
+# The B0 engine starts once the B0 tile and its views are done.
+floorplan-tile-b0 place-tile-b0 abstract-tile-b0 check-floorplan-tile-b0 cts-tile-b0 route-tile-b0 eco-tile-b0 \
+final-tile-b0: $(TILE_RESULTS)/1_2_yosys.v
+views-tile-b0: final-tile-b0
+floorplan-engine-b0 place-engine-b0 check-floorplan-engine-b0 cts-engine-b0 route-engine-b0 eco-engine-b0 \
+final-engine-b0: $(ENGINE_RESULTS)/1_2_yosys.v final-tile-b0 views-tile-b0
+power-sources-b0: final-engine-b0
+
 endif
 
 # Pin record: the B0 tile's north and west pins where A0 has them, and its
