@@ -109,22 +109,22 @@ The tile checks ran on the first final database of tile run 3 (``build/rlx_tile`
 database checks ran on the engine placement of 23:18 and the report checks
 on development inputs, set through the variables above.
 
-======================== ============================================== ============================================
-target                   input                                          result
-======================== ============================================== ============================================
-``own-vt-tile``          tile run 3 ``final.odb`` (02:59)                       PASS, 338 SLVT of 29,289 cells (1.15%)
-``own-vt-engine``        engine placement of 23:18 (``3_place.odb``)    PASS, 3 SLVT of 45,266 cells (0.01%)
-``own-floorplan-tile``   tile run 3 ``final.odb`` (02:59)                       PASS, 53.9%, 152.226 x 84.780 um (1.80:1),
-                                                                        58 items
-``own-floorplan-engine`` engine placement of 23:18                      FAIL on aspect 2.91:1 (limits 2.2 to 2.7),
-                                                                        channels 11.502 um PASS
-``own-m6``               tile run 3 ``final.odb`` (02:59), abstract of 22:55    FAIL, 394 of 1,325 tracks free (29.7%),
-                                                                        outline PASS
-``own-clocks-tile``      tile run 3 ``final.odb`` (02:59) and ``final.spef``    PASS at SS and FF (table below)
-``own-clocks-engine``    none                                           not run, no routed engine
-``own-ir``               development reports (see below)                PASS, shows the parsing only
-``own-sram-power``       development table (see below)                  PASS, shows the parsing only
-======================== ============================================== ============================================
+======================== ======================================================== ============================================
+target                   input                                                    result
+======================== ======================================================== ============================================
+``own-vt-tile``          tile run 3 ``final.odb`` (02:59)                         PASS, 338 SLVT of 29,289 cells (1.15%)
+``own-vt-engine``        engine placement of 23:18 (``3_place.odb``)              PASS, 3 SLVT of 45,266 cells (0.01%)
+``own-floorplan-tile``   tile run 3 ``final.odb`` (02:59)                         PASS, 53.9%, 152.226 x 84.780 um (1.80:1),
+                                                                                  58 items
+``own-floorplan-engine`` engine placement of 23:18                                FAIL on aspect 2.91:1 (limits 2.2 to 2.7),
+                                                                                  channels 11.502 um PASS
+``own-m6``               tile run 3 ``final.odb`` (02:59), abstract of 22:55      FAIL, 394 of 1,325 tracks free (29.7%),
+                                                                                  outline PASS
+``own-clocks-tile``      tile run 3 ``final.odb`` (02:59) and ``final.spef``      PASS at SS and FF (table below)
+``own-clocks-engine``    none                                                     not run, no routed engine
+``own-ir``               development reports (see below)                          PASS, shows the parsing only
+``own-sram-power``       development table (see below)                            PASS, shows the parsing only
+======================== ======================================================== ============================================
 
 Register clock arrivals of tile run 3, in ps:
 
@@ -256,24 +256,23 @@ The engine checks ran on the final database of engine run 2
 (``build/rlx_engine/final.odb``, the GDS of engine run 2's whole sign-off
 run), and the IR sum on that run's report with tile run 4's:
 
-=================== ============================================================
-check               result
-=================== ============================================================
-own-vt-engine       PASS, 0.90% SLVT of 55,591 cells
-own-floorplan-engine
-                    PASS: utilization 62.1%, 655.4 x 273.8 um (2.39:1), widest
-                    channel 11.502 um (12 um allowed), 88 of 88 tile supply rows
-                    under an M8 strap of their net, engine chains of 5,093 and
-                    1,069 flops, all 6,162 scan flops chained
-own-clocks-engine   FAIL at SS (FF was not run, since the target stops at the
-                    first failing corner): core_clk spread 337.1 ps (111.1
-                    allowed) and latency up to 978.1 ps (mean 704.6; 350
-                    allowed), noc_clk spread 257.4 ps (100 allowed) and latency
-                    up to 744.2 ps; and 7 unannotated driver pins with loads
-                    on one cloned clock gate (see below)
-own-ir              FAIL: VDD 0.697% (tile) + 6.955% (engine) = 7.652%, VSS
-                    0.926% + 2.466% = 3.392%, 3% allowed
-=================== ============================================================
+==================== ============================================================
+check                result
+==================== ============================================================
+own-vt-engine        PASS, 0.90% SLVT of 55,591 cells
+own-floorplan-engine PASS: utilization 62.1%, 655.4 x 273.8 um (2.39:1), widest
+                     channel 11.502 um (12 um allowed), 88 of 88 tile supply rows
+                     under an M8 strap of their net, engine chains of 5,093 and
+                     1,069 flops, all 6,162 scan flops chained
+own-clocks-engine    FAIL at SS (FF was not run, since the target stops at the
+                     first failing corner): core_clk spread 337.1 ps (111.1
+                     allowed) and latency up to 978.1 ps (mean 704.6; 350
+                     allowed), noc_clk spread 257.4 ps (100 allowed) and latency
+                     up to 744.2 ps; and 7 unannotated driver pins with loads
+                     on one cloned clock gate (see below)
+own-ir               FAIL: VDD 0.697% (tile) + 6.955% (engine) = 7.652%, VSS
+                     0.926% + 2.466% = 3.392%, 3% allowed
+==================== ============================================================
 
 The clock check ran with the flow's ``final.spef`` and again with the
 sign-off run's ``SS.spef``, with the same result. In both, the seven

@@ -252,10 +252,9 @@ search shift mode (the entry was dropped). Both checks then passed.
 =========== ==================================================================
 check       result
 =========== ==================================================================
-lock, size, design, structure, bench, equiv, coverage, rtl, crossings,
-placement, grid, macros, parasitics, corners, constrained, exceptions,
-sdc, goals
-            pass
+eighteen    pass: lock, size, design, structure, bench, equiv, coverage,
+            rtl, crossings, placement, grid, macros, parasitics, corners,
+            constrained, exceptions, sdc, goals
 gatesim     all 20 items fail; each run stops at 1 ns, the first noc_clk
             edge, on an edge buffer assertion (its pointer's Gray step, or
             more than 128 words stored). The reset synchronizers have no
