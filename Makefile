@@ -145,7 +145,9 @@ include mk/handoff.mk
 # are independent after synthesis, so with make -j2 or more their chains
 # run side by side, and a tile's run beside the builds that follow it.
 # Every step runs and leaves its exit status in build/signoff/STEP.status;
-# the target fails if any of them failed.
+# the target fails if any of them failed. SIGNOFF_FLAGS=--release runs
+# each configuration at the release bars.
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := rlx_tile rlx_engine rlx_tile_b0 rlx_engine_b0
 SIGNOFF_STEPS := $(SIGNOFF_CONFIGS) checks_a0 checks_b0 compare_pins
 .PHONY: signoff power-sources $(SIGNOFF_CONFIGS:%=signoff-%) signoff-checks-a0 signoff-checks-b0
@@ -157,7 +159,7 @@ signoff-rlx_engine_b0: signoff-rlx_tile_b0 final-engine-b0 power-sources-b0
 $(SIGNOFF_CONFIGS:%=signoff-%):
 	@mkdir -p build/signoff
 	@rm -f build/signoff/$(@:signoff-%=%).status
-	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_CORES) --out build/signoff/$(@:signoff-%=%); \
+	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$(@:signoff-%=%); \
 	echo $$? > build/signoff/$(@:signoff-%=%).status
 
 signoff-checks-a0: signoff-rlx_tile signoff-rlx_engine
