@@ -142,12 +142,18 @@ include mk/handoff.mk
 # Whole sign-off: both levels of both revisions built to GDS, the command
 # on each configuration, then the own checks of each revision. A tile's run
 # comes before its engine's, whose levels check reads it. The revisions
-# are independent after synthesis, so with make -j2 or more their chains
-# run side by side, and a tile's run beside the builds that follow it.
+# are independent after synthesis, so with make -j2 their chains run side
+# by side, and a tile's run beside the builds that follow it. More jobs
+# than two can run out of memory (a tile's detailed route takes 12 GB, an
+# engine's routing or ECO 15 GB, an engine's sign-off run over 20 GB).
 # Every step runs and leaves its exit status in build/signoff/STEP.status;
 # the target fails if any of them failed. SIGNOFF_FLAGS=--release runs
 # each configuration at the release bars.
 SIGNOFF_FLAGS ?=
+# make -n runs the lines that call make, so a dry run writes its statuses
+# to /dev/null, never as a step's result
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+signoff_status = $(if $(DRY_RUN),/dev/null,build/signoff/$(1).status)
 SIGNOFF_CONFIGS := rlx_tile rlx_engine rlx_tile_b0 rlx_engine_b0
 SIGNOFF_STEPS := $(SIGNOFF_CONFIGS) checks_a0 checks_b0 compare_pins
 .PHONY: signoff power-sources $(SIGNOFF_CONFIGS:%=signoff-%) signoff-checks-a0 signoff-checks-b0
@@ -156,29 +162,31 @@ signoff-rlx_tile: final-tile views-tile
 signoff-rlx_engine: signoff-rlx_tile final-engine power-sources
 signoff-rlx_tile_b0: final-tile-b0 views-tile-b0
 signoff-rlx_engine_b0: signoff-rlx_tile_b0 final-engine-b0 power-sources-b0
+# The engines' runs take turns on a lock: side by side, one run's Python
+# process grew to 23.5 GB and the kernel ended it (47 GB on this machine).
 $(SIGNOFF_CONFIGS:%=signoff-%):
 	@mkdir -p build/signoff
 	@rm -f build/signoff/$(@:signoff-%=%).status
-	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$(@:signoff-%=%); \
-	echo $$? > build/signoff/$(@:signoff-%=%).status
+	$(if $(filter signoff-rlx_engine%,$@),flock build/signoff/engine.lock) signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$(@:signoff-%=%); \
+	echo $$? > $(call signoff_status,$(@:signoff-%=%))
 
 signoff-checks-a0: signoff-rlx_tile signoff-rlx_engine
 	@rm -f build/signoff/checks_a0.status
 	status=0; \
 	$(MAKE) --no-print-directory own-checks flat-timing xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim scan-sim-engine $(FINAL_SCANSIM) || status=1; \
-	echo $$status > build/signoff/checks_a0.status
+	echo $$status > $(call signoff_status,checks_a0)
 
 signoff-checks-b0: signoff-rlx_tile_b0 signoff-rlx_engine_b0
 	@rm -f build/signoff/checks_b0.status
 	status=0; \
 	$(B0_MAKE) own-checks flat-timing $(B0_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim scan-sim-engine $(FINAL_SCANSIM_B0) || status=1; \
-	echo $$status > build/signoff/checks_b0.status
+	echo $$status > $(call signoff_status,checks_b0)
 
 signoff: signoff-checks-a0 signoff-checks-b0
 	@rm -f build/signoff/compare_pins.status
-	$(MAKE) --no-print-directory compare-pins; echo $$? > build/signoff/compare_pins.status
+	$(MAKE) --no-print-directory compare-pins; echo $$? > $(call signoff_status,compare_pins)
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  code=$$(cat build/signoff/$$step.status 2>/dev/null || echo missing); \
