@@ -16,9 +16,8 @@ abstract, Liberty at SS, TT and FF, the final netlist, SPEF a corner and the
 SDC of each mode. Each corner's SPEF is the one extraction, because the kit
 has one set of extraction rules. These rules wrote the views of both
 levels of both revisions from the final databases of tile run 15 and
-engine run 8 (A0, both signed off) and of B0 tile run 9 and the B0 engine
-(the tile signed off, the engine not: one slew pin and one port register's
-clock over their limits).
+engine run 8 (A0) and of B0 tile run 9 and B0 engine run 2 (B0), all
+four signed off.
 
 Clocks and reset
 ----------------
@@ -55,7 +54,7 @@ east pins moves.
 block           A0 (um)               B0 (um)               source
 =============== ===================== ===================== ==========================
 ``rlx_tile``    152.226 x 84.780      144.612 x 84.780      tile run 15, B0 run 9
-``rlx_engine``  655.398 x 273.780     624.942 x 273.780     engine run 8, B0 engine
+``rlx_engine``  655.398 x 273.780     624.942 x 273.780     engine run 8, B0 run 2
 =============== ===================== ===================== ==========================
 
 The B0 tile is cut to a whole site below 95% of A0's width, which removes
@@ -113,7 +112,7 @@ held to 2% of the supply from M9 down to the tiles' M6 supply pins, and to 1%
 inside each tile, so the chip grid above M9 must hold its own drop within what
 the chip's budget leaves. On the routed layouts, with each tile drawing
 its own run's power, the engine's drop is 1.67% (VDD) and 1.32% (VSS) in
-A0 (engine run 8) and 1.55% and 1.32% in B0, and each tile's 0.93% (tile
+A0 (engine run 8) and 1.55% and 1.32% in B0 (engine run 2), and each tile's 0.93% (tile
 run 15 and B0 run 9). The engine draws 159.0 mW in A0 and 157.4 mW in B0
 over the engine bench's workload window, of which the tiles draw 16.90 mW
 each in A0 and 16.74 mW in B0 (each tile's own workload run).

@@ -730,3 +730,73 @@ along the route, is the next step; it needs the B0 engine's buffer ECO
 again (about 55 minutes) and a new run. The drop map of run 8 with the
 eight tiles' power is ``runs/images/rlx_engine_ir_run8.png``
 (``scripts/ir_map.py`` on its sign-off run's ir folder, 14 mV at red).
+
+B0 engine run 2 and engine run 8 again
+--------------------------------------
+
+Both misses of the first finished B0 engine were taken to their causes in
+the flow of commit ``3b3a9eb``:
+
+- Slew. The split of a net over the slew limit keeps its grouping (loads
+  nearer the farthest load than the driver, in straight lines) and its
+  buffer place (the far load nearest their centre), but the wire from the
+  driver to that buffer now follows a way round the level's macros: the
+  shortest path of horizontal and vertical legs through the macros'
+  corners, each a micron outside its macro (``flow/slew_split.tcl``). A
+  way longer than the level's ``max_wire_length`` (150 um at the engine,
+  70 um in the tile) gets repeaters at equal steps along it. Run on the
+  first B0 engine's nets, net16777's way from its driver at 241.6, 4.5 um
+  in the south margin to the buffer at 210.4, 94.1 um in the spine is
+  219.6 um, west along the margin and up the channel between tile[0] and
+  tile[1]; the straight line had said 120.9 um. Engine run 8's one split
+  (net17606, 141.6 um, straight and free of macros) and the B0 engine's
+  other (net16754, 143.5 um) need no repeater, and their grouping and
+  places are as before.
+- Port skew. After routing, the engine's gated lane-stage branches come
+  about 23 ps earlier than the placement estimate had them, and the
+  ungated ones do not: the ``noc_clk`` mean fell from 667.2 to 644.1 ps
+  at SS between the tree and the final stage, while
+  ``tile[3].u_lane_stage/ready``, the only register on its group root
+  (a trunk of three repeaters and twelve pad buffers), stayed at 694.8 ps.
+  The reroute ECO now first swaps the clock buffers above any register
+  more than 90% of its port limit from its clock's mean (45 ps on
+  ``noc_clk``, 50 ps on ``core_clk``), from the register up, to the next
+  faster flavor (or slower, for an early one), while every register below
+  the buffer lies on the same side of the mean, and stops once the
+  register is within (``flavor_skew_swaps`` in ``flow/flavor.tcl``). A
+  flavor swap moves no wire. On the first B0 engine's final database it
+  took two swaps, 50.7 to 44.1 ps.
+
+B0 engine run 2 (``make signoff``, whose first step for it is ``make
+final-engine-b0``) reran the ECO stage from run 1's routed database. The
+flavor ECO and hold buffers are as before; the buffer ECO put in 420 hold
+buffers, the two splits and one repeater for net16777 at 161.0, 33.7 um
+(109.8 um along its way), and routed all 59,875 signal nets again, to no
+marker in eight passes (25,150, 5,909, 4,741, 133, 9, 1, 1, 0). The
+reroute ECO swapped two clock buffers of ``tile[3].u_lane_stage/ready``'s
+branch (``clkbuf_trunk_noc_clk_registers_south_3`` and the pad next to the
+register, both to SLVT: +47.4, then +43.6 ps from the mean), 99 cells for
+setup and 33 for hold, and found no pin over 304 ps. Setup went from
++2.4 / +6.4 ps on the new routes to::
+
+    setup  core_clk SS  wns    16.5 ps  tns       0.0 ps  failing 0
+    hold   core_clk FF  wns     2.3 ps  tns       0.0 ps  failing 0
+    setup  noc_clk  SS  wns    20.1 ps  tns       0.0 ps  failing 0
+    hold   noc_clk  FF  wns     4.1 ps  tns       0.0 ps  failing 0
+
+with register arrivals spread 62.4 ps (``core_clk``) and 71.2 ps
+(``noc_clk``, 617.0 to 688.2 ps, mean 644.6 ps) at SS.
+
+Engine run 8's ECO stage ran again on the same flow, since its inputs'
+content had changed: the split gave the same buffer with no repeater, the
+router the same seven passes (25,859 to 0), and the reroute ECO no clock
+swap (44.1 ps, under the 45 ps at which it acts) and the same 55 setup
+and 18 hold swaps. Its ``6_eco.odb`` and ``final.odb`` are byte for byte
+those of the first run 8; only the GDS is new, now with its dates zeroed
+(``scripts/gds_dates.py``), so that a stage run again with no change gives
+the same bytes. Both tiles' ECO stages, run again for the changed split
+script, gave byte-equal databases and views.
+
+B0 engine run 2 keeps run 1's tree and routing stages, so its routed
+picture (``runs/images/rlx_engine_b0_routed.png``, before the ECO and
+fill) is run 1's.

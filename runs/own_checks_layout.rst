@@ -345,6 +345,45 @@ A0's 45 to 57%: B0 holds A0's cells on a core 5% narrower. The check now
 takes A0's limits over the width fraction for B0 (47.4 to 60.0%), and
 passes; A0's limits are unchanged (55.0%, PASS).
 
+Sixth run: ``make signoff`` at commit ``3b3a9eb``
+--------------------------------------------------
+
+``make signoff`` ran every own check on both revisions' final databases
+and sign-off runs: B0's (own checks, flat timing, scan shift, the pin
+record) in the make itself, and A0's own checks and flat timing after the
+A0 engine's sign-off run was repeated alone (the first had been ended by
+the kernel for memory, and the A0 checks that read its report failed
+with it); A0's scan shift and reset check ran beside that run (``make
+scan-sim scan-sim-engine xcheck`` with the final databases and
+``SCANSIM_ENGINE_CYCLES=short``).
+
+===================== ===================================== =====================================
+check                 A0 (tile run 15, engine run 8)        B0 (tile run 9, engine run 2)
+===================== ===================================== =====================================
+own-vt                PASS: 1.47% and 4.39% SLVT            PASS: 1.04% and 4.25% SLVT
+own-floorplan         PASS: tile 55.0%, engine 62.4%,       PASS: tile 57.4% (47.4 to 60.0%),
+                      channels 11.502 um                    engine 62.4%, channels 11.772 um
+own-m6                PASS: 472 of 1,325 tracks (35.6%)     PASS: 472 of 1,325 tracks (35.6%)
+own-clocks            PASS at SS and FF: engine spread      PASS at SS and FF: engine spread
+                      40.3 / 86.8 ps, latency below the     62.4 / 71.2 ps, latency below the
+                      centre 521.8 / 578.8 ps at SS         centre 516.2 / 551.0 ps at SS
+own-ir                PASS: 2.534% (VDD), 2.244% (VSS)      PASS: 2.325% (VDD), 2.247% (VSS)
+own-sram-power        PASS: 8 macros, 1.330 to 1.348 mW     PASS: 8 macros, 1.329 to 1.349 mW
+flat timing           PASS: setup +15.3 / +16.8 ps at       PASS: setup +17.0 / +20.1 ps at
+                      SS, hold +4.8 / +5.4 ps at FF         SS, hold +2.5 / +3.8 ps at FF
+scan shift            PASS: both tile chains, all eleven    PASS: both tile chains, all eleven
+                      engine chains (short)                 engine chains (short)
+xcheck                PASS                                  (one RTL; run once)
+pin record            --                                    PASS: 459 pins, north and west
+                                                            boxes, east order as A0's
+===================== ===================================== =====================================
+
+Before the repeat, the A0 own IR sum failed as it must when its input is
+missing (``FAIL engine report: [Errno 2] No such file or directory``), and
+the other A0 targets passed with the figures above. Each figure equals
+that of the same check on engine run 8's and tile run 15's first final
+databases, since those databases are unchanged.
+
 Not run or not met
 ------------------
 

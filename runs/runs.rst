@@ -92,6 +92,8 @@ engine run 8, rerouted  route      -2.9 / +19.3  -2.9          +4.6      0      
 engine run 8, final     sign-off   +16.0 / +19.3 0             +4.6      0          0     SIGNOFF PASS, whole run
 engine B0, rerouted     route      -1.3 / +0.6   -1.3          +2.5      0          0     420 hold, 2 slew buffers
 engine B0, final        sign-off   +15.0 / +22.0 0             +2.5      0          0     1 slew pin at 389 ps
+engine B0 run 2, route  route      +2.4 / +6.4   0             +2.3      0          0     1 split repeater
+engine B0 run 2, final  sign-off   +16.5 / +20.1 0             +2.3      0          0     SIGNOFF PASS, whole run
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits
@@ -125,7 +127,11 @@ run 15's and B0 run 9's routed views. Engine run 7's sign-off row is
 flow of commit ``c131c22`` (buffer ECO with the slow-net split, then the
 flavor ECO on the new routes); their final rows give the flow's setup and
 hold at FF, with engine run 8's verdict from its whole sign-off run and
-the B0 engine's slew miss from its own. §
+the B0 engine's slew miss from its own. B0 engine run 2 comes from the
+flow of commit ``3b3a9eb`` (the split's repeaters along its way round the
+tiles, and clock flavor swaps for port skew in the reroute ECO), its
+final row with the flow's setup and hold and the verdict of its whole
+sign-off run in ``make signoff``. §
 Router markers when the run was stopped
 or recorded, all at the edge buffer's pin face.
 

@@ -6,6 +6,72 @@ every corner. The figures are the command's own. The SRAMs are timed from
 the kit's one view and their power is the specification's 1.2 mW each, so
 timing near them and all power and IR figures are estimates.
 
+``make signoff`` at commit ``3b3a9eb``
+--------------------------------------
+
+``make -j3 signoff SIGNOFF_CORES=5`` on the existing build folder (not
+from a clean checkout) ran every stage whose inputs' content had changed:
+both tiles' ECO, final and view stages (the split script and the GDS
+writer had changed; databases and views came out byte for byte as before),
+both engines' ECO and final stages, then the four sign-off runs and each
+revision's own checks. It gave::
+
+    SIGNOFF PASS rlx_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rlx_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rlx_engine_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+The A0 engine's run, beside the B0 engine's, was ended by the kernel when
+memory ran out (its Python process had reached 23.5 GB; exit 137), and
+the A0 checks that read its report failed with it. It was run again alone
+(``signoff run signoff/rlx_engine.toml -j 8``, about 78 minutes)
+on the same database::
+
+    SIGNOFF PASS rlx_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and the A0 checks after it (*Own layout and report checks*). The make
+rule now lets only one engine run at a time (a lock), and a dry run
+(``make -n``) writes no step status. Each step's exit status::
+
+    signoff step rlx_tile: exit 0
+    signoff step rlx_engine: exit 0 (the repeat; 137 in the make)
+    signoff step rlx_tile_b0: exit 0
+    signoff step rlx_engine_b0: exit 0
+    signoff step checks_a0: exit 0 (after the repeat, written by hand)
+    signoff step checks_b0: exit 0
+    signoff step compare_pins: exit 0
+
+The tiles' figures equal those of tile run 15 and B0 tile run 9 to the
+last digit. Engine run 8's database is byte for byte the one signed off
+before (*Engine floorplan, clock tree and routing runs*), and its figures equal those of
+its passing run at commit ``c48cbe3`` (all but the RTL simulation time):
+its mutant runs caught 27 of 30 (90%, one more proved equivalent), where
+its first whole run had caught 26 of 30 with none proved. B0 engine run 2
+passes both items that the first B0 engine failed:
+
+=============== ============================== ==============================
+figure          B0 engine run 1                B0 engine run 2
+=============== ============================== ==============================
+setup           +15.0 ps (core_clk, SS)        +16.5 ps (core_clk, SS)
+hold (FF)       +2.5 ps                        +2.3 ps
+port skew       50.7 ps (noc_clk, SS), 1 of    43.6 ps (noc_clk, SS), 0 over;
+                1,064 port registers over      7.2 ps (core_clk)
+clock slew      33.1 ps at TT                  32.7 ps at TT
+slew            389.4 ps at SS, 1 pin over     294.3 ps worst at SS, 0 over
+cells           58,201 placed                  58,202 placed
+power           157.4 mW                       157.4 mW, 133.9 mW of it in
+                                               the eight tiles
+IR drop         1.55% (VDD), 1.32% (VSS)       1.55% (VDD), 1.32% (VSS)
+DRC             0 markers judged               0 markers judged (124,814 in
+                                               rules that stock blocks break)
+mutants         90% and 85%                    90% and 85%
+coverage        99.8% and 99.7%                99.8% and 99.7%
+=============== ============================== ==============================
+
+LVS, equivalence, gatesim, crossings, structure, frozen (ports and pin
+order as A0's), levels (B0 tile run 9's run on the same GDS), record and
+every other check pass. Its run took about 90 minutes at five jobs
+beside the A0 engine's.
+
 Engine A0 run 8 and the B0 engine
 ---------------------------------
 

@@ -11,32 +11,36 @@ and the engine relaxes one edge per tile per cycle.
 
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
-**Status: the A0 revision is signed off at both levels; in B0 the tile
-is signed off and the engine is not.** `signoff run` gives SIGNOFF PASS
-for the A0 tile (run 15), the B0 tile (run 9) and the A0 engine (run 8,
-on tile run 15), each on its whole configuration with nothing pending,
-and every own check of both A0 levels passes on their final databases.
-The B0 engine's whole run fails on two items: one pin over the slew
-limit (389 ps at SS, 320 allowed) at a buffer that the ECO put in, and
-`noc_clk` port skew of 50.7 ps on one register (50 allowed); both rows
-stand in `signoff/pending`. No release has been made.
+**Status: both levels of both revisions are signed off; release 1.0 is
+not made.** `signoff run` gives SIGNOFF PASS for the A0 tile (run 15),
+the B0 tile (run 9), the A0 engine (run 8, on tile run 15) and the B0
+engine (run 2, on B0 tile run 9), each on its whole configuration with
+`signoff/pending` empty, and every own check of both revisions passes on
+their final databases. These runs come from `make signoff` at commit
+`3b3a9eb` on the existing build folder (the A0 engine's run repeated
+alone after the kernel ended it for memory), not from a clean checkout:
+a clean build and sign-off of all four configurations takes about seven
+hours on this machine (about four of builds, then the two engines' runs
+of about 1.5 hours each, which cannot overlap in 47 GB of memory), and
+has not been run to its end. No release has been made.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
 
 ## Targets and results
 
-Figures of engine run 8 and the B0 engine come from their whole sign-off
-runs (`signoff run signoff/rlx_engine.toml` and
-`signoff/rlx_engine_b0.toml`) on the flow of commit `c131c22`, the A0
-engine's verdict from its run at commit `c48cbe3`, and the engine's own
-checks, scan shift and flat timing from `make own-checks`, `make
-scan-sim-engine` and `make flat-timing` on run 8's final database and
-sign-off exports. Figures of A0 tile run 15 and B0 tile run 9 come from their whole
+Figures of engine run 8 and B0 engine run 2 come from their whole
+sign-off runs (`signoff run signoff/rlx_engine.toml` and
+`signoff/rlx_engine_b0.toml`) in `make signoff` at commit `3b3a9eb`
+(engine run 8's database is byte for byte the one first signed off at
+commit `c48cbe3`), and both revisions' own checks, scan shift and flat
+timing from the same `make signoff` (A0's after its engine's run was
+repeated). Figures of A0 tile run 15 and B0 tile run 9 come from their whole
 sign-off runs (`signoff run signoff/rlx_tile.toml` and
 `signoff/rlx_tile_b0.toml`) on the flow of commit `5dfec7a`, repeated
 with the same figures on their final databases as the ECO stages of
-commit `c131c22` wrote them again, and their own
+commits `c131c22` and `3b3a9eb` wrote them again (the latter in `make
+signoff`), and their own
 checks from `make own-vt-tile own-floorplan-tile own-m6 own-clocks-tile
 own-sram-power` on run 15's final database. Rows that name an earlier
 run keep that run's figures; the records in `runs/` give each run and
@@ -47,22 +51,22 @@ bench, coverage and mutant figures come from its own testbench at commit
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 8,000 relaxations per 1,000 cycles | 8,000.0 on seed 1, counted between held lane cycles so that it cannot pass the ceiling (8,019.7 before, which counted the buffers' fill) | bench `+test=workload`, `signoff` bench |
-| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile A0 run 15 +15.8 ps, B0 run 9 +15.3 ps; engine A0 run 8 +16.0 ps, B0 engine +15.0 ps (sign-off); flat +15.3 ps in both revisions (engine run 8 with tile run 15, B0) | `signoff run`, `make flat-timing` |
-| noc_clk | 1.0 GHz, asynchronous | tile A0 run 15 +30.3 ps and B0 run 9 +29.8 ps in the flow, met in sign-off, at the specification's 0.45 ns lane budget; engine run 8 +19.3 ps and B0 engine +22.0 ps in the flow, met in sign-off; flat +16.8 ps (A0) and +18.0 ps (B0) | `signoff run`, `make flat-timing` |
-| hold | met at FF | tile A0 run 15 +8.6 ps, B0 run 9 +8.5 ps; engine A0 run 8 +4.6 ps, B0 engine +2.5 ps (sign-off, scan shift included); flat +4.8 ps (A0) and +2.7 ps (B0) | `signoff run`, `make flat-timing` |
+| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile A0 run 15 +15.8 ps, B0 run 9 +15.3 ps; engine A0 run 8 +16.0 ps, B0 run 2 +16.5 ps (sign-off); flat +15.3 ps (engine run 8 with tile run 15) and +17.0 ps (B0) | `signoff run`, `make flat-timing` |
+| noc_clk | 1.0 GHz, asynchronous | tile A0 run 15 +30.3 ps and B0 run 9 +29.8 ps in the flow, met in sign-off, at the specification's 0.45 ns lane budget; engine run 8 +19.3 ps and B0 run 2 +20.1 ps in the flow, met in sign-off; flat +16.8 ps (A0) and +20.1 ps (B0) | `signoff run`, `make flat-timing` |
+| hold | met at FF | tile A0 run 15 +8.6 ps, B0 run 9 +8.5 ps; engine A0 run 8 +4.6 ps, B0 run 2 +2.3 ps (sign-off, scan shift included); flat +4.8 ps (A0) and +2.5 ps (B0) | `signoff run`, `make flat-timing` |
 | tile size | about 23,000 cells | 23,051 cells at PENDING_DEPTH 8 (23,039 before the delay cones) | `make synth-tile` |
 | top size | about 16,000 cells | 40,202 cells (crossbar about 35,000) | `make synth-engine` |
-| SLVT share | at most 25% of cells | tile 1.47% (run 15), engine 4.39% (run 8) | `make own-vt-tile own-vt-engine` |
+| SLVT share | at most 25% of cells | tile 1.47% (run 15; B0 run 9 1.04%), engine 4.39% (run 8; B0 run 2 4.25%) | `make own-vt-tile own-vt-engine` |
 | tile outline | near 1.8:1 at 51% | A0 152.226 x 84.780 um, 12,906 um2 (run 15; run 14 was one site wider), 50.3% at placement, cells 4,363.3 um2 routed; B0 144.612 um, 94.998% of A0's width, 52.9% at placement | `signoff` placement |
 | M6 left to the top | a third of the tracks | 472 of 1,325 tracks (35.6%) with 3.2 um bands (run 15) | `scripts/check_m6_tracks.tcl` |
 | engine channels | at most 12 um | 11.5 um on run 8's final layout, spine 92.2 um, die 655.4 x 273.8 um (B0 624.9 x 273.8 um) | `make own-floorplan-engine` |
-| coverage | 90% of lines and branches | 100% and 100% (tile by its own testbench, A0 run 15 and B0 run 9 sign-off); engine 99.8% and 99.7% (run 8 and B0 engine sign-off) | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | tile 90% and 95% (27 of 30 and 19 of 20 by its own testbench, A0 run 15 and B0 run 9); engine 86.7% (26 of 30) and 85% (run 8's sign-off; B0 engine's 90% and 85%) | `signoff` mutants |
-| static IR drop | tile 1%, engine 2% per rail, 3% summed | tile 0.93% (A0 run 15 and B0 run 9, 1% allowed); engine run 8 1.67% VDD and 1.32% VSS with the eight tiles' 135 mW (2% allowed), B0 engine 1.55% and 1.32%; sums 2.53% and 2.24% (A0) and 2.33% and 2.25% (B0) | `signoff` ir, `scripts/check_ir_sum.py` |
+| coverage | 90% of lines and branches | 100% and 100% (tile by its own testbench, A0 run 15 and B0 run 9 sign-off); engine 99.8% and 99.7% (run 8 and B0 run 2 sign-off) | `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 in control | tile 90% and 95% (27 of 30 and 19 of 20 by its own testbench, A0 run 15 and B0 run 9); engine 90% (27 of 30, one more proved equivalent; 86.7% in run 8's first whole run) and 85% (run 8; B0 run 2's 90% and 85%) | `signoff` mutants |
+| static IR drop | tile 1%, engine 2% per rail, 3% summed | tile 0.93% (A0 run 15 and B0 run 9, 1% allowed); engine run 8 1.67% VDD and 1.32% VSS with the eight tiles' 135 mW (2% allowed), B0 run 2 1.55% and 1.32%; sums 2.53% and 2.24% (A0) and 2.33% and 2.25% (B0) | `signoff` ir, `scripts/check_ir_sum.py` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
-| power | no limit; the workload run | tile 16.90 mW (A0 run 15) and 16.74 mW (B0 run 9) over the tile bench's steady workload window; engine run 8 159.0 mW with the eight tiles (135.2 mW), B0 engine 157.4 mW | `signoff` power |
-| DRC, LVS | kit deck, no class beyond a stock block's | tile A0 run 15 and B0 run 9, engine run 8 and the B0 engine: DRC passes on the deck's sampled windows, LVS passes | `signoff` drc, lvs |
-| clock trees | own limits: spread 10% of the period, latency 350 ps in a tile and 600 ps below the spine's centre at the engine (the specification's budgets); sign-off: port skew 5%, clock slew 60 ps | tile A0 run 15 port skew 33.6 ps and clock slew 32.3 ps at TT, spread 60.8 ps and latency 297.3 ps at SS (own check); B0 run 9 port skew 43.1 ps and clock slew 29.7 ps; engine run 8 port skew 44.1 ps (`noc_clk`) and clock slew 22.6 ps, spread 40.3 / 86.8 ps and latency below the centre 521.8 / 578.8 ps at SS (own check); B0 engine port skew 50.7 ps on one lane-stage register (miss) | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
+| power | no limit; the workload run | tile 16.90 mW (A0 run 15) and 16.74 mW (B0 run 9) over the tile bench's steady workload window; engine run 8 159.0 mW with the eight tiles (135.2 mW), B0 run 2 157.4 mW | `signoff` power |
+| DRC, LVS | kit deck, no class beyond a stock block's | tile A0 run 15 and B0 run 9, engine run 8 and B0 run 2: DRC passes on the deck's sampled windows, LVS passes | `signoff` drc, lvs |
+| clock trees | own limits: spread 10% of the period, latency 350 ps in a tile and 600 ps below the spine's centre at the engine (the specification's budgets); sign-off: port skew 5%, clock slew 60 ps | tile A0 run 15 port skew 33.6 ps and clock slew 32.3 ps at TT, spread 60.8 ps and latency 297.3 ps at SS (own check); B0 run 9 port skew 43.1 ps and clock slew 29.7 ps; engine run 8 port skew 44.1 ps (`noc_clk`) and clock slew 22.6 ps, spread 40.3 / 86.8 ps and latency below the centre 521.8 / 578.8 ps at SS (own check); B0 run 2 port skew 43.6 ps and clock slew 32.7 ps, spread 62.4 / 71.2 ps and latency below the centre 516.2 / 551.0 ps at SS | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
 
 ## Using it
 
@@ -76,7 +80,7 @@ tools and installing what is missing.
 | command | does |
 |---|---|
 | `make ci` | `signoff --only lock,design,bench,coverage,mutants` at both levels, the tile flow through placement with its floorplan check, and `signoff --early` at both levels |
-| `make signoff` | both levels of both revisions from the checkout to GDS, `signoff run` on the four configurations, then each revision's own checks, flat timing and scan shift, the reset simulation and the pin record |
+| `make -j2 signoff` | both levels of both revisions from the checkout to GDS, `signoff run` on the four configurations, then each revision's own checks, flat timing and scan shift, the reset simulation and the pin record; each step's exit status in `build/signoff/STEP.status`, and the target fails if any step failed. `SIGNOFF_FLAGS=--release` runs the four configurations at the release bars. More than two jobs can run out of memory |
 | `make bench` | the engine testbench (the tile is signed off with its own testbench, `tb/rlx_tile_tb.sv`) |
 | `make model` | the Murphi models of the bank pipeline and the window protocol (outside CI) |
 | `make synth-tile synth-engine` | synthesis of each level |
@@ -143,10 +147,11 @@ Closed:
   every tile pin.
 - Flat timing of the engine with its eight tiles on both levels'
   sign-off exports passes in both modes at SS and FF, in A0 (engine run
-  8: setup +15.3 / +16.8 ps, hold +4.8 ps) and B0 (+15.3 / +18.0 ps,
-  +2.7 ps), within 0.7 ps of the engine's sign-off through the views.
+  8: setup +15.3 / +16.8 ps, hold +4.8 ps) and B0 (engine run 2: +17.0
+  / +20.1 ps, +2.5 ps), within 0.7 ps of the engine's sign-off through
+  the views.
 - Own IR sum of the tile's and the engine's drop: 2.53% (VDD) and 2.24%
-  (VSS) in A0, 2.33% and 2.25% in B0 (3% allowed).
+  (VSS) in A0, 2.33% and 2.25% in B0 (engine run 2; 3% allowed).
 - Scan shift through both tile chains on tile run 15's final database
   (`make scan-sim SCANSIM_DATABASE=build/rlx_tile/final.odb`: 4,809 and
   105 flops), and through all eleven engine chains on engine run 8's
@@ -161,54 +166,65 @@ Closed:
 - Hand-off views (`make views-a0`, `views-b0`, `views`): GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode for
   each level, written by these rules from the final databases of tile
-  run 15 and engine run 8 (A0), and of B0 tile run 9 and the B0 engine
-  (B0, whose engine is not signed off).
+  run 15 and engine run 8 (A0), and of B0 tile run 9 and B0 engine run
+  2 (B0), with `make views` at commit `fd2c1c6`.
 - B0: the tile's outline as a setting with A0's north and west pins, make
   targets and sign-off configurations for both levels, and a pin
-  comparison that a moved pin fails.
+  comparison that a moved pin fails (it passes on tile run 15 against B0
+  run 9).
+- B0 engine run 2: SIGNOFF PASS on its whole run (31 checks, nothing
+  pending), on B0 tile run 9: setup +16.5 ps, hold +2.3 ps at FF,
+  `noc_clk` port skew 43.6 ps, worst slew 294.3 ps, IR 1.55% / 1.32%,
+  DRC and LVS clean, ports and pin order frozen as A0's. The first B0
+  engine's two misses were fixed at their causes: the ECO's buffer for a
+  net's far loads is now reached by a wire that goes round the tiles, with
+  repeaters where that way is longer than 150 um (the missed pin had
+  220 um round tile[1]); and the ECO after the last reroute swaps the
+  flavor of the clock buffers above a register more than 90% of its port
+  limit from the mean (tile[3]'s lane-stage `ready`, 50.7 -> 43.6 ps).
+  Its own checks, IR sum (2.33% / 2.25%), flat timing (+17.0 / +20.1 ps,
+  hold +2.5 ps) and scan shift through every chain pass.
+- The GDS writer's dates are zeroed (`scripts/gds_dates.py`), so a stage
+  run again on an unchanged database gives the same GDS, and the sign-off
+  runs on it stand.
 
-Open (each sign-off item stands in `signoff/pending`):
-- B0 engine: its whole sign-off run fails on one pin over the slew
-  limit, 389 ps at SS at the input of a buffer that the buffer ECO put
-  in: the split of a lane-stage gate enable net put the buffer beside its
-  far loads in the spine, about 212 um of route from its driver in the
-  south margin round tile[1], because the split judges distance as a
-  straight line and does not see the tile in the way. Its `noc_clk` port skew is 50.7 ps at SS on one lane-stage
-  register (50 allowed; A0 run 8 holds 44.1 ps with the same scripts): no
-  stage after the tree pulls a late port register's clock earlier. Both
-  rows were put in `signoff/pending` after its whole run, which passed
-  every other check, DRC, LVS and levels included, and was not repeated
-  with them. Its own checks (each target of `make own-checks` on B0's
-  databases and runs), IR sum (2.33% and 2.25%) and flat timing (setup +15.3 / +18.0 ps
-  at SS, hold +2.7 ps at FF) pass, and so does scan shift through both
-  B0 tile chains and all eleven B0 engine chains (cut to the longest
-  chain and 64 bits, as `make signoff` runs it).
-- Release 1.0 is not made. `make signoff` now builds and judges both
-  revisions (four configurations, then each revision's own checks, flat
-  timing, scan shift and the pin record), but has not been run from a
-  clean checkout. The engine's hand-off views have been written only from
-  a trial database.
+Open (`signoff/pending` is empty):
+- Release 1.0 is not made. `make signoff` builds and judges both
+  revisions, but has not been run from a clean checkout to its end, and
+  `signoff run --release` has not been run on any configuration. A clean
+  run takes about seven hours here: the two engines' sign-off runs must
+  take turns (run side by side, the A0 engine's run was ended by the
+  kernel at 23.5 GB), and a tile's detailed route takes 12 GB beside
+  them. A clean build begun beside the sign-off runs of commit
+  `3b3a9eb` was stopped in the tile's routing for the same reason. The
+  release run is to be `make -j2 signoff SIGNOFF_FLAGS=--release` from an
+  empty build folder; a run stopped part way goes on from the last
+  database of each level when make is called again.
+- The port-skew swaps act at 90% of the limit; B0 engine run 2 ends at
+  43.6 ps (87%), the A0 engine at 44.1 ps (88%), with no swap on A0.
 - The buffer ECO routes every signal net again when it changes anything,
   because its detailed route of the touched nets left 950 to 990 markers
   on every reloaded tile (runs 4, 5 and 14, B0 run 6) and stopped on
   DRT-1231 on engine run 7. On engine run 8 it converged in seven passes
-  (about 55 minutes at six threads), on the B0 engine in five. The
+  (about 55 minutes at six threads), on B0 engine run 2 in eight. The
   router's cause is not known.
 - The engine's global-route repair rounds made setup worse on run 7
   (-4.4, -30.6, then -38.4 ps, at the crossbar's clock-gate enables);
   the ECOs recover it, and the cause was not looked into.
 - `flow/flavor.tcl` repeats the swap loops of `flow/eco.tcl` (which lacks
-  the new hold guard); `flow/eco.tcl` should call it, but that change
+  the new hold guard, and the clock swaps for port skew); `flow/eco.tcl` should call it, but that change
   would run both signed-off tiles' ECO stages again with a different
-  setup pass. Likewise `flow/cts.tcl` repeats a clock-buffer pin lookup.
-- Each GDS carries its writing time, so a tile's final stage run again
-  gives a new GDS file with the same layout, and the engine's levels
-  check then needs the tile's sign-off run again.
+  setup pass. Likewise `flow/cts.tcl` repeats a clock-buffer pin lookup,
+  `flow/slew_split.tcl` repeats `flow/cts.tcl`'s list of macro outlines,
+  and `flow/flavor.tcl`'s walk down a clock net repeats the one in
+  `flow/corners.tcl`: sharing them changes scripts that every stage after
+  placement hashes, and so reruns all four levels.
 - The tile's global route may leave 10 gcell edges over capacity (run 15:
   0), which detailed routing resolves; run 13 stopped at 12 with a 3 um
   pin-face strip.
-- Engine mutants: 26 of 30 and 17 of 20, at the bar; a busier machine can
-  leave a mutant undecided.
+- Engine mutants: 27 of 30 and 17 of 20 on run 8's last run, but 26 of
+  30 (at the bar) on its first, where one mutant was not proved
+  equivalent; a busier machine can leave a mutant undecided.
 - The tile's workload run holds the tile at the engine minimum most of
   the time, so it starts about 5 sweeps per 1,000 cycles against 12 in
   the engine bench; three of the tile's four surviving mutants are in
