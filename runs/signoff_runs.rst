@@ -41,7 +41,15 @@ rule now lets only one engine run at a time (a lock), and a dry run
     signoff step compare_pins: exit 0
 
 The tiles' figures equal those of tile run 15 and B0 tile run 9 to the
-last digit. Engine run 8's database is byte for byte the one signed off
+last digit. At the release bars, ``signoff run signoff/rlx_tile.toml
+--release -j 4`` and ``signoff/rlx_tile_b0.toml --release -j 4`` on the
+same databases (each about 14 minutes, side by side, commit ``eeba9fc``)
+gave the same figures and::
+
+    SIGNOFF PASS rlx_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rlx_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The engines have not been run at the release bars. Engine run 8's database is byte for byte the one signed off
 before (*Engine floorplan, clock tree and routing runs*), and its figures equal those of
 its passing run at commit ``c48cbe3`` (all but the RTL simulation time):
 its mutant runs caught 27 of 30 (90%, one more proved equivalent), where

@@ -190,8 +190,10 @@ Closed:
 
 Open (`signoff/pending` is empty):
 - Release 1.0 is not made. `make signoff` builds and judges both
-  revisions, but has not been run from a clean checkout to its end, and
-  `signoff run --release` has not been run on any configuration. A clean
+  revisions, but has not been run from a clean checkout to its end.
+  `signoff run --release` passes on both tiles' current databases (tile
+  run 15 and B0 run 9, commit `eeba9fc`) and has not been run on the
+  engines. A clean
   run takes about seven hours here: the two engines' sign-off runs must
   take turns (run side by side, the A0 engine's run was ended by the
   kernel at 23.5 GB), and a tile's detailed route takes 12 GB beside
