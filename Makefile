@@ -142,10 +142,12 @@ include mk/handoff.mk
 # Whole sign-off: both levels of both revisions built to GDS, the command
 # on each configuration, then the own checks of each revision. A tile's run
 # comes before its engine's, whose levels check reads it. The revisions
-# are independent after synthesis, so with make -j2 their chains run side
-# by side, and a tile's run beside the builds that follow it. More jobs
-# than two can run out of memory (a tile's detailed route takes 12 GB, an
-# engine's routing or ECO 15 GB, an engine's sign-off run over 20 GB).
+# are independent after synthesis, so with make -j3 their chains run side
+# by side, and a tile's run beside the builds that follow it. The engines'
+# runs come after both engines' builds (B0's waits for A0's final stage),
+# so an engine's run meets at most one engine build. More jobs than three
+# can run out of memory (a tile's detailed route takes 12 GB, an engine's
+# routing or ECO 15 GB, an engine's sign-off run over 20 GB).
 # Every step runs and leaves its exit status in build/signoff/STEP.status;
 # the target fails if any of them failed. SIGNOFF_FLAGS=--release runs
 # each configuration at the release bars.
@@ -160,8 +162,10 @@ SIGNOFF_STEPS := $(SIGNOFF_CONFIGS) checks_a0 checks_b0 compare_pins
 
 signoff-rlx_tile: final-tile views-tile
 signoff-rlx_engine: signoff-rlx_tile final-engine power-sources
-signoff-rlx_tile_b0: final-tile-b0 views-tile-b0
-signoff-rlx_engine_b0: signoff-rlx_tile_b0 final-engine-b0 power-sources-b0
+# A B0 configuration's [frozen] table starts from the A0 level's final
+# database, so its run waits for that level's final stage too.
+signoff-rlx_tile_b0: final-tile-b0 views-tile-b0 final-tile
+signoff-rlx_engine_b0: signoff-rlx_tile_b0 final-engine-b0 power-sources-b0 final-engine
 # The engines' runs take turns on a lock: side by side, one run's Python
 # process grew to 23.5 GB and the kernel ended it (47 GB on this machine).
 $(SIGNOFF_CONFIGS:%=signoff-%):

@@ -80,7 +80,7 @@ tools and installing what is missing.
 | command | does |
 |---|---|
 | `make ci` | `signoff --only lock,design,bench,coverage,mutants` at both levels, the tile flow through placement with its floorplan check, and `signoff --early` at both levels |
-| `make -j2 signoff` | both levels of both revisions from the checkout to GDS, `signoff run` on the four configurations, then each revision's own checks, flat timing and scan shift, the reset simulation and the pin record; each step's exit status in `build/signoff/STEP.status`, and the target fails if any step failed. `SIGNOFF_FLAGS=--release` runs the four configurations at the release bars. More than two jobs can run out of memory |
+| `make -j3 signoff` | both levels of both revisions from the checkout to GDS, `signoff run` on the four configurations, then each revision's own checks, flat timing and scan shift, the reset simulation and the pin record; each step's exit status in `build/signoff/STEP.status`, and the target fails if any step failed. `SIGNOFF_FLAGS=--release` runs the four configurations at the release bars. More than three jobs can run out of memory |
 | `make bench` | the engine testbench (the tile is signed off with its own testbench, `tb/rlx_tile_tb.sv`) |
 | `make model` | the Murphi models of the bank pipeline and the window protocol (outside CI) |
 | `make synth-tile synth-engine` | synthesis of each level |
