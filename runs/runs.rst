@@ -94,6 +94,8 @@ engine B0, rerouted     route      -1.3 / +0.6   -1.3          +2.5      0      
 engine B0, final        sign-off   +15.0 / +22.0 0             +2.5      0          0     1 slew pin at 389 ps
 engine B0 run 2, route  route      +2.4 / +6.4   0             +2.3      0          0     1 split repeater
 engine B0 run 2, final  sign-off   +16.5 / +20.1 0             +2.3      0          0     SIGNOFF PASS, whole run
+tile release, final     sign-off   +16.1 / met   0             +8.5      0          0     SIGNOFF PASS, --release
+tile B0 release, final  sign-off   +13.0 / met   0             +1.5      0          0     SIGNOFF PASS, --release
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits
@@ -131,7 +133,10 @@ the B0 engine's slew miss from its own. B0 engine run 2 comes from the
 flow of commit ``3b3a9eb`` (the split's repeaters along its way round the
 tiles, and clock flavor swaps for port skew in the reroute ECO), its
 final row with the flow's setup and hold and the verdict of its whole
-sign-off run in ``make signoff``. §
+sign-off run in ``make signoff``. The release rows come from the
+release run of ``make -j3 signoff SIGNOFF_FLAGS=--release`` from an empty
+build folder at commit ``70236bf`` (*Sign-off runs*), with sign-off's
+setup (``core_clk``) and hold at FF. §
 Router markers when the run was stopped
 or recorded, all at the edge buffer's pin face.
 

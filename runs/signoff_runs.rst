@@ -6,6 +6,99 @@ every corner. The figures are the command's own. The SRAMs are timed from
 the kit's one view and their power is the specification's 1.2 mW each, so
 timing near them and all power and IR figures are estimates.
 
+Release runs
+------------
+
+**First release run, commit** ``eeba9fc``. ``make -j2 signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=7`` from an empty build folder, in
+a checkout of its own outside the project's work area, was stopped with
+every other job on the machine about 70 minutes in, and called again on
+the databases it had left. That call ran the A0 tile's grid and placement stages again, since
+the grid stage's input stamp had been rewritten (its cause was not
+found). The B0 tile's run then failed::
+
+    SIGNOFF FAIL rlx_tile_b0 (not signed off): 28 passed; failed: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+    error run: frozen.start: there is no file build/rlx_tile/final.odb
+
+B0's ``[frozen]`` table starts from the A0 level's final database, and
+make had let B0's run start once B0's own stages were done; in the
+long-lived build folder the A0 database had always been there. The lock
+check compared nothing, since no locked copy lay beside that checkout.
+The run was stopped, and each B0 run now waits for the A0 level's final
+stage (commit ``70236bf``). With that order the engines' runs come after
+both engine builds, so an engine's run meets at most one engine build,
+and ``make -j3`` fits in memory.
+
+**Second release run, commit** ``70236bf``. ``make -j3 signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=7`` from an empty build folder, in
+a checkout beside the working one, started at 23:05 UTC. Both tiles
+passed at the release bars, the lock check included::
+
+    SIGNOFF PASS rlx_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rlx_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+=============== ============================== ==============================
+figure          A0 tile, release run           B0 tile, release run
+=============== ============================== ==============================
+setup (SS)      +16.1 ps (run 15: +15.8)       +13.0 ps (run 9: +15.3)
+hold (FF)       +8.5 ps (run 15: +8.6)         +1.5 ps (run 9: +8.5)
+port skew       33.6 ps at SS                  33.0 ps at SS (run 9: 43.1)
+clock slew      32.3 ps at TT                  29.2 ps at TT
+cells           29,484 placed                  29,096 placed
+power           16.90 mW                       16.74 mW
+IR drop         0.93%                          0.93%
+mutants         90% and 95%                    90% and 95%
+coverage        100% and 100%                  100% and 100%
+=============== ============================== ==============================
+
+B0's worst hold is the input ``window_bound[24]`` into
+``bank[1].unit/window/bound[24]`` (+1.5 ps at FF), a port path whose
+budget follows the tree; at the engine that path is the spine's, and
+flat timing judges it. The layouts differ from those of tile run 15 and
+B0 run 9 from the clock-tree stage on, though every input of that stage
+is byte for byte the same: only the detailed placer's last step, which
+mirrors cells, differs (A0: 11,400 cells mirrored against 11,399, HPWL
+172,764.3 um against 172,764.1). Run again on the same B0 placement in
+a scratch folder, the stage gave the release run's database exactly, so
+the step differs between runs now and then, not on every run. It is a
+known fault of the placer (OpenROAD pull request 10573, "dpl: make
+optimize_mirroring deterministic"). The release's layouts are therefore
+judged by the release's own runs, not by the earlier ones.
+
+The B0 engine's build on those tiles ended its ECO stages with
+``noc_clk`` hold misses at FF in the flow's own report::
+
+    before the buffer ECO   hold noc_clk  FF  wns  -2.2 ps  tns  -10.7 ps  failing 9
+    after its reroute       hold noc_clk  FF  wns  -8.1 ps  tns -204.2 ps  failing 59
+    after the flavor ECO    hold noc_clk  FF  wns  -8.1 ps  tns -180.5 ps  failing 51
+
+(B0 engine run 2: -10.8 ps, 78 failing, before the buffer ECO, +4.1 ps
+after it.) The buffer ECO put in 444 hold buffers for 230 endpoints at
+its 5 ps margin, then routed every net again, clock nets included. The
+worst path, lane-stage register ``tile[1].u_lane_stage/main_word[33]``
+into ``tile[1].u_tile/edge_tdata[33]``, read in a scratch session on the
+buffer ECO's database with the extraction from before its reroute
+(+6.9 ps) and with the final one (-8.1 ps), shows where the 15 ps went: the capture clock at
+``tile[1].u_tile/noc_clk`` arrives 13.2 ps later (369.4 to 382.6 ps), on
+the ``noc_clk`` trunk's west branch (``clkbuf_trunk_noc_clk_west``'s load
+30.7 to 34.9 fF, ``clkbuf_trunk_noc_clk_column_1`` 40.4 to 50.4 ps), and
+the tile's hold requirement at the pin rises 2.3 ps with the sharper
+slew. The hold repair reads the clock trunk as routed before, and the
+reroute changes it.
+
+The A0 engine's build on the release's A0 tile ended its ECO stages
+within its limits in the flow's own report (77 hold buffers, every net
+routed again, then 38 setup and 28 hold swaps)::
+
+    before the buffer ECO   hold core_clk FF  wns -18.9 ps  failing 12;  hold noc_clk FF  wns -4.7 ps  failing 11
+    final                   setup core_clk SS  +15.8 ps;  setup noc_clk SS  +16.1 ps
+                            hold core_clk FF  +5.0 ps;   hold noc_clk FF  +3.0 ps
+
+Both engines' sign-off runs began at 03:17 UTC, the A0 engine's first
+(they take turns on the lock). They had not ended when this record was
+written. Stopped part way, the release run goes on from there when ``make -j3 signoff SIGNOFF_FLAGS=--release`` is called again
+in the same folder, and runs every sign-off step again.
+
 ``make signoff`` at commit ``3b3a9eb``
 --------------------------------------
 

@@ -11,18 +11,30 @@ and the engine relaxes one edge per tile per cycle.
 
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
-**Status: both levels of both revisions are signed off; release 1.0 is
-not made.** `signoff run` gives SIGNOFF PASS for the A0 tile (run 15),
-the B0 tile (run 9), the A0 engine (run 8, on tile run 15) and the B0
-engine (run 2, on B0 tile run 9), each on its whole configuration with
-`signoff/pending` empty, and every own check of both revisions passes on
-their final databases. These runs come from `make signoff` at commit
-`3b3a9eb` on the existing build folder (the A0 engine's run repeated
-alone after the kernel ended it for memory), not from a clean checkout:
-a clean build and sign-off of all four configurations takes about seven
-hours on this machine (about four of builds, then the two engines' runs
-of about 1.5 hours each, which cannot overlap in 47 GB of memory), and
-has not been run to its end. No release has been made.
+**Status: every level of both revisions has been signed off on the
+build folder's databases; release 1.0 is not made, and a clean rebuild
+does not yet close the B0 engine.** `signoff run` gave SIGNOFF PASS for
+the A0 tile (run 15), the B0 tile (run 9), the A0 engine (run 8, on tile
+run 15) and the B0 engine (run 2, on B0 tile run 9), each on its whole
+configuration with `signoff/pending` empty, and every own check of both
+revisions passes on their final databases. These runs come from `make
+signoff` at commit `3b3a9eb` on the existing build folder (the A0
+engine's run repeated alone after the kernel ended it for memory), not
+from a clean checkout. The release run, `make -j3 signoff
+SIGNOFF_FLAGS=--release` from an empty build folder at commit `70236bf`,
+rebuilt both tiles, which pass at the release bars (A0 29 checks, B0 30,
+the lock check included), but its layouts differ from the signed-off
+ones from the clock-tree stage on, because the detailed placer's
+mirroring step does not give the same result on every run. On those
+layouts the B0 engine's ECO ended with 51 `noc_clk` hold misses at FF
+in the flow's own report (worst -8.1 ps, lane-stage registers into the
+tiles' `edge_tdata`), where B0 engine run 2 had ended at +4.1 ps: the
+buffer ECO repairs hold on the clock trunk as routed, then routes every
+net again, clock nets included, and the trunk's new routes bring the
+tiles' `noc_clk` up to 13 ps later. The A0 engine's build ended within
+its limits in the flow's report (setup +15.8 ps, hold +3.0 ps at FF).
+The engines' sign-off runs of the release had not ended when this was
+written. No release has been made.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
@@ -189,19 +201,37 @@ Closed:
   runs on it stand.
 
 Open (`signoff/pending` is empty):
-- Release 1.0 is not made. `make signoff` builds and judges both
-  revisions, but has not been run from a clean checkout to its end.
-  `signoff run --release` passes on both tiles' current databases (tile
-  run 15 and B0 run 9, commit `eeba9fc`) and has not been run on the
-  engines. A clean
-  run takes about seven hours here: the two engines' sign-off runs must
-  take turns (run side by side, the A0 engine's run was ended by the
-  kernel at 23.5 GB), and a tile's detailed route takes 12 GB beside
-  them. A clean build begun beside the sign-off runs of commit
-  `3b3a9eb` was stopped in the tile's routing for the same reason. The
-  release run is to be `make -j2 signoff SIGNOFF_FLAGS=--release` from an
-  empty build folder; a run stopped part way goes on from the last
-  database of each level when make is called again.
+- Release 1.0 is not made. The first release run (commit `eeba9fc`)
+  judged the B0 tile before the A0 tile's final database existed, which
+  B0's `[frozen]` table starts from, and failed `frozen`; each B0 run
+  now waits for the A0 level's final stage (commit `70236bf`). The
+  second (commit `70236bf`, `make -j3 signoff SIGNOFF_FLAGS=--release`
+  from an empty build folder, about eight hours here) passed both tiles
+  at the release bars and ended the B0 engine's build with the hold
+  misses above (*Sign-off runs*, release runs), which its sign-off run
+  is expected to fail. A run stopped part way
+  goes on from the last database of each level when make is called
+  again, but runs each sign-off step again.
+- The engine's closure does not survive a rebuild. On the release run's
+  tiles, the B0 engine's buffer ECO put in 444 hold buffers for 230
+  endpoints at a 5 ps margin (`core_clk` -21.6 ps to +7.6 ps at FF), but
+  its `noc_clk` hold went from -2.2 ps (9 endpoints) before it to -8.1
+  ps (59) after its reroute, and the flavor swaps that follow cannot
+  recover it. On the worst path the capture clock at the tile's
+  `noc_clk` pin came 13.2 ps later after the reroute, on the trunk's
+  west branch, since the ECO takes the wires off every net, clock nets
+  included. Keeping the clock nets' wires through that reroute, and
+  repairing the hold left on the new routes, are the fixes this points
+  to; neither is in the flow at this commit. The release's
+  B0 tile also ends with +1.5 ps of hold at FF on an input port path
+  (B0 run 9: +8.5 ps).
+- The detailed placer's mirroring step (`optimize_mirroring` after the
+  clock tree) gives different results from the same database at the
+  same thread count: 11,400 cells mirrored against 11,399 on the A0
+  tile, while a second run of the B0 stage repeated the release run's
+  database exactly. It is a known fault of the placer (OpenROAD pull
+  request 10573, "dpl: make optimize_mirroring deterministic"). The
+  thread count is also not part of any stage's input stamp.
 - The port-skew swaps act at 90% of the limit; B0 engine run 2 ends at
   43.6 ps (87%), the A0 engine at 44.1 ps (88%), with no swap on A0.
 - The buffer ECO routes every signal net again when it changes anything,
