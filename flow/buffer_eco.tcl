@@ -112,9 +112,13 @@ if {$buffer_eco_reroute ni {all touched}} {
   error "buffer_eco: buffer_eco_reroute is $buffer_eco_reroute, not all or touched"
 }
 set reroute_all [expr {$buffer_eco_reroute eq "all" && [dict size $nets]}]
+# Clock nets keep their wires: the hold repair above read the tree as
+# routed, and routed again it clocked a B0 engine's tile pins up to 13 ps
+# later (release run at commit 70236bf: noc_clk hold -8.1 ps at FF; with
+# the clock wires kept, +4.9 ps on the same database)
 if {$reroute_all} {
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
       dict set nets [$net getName] $net
     }
   }

@@ -86,6 +86,18 @@ the tile's hold requirement at the pin rises 2.3 ps with the sharper
 slew. The hold repair reads the clock trunk as routed before, and the
 reroute changes it.
 
+The same ECO stages run again in a scratch folder on the release's B0
+engine route (``flow/eco.tcl`` gave the same figures as in the release
+run), with the buffer ECO keeping the clock nets' wires through its
+reroute (55,282 nets routed again instead of 59,919; the router ended at
+0 markers), gave in the flow's own report::
+
+    after the buffer ECO    hold core_clk FF  +3.9 ps;  hold noc_clk FF  +4.9 ps;  setup +13.4 / +8.3 ps
+    after the flavor ECO    hold core_clk FF  +3.9 ps;  hold noc_clk FF  +4.9 ps;  setup +15.2 / +16.8 ps
+
+``flow/buffer_eco.tcl`` keeps them from commit ``0a0a0a0`` on. No
+sign-off run and no release run has been made with it.
+
 The A0 engine's build on the release's A0 tile ended its ECO stages
 within its limits in the flow's own report (77 hold buffers, every net
 routed again, then 38 setup and 28 hold swaps)::

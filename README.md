@@ -220,9 +220,12 @@ Open (`signoff/pending` is empty):
   recover it. On the worst path the capture clock at the tile's
   `noc_clk` pin came 13.2 ps later after the reroute, on the trunk's
   west branch, since the ECO takes the wires off every net, clock nets
-  included. Keeping the clock nets' wires through that reroute, and
-  repairing the hold left on the new routes, are the fixes this points
-  to; neither is in the flow at this commit. The release's
+  included. The buffer ECO now keeps the clock nets' wires through that
+  reroute: run so in a scratch folder on the release's B0 engine route,
+  its stages ended at +3.9 ps (`core_clk`) and +4.9 ps (`noc_clk`) of
+  hold at FF and +15.2 / +16.8 ps of setup in the flow's report, with
+  0 router markers. No sign-off or release run has been made with it,
+  and a repair of hold left after the reroute is not in the flow. The release's
   B0 tile also ends with +1.5 ps of hold at FF on an input port path
   (B0 run 9: +8.5 ps).
 - The detailed placer's mirroring step (`optimize_mirroring` after the
