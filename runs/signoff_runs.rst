@@ -95,7 +95,7 @@ reroute (55,282 nets routed again instead of 59,919; the router ended at
     after the buffer ECO    hold core_clk FF  +3.9 ps;  hold noc_clk FF  +4.9 ps;  setup +13.4 / +8.3 ps
     after the flavor ECO    hold core_clk FF  +3.9 ps;  hold noc_clk FF  +4.9 ps;  setup +15.2 / +16.8 ps
 
-``flow/buffer_eco.tcl`` keeps them from commit ``0a0a0a0`` on. No
+``flow/buffer_eco.tcl`` keeps them from commit ``c3f6e81`` on. No
 sign-off run and no release run has been made with it.
 
 The A0 engine's build on the release's A0 tile ended its ECO stages
