@@ -11,9 +11,14 @@ PYTHON ?= python3
 
 # Stamps hold a hash of a stage's inputs and are rewritten only when it
 # changes, so a stage reruns on new content and never on a new date alone.
+# Every input must exist: a missing one once dropped its line from a stamp
+# written before make had generated it (the SRAM views in an empty build
+# folder), and the stage ran again on the next call for no new content.
+# A generated input is therefore a prerequisite of its stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo $(2); } > $@.new
+	@sha256sum $(1) > $@.new || { rm -f $@.new; echo "stamp $@: an input is missing; a generated input must be a prerequisite of its stamp"; exit 1; }
+	@echo $(2) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -30,7 +30,7 @@ $(TILE_DIR)/1_floorplan.odb: $(TILE_DIR)/floorplan.sha $(TILE_DIR)/synth.out.sha
 	@mkdir -p $(TILE_DIR)/logs
 	$(TILE_ENV) $(OPENROAD_RUN) flow/floorplan.tcl > $(TILE_DIR)/logs/pnr_1_floorplan.log 2>&1 || { tail -20 $(TILE_DIR)/logs/pnr_1_floorplan.log; exit 1; }
 
-$(TILE_DIR)/pdn.sha: FORCE
+$(TILE_DIR)/pdn.sha: $(SRAM_LIBS) FORCE
 	$(call stamp,$(PNR_COMMON) flow/pdn.tcl flow/rlx_tile/settings.tcl flow/rlx_tile/pdn.tcl)
 
 $(TILE_DIR)/2_pdn.odb: $(TILE_DIR)/1_floorplan.odb $(TILE_DIR)/pdn.sha
@@ -39,7 +39,7 @@ $(TILE_DIR)/2_pdn.odb: $(TILE_DIR)/1_floorplan.odb $(TILE_DIR)/pdn.sha
 floorplan-tile: $(TILE_DIR)/2_pdn.odb
 
 # Tile placement, scan chains and the placed report
-$(TILE_DIR)/place.sha: FORCE
+$(TILE_DIR)/place.sha: $(SRAM_LIBS) FORCE
 	$(call stamp,$(PNR_COMMON) flow/place.tcl flow/scan.tcl flow/report_placed.tcl flow/rlx_tile/settings.tcl constraints/rlx_tile.sdc)
 
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/2_pdn.odb $(TILE_DIR)/place.sha
@@ -51,7 +51,7 @@ place-tile: $(TILE_DIR)/3_place.odb
 # Tile abstract: the LEF, and one timing view a corner, each in its own session
 TILE_ABSTRACT := $(TILE_DIR)/abstract
 
-$(TILE_DIR)/abstract.sha: FORCE
+$(TILE_DIR)/abstract.sha: $(SRAM_LIBS) FORCE
 	$(call stamp,$(PNR_COMMON) flow/abstract.tcl flow/rlx_tile/settings.tcl constraints/rlx_tile.sdc)
 
 $(TILE_ABSTRACT)/rlx_tile.lef $(TILE_ABSTRACT)/rlx_tile_slow.lib &: $(TILE_DIR)/3_place.odb $(TILE_DIR)/abstract.sha
@@ -77,7 +77,7 @@ $(ENGINE_DIR)/1_floorplan.odb: $(ENGINE_DIR)/floorplan.sha $(ENGINE_DIR)/synth.o
 	@mkdir -p $(ENGINE_DIR)/logs
 	$(ENGINE_ENV) $(OPENROAD_RUN) flow/floorplan.tcl > $(ENGINE_DIR)/logs/pnr_1_floorplan.log 2>&1 || { tail -20 $(ENGINE_DIR)/logs/pnr_1_floorplan.log; exit 1; }
 
-$(ENGINE_DIR)/pdn.sha: FORCE
+$(ENGINE_DIR)/pdn.sha: $(SRAM_LIBS) FORCE
 	$(call stamp,$(PNR_COMMON) flow/pdn.tcl flow/rlx_engine/settings.tcl flow/rlx_engine/pdn.tcl)
 
 $(ENGINE_DIR)/2_pdn.odb: $(ENGINE_DIR)/1_floorplan.odb $(ENGINE_DIR)/pdn.sha
@@ -85,7 +85,7 @@ $(ENGINE_DIR)/2_pdn.odb: $(ENGINE_DIR)/1_floorplan.odb $(ENGINE_DIR)/pdn.sha
 
 floorplan-engine: $(ENGINE_DIR)/2_pdn.odb
 
-$(ENGINE_DIR)/place.sha: FORCE
+$(ENGINE_DIR)/place.sha: $(SRAM_LIBS) FORCE
 	$(call stamp,$(PNR_COMMON) flow/place.tcl flow/scan.tcl flow/report_placed.tcl flow/rlx_engine/settings.tcl constraints/rlx_engine.sdc)
 
 $(ENGINE_DIR)/3_place.odb: $(ENGINE_DIR)/2_pdn.odb $(ENGINE_DIR)/place.sha

@@ -38,7 +38,7 @@ $(1)_ROUTE_ENV = SIGNOFF_MODE=func RLX_THREADS=$(ROUTE_THREADS) RLX_LEVEL=$(1) \
 $(1)_ROUTE_COMMON = $$(PNR_COMMON) flow/corners.tcl flow/$(1)/settings.tcl constraints/$(1).sdc
 
 # Clock trees and repair
-build/$(1)/cts.sha: $$(EARLY_INPUTS_$(1)) FORCE
+build/$(1)/cts.sha: $$(SRAM_LIBS) $$(EARLY_INPUTS_$(1)) FORCE
 	$$(call stamp,$$($(1)_ROUTE_COMMON) $$(EARLY_INPUTS_$(1)) flow/cts.tcl)
 
 build/$(1)/4_cts.odb: build/$(1)/3_place.odb build/$(1)/cts.sha
@@ -47,7 +47,7 @@ build/$(1)/4_cts.odb: build/$(1)/3_place.odb build/$(1)/cts.sha
 cts-$(2): build/$(1)/4_cts.odb
 
 # Global and detailed routing
-build/$(1)/route.sha: $$(EARLY_INPUTS_$(1)) FORCE
+build/$(1)/route.sha: $$(SRAM_LIBS) $$(EARLY_INPUTS_$(1)) FORCE
 	$$(call stamp,$$($(1)_ROUTE_COMMON) $$(EARLY_INPUTS_$(1)) flow/route.tcl)
 
 build/$(1)/5_route.odb: build/$(1)/4_cts.odb build/$(1)/route.sha
@@ -57,7 +57,7 @@ build/$(1)/5_route.odb: build/$(1)/4_cts.odb build/$(1)/route.sha
 route-$(2): build/$(1)/5_route.odb
 
 # Timing and buffer ECOs on the routed database
-build/$(1)/eco.sha: $$(LATE_INPUTS_$(1)) FORCE
+build/$(1)/eco.sha: $$(SRAM_LIBS) $$(LATE_INPUTS_$(1)) FORCE
 	$$(call stamp,$$($(1)_ROUTE_COMMON) $$(LATE_INPUTS_$(1)) flow/eco.tcl flow/buffer_eco.tcl flow/slew_split.tcl $$(REROUTE_ECO_INPUTS_$(1)) $$(GRID_ECO_$(1)))
 
 build/$(1)/6_eco.odb: build/$(1)/5_route.odb build/$(1)/eco.sha
@@ -73,7 +73,7 @@ build/$(1)/6_eco.odb: build/$(1)/5_route.odb build/$(1)/eco.sha
 eco-$(2): build/$(1)/6_eco.odb
 
 # Fill, final database, netlist, GDS and parasitics
-build/$(1)/finish.sha: $$(LATE_INPUTS_$(1)) $$(FINISH_INPUTS_$(1)) FORCE
+build/$(1)/finish.sha: $$(SRAM_LIBS) $$(LATE_INPUTS_$(1)) $$(FINISH_INPUTS_$(1)) FORCE
 	$$(call stamp,$$($(1)_ROUTE_COMMON) $$(LATE_INPUTS_$(1)) flow/finish.tcl scripts/gds_dates.py $$(FINISH_INPUTS_$(1)))
 
 build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.spef &: build/$(1)/6_eco.odb build/$(1)/finish.sha
@@ -87,7 +87,7 @@ $(eval $(call route_stages,rlx_tile,tile))
 $(eval $(call route_stages,rlx_engine,engine))
 
 # Timing views of the routed tile, one corner a session
-$(TILE_DIR)/views.sha: FORCE
+$(TILE_DIR)/views.sha: $(SRAM_LIBS) FORCE
 	$(call stamp,$(PNR_COMMON) flow/abstract.tcl flow/rlx_tile/settings.tcl constraints/rlx_tile.sdc)
 
 $(TILE_VIEWS)/rlx_tile_%.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef $(TILE_DIR)/views.sha
