@@ -96,6 +96,7 @@ engine B0 run 2, route  route      +2.4 / +6.4   0             +2.3      0      
 engine B0 run 2, final  sign-off   +16.5 / +20.1 0             +2.3      0          0     SIGNOFF PASS, whole run
 tile release, final     sign-off   +16.1 / met   0             +8.5      0          0     SIGNOFF PASS, --release
 tile B0 release, final  sign-off   +13.0 / met   0             +1.5      0          0     SIGNOFF PASS, --release
+engine release, final   sign-off   +15.3 / met   0             +3.0      0          0     SIGNOFF PASS, --release
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits

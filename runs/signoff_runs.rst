@@ -107,9 +107,39 @@ routed again, then 38 setup and 28 hold swaps)::
                             hold core_clk FF  +5.0 ps;   hold noc_clk FF  +3.0 ps
 
 Both engines' sign-off runs began at 03:17 UTC, the A0 engine's first
-(they take turns on the lock). They had not ended when this record was
-written. Stopped part way, the release run goes on from there when ``make -j3 signoff SIGNOFF_FLAGS=--release`` is called again
-in the same folder, and runs every sign-off step again.
+(they take turns on the lock). The A0 engine's took 79 minutes at
+``-j 7`` and passed at the release bars, the first engine run at them::
+
+    SIGNOFF PASS rlx_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +15.3 ps, hold +3.0 ps at FF, ``noc_clk`` port skew 44.2 ps,
+clock slew 24.0 ps, IR drop 1.66% (VDD), mutants 90% and 85%, power
+159.0 mW. The A0 checks after it passed the own checks (``own-checks
+PASS``), the reset simulation and flat timing on the release's layouts
+(setup +15.2 / +15.3 ps at SS, hold +5.2 / +2.5 ps at FF, within 1.8 ps
+of the engine's run through the views), and scan shift through both tile
+chains; the engine's scan shift was still running when the release run
+was stopped, together with the B0 engine's sign-off run, which would have
+read the hold misses above. No ``checks_a0`` status was written.
+
+**Third release run, commit** ``2050a50``. ``make -j3 signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=7`` from an empty build folder, in
+a checkout beside the working one, started at 04:56 UTC on 26 December
+with the buffer ECO's clock-wire change (``c3f6e81``). A session stop
+ended it at 05:51 with both tiles in routing and the A0 engine placed;
+it was called again at 06:14. That call ran the A0 tile's and the A0
+engine's grid and placement stages again, as on the first release run.
+The cause is now found: those stages' stamps hash the SRAM views that
+make generates in ``build/lib``, but did not wait for them, so in an
+empty folder at ``-j3`` they were written before the views existed,
+without those lines (the stamp ignored the missing files), and the next
+call found them changed. From commit ``ed4533f`` on, every such stamp
+waits for the views and a stamp with a missing input fails; from an
+empty folder the new stamps come out byte for byte as the complete ones
+of this run, and with only the failing stamp (the old order) the grid
+stamp stops on the missing views. The release run itself stays at
+``2050a50``; a rerun of a stage on the same inputs changes nothing but
+time, save for the placer's mirroring step above.
 
 ``make signoff`` at commit ``3b3a9eb``
 --------------------------------------
