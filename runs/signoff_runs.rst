@@ -14,8 +14,8 @@ SIGNOFF_FLAGS=--release SIGNOFF_CORES=7`` from an empty build folder, in
 a checkout of its own outside the project's work area, was stopped with
 every other job on the machine about 70 minutes in, and called again on
 the databases it had left. That call ran the A0 tile's grid and placement stages again, since
-the grid stage's input stamp had been rewritten (its cause was not
-found). The B0 tile's run then failed::
+the grid stage's input stamp had been rewritten (the cause is given
+under the third release run). The B0 tile's run then failed::
 
     SIGNOFF FAIL rlx_tile_b0 (not signed off): 28 passed; failed: frozen; not applicable: lock, antenna, rebuilt, levels, faults
     error run: frozen.start: there is no file build/rlx_tile/final.odb
