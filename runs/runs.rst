@@ -97,6 +97,10 @@ engine B0 run 2, final  sign-off   +16.5 / +20.1 0             +2.3      0      
 tile release, final     sign-off   +16.1 / met   0             +8.5      0          0     SIGNOFF PASS, --release
 tile B0 release, final  sign-off   +13.0 / met   0             +1.5      0          0     SIGNOFF PASS, --release
 engine release, final   sign-off   +15.3 / met   0             +3.0      0          0     SIGNOFF PASS, --release
+tile release 3          sign-off   +15.8 / met   0             +8.6      0          0     SIGNOFF PASS, --release
+tile B0 release 3       sign-off   +15.4 / met   0             +7.4      0          0     SIGNOFF PASS, --release
+engine release 3        route      +17.3 / +16.5 0             +4.1      0          0     217 hold buffers, flow
+engine B0 release 3     route      +16.8 / +17.0 0             +4.4      0          0     551 hold buffers, flow
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits
@@ -136,8 +140,10 @@ tiles, and clock flavor swaps for port skew in the reroute ECO), its
 final row with the flow's setup and hold and the verdict of its whole
 sign-off run in ``make signoff``. The release rows come from the
 release run of ``make -j3 signoff SIGNOFF_FLAGS=--release`` from an empty
-build folder at commit ``70236bf`` (*Sign-off runs*), with sign-off's
-setup (``core_clk``) and hold at FF. §
+build folder at commit ``70236bf``, the *release 3* rows from the one at
+commit ``2050a50`` (*Sign-off runs*), with sign-off's setup
+(``core_clk``) and hold at FF, or the flow's own final setup and hold
+at FF where they say *flow*. §
 Router markers when the run was stopped
 or recorded, all at the edge buffer's pin face.
 

@@ -141,6 +141,50 @@ stamp stops on the missing views. The release run itself stays at
 ``2050a50``; a rerun of a stage on the same inputs changes nothing but
 time, save for the placer's mirroring step above.
 
+Both tiles passed at the release bars, the lock check included (B0's
+``frozen`` against this run's A0 database)::
+
+    SIGNOFF PASS rlx_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rlx_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============== ============================== ==============================
+figure          A0 tile, third release run     B0 tile, third release run
+=============== ============================== ==============================
+setup (SS)      +15.8 ps                       +15.4 ps
+hold (FF)       +8.6 ps                        +7.4 ps
+port skew       33.6 ps                        43.1 ps
+clock slew      32.3 ps at TT                  29.7 ps at TT
+cells           29,484 placed                  29,065 placed
+power           16.90 mW                       16.74 mW
+IR drop         0.93%                          0.93%
+mutants         90% and 95%                    90% and 95%
+=============== ============================== ==============================
+
+This time the A0 tile's GDS is byte for byte that of tile run 15, the
+signed-off one; the B0 tile's differs from both B0 run 9's and the
+second release run's. The engines' ECO stages ended, in the flow's own
+report (SS setup, FF hold)::
+
+    A0 engine  before the ECOs        setup -37.0 / -8.5 ps   hold core_clk -15.7 ps (199)  noc_clk -4.7 ps (5)
+               final                  setup +17.3 / +16.5 ps  hold core_clk +4.1 ps         noc_clk +5.8 ps
+    B0 engine  before the ECOs        setup -63.7 / -17.6 ps  hold core_clk -31.4 ps (227)  noc_clk -14.5 ps (75)
+               after the buffer ECO   setup +16.8 / +1.5 ps   hold core_clk +4.6 ps         noc_clk +2.2 ps
+               final                  setup +16.8 / +17.0 ps  hold core_clk +4.6 ps         noc_clk +4.4 ps
+
+The buffer ECO put in 217 buffers at A0 and 551 at B0 and routed 55,983
+and 55,350 nets again, clock nets' wires kept: B0's ``noc_clk`` hold no
+longer falls through the reroute (the second release run: -2.2 to
+-8.1 ps). Run apart from the release, ``signoff run
+signoff/rlx_engine_b0.toml --only slack,clocks,electrical -j 4`` on the
+B0 engine's final database (its own output folder, a checkout of the
+same commit) gave::
+
+    SIGNOFF PARTIAL rlx_engine_b0 (not signed off): 3 passed
+
+with setup +16.8 ps, hold +4.4 ps at FF, ``noc_clk`` port skew 42.6 ps
+and clock slew 25.5 ps. It is no sign-off; the release run's own B0
+engine run judges the database.
+
 ``make signoff`` at commit ``3b3a9eb``
 --------------------------------------
 

@@ -12,29 +12,29 @@ and the engine relaxes one edge per tile per cycle.
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
 **Status: every level of both revisions has been signed off on the
-build folder's databases; release 1.0 is not made, and a clean rebuild
-does not yet close the B0 engine.** `signoff run` gave SIGNOFF PASS for
-the A0 tile (run 15), the B0 tile (run 9), the A0 engine (run 8, on tile
-run 15) and the B0 engine (run 2, on B0 tile run 9), each on its whole
-configuration with `signoff/pending` empty, and every own check of both
-revisions passes on their final databases. These runs come from `make
-signoff` at commit `3b3a9eb` on the existing build folder (the A0
-engine's run repeated alone after the kernel ended it for memory), not
-from a clean checkout. The release run, `make -j3 signoff
-SIGNOFF_FLAGS=--release` from an empty build folder at commit `70236bf`,
-rebuilt both tiles, which pass at the release bars (A0 29 checks, B0 30,
-the lock check included), but its layouts differ from the signed-off
-ones from the clock-tree stage on, because the detailed placer's
-mirroring step does not give the same result on every run. On those
-layouts the B0 engine's ECO ended with 51 `noc_clk` hold misses at FF
-in the flow's own report (worst -8.1 ps, lane-stage registers into the
-tiles' `edge_tdata`), where B0 engine run 2 had ended at +4.1 ps: the
-buffer ECO repairs hold on the clock trunk as routed, then routes every
-net again, clock nets included, and the trunk's new routes bring the
-tiles' `noc_clk` up to 13 ps later. The A0 engine's build ended within
-its limits in the flow's report (setup +15.8 ps, hold +3.0 ps at FF).
-The engines' sign-off runs of the release had not ended when this was
-written. No release has been made.
+build folder's databases; release 1.0 is not made.** `signoff run` gave
+SIGNOFF PASS for the A0 tile (run 15), the B0 tile (run 9), the A0
+engine (run 8, on tile run 15) and the B0 engine (run 2, on B0 tile run
+9), each on its whole configuration with `signoff/pending` empty, and
+every own check of both revisions passes on their final databases.
+These runs come from `make signoff` at commit `3b3a9eb` on the existing
+build folder (the A0 engine's run repeated alone after the kernel ended
+it for memory), not from a clean checkout. The release run, `make -j3
+signoff SIGNOFF_FLAGS=--release` from an empty build folder, is under
+way at commit `2050a50` (the third such run): it has built all four
+levels, both tiles pass at the release bars (A0 29 checks, B0 30, the
+lock check included; the A0 tile's GDS is byte for byte tile run 15's),
+and the engines' builds end within their limits in the flow's own
+report (setup +17.3 / +16.5 ps and +16.8 / +17.0 ps, hold at FF +4.1 /
++5.8 ps and +4.6 / +4.4 ps, A0 / B0). The engines' release sign-off
+runs had not ended when this was written; a session stop ends them, and
+calling make again in that folder goes on from the final databases but
+runs every sign-off step again. On the second release run (commit
+`70236bf`), the A0 engine passed `signoff run --release` (30 checks,
+setup +15.3 ps, hold +3.0 ps) and the B0 engine's build failed hold
+(`noc_clk` -8.1 ps at FF) because the buffer ECO rerouted the clock
+trunk after its hold repair; the ECO keeps clock wires since commit
+`c3f6e81`. No release has been made.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3 and D4).
@@ -196,6 +196,12 @@ Closed:
   limit from the mean (tile[3]'s lane-stage `ready`, 50.7 -> 43.6 ps).
   Its own checks, IR sum (2.33% / 2.25%), flat timing (+17.0 / +20.1 ps,
   hold +2.5 ps) and scan shift through every chain pass.
+- Stage stamps that hash the SRAM views wait for make to generate them,
+  and a stamp with a missing input fails (commit `ed4533f`, after the
+  third release run's commit). From an empty build folder at `-j3` they
+  had been written without those lines, so a second call of make ran
+  the A0 tile's and the A0 engine's grid and placement stages again; the
+  new stamps come out byte for byte as the complete old ones.
 - The GDS writer's dates are zeroed (`scripts/gds_dates.py`), so a stage
   run again on an unchanged database gives the same GDS, and the sign-off
   runs on it stand.
@@ -205,34 +211,26 @@ Open (`signoff/pending` is empty):
   judged the B0 tile before the A0 tile's final database existed, which
   B0's `[frozen]` table starts from, and failed `frozen`; each B0 run
   now waits for the A0 level's final stage (commit `70236bf`). The
-  second (commit `70236bf`, `make -j3 signoff SIGNOFF_FLAGS=--release`
-  from an empty build folder, about eight hours here) passed both tiles
-  at the release bars and ended the B0 engine's build with the hold
-  misses above (*Sign-off runs*, release runs), which its sign-off run
-  is expected to fail. A run stopped part way
-  goes on from the last database of each level when make is called
-  again, but runs each sign-off step again.
-- The engine's closure does not survive a rebuild. On the release run's
-  tiles, the B0 engine's buffer ECO put in 444 hold buffers for 230
-  endpoints at a 5 ps margin (`core_clk` -21.6 ps to +7.6 ps at FF), but
-  its `noc_clk` hold went from -2.2 ps (9 endpoints) before it to -8.1
-  ps (59) after its reroute, and the flavor swaps that follow cannot
-  recover it. On the worst path the capture clock at the tile's
-  `noc_clk` pin came 13.2 ps later after the reroute, on the trunk's
-  west branch, since the ECO takes the wires off every net, clock nets
-  included. The buffer ECO now keeps the clock nets' wires through that
-  reroute: run so in a scratch folder on the release's B0 engine route,
-  its stages ended at +3.9 ps (`core_clk`) and +4.9 ps (`noc_clk`) of
-  hold at FF and +15.2 / +16.8 ps of setup in the flow's report, with
-  0 router markers. No sign-off or release run has been made with it,
-  and a repair of hold left after the reroute is not in the flow. The release's
-  B0 tile also ends with +1.5 ps of hold at FF on an input port path
-  (B0 run 9: +8.5 ps).
+  second (commit `70236bf`) passed both tiles and the A0 engine at the
+  release bars and left the B0 engine's build with `noc_clk` hold misses
+  (worst -8.1 ps at FF): the buffer ECO repaired hold on the clock trunk
+  as routed and then routed the clock nets again, which clocked a tile's
+  `noc_clk` pin 13.2 ps later. The ECO keeps the clock nets' wires
+  since commit `c3f6e81`. The third (commit `2050a50`) has built all
+  four levels within their limits in the flow's report and passed both
+  tiles at the release bars; its engines' sign-off runs are open (about
+  80 minutes each, one at a time for memory, then each revision's
+  checks), so the whole run takes about eight hours here and spans a
+  session stop (*Sign-off runs*, release runs).
+- Calling `make signoff` again after a stop runs every sign-off step
+  again, including those that passed.
 - The detailed placer's mirroring step (`optimize_mirroring` after the
   clock tree) gives different results from the same database at the
   same thread count: 11,400 cells mirrored against 11,399 on the A0
-  tile, while a second run of the B0 stage repeated the release run's
-  database exactly. It is a known fault of the placer (OpenROAD pull
+  tile on the second release run, while a second run of the B0 stage
+  repeated that run's database exactly, and on the third release run the
+  A0 tile's GDS came out byte for byte as tile run 15's and the B0
+  tile's as neither earlier one. It is a known fault of the placer (OpenROAD pull
   request 10573, "dpl: make optimize_mirroring deterministic"). The
   thread count is also not part of any stage's input stamp.
 - The port-skew swaps act at 90% of the limit; B0 engine run 2 ends at
