@@ -100,6 +100,7 @@ engine release, final   sign-off   +15.3 / met   0             +3.0      0      
 tile release 3          sign-off   +15.8 / met   0             +8.6      0          0     SIGNOFF PASS, --release
 tile B0 release 3       sign-off   +15.4 / met   0             +7.4      0          0     SIGNOFF PASS, --release
 engine release 3        route      +17.3 / +16.5 0             +4.1      0          0     217 hold buffers, flow
+engine release 3, final sign-off   +16.3 / met   0             +4.1      0          0     SIGNOFF PASS, --release
 engine B0 release 3     route      +16.8 / +17.0 0             +4.4      0          0     551 hold buffers, flow
 ======================= ========== ============= ============= ========= ========== ===== ============================
 

@@ -185,6 +185,15 @@ with setup +16.8 ps, hold +4.4 ps at FF, ``noc_clk`` port skew 42.6 ps
 and clock slew 25.5 ps. It is no sign-off; the release run's own B0
 engine run judges the database.
 
+The A0 engine's release run then passed, in 79 minutes at ``-j 7``::
+
+    SIGNOFF PASS rlx_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +16.3 ps, hold +4.1 ps at FF, ``noc_clk`` port skew 44.2 ps,
+clock slew 22.8 ps, IR drop 1.66%, mutants 90% and 85%, power 159.0 mW.
+The B0 engine's release run, each revision's checks and the pin record
+had not run when this record was written.
+
 ``make signoff`` at commit ``3b3a9eb``
 --------------------------------------
 

@@ -26,8 +26,10 @@ levels, both tiles pass at the release bars (A0 29 checks, B0 30, the
 lock check included; the A0 tile's GDS is byte for byte tile run 15's),
 and the engines' builds end within their limits in the flow's own
 report (setup +17.3 / +16.5 ps and +16.8 / +17.0 ps, hold at FF +4.1 /
-+5.8 ps and +4.6 / +4.4 ps, A0 / B0). The engines' release sign-off
-runs had not ended when this was written; a session stop ends them, and
++5.8 ps and +4.6 / +4.4 ps, A0 / B0), and the A0 engine passes at the
+release bars (30 checks, setup +16.3 ps, hold +4.1 ps). The B0 engine's
+release sign-off run and the checks after it had not run when this was
+written; a session stop ends the run, and
 calling make again in that folder goes on from the final databases but
 runs every sign-off step again. On the second release run (commit
 `70236bf`), the A0 engine passed `signoff run --release` (30 checks,
@@ -218,7 +220,8 @@ Open (`signoff/pending` is empty):
   `noc_clk` pin 13.2 ps later. The ECO keeps the clock nets' wires
   since commit `c3f6e81`. The third (commit `2050a50`) has built all
   four levels within their limits in the flow's report and passed both
-  tiles at the release bars; its engines' sign-off runs are open (about
+  tiles and the A0 engine at the release bars; the B0 engine's sign-off
+  run and each revision's checks are open (about
   80 minutes each, one at a time for memory, then each revision's
   checks), so the whole run takes about eight hours here and spans a
   session stop (*Sign-off runs*, release runs).
