@@ -221,10 +221,9 @@ Open (`signoff/pending` is empty):
   since commit `c3f6e81`. The third (commit `2050a50`) has built all
   four levels within their limits in the flow's report and passed both
   tiles and the A0 engine at the release bars; the B0 engine's sign-off
-  run and each revision's checks are open (about
-  80 minutes each, one at a time for memory, then each revision's
-  checks), so the whole run takes about eight hours here and spans a
-  session stop (*Sign-off runs*, release runs).
+  run and each revision's checks are open (an engine's run takes about
+  80 minutes, and the two take turns for memory), so the whole run takes
+  about eight hours here and spans a session stop (*Sign-off runs*, release runs).
 - Calling `make signoff` again after a stop runs every sign-off step
   again, including those that passed.
 - The detailed placer's mirroring step (`optimize_mirroring` after the
