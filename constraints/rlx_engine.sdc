@@ -114,6 +114,9 @@ set_max_delay 1000 -ignore_clock_latency -from $core_release -to $release_first_
 set_false_path -hold -from $core_release -to $release_first_stage
 
 # Tiles
+# The reset feedthroughs to a tile's req_tvalid and upd_in_ready carry no
+# transition in core_clk, as the tile's own constraints give
+set_false_path -through [get_pins {tile[*].u_tile/core_rst_n}] -through [get_pins {tile[*].u_tile/req_tvalid tile[*].u_tile/upd_in_ready[*]}]
 # A tile ties the seed flag of its outgoing updates low, since only the
 # engine seeds a run, and its timing view has no arc for a constant output
 set_case_analysis 0 [get_pins {tile[*].u_tile/upd_out_data[45]}]

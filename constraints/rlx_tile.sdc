@@ -142,6 +142,13 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core -max 444 [get_ports core_rst_n]
   set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
+  # req_tvalid and upd_in_ready are registers ANDed with core_rst_n. No
+  # transition reaches them from core_rst_n in the tile's clock: a fall is the
+  # engine's asynchronous clear, and at a rise the registers still hold the
+  # low that reset loaded, so the AND stays low. The testbench asserts both
+  # outputs low in the first cycle after core_rst_n rises.
+  set_false_path -from [get_ports core_rst_n] -to [get_ports {req_tvalid upd_in_ready[*]}]
+
   # Edge lane, noc_clk. The lane stage register in the spine sits next to
   # the tile's north edge, while the tile compares its buffer pointers with
   # the beat's tvalid before the ready register (eight gates after the input

@@ -74,8 +74,9 @@ module rlx_edge_buffer (
   end
 
   // noc_rst_n clears ready, and the engine releases it after the core side,
-  // so no beat is taken while the reader is still in reset. Ready is a plain
-  // register output because the lane budget leaves no room for logic after it.
+  // so no beat is taken while the reader is still in reset. The port also
+  // ANDs ready with noc_rst_n, which falls at once with the engine's rst_n,
+  // so no beat is taken at the first edge of a reset either.
   always @(posedge noc_clk) begin
     if (!noc_rst_n) begin
       ready_q <= 1'b0;
@@ -92,7 +93,7 @@ module rlx_edge_buffer (
     end
   end
 
-  assign edge_tready = ready_q;
+  assign edge_tready = ready_q & noc_rst_n;
 
   // storage
   reg         read_issue_q;

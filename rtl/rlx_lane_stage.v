@@ -1,7 +1,7 @@
 // Register stage for one edge lane in the spine, on noc_clk. A two-entry skid
 // buffer keeps the lane at one word a cycle while tready toward the host comes
-// straight from a register. That register stays low during reset, so no word
-// is taken while the tile behind it is in reset.
+// from a register. The register is gated with the synchronized reset, so
+// tready falls as soon as rst_n does and no word is taken into logic in reset.
 module rlx_lane_stage (
   input  wire        clk,
   input  wire        rst_n,
@@ -70,7 +70,7 @@ module rlx_lane_stage (
     end
   end
 
-  assign in_tready = ready;
+  assign in_tready = ready & rst_n;
   assign out_tvalid = main_valid;
   assign out_tdata = main_word[63:0];
   assign out_tlast = main_word[64];

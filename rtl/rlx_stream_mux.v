@@ -188,7 +188,9 @@ module rlx_stream_mux (
 
   // bits 62:45 are zero in requests and dump beats
   assign req_tdata = {out_word[45], 18'd0, out_word[44:0]};
-  assign req_tvalid = out_valid;
+  // The synchronized reset falls at once with rst_n, so the host takes no beat
+  // in the cycle before out_valid clears
+  assign req_tvalid = out_valid & rst_n;
   assign req_tlast = out_valid & out_word[46];
   assign dump_last = last_seen;
   assign empty = ~out_valid & ~hold_valid;

@@ -142,7 +142,8 @@ module rlx_tile_control (
     end
   end
 
-  assign req_tvalid = out_valid;
+  // No beat leaves at the first edge of a reset
+  assign req_tvalid = out_valid & rst_n;
   assign req_tlast = out_beat[64];
   assign req_tdata = out_beat[63:0];
 

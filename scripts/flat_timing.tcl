@@ -207,6 +207,8 @@ checked tile_constraints {
     set_max_delay 1000 -ignore_clock_latency -from $read_gray -to $read_first_stage
     # Hold between unrelated clocks is meaningless on the synchronizer's input
     set_false_path -hold -from $read_gray -to $read_first_stage
+    # Reset feedthroughs that carry no transition in core_clk
+    set_false_path -through [get_pins $path/core_rst_n] -through [get_pins [list $path/req_tvalid $path/upd_in_ready\[*\]]]
   }
 }
 
