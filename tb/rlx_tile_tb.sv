@@ -94,7 +94,10 @@ module rlx_tile_tb;
       $display("FAIL %s t=%0.3f ns: %s", step, $realtime, message);
   endfunction
 
+  int releases_checked = 0;
+
   task automatic finish_bench();
+    $display("core_rst_n releases checked %0d", releases_checked);
     $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0) begin
       $display("test %s: all checks passed", test_name);
@@ -479,9 +482,14 @@ module rlx_tile_tb;
   // Configuration words in lane order, and the sticky error
   logic [63:0] cfg_expected [$];
   bit error_allowed = 1'b0;
+  bit cfg_lossy = 1'b0;
 
+  // With cfg_lossy set a reset may have dropped words, so those ahead of the match are skipped
   always @(posedge core_clk) begin
     if (core_rst_n) begin
+      if (cfg_tvalid && cfg_lossy)
+        while (cfg_expected.size() != 0 && cfg_expected[0] != cfg_tdata)
+          void'(cfg_expected.pop_front());
       if (cfg_tvalid) begin
         if (cfg_expected.size() == 0) begin
           fail($sformatf("cfg_tvalid with 0x%016h and no configuration word on the lane", cfg_tdata));
@@ -560,6 +568,57 @@ module rlx_tile_tb;
         lane_empty++;
     end
   end
+
+  // Handshakes in reset. The engine's reset synchronizers clear asynchronously, so both resets
+  // fall between clock edges, and no port may complete a transfer at an edge while its logic is
+  // in reset. An update transfer for bank b is upd_in_ready[b] high at an edge while an update
+  // for b waits in the bench's crossbar or is on its port.
+  bit lane_moved = 1'b0;
+  bit request_moved = 1'b0;
+  bit update_moved = 1'b0;
+  realtime core_edge_time = 0.0;
+  realtime noc_edge_time = 0.0;
+
+  always @(posedge noc_clk) begin
+    noc_edge_time = $realtime;
+    lane_moved = edge_tvalid && edge_tready;
+    if (!noc_rst_n && edge_tvalid && edge_tready)
+      fail("edge word taken at a noc_clk edge with noc_rst_n low");
+  end
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    request_moved = req_tvalid && req_tready;
+    update_moved = upd_in_valid != 2'b00 && upd_in_ready != 4'h0;
+    if (!core_rst_n) begin
+      if (req_tvalid)
+        fail($sformatf("req_tvalid high at a core_clk edge with core_rst_n low (req_tready %0b)", req_tready));
+      for (int bank = 0; bank < 4; bank++)
+        if (upd_in_ready[bank] && (bank_has_work(bank)
+            || (upd_in_valid[bank / 2] && upd_in_data[46 * (bank / 2) + 32 +: 2] == 2'(bank))))
+          fail($sformatf("update for bank %0d taken on upd_in_ready at a core_clk edge with core_rst_n low", bank));
+    end
+  end
+
+  // Release of core_rst_n. The constraints declare the paths from core_rst_n to req_tvalid and
+  // upd_in_ready false, which holds only while both stay low from the rise of core_rst_n up to
+  // and at the first core_clk edge that sees it high.
+  bit core_reset_at_edge = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && core_reset_at_edge) begin
+      releases_checked++;
+      if (req_tvalid || upd_in_ready != 4'h0)
+        fail($sformatf("req_tvalid %0b, upd_in_ready 0x%01h at the first core_clk edge after core_rst_n rose",
+                       req_tvalid, upd_in_ready));
+    end
+    core_reset_at_edge = !core_rst_n;
+  end
+
+  always @(req_tvalid or upd_in_ready or core_rst_n)
+    if (core_rst_n && core_reset_at_edge && (req_tvalid || upd_in_ready != 4'h0))
+      fail($sformatf("req_tvalid %0b, upd_in_ready 0x%01h after core_rst_n rose, before a core_clk edge",
+                     req_tvalid, upd_in_ready));
 
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -777,6 +836,68 @@ module rlx_tile_tb;
         lowest = received[vertex];
     return lowest;
   endfunction
+
+  // Both resets fall together between clock edges, offset ns after an edge of core_clk or
+  // noc_clk, while configuration words stream on the lane, a dump leaves on req_ and every bank
+  // is flooded. The reset is held 12 core_clk cycles and released as the synchronizers do,
+  // core_rst_n offset ns after a core_clk edge and noc_rst_n after three noc_clk edges more.
+  localparam real RESET_OFFSETS [5] = '{0.05, 0.3, 0.55, 0.8, 1.05};
+  int config_sent = 0;
+
+  function automatic bit near_clock_edge();
+    return $realtime - core_edge_time < 0.01 || core_edge_time + core_period - $realtime < 0.01
+           || $realtime - noc_edge_time < 0.01 || noc_edge_time + 1.0 - $realtime < 0.01;
+  endfunction
+
+  task automatic reset_between_edges(bit noc_reference, real offset);
+    logic [63:0] word;
+    int tries;
+    await_idle("before a reset between edges");
+    for (int index = 0; index < 200; index++) begin
+      word = config_word(4'(config_sent), 32'(config_sent), 1'b0);
+      config_sent++;
+      cfg_expected.push_back(word);
+      lane_send(word);
+    end
+    flood_on = 4'hF;
+    drive_edge();
+    window_dump = 1'b1;
+    drive_edge();
+    window_dump = 1'b0;
+
+    // fall once the lane, the requests and the updates all moved at their last edges
+    tries = 0;
+    do begin
+      if (noc_reference)
+        @(posedge noc_clk);
+      else
+        @(posedge core_clk);
+      #(offset);
+      if (near_clock_edge())
+        #0.02;
+      tries++;
+      if (tries > 200)
+        abort("lane, requests and updates did not all move before a reset");
+    end while (!(tries > 10 && lane_moved && request_moved && update_moved));
+    core_rst_n = 1'b0;
+    noc_rst_n = 1'b0;
+    $display("reset fell at %0.3f ns, %0.3f ns after core_clk and %0.3f ns after noc_clk rose",
+             $realtime, $realtime - core_edge_time, $realtime - noc_edge_time);
+
+    repeat (12) @(posedge core_clk);
+    flood_on = 4'h0;
+    lane_words.delete();
+    #(offset < core_period - 0.02 ? offset : 0.05);
+    core_rst_n = 1'b1;
+    repeat (3) @(posedge noc_clk);
+    #0.05;
+    noc_rst_n = 1'b1;
+    cycles(4);
+    await_idle("after a reset between edges");
+    cycles(8);
+    beats.delete();
+    beat_last.delete();
+  endtask
 
   // Sustained operation, with the graph and window of the engine's workload run: lists of 4 to
   // 20 edges, destinations uniform over all 8,192 vertices, weights of 1 to 1,023 and DELTA 256.
@@ -1266,6 +1387,28 @@ module rlx_tile_tb;
       end
     end
     await_idle("after the dump");
+    clear_tile();
+
+    // Resets that fall between clock edges under traffic. The flooded vertices were fetched at
+    // a lower distance first, so the flood starts no fetch.
+    step = "reset between edges";
+    graph_clear();
+    answering = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      send_update(vertex_id(40, bank), 32'd10, 1'b0, sent_cycle);
+      flood_word[bank] = {1'b0, vertex_id(40, bank), 32'd500};
+    end
+    await_quiet("before the resets", 1000);
+    answering = 1'b0;
+    cfg_lossy = 1'b1;
+    foreach (RESET_OFFSETS[index]) begin
+      reset_between_edges(1'b0, RESET_OFFSETS[index]);
+      reset_between_edges(1'b1, RESET_OFFSETS[index] * 0.9);
+    end
+    cfg_lossy = 1'b0;
+    cfg_expected.delete();
+    if (requests.size() != 0)
+      fail($sformatf("%0d fetch requests during the resets", requests.size()));
     clear_tile();
   endtask
 
