@@ -60,9 +60,14 @@
       "+test=delta",
       "+test=rerun",
       "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=errors",
       "+test=stream",
-      "+test=twins"
+      "+test=twins",
+      "+test=sustained +seed=1",
+      "+test=sustained +seed=2",
+      "+test=sustained +seed=3",
+      "+test=sustained +seed=4 +weight_max=20 +delta=256"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,6 +14,7 @@ module rlx_engine_tb;
   localparam int QUIET_CYCLES = 32;
   localparam int RESET_OFFSETS = 10;
   localparam real RATE_GOAL = 8000.0;
+  localparam real RATE_FLOOR = 7999.5;
   localparam logic [31:0] INFINITY = 32'hFFFF_FFFF;
   localparam logic [31:0] SATURATED = 32'hFFFF_FFFE;
   localparam logic [3:0] DELTA_REGISTER = 4'd0;
@@ -143,6 +144,9 @@ module rlx_engine_tb;
   int reset_core_edges = 0;
   int release_core_edges = 0;
   int noc_after_core = 0;
+  logic [7:0] fall_offered = '0;
+  logic [63:0] fall_word [8];
+  logic [7:0] fall_held = '0;
 
   // Run results
   logic [31:0] dumped [VERTICES];
@@ -624,9 +628,18 @@ module rlx_engine_tb;
       reset_noc_edges++;
     else if (rst_n)
       reset_noc_edges = 0;
-    // Both resets assert with rst_n, and the registers clear on the next edge
-    if (!rst_n && reset_noc_edges >= 2 && edge_tready != 8'h00)
-      fail($sformatf("edge_tready 0x%02h in reset", edge_tready));
+    // Both resets assert with rst_n, so no lane takes a word at any edge after the fall
+    if (!rst_n && reset_noc_edges >= 1) begin
+      if ((edge_tvalid & edge_tready) != 8'h00)
+        fail($sformatf("lanes 0x%02h took a word at noc edge %0d of the reset", edge_tvalid & edge_tready, reset_noc_edges));
+      else if (edge_tready != 8'h00)
+        fail($sformatf("edge_tready 0x%02h at noc edge %0d of the reset", edge_tready, reset_noc_edges));
+    end
+
+    // Lanes that still hold, at the first edge, the word they offered at the fall
+    if (!rst_n && reset_noc_edges == 1)
+      for (int lane = 0; lane < 8; lane++)
+        fall_held[lane] = fall_offered[lane] && edge_tvalid[lane] && !edge_tready[lane] && lane_word[lane] == fall_word[lane];
     // The core side leaves reset at its second edge after release at the earliest, and its release needs two more noc edges
     if (rst_n && release_core_edges >= 2 && noc_after_core < 1000)
       noc_after_core++;
@@ -658,6 +671,18 @@ module rlx_engine_tb;
     end
     if (tracing && trace_length < TRACE_CYCLES)
       trace_length++;
+  end
+
+  // Both ports close as soon as rst_n falls
+  always @(negedge rst_n) begin
+    fall_offered = edge_tvalid;
+    fall_word = lane_word;
+    fall_held = '0;
+    #0.001;
+    if (!rst_n && edge_tready != 8'h00)
+      fail($sformatf("edge_tready 0x%02h 1 ps after the fall of rst_n", edge_tready));
+    if (!rst_n && req_tvalid)
+      fail("req_tvalid 1 ps after the fall of rst_n");
   end
 
   // The engine must not end a run while the host still owes adjacency words
@@ -777,12 +802,11 @@ module rlx_engine_tb;
         noc_after_core = 0;
     end
 
-    if (!rst_n && reset_core_edges >= 2) begin
-      if (status_busy || status_done || status_error)
-        fail($sformatf("status busy %0b done %0b error %0b in reset", status_busy, status_done, status_error));
-      if (req_tvalid)
-        fail("req_tvalid in reset");
-    end
+    // req_tvalid is low from the fall, and the status outputs clear at the first edge after it
+    if (!rst_n && reset_core_edges >= 1 && req_tvalid)
+      fail($sformatf("req_tvalid%s at core edge %0d of the reset", req_tready ? " and req_tready" : "", reset_core_edges));
+    if (!rst_n && reset_core_edges >= 2 && (status_busy || status_done || status_error))
+      fail($sformatf("status busy %0b done %0b error %0b in reset", status_busy, status_done, status_error));
 
     if (rst_n && release_core_edges > 1) begin
       if (request_waiting && !req_tvalid)
@@ -994,6 +1018,10 @@ module rlx_engine_tb;
     repeat (offset) @(posedge noc_clk);
     #(phase);
     $display("reset at %0.3f ns for %0.3f ns (%0d noc cycles after the mark, phase %0.2f)", $realtime, length, offset, phase);
+    reset_now(length, with_packet, delta, source);
+  endtask
+
+  task automatic reset_now(real length, bit with_packet, logic [31:0] delta, int source);
     rst_n = 1'b0;
     reset_fall = $realtime;
     host_reset = 1'b1;
@@ -1156,18 +1184,29 @@ module rlx_engine_tb;
         note = {note, ", not held at the end"};
       for (int cycle = 0; cycle < periods * period_noc; cycle++)
         fill_words += longint'(edge_trace[lane][cycle]);
-      $display("workload: lane %0d, noc cycles %0d to %0d%s: %0d edges in %0d core cycles; %0d cycles moving, %0d held, %0d with no word",
-               lane, start, stop, note, edges, span * period_core, counts[LANE_MOVING], counts[LANE_HELD], counts[LANE_IDLE]);
+      $display("%s: lane %0d, noc cycles %0d to %0d%s: %0d edges in %0d core cycles; %0d cycles moving, %0d held, %0d with no word",
+               run_label, lane, start, stop, note, edges, span * period_core, counts[LANE_MOVING], counts[LANE_HELD], counts[LANE_IDLE]);
       total += 1000.0 * real'(edges) / real'(span * period_core);
     end
-    $display("workload: %0d of 8 lanes held at both ends; lane words per 1,000 core cycles over %0d cycles from the mark, with the buffers' fill: %0.1f",
-             ends_held, periods * period_core, 1000.0 * real'(fill_words) / real'(periods * period_core));
+    $display("%s: %0d of 8 lanes held at both ends; lane words per 1,000 core cycles over %0d cycles from the mark, with the buffers' fill: %0.1f",
+             run_label, ends_held, periods * period_core, 1000.0 * real'(fill_words) / real'(periods * period_core));
     return total;
   endfunction
 
-  task automatic test_workload();
-    logic [31:0] delta;
-    int source;
+  // The specified workload shape: lists of 4 to 20 edges to uniform random vertices, weights 1 to weight_max
+  function automatic void workload_graph(int weight_max);
+    graph_clear();
+    for (int vertex = 0; vertex < VERTICES; vertex++) begin
+      int count;
+      count = 4 + int'(graph_pick(17));
+      for (int index = 0; index < count; index++)
+        add_edge(vertex, int'(graph_pick(VERTICES)), 32'(1 + graph_pick(weight_max)));
+    end
+    graph_build();
+  endfunction
+
+  // Steady window from 1,024 core cycles after the first edge word
+  task automatic steady_window(output real rate, output real first_time, output real last_time);
     int core_ps;
     int step;
     int period_core;
@@ -1175,23 +1214,6 @@ module rlx_engine_tb;
     int periods;
     int search_noc;
     int trace_noc;
-    longint last_edges;
-    real first_time;
-    real last_time;
-    real rate;
-    graph_clear();
-    for (int vertex = 0; vertex < VERTICES; vertex++) begin
-      int count;
-      count = 4 + int'(graph_pick(17));
-      for (int index = 0; index < count; index++)
-        add_edge(vertex, int'(graph_pick(VERTICES)), random_weight(4));
-    end
-    graph_build();
-    source = int'(graph_pick(VERTICES));
-    delta = 32'd256;
-    void'($value$plusargs("delta=%d", delta));
-    $display("workload: %0d edges, source %0d, delta %0d", edge_total, source, delta);
-    start_run("workload", delta, source);
 
     // Phase period of the two clocks
     core_ps = core_picoseconds();
@@ -1205,23 +1227,40 @@ module rlx_engine_tb;
       abort($sformatf("the steady window at core_clk %0d ps needs %0d traced noc cycles, more than %0d",
                       core_ps, trace_noc, TRACE_CYCLES));
 
-    // Steady window
     wait_edges(1);
     repeat (1024) @(posedge core_clk);
     first_time = $realtime;
+    trace_length = 0;
+    window_fetches = 0;
     measuring = 1'b1;
     tracing = 1'b1;
     while (trace_length < trace_noc)
       @(posedge noc_clk);
     tracing = 1'b0;
     measuring = 1'b0;
-    last_edges = edges_relaxed;
     last_time = $realtime;
     if (dump_count != 0)
       fail("the steady window reached the dump");
     rate = steady_rate(period_core, period_noc, periods, search_noc);
-    $display("workload: lanes traced from %0.3f ns to %0.3f ns, windows of at least %0d core cycles (%0d noc cycles); %0d fetch requests",
-             first_time, last_time, period_core * periods, period_noc * periods, window_fetches);
+    $display("%s: lanes traced from %0.3f ns to %0.3f ns, windows of at least %0d core cycles (%0d noc cycles); %0d fetch requests",
+             run_label, first_time, last_time, period_core * periods, period_noc * periods, window_fetches);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] delta;
+    int source;
+    longint last_edges;
+    real first_time;
+    real last_time;
+    real rate;
+    workload_graph(1023);
+    source = int'(graph_pick(VERTICES));
+    delta = 32'd256;
+    void'($value$plusargs("delta=%d", delta));
+    $display("workload: %0d edges, source %0d, delta %0d", edge_total, source, delta);
+    start_run("workload", delta, source);
+    steady_window(rate, first_time, last_time);
+    last_edges = edges_relaxed;
     finish_run(1'b0, 200000);
     if (edges_relaxed == last_edges)
       fail("relaxation ended inside the steady window");
@@ -1231,6 +1270,37 @@ module rlx_engine_tb;
       fail($sformatf("steady rate %0.1f relaxations per 1,000 core cycles, below the goal of %0.0f", rate, RATE_GOAL));
     else if (seed != 1 || delta != 32'd256)
       $display("workload: rate goal not judged on another graph or DELTA");
+    $display("FIGURE steady_start_ns %0.3f", first_time);
+    $display("FIGURE steady_end_ns %0.3f", last_time);
+    $display("FIGURE relax_per_kcycle %0.1f", rate);
+  endtask
+
+  // The workload shape with the widest window, or with small weights, so that no tile runs out of work
+  // in the window. Every fetch is answered at once and req_tready stays high, so the lanes stay supplied
+  // and the goal is judged on every graph seed. A rate of 7,999.5 or more counts as 8,000.
+  task automatic test_sustained();
+    logic [31:0] delta;
+    int weight_max;
+    int source;
+    longint last_edges;
+    real first_time;
+    real last_time;
+    real rate;
+    weight_max = 1023;
+    delta = INFINITY;
+    void'($value$plusargs("weight_max=%d", weight_max));
+    void'($value$plusargs("delta=%d", delta));
+    workload_graph(weight_max);
+    source = int'(graph_pick(VERTICES));
+    $display("sustained: %0d edges, weights 1 to %0d, source %0d, delta 0x%08h", edge_total, weight_max, source, delta);
+    start_run("sustained", delta, source);
+    steady_window(rate, first_time, last_time);
+    last_edges = edges_relaxed;
+    finish_run(1'b0, 200000);
+    if (edges_relaxed == last_edges)
+      fail("relaxation ended inside the steady window");
+    if (rate < RATE_FLOOR)
+      fail($sformatf("sustained rate %0.1f relaxations per 1,000 core cycles, below the goal of %0.0f", rate, RATE_GOAL));
     $display("FIGURE steady_start_ns %0.3f", first_time);
     $display("FIGURE steady_end_ns %0.3f", last_time);
     $display("FIGURE relax_per_kcycle %0.1f", rate);
@@ -1744,6 +1814,52 @@ module rlx_engine_tb;
     check_idle(50);
 
     reset_in_flight(source);
+    reset_streaming();
+  endtask
+
+  // Resets while every lane streams and fetch requests flow, on the workload shape with the widest
+  // window. Each reset falls at a set offset after a noc edge, between edges of both clocks, when all eight
+  // lanes offer a word with edge_tready high and a request is offered with req_tready high. Every lane
+  // must still hold its word at the first noc edge after the fall.
+  localparam int STREAM_RESETS = 8;
+  localparam real STREAM_OFFSETS [STREAM_RESETS] = '{0.30, 0.05, 0.15, 0.45, 0.55, 0.65, 0.80, 0.91};
+
+  task automatic reset_streaming();
+    int source;
+    int waited;
+    int covered;
+    real offset;
+    real core_since;
+    workload_graph(1023);
+    source = int'(graph_pick(VERTICES));
+    start_run("reset.stream.0", INFINITY, source);
+    covered = 0;
+    for (int index = 0; index < STREAM_RESETS; index++) begin
+      wait_edges(1500 + host_pick(1500));
+      offset = STREAM_OFFSETS[index] + 0.01 * real'(host_pick(5));
+      waited = 0;
+      do begin
+        @(posedge noc_clk);
+        #(offset);
+        waited++;
+        if (waited > 20000)
+          abort("the lanes and the request stream were never all busy at once");
+      end while (edge_tvalid != 8'hFF || edge_tready != 8'hFF || !req_tvalid || !req_tready);
+      core_since = $realtime - core_phase - core_high;
+      core_since = core_since - core_period * $floor(core_since / core_period);
+      $display("reset at %0.3f ns, %0.3f ns after a noc edge and about %0.3f ns after a core edge, with every lane and the request stream busy",
+               $realtime, offset, core_since);
+      reset_now(10.0, 1'b1, INFINITY, source);
+      if (fall_offered == 8'hFF && fall_held == 8'hFF)
+        covered++;
+      else
+        fail($sformatf("lanes 0x%02h of the 0x%02h that offered a word at the fall no longer held it at the first noc edge",
+                       fall_offered & ~fall_held, fall_offered));
+      run_label = $sformatf("reset.stream.%0d", index + 1);
+      await_start();
+    end
+    $display("reset.stream: %0d of %0d resets with every lane holding its word through the first edge", covered, STREAM_RESETS);
+    finish_run(1'b0, DONE_LIMIT);
   endtask
 
   // A lone word caught by reset at each of ten noc cycles after its transfer, with the engine idle: a
@@ -2040,6 +2156,7 @@ module rlx_engine_tb;
       "basic": test_basic();
       "random": test_random();
       "workload": test_workload();
+      "sustained": test_sustained();
       "stalls": test_stalls();
       "chain": test_chain();
       "fanout": test_fanout();
