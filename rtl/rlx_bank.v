@@ -173,13 +173,15 @@ module rlx_bank #(
   // would take the SRAM port, and dirty entries that cannot retire fill the
   // table and drop the update ready. With an empty lookup stage one dirty
   // entry retires this cycle and does not hold the sweep. A sweep row also
-  // waits while a push is outstanding. The four banks share one queue write a
-  // cycle, and during a sweep of flagged rows the entries that hold waiting
-  // pushes would otherwise fill the table. After seven slots given up the
-  // sweep row goes anyway, so a sweep always progresses.
+  // waits while two or more pushes are outstanding. The four banks share one
+  // queue write a cycle, and during a sweep of flagged rows the entries that
+  // hold waiting pushes would otherwise fill the table. One outstanding push
+  // does not hold the sweep, which keeps narrow windows at their old speed.
+  // After seven slots given up the sweep row goes anyway, so a sweep always
+  // progresses.
   wire dirty_several = |(entry_dirty & (entry_dirty - {{(DEPTH-1){1'b0}}, 1'b1}));
   wire write_waiting = dirty_several | ((|entry_dirty) & lookup_valid);
-  wire push_waiting = |entry_push;
+  wire push_waiting = |(entry_push & (entry_push - {{(DEPTH-1){1'b0}}, 1'b1}));
   wire sweep_go = sweep_want & (~(write_waiting | push_waiting) | (sweep_wait == 3'd7));
   wire local_ok = ~upd_valid & ~clear_active & local_room;
   wire grant_dump = local_ok & dump_want;
