@@ -62,6 +62,7 @@
       "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=errors",
+      "+test=latency",
       "+test=stream",
       "+test=twins",
       "+test=sustained +seed=1",

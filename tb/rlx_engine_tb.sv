@@ -2035,6 +2035,298 @@ module rlx_engine_tb;
     check_idle(20);
   endtask
 
+  // Status latencies, with the bounds of the Titawin-RLX interface, Run sequence. A latency counts the
+  // core_clk rising edges after the noc_clk edge at which a lane takes the word, up to the first edge
+  // that samples the status output high. A run is started and then cut short by reset, so each round
+  // takes a few hundred cycles. The words that wait ahead of a START are of an ignored register.
+  localparam int LATENCY_KINDS = 7;
+  localparam int LATENCY_ROUNDS = 24;
+  localparam int DUMP_END_TRIALS = 8;
+  localparam int BEHIND [8] = '{0, 1, 2, 4, 8, 16, 32, 62};
+  localparam int START_FIRST = 0;
+  localparam int DELTA_ZERO = 1;
+  localparam int START_BUSY = 2;
+  localparam int CONFIG_LANE = 3;
+  localparam int STRAY_EDGE = 4;
+  localparam int DONE_BEAT = 5;
+  localparam int START_BEHIND = 6;
+
+  string latency_name [LATENCY_KINDS] = '{"START to status_busy", "START with DELTA 0 to status_error",
+    "START while busy to status_error", "configuration word on lanes 1 to 7 to status_error",
+    "edge word with no fetch to status_error", "last dump beat to status_done",
+    "START behind N words, from the first word, less N"};
+  localparam int LATENCY_FLOOR [LATENCY_KINDS] = '{8, 8, 8, 8, 8, 2, 8};
+  localparam int LATENCY_CEILING [LATENCY_KINDS] = '{9, 9, 9, 9, 9, 2, 9};
+  int latency_low [LATENCY_KINDS];
+  int latency_high [LATENCY_KINDS];
+  int latency_count [LATENCY_KINDS];
+  bit latency_trace = 1'b0;
+
+  function automatic void note_latency(int kind, int value, int phase, string what);
+    if (latency_count[kind] == 0 || value < latency_low[kind])
+      latency_low[kind] = value;
+    if (latency_count[kind] == 0 || value > latency_high[kind])
+      latency_high[kind] = value;
+    latency_count[kind]++;
+    if (latency_trace)
+      $display("LATENCY %0d %0d %0d %s", kind, value, phase, what);
+    if (value < LATENCY_FLOOR[kind] || value > LATENCY_CEILING[kind])
+      fail($sformatf("%s: %0d core cycles, outside %0d to %0d", what, value, LATENCY_FLOOR[kind], LATENCY_CEILING[kind]));
+  endfunction
+
+  function automatic logic status_output(int index);
+    case (index)
+      0: return status_busy;
+      1: return status_error;
+      default: return status_done;
+    endcase
+  endfunction
+
+  task automatic await_take(int lane, logic [63:0] word, output real taken);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge noc_clk);
+      waited++;
+      if (waited > 400)
+        abort($sformatf("lane %0d did not take word 0x%016h", lane, word));
+    end while (!(edge_tvalid[lane] && edge_tready[lane] && lane_word[lane] == word));
+    taken = $realtime;
+  endtask
+
+  task automatic take_word(int lane, logic [63:0] word, output real taken);
+    inject(lane, word);
+    await_take(lane, word, taken);
+  endtask
+
+  // Core edges after a noc edge until a status output is sampled high, and the time to the first one.
+  // A core edge in the same picosecond as the noc edge is not counted.
+  task automatic edges_until_high(int index, real from, output int edges, output int phase);
+    edges = 0;
+    phase = 0;
+    while (edges < 200) begin
+      @(posedge core_clk);
+      if ($realtime > from) begin
+        edges++;
+        if (edges == 1)
+          phase = $rtoi(($realtime - from) * 1000.0 + 0.5);
+        if (status_output(index))
+          return;
+      end
+    end
+    fail($sformatf("%s did not rise within 200 core cycles", index == 0 ? "status_busy" : index == 1 ? "status_error" : "status_done"));
+  endtask
+
+  task automatic settle_lane();
+    repeat (10 + host_pick(12)) @(posedge noc_clk);
+  endtask
+
+  // START on an idle lane 0 behind the given number of ignored configuration words, with status_error high
+  task automatic start_behind(int round, int ahead);
+    real first;
+    real taken;
+    int edges;
+    int phase;
+    logic [63:0] word;
+    settle_lane();
+    for (int index = 0; index < ahead; index++)
+      inject(0, config_word(4'd7, 32'(1000 * round + index), 1'b0));
+    word = config_word(START_REGISTER, 32'(round), 1'b1);
+    inject(0, word);
+    if (ahead > 0) begin
+      await_take(0, config_word(4'd7, 32'(1000 * round), 1'b0), first);
+      fork
+        await_take(0, word, taken);
+        edges_until_high(0, first, edges, phase);
+      join
+    end else begin
+      await_take(0, word, taken);
+      first = taken;
+      edges_until_high(0, first, edges, phase);
+    end
+    if (status_error)
+      fail("status_error still high at the edge at which status_busy rose");
+    if (ahead == 0)
+      note_latency(START_FIRST, edges, phase, "START");
+    else begin
+      note_latency(START_BEHIND, edges - ahead, phase, $sformatf("START behind %0d words", ahead));
+      if (latency_trace)
+        $display("LATENCY_BEHIND %0d %0d %0d %0d", ahead, edges, phase,
+                 edges - ($rtoi((taken - first - 0.001 * real'(phase)) / core_period + 1.0001)));
+    end
+  endtask
+
+  task automatic latency_round(int round);
+    real taken;
+    int edges;
+    int phase;
+    int lane;
+
+    // START with DELTA 0, START behind some words, configuration on lanes 1 to 7
+    reset_engine(0, 10.0, 1'b0, 32'd0, 0);
+    repeat (20) @(posedge core_clk);
+    settle_lane();
+    take_word(0, config_word(START_REGISTER, 32'(round), 1'b1), taken);
+    edges_until_high(1, taken, edges, phase);
+    note_latency(DELTA_ZERO, edges, phase, "START with DELTA 0");
+    take_word(0, config_word(DELTA_REGISTER, 32'd100, 1'b0), taken);
+    repeat (20) @(posedge core_clk);
+    if (status_busy)
+      fail("START with DELTA 0 started a run");
+    start_behind(round, BEHIND[round % 8]);
+    lane = 1 + round % 7;
+    settle_lane();
+    take_word(lane, config_word(DELTA_REGISTER, 32'd0, 1'b1), taken);
+    edges_until_high(1, taken, edges, phase);
+    note_latency(CONFIG_LANE, edges, phase, $sformatf("configuration word on lane %0d", lane));
+
+    // Edge word with no fetch, START, START while busy
+    reset_engine(0, 10.0, 1'b0, 32'd0, 0);
+    repeat (20) @(posedge core_clk);
+    lane = round % 8;
+    settle_lane();
+    take_word(lane, edge_word(13'(1024 * lane + round), 32'd0, 1'b1), taken);
+    edges_until_high(1, taken, edges, phase);
+    note_latency(STRAY_EDGE, edges, phase, $sformatf("edge word on lane %0d", lane));
+    take_word(0, config_word(DELTA_REGISTER, 32'd100, 1'b0), taken);
+    repeat (20) @(posedge core_clk);
+    start_behind(round, 0);
+    settle_lane();
+    take_word(0, config_word(START_REGISTER, 32'(round), 1'b1), taken);
+    edges_until_high(1, taken, edges, phase);
+    note_latency(START_BUSY, edges, phase, "START while busy");
+    if (!status_busy)
+      fail("status_busy fell after START while busy");
+  endtask
+
+  // START presented a few beats before the end of the dump on a graph with no edges
+  task automatic latency_dump_end(int trials);
+    int source;
+    int lead;
+    int waited;
+    int edges;
+    int phase;
+    int beat_edge;
+    int done_edge;
+    int fall_edge;
+    int error_edge;
+    int again_edge;
+    int refused;
+    int accepted;
+    real taken;
+    graph_clear();
+    graph_build();
+    source = vertex_id(3, 7, 1);
+    reset_engine(0, 10.0, 1'b0, 32'd0, 0);
+    repeat (20) @(posedge core_clk);
+    start_run("latency.dump", 32'd1, source);
+    refused = 0;
+    accepted = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      run_label = $sformatf("latency.dump.%0d", trial);
+      lead = 5 + trial % 8;
+      waited = 0;
+      while (dump_count < VERTICES - lead) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > DONE_LIMIT)
+          abort("no dump");
+      end
+      repeat (host_pick(2)) @(posedge noc_clk);
+      take_word(0, config_word(START_REGISTER, 32'(trial), 1'b1), taken);
+
+      // Edges from the take
+      edges = 0;
+      phase = 0;
+      beat_edge = 0;
+      done_edge = 0;
+      fall_edge = 0;
+      error_edge = 0;
+      again_edge = 0;
+      while (edges < 80 && again_edge == 0 && (done_edge == 0 || edges < done_edge + 20)) begin
+        @(posedge core_clk);
+        if ($realtime <= taken)
+          continue;
+        edges++;
+        if (edges == 1)
+          phase = $rtoi(($realtime - taken) * 1000.0 + 0.5);
+        if (req_tvalid && req_tready && req_tlast)
+          beat_edge = edges;
+        if (!status_busy && fall_edge == 0)
+          fall_edge = edges;
+        if (status_error && error_edge == 0)
+          error_edge = edges;
+        if (fall_edge != 0 && status_busy) begin
+          again_edge = edges;
+          run_start_cycle = core_cycle;
+          if (status_done)
+            fail("status_done still high at the edge at which status_busy rose again");
+        end
+        if (status_done && done_edge == 0) begin
+          done_edge = edges;
+          // A START that has not set status_error by now starts the next run, although the lane took
+          // it before status_done rose. The output rule marks status_done with the STARTs taken at this
+          // edge, so the mark is set back by one after the edge.
+          if (error_edge == 0) begin
+            #0.1;
+            done_start_mark = start_words - 1;
+          end
+        end
+      end
+      if (beat_edge == 0 || done_edge == 0) begin
+        fail($sformatf("last dump beat at edge %0d and status_done at edge %0d after START", beat_edge, done_edge));
+        continue;
+      end
+      note_latency(DONE_BEAT, done_edge - beat_edge, 0, "status_done after the last dump beat");
+      if (fall_edge != done_edge)
+        fail($sformatf("status_busy fell at edge %0d and status_done rose at edge %0d after START", fall_edge, done_edge));
+      if (dump_complete)
+        compare_dump();
+      if (latency_trace)
+        $display("LATENCY_DUMP %0d %0d %0d %0d %0d %0d", trial, beat_edge, done_edge, error_edge, again_edge, phase);
+
+      if (again_edge != 0) begin
+        accepted++;
+        if (error_edge != 0)
+          fail("START after the dump set status_error");
+        note_latency(START_FIRST, again_edge, phase, "START after the dump");
+        clear_run_state();
+      end else if (error_edge != 0) begin
+        refused++;
+        note_latency(START_BUSY, error_edge, phase, "START in the dump");
+        if (error_edge > done_edge)
+          fail($sformatf("status_error rose %0d edges after status_busy fell", error_edge - done_edge));
+        clear_run_state();
+        inject(0, config_word(START_REGISTER, 32'd0, 1'b1));
+        await_start();
+      end else
+        fail("START at the end of the dump neither set status_error nor started a run");
+    end
+    if (refused == 0 || accepted == 0)
+      fail($sformatf("%0d STARTs at the end of the dump refused and %0d accepted, both outcomes are needed", refused, accepted));
+    finish_run(1'b1, DONE_LIMIT);
+  endtask
+
+  task automatic test_latency();
+    int rounds;
+    int trials;
+    rounds = LATENCY_ROUNDS;
+    trials = DUMP_END_TRIALS;
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("trials=%d", trials));
+    latency_trace = $test$plusargs("trace");
+    for (int kind = 0; kind < LATENCY_KINDS; kind++)
+      latency_count[kind] = 0;
+    for (int round = 0; round < rounds; round++) begin
+      run_label = $sformatf("latency.%0d", round);
+      latency_round(round);
+    end
+    latency_dump_end(trials);
+    for (int kind = 0; kind < LATENCY_KINDS; kind++)
+      $display("latency: %s, %0d to %0d core cycles over %0d samples", latency_name[kind],
+               latency_low[kind], latency_high[kind], latency_count[kind]);
+  endtask
+
   task automatic test_errors();
     int source;
     int stray;
@@ -2164,6 +2456,7 @@ module rlx_engine_tb;
       "rerun": test_rerun();
       "reset": test_reset();
       "errors": test_errors();
+      "latency": test_latency();
       "twins": test_twins();
       "stream": test_stream();
       default: fail($sformatf("unknown test %s", test_name));
