@@ -43,12 +43,17 @@ the B0 revision can give up its east strip to the HBM controller.
 B0 outline and pin map
 ----------------------
 
-Revision B0 has the same netlist, constraints and ports as A0. Each tile
-gives up the east 5% of its width, and the engine is assembled from the
-narrower tiles in the same arrangement, so the chip can move the HBM
-controller closer on the engine's east side. A0's tile plan already keeps
-that strip free of macros, halos and north pins, so nothing but the tile's
-east pins moves.
+In revision B0 each tile gives up the east 5% of its width, and the engine
+is assembled from the narrower tiles in the same arrangement, so the chip
+can move the HBM controller closer on the engine's east side. A0's tile plan
+already keeps that strip free of macros, halos and north pins, so nothing
+but the tile's east pins moves.
+
+B0 has A0's synthesized netlist, constraints and ports. It is placed again
+and its scan chains are stitched again by location, so the order of the
+flops in each chain differs from A0's, and only the functional logic is
+equal to A0's. Each revision's final netlist in its hand-off views gives its
+own chain order, and each revision needs its own test patterns.
 
 =============== ===================== ===================== ==========================
 block           A0 (um)               B0 (um)               source

@@ -64,7 +64,8 @@ bits   edge word (bit 63 = 0)
 ====== ============================================================
 63     0
 62     list end: the last word of one adjacency list
-61     empty list: this word carries no edge and only ends the list
+61     empty list: sent only for a vertex without edges, it carries no
+       edge and only ends the list
 60:45  zero
 44:32  destination vertex
 31:0   edge weight
@@ -74,7 +75,7 @@ bits   edge word (bit 63 = 0)
 bits   configuration word (bit 63 = 1), lane 0 only
 ====== ============================================================
 63     1
-62     packet end (``tlast`` repeats it)
+62     packet end (``tlast`` repeats it), no effect in the engine
 61:60  zero
 59:56  register number
 55:32  zero
@@ -88,11 +89,23 @@ register  name     function
 ========= ======== ==========================================================
 0         DELTA    window width, 32 bits, must be at least 1
 1         SOURCE   source vertex, bits 12:0
-2         START    any value starts a run with the current DELTA and SOURCE
+2         START    any value starts a run. An accepted START copies DELTA and
+                   SOURCE, and writes during a run apply to the next START.
 ========= ======== ==========================================================
 
-Other register numbers are ignored. A typical packet is DELTA, SOURCE and
-START, with bit 62 set on START.
+Other register numbers are ignored. Each configuration word acts when it is
+decoded, so a packet is only a convention. A typical packet is DELTA, SOURCE
+and START, with bit 62 set on START. A configuration word may come between
+any two words of lane 0, inside an adjacency list too. A list of edges ends
+with bit 62 on its last edge.
+
+A tile reads at most one word a ``core_clk`` cycle from its lane, and
+configuration words at exactly one a cycle. A START that the lane takes
+right behind N configuration words, on consecutive ``noc_clk`` cycles, is
+therefore decoded N cycles later than the first of them would be. Its
+latency (see Run sequence) counted from that first word's transfer grows by
+exactly N, and counted from the START's own transfer by about N/10, because
+the lane takes a word every 0.9 ``core_clk`` cycles.
 
 Request/result stream
 ---------------------
@@ -128,11 +141,34 @@ Run sequence
 4. Once every tile reports that clearing has finished, the source is seeded
    at distance 0 and relaxation runs until no work is left anywhere.
 5. The dump follows. When its last beat has transferred, ``status_busy``
-   falls and ``status_done`` rises and stays high until the next START.
+   falls and ``status_done`` rises in the same cycle, first seen at the
+   second ``core_clk`` edge after the transfer. ``status_done`` stays high
+   until the next START.
 
 ``status_error`` also rises for a configuration word on lanes 1 to 7
 (dropped) and for an edge word on a lane whose tile has no fetch in flight
 (dropped). It stays high until the next accepted START or reset.
+
+A latency below counts the ``core_clk`` rising edges after the ``noc_clk``
+edge at which the lane transfers the word, up to the first edge at which a
+``core_clk`` register samples the output high. It holds when no other word
+waits on that lane, and the phase of the two clocks decides between the two
+values.
+
+========================================== ================ =========
+word transferred                           output           latency
+========================================== ================ =========
+START on lane 0, accepted                  ``status_busy``  8 or 9
+START with DELTA of 0                      ``status_error`` 8 or 9
+START while busy                           ``status_error`` 8 or 9
+configuration word on lanes 1 to 7         ``status_error`` 8 or 9
+edge word with no fetch in flight          ``status_error`` 8 or 9
+========================================== ================ =========
+
+A START is judged when it is decoded, at the edge given by its latency. A
+START taken near the end of the dump starts the next run when that edge
+comes after the one at which ``status_done`` rises. Otherwise it is refused,
+and ``status_error`` rises no later than ``status_busy`` falls.
 
 Where requests meet
 -------------------
@@ -151,6 +187,7 @@ update and sweep row of one row             ordered in the bank, both see the sa
 two banks pushing into one queue            one push a cycle, round robin, none lost
 updates while a bank clears                 none are sent, ready is low
 new START while busy                        ignored, ``status_error`` set
+START near the end of the dump              judged when decoded, see Run sequence
 configuration word on lanes 1 to 7          dropped, ``status_error`` set
 edge word with no fetch in flight           dropped, ``status_error`` set
 requests of several tiles on ``req_``       round robin, one beat a cycle, order among
@@ -162,11 +199,15 @@ Reset
 
 ``rst_n`` puts both clock domains into reset asynchronously as soon as it
 falls, and it must stay low for at least 10 ns, nine periods of
-``core_clk``. On release, each domain leaves reset through two flops on its
-own clock, and every other register uses the resets synchronously. The
-``noc_clk`` side leaves reset only after the ``core_clk`` side has left it,
-and ``edge_tready`` stays low until then, so no lane word is accepted while
-the logic behind it is in reset. A reset aborts a run and its dump.
+``core_clk``. ``edge_tready`` and ``req_tvalid`` are low from the fall, so
+no lane word or request beat transfers at the first clock edge of a reset,
+and a word that the host offered is still its own after reset. The status
+outputs clear at the first ``core_clk`` edge after the fall. On release,
+each domain leaves reset through two flops on its own clock, and every
+other register uses the resets synchronously. The ``noc_clk`` side leaves
+reset only after the ``core_clk`` side has left it, and ``edge_tready``
+stays low until then, so no lane word is accepted while the logic behind it
+is in reset. A reset aborts a run and its dump.
 
 Tile ports
 ----------
@@ -196,7 +237,8 @@ req_tlast      out   1     core_clk   last dump beat of this tile
 req_tready     in    1     core_clk
 cfg_tdata      out   64    core_clk   configuration words from the lane
 cfg_tvalid     out   1     core_clk
-cfg_error      out   1     core_clk   sticky: an edge word with no fetch
+cfg_error      out   1     core_clk   an edge word with no fetch, sticky
+                                      until ``window_clear`` or reset
 upd_in_valid   in    2     core_clk   two update inputs
 upd_in_data    in    92    core_clk   input 0 in 45:0, input 1 in 91:46
 upd_in_ready   out   4     core_clk   one per bank
@@ -216,7 +258,8 @@ An update is 46 bits: bit 45 is the seed flag, bits 44:32 the vertex and
 bits 31:0 the candidate distance. The seed update comes from the engine
 at the start of a run, and its vertex is queued whatever the window bound.
 
-``upd_in_ready[b]`` is registered in the tile. When it is high in cycle t,
+``upd_in_ready[b]`` comes from a register in the tile, ANDed with
+``core_rst_n``. When it is high in cycle t,
 the engine may present one update for bank b, on either input, in cycle
 t+1, and the tile accepts it. The crossbar never sends the two inputs to one
 bank in the same cycle, and ``upd_in_valid`` is driven from registers.
@@ -235,9 +278,12 @@ Each tile forwards configuration words found on its lane to ``cfg_`` in
 order with the edges. The engine decodes those of tile 0 and treats any
 from another tile as an error.
 
-On ``window_dump`` each tile gives its 1,024 distances on ``req_`` in
-vertex order, with ``req_tlast`` on its last one. The engine passes the
-tiles' dumps through in tile order.
+Fetch requests and dump beats on a tile's ``req_`` have the format of the
+request/result stream, with ``cfg_tile_id`` in vertex bits 12:10. On
+``window_dump`` each tile gives its 1,024 distances in vertex order, with
+``req_tlast`` on local vertex 1023. The engine passes the tiles' dumps
+through in tile order. ``upd_out_`` and ``req_`` follow the rule of the
+engine's streams: valid and data hold until the transfer.
 
 Scan chains
 -----------

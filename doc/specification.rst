@@ -148,9 +148,10 @@ is still waiting hit the entry and never read the stale SRAM word. An entry
 is freed once its write and any push are done and no operation in the lookup
 or read stage holds it.
 
-``upd_in_ready[b]`` is a register. It is high in cycle t+1 only when the
-valid entries, the operation in the lookup stage, the last two cycles of
-ready and an operation entering now add up to less than ``PENDING_DEPTH``,
+``upd_in_ready[b]`` is a register ANDed with ``core_rst_n``. It is high in
+cycle t+1 only when the valid entries, the operation in the lookup stage,
+the last two cycles of ready and an operation entering now add up to less
+than ``PENDING_DEPTH``,
 and the bank is not clearing. The two cycles of ready history hold entries
 back for updates that the crossbar may already have sent and that have not
 yet reached the port register. A full table therefore back-pressures its
@@ -162,9 +163,13 @@ rate table below shows the loss). A sweep row therefore gives its slot to a
 waiting write-back. A write-back counts as waiting when two or more entries
 are dirty, or when one is dirty and the lookup stage holds an operation. A
 single dirty entry with an empty lookup stage retires in the same cycle in
-which the sweep row enters, so it does not hold the sweep. After seven slots
-given up this way, the sweep row takes the next free slot anyway, so a sweep
-always progresses. Pops never wait for write-backs, because they are rare
+which the sweep row enters, so it does not hold the sweep. A sweep row also
+gives its slot while two or more pushes of its bank are outstanding. Each
+flagged row below the bound becomes a push, the four banks of a tile share
+one queue write a cycle, and an entry holds its row until its push is
+written, so a sweep that ran ahead of its pushes would fill the table and
+drop ``upd_in_ready`` (see Sustained rate). After seven slots given up this way, the sweep row takes
+the next free slot anyway, so a sweep always progresses. Pops never wait for write-backs, because they are rare
 and lie on the fetch path.
 
 A pop, sweep row or dump row that has lost the slot to updates in three
@@ -334,8 +339,8 @@ Lanes and request stream
 ------------------------
 
 Each edge lane passes one register stage in the spine on ``noc_clk``, a
-two-entry skid buffer whose ``edge_tready`` toward the host is a register,
-held low while ``noc_rst_n`` is low. It keeps the lane at one word a cycle.
+two-entry skid buffer whose ``edge_tready`` toward the host is a register
+ANDed with ``noc_rst_n``. It keeps the lane at one word a cycle.
 
 ``rlx_stream_mux`` takes one beat a cycle from the tiles' request streams in
 round-robin order into a two-entry output skid buffer, which drives ``req_``.
@@ -429,20 +434,29 @@ registers of both domains see at least two clock edges in reset. The 10 ns
 leaves a wide margin over the minimum pulse width of the clear pin. A shorter
 pulse is outside the specification.
 
+Every handshake output behind a synchronizer is its register ANDed with
+that domain's reset: ``edge_tready`` of the engine's lane stages and of the
+tile's edge buffer with ``noc_rst_n``, and ``req_tvalid`` of the engine and
+of the tile and the tile's ``upd_in_ready`` with ``core_rst_n``. These
+outputs are therefore low from the fall of ``rst_n``, so no transfer happens
+at the first clock edge of a reset and the host still holds any word it
+offered. The status outputs are plain registers and clear at the first
+``core_clk`` edge after ``rst_n`` falls.
+
 The core side leaves reset first. ``noc_rst_n`` is released only after the
 release of ``core_rst_n`` has been synchronized into ``noc_clk``, and
 ``edge_tready`` stays low while ``noc_rst_n`` is low. No lane word is
 therefore accepted while the logic behind the lane is in reset, and the first
-accepted word meets a core side that is already running. ``req_tvalid`` and
-every status output are low while ``core_rst_n`` is low.
+accepted word meets a core side that is already running.
 
 ================= ====================================================================
 reset             effect while low
 ================= ====================================================================
 ``core_rst_n``    All core-clock state is cleared, and a run or dump is aborted.
-                  ``req_tvalid``, ``upd_in_ready`` and the status outputs are low.
+                  ``req_tvalid`` and ``upd_in_ready`` are low from the fall, the
+                  status outputs from the first ``core_clk`` edge.
 ``noc_rst_n``     The lane stages and the edge-buffer write side are cleared, and
-                  ``edge_tready`` is low.
+                  ``edge_tready`` is low from the fall.
 ================= ====================================================================
 
 One domain runs alone only for a few cycles at the end of a reset. Both
@@ -530,7 +544,13 @@ hold the table below; the reasons follow it.
   to the period plus 55 ps for the channel.
 - ``core_rst_n`` leaves the engine's synchronizer and fans out inside the
   tile to every register with a reset and into clock-gate enables, so the
-  tile keeps 60% of the period for its tree.
+  tile keeps 60% of the period for its tree. ``req_tvalid`` and
+  ``upd_in_ready`` are registers ANDed with ``core_rst_n``, but that path
+  carries no transition in ``core_clk``. A fall is the engine's
+  asynchronous clear, and at a rise the registers still hold the low that
+  reset loaded. The path is therefore declared false at both levels, and
+  the tile testbench asserts both outputs low in the first cycle after
+  ``core_rst_n`` rises.
 - The lane stage register in the spine sits right at its tile's north
   edge, while the tile compares its buffer pointers with the beat's
   ``edge_tvalid`` before the ready register, eight gates after the input
@@ -694,45 +714,57 @@ cycle.
 (*Titawin-RLX design review*, R7) would take the smallest depth that holds
 8,000 in the model with sweeps running, which is 9. The model's case, in which
 every update improves while every bank sweeps without pause, is harsher than
-the traffic of a run. On the built design the testbench's workload run holds
-the goal at depth 8 and gains nothing at depth 9 or 12, and on the other
-graphs a deeper table does not lift the run that falls short (table below).
-Depth 8 synthesizes to 23,039 tile cells against the 23,000 planned.
+the traffic of a run, and on the built design every sustained run below
+holds the goal at depth 8. Depth 8 synthesizes to 23,039 tile cells against
+the 23,000 planned.
 
-The testbench's workload run (``+test=workload``) relaxes a graph with lists
-of 4 to 20 edges, uniform random destinations over all 8,192 vertices and
-weights of 1 to 1,023, at DELTA 256, with every fetch answered at once. It
-counts a lane's words only between two cycles in which the lane is held by
-``edge_tready`` with a word waiting, at the same phase of the two clocks
-(which recurs every 1,000 core cycles) and at least 8,000 core cycles
-apart. The lane stage and the edge buffer are then full at both ends, so
-the count equals the words the tile read in exactly those core cycles, and
-it can never pass one per cycle. In ``make bench`` seed 1 gives 8,000.0 per
-1,000 cycles, the ceiling, and seeds 2, 3 and 4 give 8,000.0, 7,970.9 and
-7,991.3. An earlier count of every word taken over 8,192 cycles also counted
-the rise in the buffers' fill and read 8,019.7 on seed 1. The depth table
-below was measured with that earlier count, so its figures sit up to 20
-above the true rate.
+The testbench measures the built design in two kinds of run, both on graphs
+with lists of 4 to 20 edges and uniform random destinations over all 8,192
+vertices, with every fetch answered at once, lanes that never pause and
+``req_tready`` held high. The sustained runs (``+test=sustained``) keep
+every tile supplied through the measuring window, with DELTA 0xFFFF_FFFF and
+weights of 1 to 1,023 (seeds 1 to 3) or DELTA 256 and weights of 1 to 20
+(seed 4), and each fails below 7,999.5. The workload run
+(``+test=workload``) uses weights of 1 to 1,023 at DELTA 256, where a tile
+can run out of work for a short time when the window steps.
 
-====== =========== =========== ============
-graph  depth 8     depth 9     depth 12
-====== =========== =========== ============
-seed 1 8,019.7     8,019.5     8,019.7
-seed 2 8,016.5     8,024.0     8,013.2
-seed 3 7,949.0     7,999.1     7,980.3
-seed 4 8,045.3     8,052.9     8,047.9
-====== =========== =========== ============
+Both count a lane's words only between two cycles in which the lane is held
+by ``edge_tready`` with a word waiting, at the same phase of the two clocks
+(which recurs every 1,000 core cycles) and at least 8,000 core cycles apart.
+The lane stage and the edge buffer are then full at both ends, so the count
+equals the words the tile read in exactly those core cycles, and it can
+never pass one per cycle.
+
+=========================== =========== ===========================================
+run                         per 1,000   source
+=========================== =========== ===========================================
+sustained, seeds 1 to 4     8,000.0     ``make bench``, commit ``907d09d``
+workload, seed 1            8,000.0     ``make bench``, commit ``907d09d``
+workload, seeds 2, 3 and 4  8,000.0,    ``+test=workload +seed=N``, RTL of commit
+                            7,923.2,    ``97a174c``
+                            7,991.3
+sustained and workload,     8,000.0     ``+test=sustained +seed=N`` (also with
+seeds 5 to 8                            ``+weight_max=20 +delta=256``) and
+                                        ``+test=workload +seed=N``, RTL of
+                                        ``97a174c``
+=========================== =========== ===========================================
 
 A lane carries at most one word per ``noc_clk`` cycle and a tile takes one
 per ``core_clk`` cycle, so at full rate a lane is held by ``edge_tready`` in
-about 10% of its cycles. Every run above is held in 9.0% to 9.8%, so no run
-is limited by back-pressure from the banks. What varies is the share of
-cycles in which a lane has no word to offer because its tile has run out of
-work for a short time when the window steps. With seed 3 that share is 0.6%
-to 1.3%, and the run stays below 8,000 at every depth. The differences
-between depths follow the timing of the window steps and do not grow with
-the depth. Before the sweep rule was changed (*Titawin-RLX design review*,
-D1), the seed 1 run gave 5,188.
+about 10% of its cycles. In the sustained runs every lane moves a word in
+each of the 10,000 core cycles of its window and is held in 1,110 of its
+11,110 ``noc_clk`` cycles, exactly the ratio of the clocks, so no sustained
+run is limited by back-pressure from the banks. The sweep rule's wait for
+pushes keeps it so. Without it, an overflow sweep (all four banks of a tile
+sweeping at once after its next queue has filled and room returns) turns
+every flagged row below the bound into a push, the entries that hold
+waiting pushes drop ``upd_in_ready``, and the crossbar's full buffers stall
+the relax stage. Sustained seeds 1 to 3 then give 7,880.4 to 7,951.2. A
+wait for a single outstanding push would also hold 8,000, but narrow
+windows would run 2% to 3% longer, because every sweep row that finds a
+push would wait out its queue write. The workload runs that fall short do
+so because a tile runs out of work for a short time when the window steps,
+and its lane then has no word to offer.
 
 A small window with large weights is slow. With DELTA 1 and weights up to
 1,000 (``+test=random +seed=2 +delta=1 +limit=450000``) the engine fetches
