@@ -4,8 +4,9 @@ Titawin-RLX design review
 The architecture was reviewed before design work by readers who had no part
 in it, working concrete cases through it. Findings R1 to R9 came from that
 review, and S1 to S6 from a second review of the same architecture. D1 to
-D5 were found in the built design, by the engine testbench, the flow's
-synthesis, gate simulation, flat timing and the own clock check in that order. Each row gives the
+D7 were found in the built design, D1 to D5 by the engine testbench, the
+flow's synthesis, gate simulation, flat timing and the own clock check in
+that order, and D6 and D7 at the engine's ports. Each row gives the
 failing case, its severity, the fix taken into the specification or the
 reason for none, and where the case is covered. Testbench runs are named
 by their ``+test=`` name, and the Murphi models by their names in *Model
@@ -14,7 +15,7 @@ model (``model/rlx_rate.py``) have been run, with the results given in
 *Titawin-RLX specification*, sections "Reference model" and "Sustained
 rate". The testbench runs, the Murphi models and the sign-off checks named
 below are where the cases are covered. Apart from the figures quoted in D1,
-D2, D4, R7 and S6, this table does not record their results.
+D2, D4, D7, R7 and S6, this table does not record their results.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +227,32 @@ D2, D4, R7 and S6, this table does not record their results.
        below the centre, with up to 60 ps of derate loss on paths between
        the engine and a tile. Both levels' setup checks include that loss.
      - own clock check, setup in the engine's sign-off and flat timing
+   * - D6
+     - A reset that falls between clock edges while the lanes stream: the
+       synchronizers clear at once, but ``edge_tready`` and ``req_tvalid``
+       of the engine, and the tile's ``edge_tready``, ``req_tvalid`` and
+       ``upd_in_ready``, were plain registers cleared at the next edge. At
+       that edge each lane and the request stream completed a transfer into
+       logic already in reset, and the word was lost (a SOURCE offered as
+       reset asserts reads 0 afterwards).
+     - high
+     - Each of the five outputs is its register ANDed with its domain's
+       synchronized reset, so it is low from the fall of ``rst_n``. The
+       ``core_rst_n`` feedthroughs carry no transition in ``core_clk`` and
+       are false paths at both levels. The ``noc_rst_n`` one is timed.
+     - ``reset`` (engine), ``ports`` (tile), with the assertion behind the
+       false path
+   * - D7
+     - Sustained rate with every lane supplied (DELTA 0xFFFF_FFFF, or
+       weights of 1 to 20 at DELTA 256) reads 7,880.4 to 7,951.2. In an
+       overflow sweep every flagged row below the bound becomes a push, the
+       four banks share one queue write a cycle, and entries that hold
+       waiting pushes fill the table and drop ``upd_in_ready``.
+     - high
+     - A sweep row also gives its slot while two or more pushes of its bank
+       are outstanding, within the same seven-slot limit. The sustained
+       runs read 8,000.0, and narrow windows run as fast as before.
+     - ``sustained``, ``delta``, ``fanout``, ``rlx_bank`` model
 
 Runs that cover R1 to R8
 ------------------------
