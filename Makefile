@@ -97,9 +97,12 @@ ENGINE_SYNTH_INPUTS := $(ENGINE_RTL) flow/rlx_engine/config.mk flow/synth.tcl co
 build/rlx_engine/synth.sha: $(SRAM_LIBS) FORCE
 	$(call stamp,$(ENGINE_SYNTH_INPUTS),"$(ORFS_DONT_USE)" "$$(yosys -V)")
 
+# The database step reads the netlist, so it runs after Yosys and not as a
+# second goal of the same call, which make -j would start beside it
 $(ENGINE_RESULTS)/1_2_yosys.v: build/rlx_engine/synth.sha
 	rm -f $(ENGINE_RESULTS)/1_2_yosys.* $(ENGINE_RESULTS)/1_synth.* $(ENGINE_RESULTS)/clock_period.txt
-	$(ORFS_ENGINE) do-yosys $(ENGINE_SYNTH_DATABASE)
+	$(ORFS_ENGINE) do-yosys
+	$(if $(ENGINE_SYNTH_DATABASE),$(ORFS_ENGINE) $(ENGINE_SYNTH_DATABASE))
 
 build/rlx_engine/synth.out.sha: $(ENGINE_RESULTS)/1_2_yosys.v FORCE
 	$(call stamp,$(ENGINE_RESULTS)/1_2_yosys.v)
