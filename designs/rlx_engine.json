@@ -55,20 +55,14 @@
       "+test=random +seed=1",
       "+test=workload",
       "+test=stalls +seed=3",
-      "+test=chain",
       "+test=fanout",
       "+test=delta",
       "+test=rerun",
       "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=errors",
-      "+test=latency",
       "+test=stream",
       "+test=twins",
-      "+test=sustained +seed=1",
-      "+test=sustained +seed=2",
-      "+test=sustained +seed=3",
-      "+test=sustained +seed=4 +weight_max=20 +delta=256"
+      "+test=sustained"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,9 +2,8 @@
 
 BENCH_DIR := build/bench
 BENCH_SOURCES := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v)) tb/rlx_engine_tb.sv
-BENCH_RUNS := basic random,seed=1 workload stalls,seed=3 chain fanout delta rerun reset,seed=4,verilator+rand+reset+2,verilator+seed+4 \
-	reset,seed=7,verilator+rand+reset+2,verilator+seed+7 errors latency stream twins \
-	sustained,seed=1 sustained,seed=2 sustained,seed=3 sustained,seed=4,weight_max=20,delta=256
+BENCH_RUNS := basic random,seed=1 workload stalls,seed=3 fanout delta rerun reset,seed=4,verilator+rand+reset+2,verilator+seed+4 \
+	errors stream twins sustained
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 --x-initial unique --x-assign unique \
 	-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY

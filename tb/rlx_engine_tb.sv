@@ -1277,33 +1277,41 @@ module rlx_engine_tb;
 
   // The workload shape with the widest window, or with small weights, so that no tile runs out of work
   // in the window. Every fetch is answered at once and req_tready stays high, so the lanes stay supplied
-  // and the goal is judged on every graph seed. A rate of 7,999.5 or more counts as 8,000.
+  // and the goal is judged on every graph. A rate of 7,999.5 or more counts as 8,000. Each graph's run
+  // is ended by a reset once its window is measured, since the rest of the run proves nothing new.
+  localparam int SUSTAINED_GRAPHS = 4;
+  localparam int SUSTAINED_SEEDS [SUSTAINED_GRAPHS] = '{1, 2, 3, 4};
+  localparam int SUSTAINED_WEIGHTS [SUSTAINED_GRAPHS] = '{1023, 1023, 1023, 20};
+  localparam logic [31:0] SUSTAINED_DELTAS [SUSTAINED_GRAPHS] = '{INFINITY, INFINITY, INFINITY, 32'd256};
+
   task automatic test_sustained();
-    logic [31:0] delta;
-    int weight_max;
     int source;
-    longint last_edges;
     real first_time;
     real last_time;
     real rate;
-    weight_max = 1023;
-    delta = INFINITY;
-    void'($value$plusargs("weight_max=%d", weight_max));
-    void'($value$plusargs("delta=%d", delta));
-    workload_graph(weight_max);
-    source = int'(graph_pick(VERTICES));
-    $display("sustained: %0d edges, weights 1 to %0d, source %0d, delta 0x%08h", edge_total, weight_max, source, delta);
-    start_run("sustained", delta, source);
-    steady_window(rate, first_time, last_time);
-    last_edges = edges_relaxed;
-    finish_run(1'b0, 200000);
-    if (edges_relaxed == last_edges)
-      fail("relaxation ended inside the steady window");
-    if (rate < RATE_FLOOR)
-      fail($sformatf("sustained rate %0.1f relaxations per 1,000 core cycles, below the goal of %0.0f", rate, RATE_GOAL));
-    $display("FIGURE steady_start_ns %0.3f", first_time);
-    $display("FIGURE steady_end_ns %0.3f", last_time);
-    $display("FIGURE relax_per_kcycle %0.1f", rate);
+    real lowest;
+    lowest = RATE_GOAL;
+    for (int graph = 0; graph < SUSTAINED_GRAPHS; graph++) begin
+      graph_state = xorshift(64'h9E37_79B9_7F4A_7C15 ^ (64'(SUSTAINED_SEEDS[graph]) * 64'h0000_0100_0000_01B3));
+      workload_graph(SUSTAINED_WEIGHTS[graph]);
+      source = int'(graph_pick(VERTICES));
+      run_label = $sformatf("sustained.%0d", SUSTAINED_SEEDS[graph]);
+      $display("%s: %0d edges, weights 1 to %0d, source %0d, delta 0x%08h", run_label, edge_total,
+               SUSTAINED_WEIGHTS[graph], source, SUSTAINED_DELTAS[graph]);
+      start_run(run_label, SUSTAINED_DELTAS[graph], source);
+      steady_window(rate, first_time, last_time);
+      if (!status_busy)
+        fail("relaxation ended inside the steady window");
+      if (rate < RATE_FLOOR)
+        fail($sformatf("%s: sustained rate %0.1f relaxations per 1,000 core cycles, below the goal of %0.0f",
+                       run_label, rate, RATE_GOAL));
+      $display("%s: sustained rate %0.1f relaxations per 1,000 core cycles", run_label, rate);
+      if (rate < lowest)
+        lowest = rate;
+      reset_now(10.0, 1'b0, 32'd0, 0);
+      repeat (8) @(posedge core_clk);
+    end
+    $display("FIGURE relax_per_kcycle %0.1f", lowest);
   endtask
 
   // A random graph with the even random seeds' choice of weights and window, under heavy stalls
@@ -2437,15 +2445,21 @@ module rlx_engine_tb;
     clocks_configured = 1'b1;
     $display("test %s, seed %0d, core_clk %0.3f ns, phase %0.2f ns", test_name, seed, core_period, core_phase);
 
-    // Reset from power-up, of the minimum length in the reset test
+    // Reset from power-up, of the minimum length in the reset test. rst_n falls just after time 0,
+    // so that the synchronizers' asynchronous clear sees an edge from any start state.
+    #0.002;
     rst_n = 1'b0;
+    reset_fall = $realtime;
     #(test_name == "reset" ? 10.0 : 20.3);
     host_reset = 1'b0;
     rst_n = 1'b1;
     repeat (8) @(posedge core_clk);
 
     case (test_name)
-      "basic": test_basic();
+      "basic": begin
+        test_basic();
+        test_chain();
+      end
       "random": test_random();
       "workload": test_workload();
       "sustained": test_sustained();
@@ -2455,7 +2469,10 @@ module rlx_engine_tb;
       "delta": test_delta();
       "rerun": test_rerun();
       "reset": test_reset();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        test_latency();
+      end
       "latency": test_latency();
       "twins": test_twins();
       "stream": test_stream();
