@@ -14,25 +14,27 @@ Running the models
 
 The target ``model`` in ``mk/model.mk`` generates each verifier with
 ``rumur --threads 2``, compiles it with ``gcc -std=c11 -O2 -mcx16`` and runs
-it under a 300 s limit in ``build/model/``. It is not part of CI. A run
+it under a 2,400 s limit in ``build/model/``. It is not part of CI. A run
 passes only when the verifier exits cleanly and prints ``No error found``. A
-time-out, a crash or a missing summary fails it. The same target also runs
-each broken variant in the table of failing runs below, and requires each
-one to fail with its own message.
+time-out, a crash, a missing summary or a cover that is never hit fails it.
+The same target also runs each broken variant in the table of failing runs
+below, and requires each one to fail with its own message.
 
 Idle fields (an empty pipeline stage, a free table entry, an empty queue
 slot) are set undefined, so that states that differ only in dead data count
 once.
 
-The figures below come from one run of ``make -f mk/model.mk model`` (the
-same target as ``make model``) with rumur v2025.02.02 on two threads. The whole target took 4 min 14 s.
+The figures below come from one run of ``make -f mk/model.mk -k model`` (the
+same target as ``make model``) with rumur v2025.02.02 on two threads. The
+whole target took 19 min 47 s. Most of the ``rlx_bank`` time goes to the
+liveness proof after the 6.5 million states are found.
 
 ==================== =============================== ========= ========== ======
 run                  size                            states    rules      time
 ==================== =============================== ========= ========== ======
-``rlx_bank``         2 rows, table depth 2           452,299   2,648,530  37 s
-``rlx_bank_depth1``  2 rows, table depth 1           24,752    106,356    2 s
-``rlx_window``       2 tiles of 2 vertices, 5 edges  1,189,421 2,719,401  88 s
+``rlx_bank``         2 rows, table depth 3           6,530,815 50,815,310 862 s
+``rlx_bank_depth1``  2 rows, table depth 1           25,294    108,176    2 s
+``rlx_window``       2 tiles of 2 vertices, 5 edges  1,189,421 2,719,401  62 s
 ==================== =============================== ========= ========== ======
 
 Bank pipeline model
@@ -41,12 +43,13 @@ Bank pipeline model
 The model holds one bank: its array of words (distance, pending flag,
 queued flag), the pending-update table, the four pipeline stages of the
 Titawin-RLX specification (Bank pipeline), the registered ready with its two
-cycles of history, the update presented at the tile port, the frontier
-queue and the sweep. Each rule firing is one ``core_clk`` cycle. In each
-cycle the engine may present an update (any row, any candidate) if ready
-allowed it. The frontier may pop a queued row, the queue may or may not
-have room, and the window bound may move. Everything else is fixed by the
-rules of the specification and the decisions below.
+cycles of history, the update presented at the tile port, the push offer,
+the frontier queue and the sweep. Each rule firing is one ``core_clk``
+cycle. In each cycle the engine may present an update (any row, any
+candidate) if ready allowed it. The frontier may pop a queued row, the queue
+may or may not have room, the queue write may or may not take the offered
+push, and the window bound may move. Everything else is fixed by the rules
+of the specification and the decisions below.
 
 ===== =========================================================================
 cycle stage
@@ -63,16 +66,32 @@ cycle stage
 A pop and a sweep row are operations in the same pipeline. They take the
 lookup stage only in a cycle in which no update leaves the port register.
 A write waits in its table entry and goes to the bank in a cycle in which
-the lookup does not read. A sweep row waits while a write-back waits. A pop
-or sweep row that has waited three cycles behind updates drops ready for
-one cycle.
+the lookup does not read. A push also waits in its entry. The bank offers
+one waiting push at a time, taken in entry order from the pushes that were
+waiting at the start of the cycle, and the queue write takes the offer in
+any cycle the model chooses. The other three banks and their share of the
+queue write are not modelled, but they can only delay a push, and a free
+choice covers every delay. An entry is freed once its write and its push
+are both done.
+
+A sweep row waits while a write-back waits or while two or more pushes are
+outstanding, both read from the table at the start of the cycle, as in
+``rlx_bank``. A write-back counts as waiting when two or more entries are
+dirty, or when one is dirty and the lookup stage holds an operation. After
+seven free slots given up, the sweep row goes anyway. A pop or sweep row
+that has waited three cycles behind updates drops ready for one cycle.
 
 The model uses two rows, distances 0, 1 and infinity (2), and window bounds 1
-and 2. With two rows and a table of depth 2, every row has its own entry, so
-a full table can never refuse an update. The second run (``rlx_bank_depth1``)
-uses a table of depth 1 to check back-pressure. A run with three rows and
-depth 2 was stopped by a 400 s limit after 8.0 million states, with its
-queue of unexplored states still growing, so it is not part of the target.
+and 2. The table has depth 3, one entry more than there are rows. With two
+entries holding pushes, the reserve for the two cycles of ready history
+still leaves a slot free in some cycles, and only then can the push wait
+hold a sweep row. At depth 2 two outstanding pushes fill the table, no
+sweep row could enter anyway, and the escape after seven slots is never
+used, so a copy without the escape breaks no invariant there. The second
+run (``rlx_bank_depth1``) uses a table of depth 1 to check back-pressure.
+Three rows are not part of the target. A run with three rows and depth 2,
+before pushes waited in the table, was stopped by a 400 s limit after 8.0
+million states with its queue of unexplored states still growing.
 
 The checks are:
 
@@ -81,26 +100,35 @@ The checks are:
   candidate. A table entry with data always holds the reference word of its
   row, and the bank holds it for every row without an entry.
 - Order. The queued flag of a row is set exactly when the row is in the
-  frontier queue or its pop is still on its way to the merge. A row is never
-  pushed twice and is never both queued and pending. A pop returns the
-  reference distance.
+  frontier queue, its push waits in the table, or its pop is still on its
+  way to the merge. A row is never pushed twice and is never both queued
+  and pending. A pop returns the reference distance. The offer always names
+  a valid entry with a waiting push.
 - No lost update. An update never reaches the lookup without a free or
   matching entry (``update dropped on a full table``), and every operation
   after the lookup holds a valid entry of its own row.
 - No deadlock. Deadlock detection is on. From every state, a state can be
   reached in which the pipeline, the table and the pop request are empty,
   and one in which no flagged row lies below the bound.
+- Sweep progress. A sweep row gives up at most seven free slots in a row.
+  Two covers must be hit: a free slot in which the push wait alone holds a
+  sweep row, and one in which a held sweep row goes at the limit (117,160
+  and 52,040 hits in the recorded run). The covers apply from depth 3, so
+  ``rlx_bank_depth1`` passes them trivially. Pops are served ahead of sweep
+  rows in the model, so a stream of pops can hold a sweep row that is free
+  to go, and those slots are not counted.
 - Commit bound. No stage after the port register ever stalls. Pops and
   sweep rows only take a free lookup slot, and a full queue flags the vertex
   instead of holding it. Every update therefore commits and reaches its
   frontier decision in cycle 3, four cycles inside the 7-cycle bound. The
-  queue write in cycle 5 and its contention with other banks are outside the
-  model. The bound itself is checked by the assertion in the tile.
+  queue write after the decision is modelled with any delay, so the bound
+  on the push itself is checked only by the assertion in the tile.
 
 The model leaves out the other three banks and the second update input,
-the seed flag, clearing and the dump, the push arbitration and the queue
-write (queue room is a free input), bounds other than two values, tables
-deeper than 2, and full 32-bit distances.
+the seed flag, clearing and the dump, the push arbitration between banks
+(queue room and the queue write are free inputs), the turns between pops
+and sweep rows, bounds other than two values, tables deeper than 3, and
+full 32-bit distances.
 
 Window and termination model
 ----------------------------
@@ -163,8 +191,8 @@ Bank pipeline:
    of ready history. Otherwise an update already granted could find the
    table full.
 2. An entry is freed when no operation in the lookup, read or merge stage
-   holds it, its write has retired, and the lookup of the same cycle does not
-   match it.
+   holds it, its write has retired, its push has been written to the queue,
+   and the lookup of the same cycle does not match it.
 3. A write-back clears the waiting flag of its entry, but a merge that writes
    the same entry in that cycle sets it again. The set wins.
 4. The merge reads the queued and pending flags from the same word as the
@@ -209,17 +237,18 @@ Each broken rule is selected by the constant ``FAULT`` (or ``DEPTH``) in a
 copy of the model under ``build/model/``. The target checks that each variant
 fails with the message shown.
 
-======================= ============================================== ============================================ ========= ======
-variant                 broken rule                                    message                                      states    time
-======================= ============================================== ============================================ ========= ======
-rlx_bank_fault1         entry freed despite a lookup hit in that cycle operations in flight hold their entry        3,219     0 s
-rlx_bank_fault2         write-back clears a same-cycle merge's flag    bank holds the current value when no entry   1,855     0 s
-rlx_bank_depth1_fault3  ready ignores updates already granted          update dropped on a full table               177       0 s
-rlx_window_fault1       bound formed in the distance width             window bound wrapped                         62,004    1 s
-rlx_window_fault2       bound saturated like a distance                window bound wrapped                         52,064    0 s
-rlx_window_fault3       sweep starts without the drain                 liveness property "run ends" violated        1,193,436 80 s
-rlx_window_fault4       done after one chain pass                      run declared done with work left             1,377     0 s
-======================= ============================================== ============================================ ========= ======
+======================= ============================================== ================================================== ========= ======
+variant                 broken rule                                    message                                            states    time
+======================= ============================================== ================================================== ========= ======
+rlx_bank_fault1         entry freed despite a lookup hit in that cycle operations in flight hold their entry              1,569     0 s
+rlx_bank_fault2         write-back clears a same-cycle merge's flag    bank holds the current value when no entry         2,739     0 s
+rlx_bank_depth1_fault3  ready ignores updates already granted          update dropped on a full table                     73        0 s
+rlx_bank_fault4         held sweep row never goes at the wait limit    sweep row gives up at most the wait limit of slots 3,674,989 151 s
+rlx_window_fault1       bound formed in the distance width             window bound wrapped                               62,338    1 s
+rlx_window_fault2       bound saturated like a distance                window bound wrapped                               53,551    1 s
+rlx_window_fault3       sweep starts without the drain                 liveness property "run ends" violated              1,193,436 60 s
+rlx_window_fault4       done after one chain pass                      run declared done with work left                   1,405     0 s
+======================= ============================================== ================================================== ========= ======
 
 The two threads search in parallel and stop at the first error, so the
 state count and the trace of a failing run can differ from one run to the
@@ -229,11 +258,11 @@ next. The counterexamples of the recorded run were as follows.
   An operation leaves the merge as the last user of its row's entry, with
   no write waiting, in the cycle in which the next operation on the same
   row matches the entry in the lookup. The entry is freed under the second
-  operation. In the recorded run, both operations are sweep rows for row 0,
-  because a moved bound restarted the sweep.
+  operation. In the recorded run, an update of row 0 leaves the merge while
+  a sweep row for row 0 is in the lookup.
 
 ``rlx_bank_fault2``
-  Two updates of row 0 follow each other, with candidates 1 and 0. The
+  Two updates of row 1 follow each other, with candidates 1 and 0. The
   second merges in the cycle in which the entry's
   write retires with the first update's word. The write-back clears the
   waiting flag, the entry is freed, and the bank keeps distance 1.
@@ -242,6 +271,14 @@ next. The counterexamples of the recorded run were as follows.
   Ready stays high while updates are already granted. Updates of two
   different rows follow each other, and the second reaches the lookup while
   the only entry is held by the first.
+
+``rlx_bank_fault4``
+  Rows 0 and 1 are updated to 0 while the queue has no room, so both are
+  flagged. Sweep rows admit both, two entries then hold a push, and the
+  queue write never takes the offer. The first row of the restarted sweep
+  is held, once by a waiting write and then by the two pushes. With no
+  updates arriving, the ready history leaves a free slot every third cycle,
+  and the sweep row gives up its eighth.
 
 ``rlx_window_fault1`` and ``rlx_window_fault2``
   With delta 3 and an engine minimum of 1, a two-bit bound wraps to 0. With

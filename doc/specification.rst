@@ -594,7 +594,7 @@ Floorplan
 ---------
 
 The tile was planned at 23,000 cells, and the flow's synthesis of the tile
-at ``PENDING_DEPTH`` 8 gives 23,039 cells, of which 4,914 are flops and 153
+at ``PENDING_DEPTH`` 8 gives 23,389 cells, of which 4,914 are flops and 153
 clock gates. The outline was sized from the netlist: the
 cell area of the scan netlist, 10% more for repair and the clock tree and
 the 2,606 um2 of macros, at 51% utilization and 1.8:1. That gave 152.226 x
@@ -715,7 +715,7 @@ cycle.
 8,000 in the model with sweeps running, which is 9. The model's case, in which
 every update improves while every bank sweeps without pause, is harsher than
 the traffic of a run, and on the built design every sustained run below
-holds the goal at depth 8. Depth 8 synthesizes to 23,039 tile cells against
+holds the goal at depth 8. Depth 8 synthesizes to 23,389 tile cells against
 the 23,000 planned.
 
 The testbench measures the built design in two kinds of run, both on graphs
@@ -771,6 +771,18 @@ A small window with large weights is slow. With DELTA 1 and weights up to
 about one vertex per 200 cycles, because each step of the bound costs a sweep
 of 256 rows in every bank that holds a flagged row. The interface sets no
 bound on run time, so this is a known performance limit and not a fault.
+
+Two push cases load the tiles' queue writes. With ``--sweep-pushes 1.0``
+every sweep row pushes, and with ``--update-pushes 0.25 --sweep-pushes
+0.25`` a quarter of the updates and of the sweep rows push. Each push waits
+in its table entry until the tile's one queue write, shared round robin by
+the four banks, takes it, and the queue always has room. With every sweep
+row pushing and only the write-back wait (``--sweep-rule writeback``), the
+waiting pushes fill the tables and no depth passes 118 updates per 1,000
+cycles. The built rule gives 7,994.6 at depth 8 and holds 8,000 from depth
+11. In the quarter case it gives 7,998.2 at depth 8 and holds from depth 9,
+against 7,998.4 and depth 10 with the write-back wait alone (seed 1, 50,000
+cycles).
 
 The model stops with an error when a lookup misses on a full table, which
 would mean the ready rule let in more updates than the table holds, and it
@@ -840,7 +852,8 @@ The bank pipeline with its table, and the window, sweep and termination
 protocol, are model-checked in Murphi. What the models leave out, what they
 found, and the decisions they forced are recorded in the document *Model
 checking*. The testbench has no case aimed at their counterexamples yet.
-The bank model holds a sweep row whenever a write-back waits. The two
-exceptions of the built rule (Bank pipeline) are not in it, so the schedules
-in which a sweep row reads while a write waits are covered only by the
+The bank model follows the built sweep rule (Bank pipeline), with both
+waits and the seven-slot limit, at a table depth of 3, the smallest at which
+two outstanding pushes leave room for a sweep row. Its queue write is a free
+input, so the arbitration among the four banks is covered only by the
 testbench's runs and the bank's assertions.

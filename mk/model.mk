@@ -2,18 +2,20 @@
 
 MODEL_BUILD := build/model
 MODEL_THREADS := 2
-MODEL_TIME_LIMIT := 300
+# rlx_bank at table depth 3 took 862 s on two threads, most of it proving liveness
+MODEL_TIME_LIMIT := 2400
 RUMUR := rumur
 MODEL_CC := gcc -std=c11 -O2 -mcx16
 
 MODEL_PASS := rlx_bank rlx_bank_depth1 rlx_window
-MODEL_FAIL := rlx_bank_fault1 rlx_bank_fault2 rlx_bank_depth1_fault3 \
+MODEL_FAIL := rlx_bank_fault1 rlx_bank_fault2 rlx_bank_depth1_fault3 rlx_bank_fault4 \
               rlx_window_fault1 rlx_window_fault2 rlx_window_fault3 rlx_window_fault4
 
 # each broken variant must fail with its own message
 rlx_bank_fault1_expect := operations in flight hold their entry
 rlx_bank_fault2_expect := bank holds the current value when no entry
 rlx_bank_depth1_fault3_expect := update dropped on a full table
+rlx_bank_fault4_expect := sweep row gives up at most the wait limit of slots
 rlx_window_fault1_expect := window bound wrapped
 rlx_window_fault2_expect := window bound wrapped
 rlx_window_fault3_expect := liveness property "run ends" violated
@@ -31,7 +33,7 @@ $(MODEL_BUILD)/rlx_bank.m: model/rlx_bank.m | $(MODEL_BUILD)
 	cp $< $@
 
 $(MODEL_BUILD)/rlx_bank_depth1.m: model/rlx_bank.m | $(MODEL_BUILD)
-	sed 's/^  DEPTH: 2;/  DEPTH: 1;/' $< > $@
+	sed 's/^  DEPTH: 3;/  DEPTH: 1;/' $< > $@
 	! cmp -s $< $@
 
 $(MODEL_BUILD)/rlx_bank_fault%.m: model/rlx_bank.m | $(MODEL_BUILD)
@@ -39,7 +41,7 @@ $(MODEL_BUILD)/rlx_bank_fault%.m: model/rlx_bank.m | $(MODEL_BUILD)
 	! cmp -s $< $@
 
 $(MODEL_BUILD)/rlx_bank_depth1_fault%.m: model/rlx_bank.m | $(MODEL_BUILD)
-	sed -e 's/^  DEPTH: 2;/  DEPTH: 1;/' -e 's/^  FAULT: 0;/  FAULT: $*;/' $< > $@
+	sed -e 's/^  DEPTH: 3;/  DEPTH: 1;/' -e 's/^  FAULT: 0;/  FAULT: $*;/' $< > $@
 	! cmp -s $< $@
 
 $(MODEL_BUILD)/rlx_window.m: model/rlx_window.m | $(MODEL_BUILD)

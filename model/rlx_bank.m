@@ -2,12 +2,13 @@
 
 const
   ROWS: 2;
-  DEPTH: 2;
+  DEPTH: 3;
   INF: 2;
   LOW_BOUND: 1;
   HIGH_BOUND: 2;
+  SWEEP_WAIT_LIMIT: 7;
 
-  -- 0 is the design, 1 to 3 select a broken rule for the failing runs
+  -- 0 is the design, 1 to 4 select a broken rule for the failing runs
   FAULT: 0;
 
 type
@@ -17,6 +18,7 @@ type
   entry_t: 0..DEPTH-1;
   count_t: 0..DEPTH+4;
   wait_t: 0..3;
+  sweep_wait_t: 0..SWEEP_WAIT_LIMIT+1;
   kind_t: enum { UPDATE, POP, SWEEP };
 
   word_t: record
@@ -42,7 +44,13 @@ type
     data_valid: boolean;
     data: word_t;
     write_waiting: boolean;
+    push_waiting: boolean;
     users: count_t;
+  end;
+
+  offer_t: record
+    valid: boolean;
+    entry: entry_t;
   end;
 
   link_t: record
@@ -63,6 +71,8 @@ var
   upd_ready: boolean;
   upd_ready_before: boolean;
   slot_wait: wait_t;
+  sweep_wait: sweep_wait_t;
+  offer: offer_t;
   flagged: array[row_t] of boolean;
   upd_link: link_t;
   pop_wait: pop_wait_t;
@@ -96,6 +106,7 @@ begin
   undefine e.data_valid;
   undefine e.data;
   undefine e.write_waiting;
+  undefine e.push_waiting;
   e.users := 0;
 end;
 
@@ -111,9 +122,9 @@ begin
   return n;
 end;
 
-function write_back_waiting(): boolean;
+function row_push_waits(r: row_t): boolean;
 begin
-  return exists e: entry_t do table[e].valid & table[e].write_waiting end;
+  return exists e: entry_t do table[e].valid & table[e].push_waiting & table[e].row = r end;
 end;
 
 function row_has_entry(r: row_t): boolean;
@@ -121,8 +132,8 @@ begin
   return exists e: entry_t do table[e].valid & table[e].row = r end;
 end;
 
--- an entry is freed when no operation uses it and its write has retired;
--- the lookup of the same cycle counts as a use
+-- an entry is freed when no operation uses it and its write and push are
+-- done; the lookup of the same cycle counts as a use
 procedure free_unused_entries(lookup_hit: boolean; lookup_entry: entry_t);
 var users: count_t;
 begin
@@ -131,7 +142,7 @@ begin
     if FAULT = 1 & lookup_hit & lookup_entry = e then
       users := users - 1;
     end;
-    if table[e].valid & users = 0 & !table[e].write_waiting then
+    if table[e].valid & users = 0 & !table[e].write_waiting & !table[e].push_waiting then
       clear_entry(table[e]);
     end;
   end;
@@ -150,8 +161,8 @@ begin
 end;
 
 procedure cycle(send: boolean; send_row: row_t; send_dist: dist_t;
-                room: boolean; pop_request: boolean; pop_row: row_t;
-                move_bound: boolean);
+                room: boolean; push_ready: boolean; pop_request: boolean;
+                pop_row: row_t; move_bound: boolean);
 var
   snapshot: array[entry_t] of table_entry_t;
   entries_before: count_t;
@@ -169,12 +180,48 @@ var
   waiting: boolean;
   drop_ready: boolean;
   next_link: link_t;
+  offer_free: boolean;
+  dirty_before: count_t;
+  pushes_before: count_t;
+  write_wait: boolean;
+  push_wait: boolean;
+  sweep_go: boolean;
+  slot_free: boolean;
 begin
+  dirty_before := 0;
+  pushes_before := 0;
   for i: entry_t do
     snapshot[i] := table[i];
+    if table[i].valid & table[i].write_waiting then
+      dirty_before := dirty_before + 1;
+    end;
+    if table[i].valid & table[i].push_waiting then
+      pushes_before := pushes_before + 1;
+    end;
   end;
   entries_before := valid_entries();
   lookup_was_valid := pipe[1].valid;
+
+  -- queue write of the offered push, then the next offer from the pushes
+  -- waiting at the start of the cycle
+  offer_free := !offer.valid;
+  if offer.valid & push_ready then
+    push(table[offer.entry].row);
+    table[offer.entry].push_waiting := false;
+    offer.valid := false;
+    undefine offer.entry;
+    offer_free := true;
+  end;
+  if offer_free then
+    found := false;
+    for i: entry_t do
+      if !found & snapshot[i].valid & snapshot[i].push_waiting & table[i].push_waiting then
+        found := true;
+        offer.valid := true;
+        offer.entry := i;
+      end;
+    end;
+  end;
 
   -- stage 1: table lookup, allocation and bank read on a miss
   if pipe[1].valid then
@@ -201,6 +248,7 @@ begin
       table[e].row := pipe[1].row;
       table[e].data_valid := false;
       table[e].write_waiting := false;
+      table[e].push_waiting := false;
       table[e].users := 0;
     end;
     pipe[1].entry := e;
@@ -250,7 +298,7 @@ begin
         if !base.queued then
           below := op.candidate < window_bound;
           if below & room then
-            push(op.row);
+            table[e].push_waiting := true;
             table[e].data.queued := true;
             table[e].data.pending := false;
           else
@@ -268,7 +316,7 @@ begin
     case SWEEP:
       if base.pending & base.dist < window_bound then
         if room then
-          push(op.row);
+          table[e].push_waiting := true;
           table[e].data.queued := true;
           table[e].data.pending := false;
           table[e].write_waiting := true;
@@ -333,12 +381,30 @@ begin
     undefine next_link.candidate;
   end;
 
-  -- lookup slot: updates first, then a pop, then a sweep row; a pop or
-  -- sweep row takes an entry only beyond those held for granted updates,
-  -- and a sweep row waits while a write-back waits
+  -- Lookup slot: updates first, then a pop, then a sweep row. A pop or
+  -- sweep row takes an entry only beyond those held for granted updates.
+  -- The sweep waits are read from the table at the start of the cycle. A
+  -- sweep row waits while two entries wait for their write, or one does and
+  -- the lookup is busy, and while two or more pushes are outstanding. It
+  -- goes anyway after SWEEP_WAIT_LIMIT free slots given up.
   reserved := entries_before + (lookup_was_valid ? 1 : 0) +
               (upd_ready ? 1 : 0) + (upd_ready_before ? 1 : 0);
   waiting := pop_wait.valid | sweep_active;
+  slot_free := !pipe[0].valid & reserved + 1 <= DEPTH;
+  write_wait := dirty_before >= 2 | dirty_before = 1 & lookup_was_valid;
+  push_wait := pushes_before >= 2;
+  sweep_go := sweep_active &
+              (!write_wait & !push_wait | FAULT != 4 & sweep_wait = SWEEP_WAIT_LIMIT);
+
+  -- Two outstanding pushes leave a free slot only in a table of three
+  -- entries or more, so smaller tables skip both covers.
+  cover "push wait alone holds a sweep row"
+    DEPTH < 3 | slot_free & sweep_active & !sweep_go & push_wait & !write_wait;
+  cover "held sweep row goes at the wait limit"
+    DEPTH < 3 | slot_free & sweep_go & (write_wait | push_wait);
+  if slot_free & sweep_active & !sweep_go & sweep_wait <= SWEEP_WAIT_LIMIT then
+    sweep_wait := sweep_wait + 1;
+  end;
   if pipe[0].valid then
     pipe[1] := pipe[0];
     if waiting & slot_wait < 3 then
@@ -351,7 +417,7 @@ begin
     pop_wait.valid := false;
     undefine pop_wait.row;
     slot_wait := 0;
-  elsif reserved + 1 <= DEPTH & sweep_active & !write_back_waiting() then
+  elsif reserved + 1 <= DEPTH & sweep_go then
     pipe[1].valid := true;
     pipe[1].kind := SWEEP;
     pipe[1].row := sweep_row;
@@ -362,6 +428,7 @@ begin
       sweep_row := sweep_row + 1;
     end;
     slot_wait := 0;
+    sweep_wait := 0;
   end;
 
   -- port register
@@ -412,6 +479,9 @@ begin
   upd_ready := false;
   upd_ready_before := false;
   slot_wait := 0;
+  sweep_wait := 0;
+  offer.valid := false;
+  undefine offer.entry;
   upd_link.valid := false;
   undefine upd_link.row;
   undefine upd_link.candidate;
@@ -424,17 +494,21 @@ begin
   undefine sweep_row;
 end;
 
--- one rule is one core_clk cycle; the engine, the queue room, the
--- frontier pop and the bound input choose freely
+-- One rule is one core_clk cycle. The engine, the queue room, the queue
+-- write of the offered push, the frontier pop and the bound input choose
+-- freely. A free queue write lets the other banks' pushes hold the offer
+-- for any number of cycles.
 ruleset send: boolean; send_row: row_t; send_dist: 0..INF-1; room: boolean;
-        pop_request: boolean; pop_row: row_t; move_bound: boolean do
+        push_ready: boolean; pop_request: boolean; pop_row: row_t;
+        move_bound: boolean do
   rule "cycle"
     (send & upd_ready | !send & send_row = 0 & send_dist = 0) &
     (pop_request & !pop_wait.valid & in_queue[pop_row] | !pop_request & pop_row = 0) &
-    (!room | room_matters())
+    (!room | room_matters()) &
+    (!push_ready | offer.valid)
   ==>
   begin
-    cycle(send, send_row, send_dist, room, pop_request, pop_row, move_bound);
+    cycle(send, send_row, send_dist, room, push_ready, pop_request, pop_row, move_bound);
   end;
 end;
 
@@ -479,6 +553,7 @@ invariant "queued bit matches the frontier queue"
   forall r: row_t do
     ref_queued[r] =
       (in_queue[r] |
+       row_push_waits(r) |
        pop_wait.valid & pop_wait.row = r |
        exists s: 1..3 do pipe[s].valid & pipe[s].kind = POP & pipe[s].row = r end)
   end;
@@ -487,6 +562,15 @@ invariant "never queued and flagged"
   forall r: row_t do
     !(ref_queued[r] & ref_pending[r])
   end;
+
+invariant "offer holds a waiting push"
+  offer.valid -> table[offer.entry].valid & table[offer.entry].push_waiting;
+
+-- A sweep row gives up a free slot to a waiting write-back or push at most
+-- SWEEP_WAIT_LIMIT times. Slots taken by pops are not counted, because the
+-- model serves a pop ahead of a sweep row.
+invariant "sweep row gives up at most the wait limit of slots"
+  sweep_wait <= SWEEP_WAIT_LIMIT;
 
 -- no deadlock, and the table and pops always drain
 liveness "pipeline and table drain"

@@ -17,21 +17,24 @@ SWEEP_WAIT_LIMIT = 7
 
 
 class Entry:
-    __slots__ = ("row", "dirty", "holds")
+    __slots__ = ("row", "dirty", "push", "holds")
 
     def __init__(self, row):
         self.row = row
         self.dirty = False
+        self.push = False
         self.holds = 0
 
 
 class Bank:
     """One bank: port register, lookup, read and merge stages, pending-update table."""
 
-    def __init__(self, depth, sweep_rule, short_reserve=False):
+    def __init__(self, depth, sweep_rule, short_reserve=False, pushes=None):
         self.depth = depth
         self.sweep_rule = sweep_rule
         self.short_reserve = short_reserve
+        self.pushes = pushes
+        self.offer = None
         self.entries = []
         self.lookup = None
         self.read = None
@@ -46,7 +49,7 @@ class Bank:
         self.writes = 0
         self.reads = 0
 
-    def cycle(self, update_row, pop_row, sweeping, stats):
+    def cycle(self, update_row, pop_row, sweeping, push_ready, stats):
         # operation select, updates first
         reserved = len(self.entries) + (self.lookup is not None) + self.ready_q + self.ready_prev
         if self.short_reserve:
@@ -59,14 +62,19 @@ class Bank:
         # write-back keeps every slot busy with reads and the table fills with
         # unwritten rows. The plain rule holds a sweep row while any entry is
         # dirty. The built rule, as in rlx_bank, lets it go when a single dirty
-        # entry retires this cycle anyway (empty lookup stage), and after
-        # SWEEP_WAIT_LIMIT slots given up.
+        # entry retires this cycle anyway (empty lookup stage), holds it while
+        # two or more pushes wait for the queue write, and lets it go after
+        # SWEEP_WAIT_LIMIT slots given up. The write-back rule is the built
+        # rule without the push wait.
         held = False
         dirty = sum(1 for e in self.entries if e.dirty)
+        push_waiting = sum(1 for e in self.entries if e.push) >= 2
         if self.sweep_rule == "plain" and dirty:
             sweeping = False
-        elif self.sweep_rule == "built" and sweeping:
+        elif self.sweep_rule in ("built", "writeback") and sweeping:
             waiting = dirty >= 2 or (dirty == 1 and self.lookup is not None)
+            if self.sweep_rule == "built":
+                waiting = waiting or push_waiting
             if waiting and self.sweep_wait < SWEEP_WAIT_LIMIT:
                 sweeping = False
                 held = local_ok
@@ -116,15 +124,32 @@ class Bank:
                     self.writes += 1
                     break
 
-        # merge stage, every update improves
+        # push offer and queue write, the offer taken this cycle is done
+        if self.offer is not None and push_ready:
+            self.offer.push = False
+            self.offer = None
+            stats["pushes"] += 1
+        if self.offer is None:
+            for entry in self.entries:
+                if entry.push:
+                    self.offer = entry
+                    break
+
+        # Merge stage, every update improves. A push also changes the word,
+        # so it needs a write-back as well.
         if self.merge is not None:
             op, row, entry = self.merge
             entry.holds -= 1
             if op != "sweep":
                 entry.dirty = True
+            if self.pushes is not None and op != "pop" and not entry.push:
+                rng, update_share, sweep_share = self.pushes
+                if rng.random() < (sweep_share if op == "sweep" else update_share):
+                    entry.dirty = True
+                    entry.push = True
 
-        # entries leave once written and no longer held
-        self.entries = [e for e in self.entries if e.dirty or e.holds > 0]
+        # entries leave once written and pushed and no longer held
+        self.entries = [e for e in self.entries if e.dirty or e.push or e.holds > 0]
         stats["occupancy"] += len(self.entries)
         stats["occupancy_max"] = max(stats["occupancy_max"], len(self.entries))
 
@@ -134,7 +159,7 @@ class Bank:
         self.lookup = enter
 
         # registered ready, with a hole after a starved local operation
-        if self.sweep_rule == "built":
+        if self.sweep_rule in ("built", "writeback"):
             blocked = (want_pop or sweep_want) and update_row is not None
         else:
             blocked = (want_pop or sweeping) and update_row is not None
@@ -283,9 +308,16 @@ class BuiltCrossbar:
 
 def simulate(config):
     (name, kind, depth, capacity, sends, receives, registered, rule, cycles, warmup, degree, sweeping, seed,
-     short_reserve) = config
+     short_reserve, update_pushes, sweep_pushes) = config
     rng = random.Random(seed)
-    banks = [[Bank(depth, rule, short_reserve) for _ in range(BANKS)] for _ in range(TILES)]
+
+    # Pushes draw from their own generator, so the runs without pushes see the
+    # same update stream as before.
+    pushes = None
+    if update_pushes or sweep_pushes:
+        pushes = (random.Random(seed + 1000), update_pushes, sweep_pushes)
+    banks = [[Bank(depth, rule, short_reserve, pushes) for _ in range(BANKS)] for _ in range(TILES)]
+    push_turn = [0] * TILES
     if kind == "built":
         crossbar = BuiltCrossbar(capacity)
     else:
@@ -293,7 +325,7 @@ def simulate(config):
     offers = [None] * TILES
     arrivals = {}
     pops = [None] * TILES
-    stats = {"occupancy": 0, "occupancy_max": 0, "ready_low": 0}
+    stats = {"occupancy": 0, "occupancy_max": 0, "ready_low": 0, "pushes": 0}
     accepted = 0
     lost = 0
     buffer_max = 0
@@ -332,9 +364,17 @@ def simulate(config):
             assert port[j][bank] is None, "two updates for one bank in one cycle"
             port[j][bank] = row
         for j in range(TILES):
+            # one queue write a tile a cycle, round robin over the bank offers
+            granted = None
+            for step in range(BANKS):
+                b = (push_turn[j] + step) % BANKS
+                if banks[j][b].offer is not None:
+                    granted = b
+                    push_turn[j] = (b + 1) % BANKS
+                    break
             for b in range(BANKS):
                 pop_row = pops[j][1] if pops[j] is not None and pops[j][0] == b else None
-                if banks[j][b].cycle(port[j][b], pop_row, sweeping, stats):
+                if banks[j][b].cycle(port[j][b], pop_row, sweeping, b == granted, stats):
                     pops[j] = None
 
     bank_cycles = (warmup + cycles) * TILES * BANKS
@@ -348,6 +388,7 @@ def simulate(config):
         "ready_low": 100.0 * stats["ready_low"] / bank_cycles,
         "buffer_max": buffer_max,
         "table_full_misses": misses,
+        "pushes": 1000.0 * stats["pushes"] / ((warmup + cycles) * TILES),
     }
 
 
@@ -357,8 +398,12 @@ def main():
     parser.add_argument("--warmup", type=int, default=2000)
     parser.add_argument("--degree", type=int, default=8, help="mean list length, one pop per list")
     parser.add_argument("--no-sweeps", action="store_true")
-    parser.add_argument("--sweep-rule", choices=["built", "plain"], default="built",
-                        help="sweep against write-back rule of the depth rows")
+    parser.add_argument("--sweep-rule", choices=["built", "writeback", "plain"], default="built",
+                        help="sweep against write-back and push rule of the depth rows")
+    parser.add_argument("--update-pushes", type=float, default=0.0,
+                        help="share of updates whose frontier decision pushes")
+    parser.add_argument("--sweep-pushes", type=float, default=0.0,
+                        help="share of sweep rows that find a flagged row below the bound and push")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--inject-bug", choices=["short-reserve"],
@@ -383,7 +428,8 @@ def main():
     for depth in range(4, 13):
         configs.append(("as built", "built", depth, 8, 2, 2, True, rule))
     short_reserve = args.inject_bug == "short-reserve"
-    jobs = [config + (args.cycles, args.warmup, args.degree, sweeping, args.seed, short_reserve)
+    jobs = [config + (args.cycles, args.warmup, args.degree, sweeping, args.seed, short_reserve,
+                      args.update_pushes, args.sweep_pushes)
             for config in configs]
 
     started = time.time()
@@ -394,17 +440,20 @@ def main():
           % (args.cycles, args.warmup, args.seed))
     print("every update improves, sweeps %s, one pop per %d updates, %s sweep rule"
           % ("running" if sweeping else "off", args.degree, rule))
+    if args.update_pushes or args.sweep_pushes:
+        print("pushes from %.0f%% of updates and %.0f%% of sweep rows, queue room always given"
+              % (100.0 * args.update_pushes, 100.0 * args.sweep_pushes))
     print()
-    header = "%-46s %5s %8s %6s %6s %6s %6s %5s" % ("crossbar", "depth", "upd/kcyc", "lost", "table", "max",
-                                                     "ready0", "buf")
+    header = "%-46s %5s %8s %6s %6s %6s %6s %5s %8s" % ("crossbar", "depth", "upd/kcyc", "lost", "table", "max",
+                                                         "ready0", "buf", "push/kc")
     print(header)
     print("-" * len(header))
     floor = None
     for index, (config, result) in enumerate(zip(configs, results)):
         name, depth = config[0], config[2]
-        print("%-46s %5d %8.1f %6d %6.2f %6d %5.1f%% %5d"
+        print("%-46s %5d %8.1f %6d %6.2f %6d %5.1f%% %5d %8.1f"
               % (name, depth, result["rate"], result["lost"], result["occupancy_mean"], result["occupancy_max"],
-                 result["ready_low"], result["buffer_max"]))
+                 result["ready_low"], result["buffer_max"], result["pushes"]))
         if result["table_full_misses"]:
             print("ERROR: %s depth %d missed on a full table %d times" % (name, depth, result["table_full_misses"]))
             return 1
