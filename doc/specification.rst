@@ -721,10 +721,11 @@ the 23,000 planned.
 The testbench measures the built design in two kinds of run, both on graphs
 with lists of 4 to 20 edges and uniform random destinations over all 8,192
 vertices, with every fetch answered at once, lanes that never pause and
-``req_tready`` held high. The sustained runs (``+test=sustained``) keep
-every tile supplied through the measuring window, with DELTA 0xFFFF_FFFF and
-weights of 1 to 1,023 (seeds 1 to 3) or DELTA 256 and weights of 1 to 20
-(seed 4), and each fails below 7,999.5. The workload run
+``req_tready`` held high. The sustained run (``+test=sustained``) keeps
+every tile supplied through the measuring window on four graphs, with DELTA
+0xFFFF_FFFF and weights of 1 to 1,023 (graph seeds 1 to 3) or DELTA 256 and
+weights of 1 to 20 (seed 4). It ends each graph's run by a reset once the
+window is measured, and fails when any graph reads below 7,999.5. The workload run
 (``+test=workload``) uses weights of 1 to 1,023 at DELTA 256, where a tile
 can run out of work for a short time when the window steps.
 
@@ -738,28 +739,31 @@ never pass one per cycle.
 =========================== =========== ===========================================
 run                         per 1,000   source
 =========================== =========== ===========================================
-sustained, seeds 1 to 4     8,000.0     ``make bench``, commit ``907d09d``
-workload, seed 1            8,000.0     ``make bench``, commit ``907d09d``
+sustained, seeds 1 to 4     8,000.0     ``make bench``, commit ``b7aaa8d``
+workload, seed 1            8,000.0     ``make bench``, commit ``b7aaa8d``
 workload, seeds 2, 3 and 4  8,000.0,    ``+test=workload +seed=N``, RTL of commit
                             7,923.2,    ``97a174c``
                             7,991.3
-sustained and workload,     8,000.0     ``+test=sustained +seed=N`` (also with
-seeds 5 to 8                            ``+weight_max=20 +delta=256``) and
-                                        ``+test=workload +seed=N``, RTL of
-                                        ``97a174c``
+sustained and workload,     8,000.0     one graph a run (``+test=sustained
+seeds 5 to 8                            +seed=N``, also with ``+weight_max=20
+                                        +delta=256``) in the testbench of
+                                        commit ``96d0d3e``, and
+                                        ``+test=workload +seed=N``, with the
+                                        RTL of ``97a174c``
 =========================== =========== ===========================================
 
 A lane carries at most one word per ``noc_clk`` cycle and a tile takes one
 per ``core_clk`` cycle, so at full rate a lane is held by ``edge_tready`` in
-about 10% of its cycles. In the sustained runs every lane moves a word in
+about 10% of its cycles. In the sustained run every lane moves a word in
 each of the 10,000 core cycles of its window and is held in 1,110 of its
 11,110 ``noc_clk`` cycles, exactly the ratio of the clocks, so no sustained
-run is limited by back-pressure from the banks. The sweep rule's wait for
+graph is limited by back-pressure from the banks. The sweep rule's wait for
 pushes keeps it so. Without it, an overflow sweep (all four banks of a tile
 sweeping at once after its next queue has filled and room returns) turns
 every flagged row below the bound into a push, the entries that hold
 waiting pushes drop ``upd_in_ready``, and the crossbar's full buffers stall
-the relax stage. Sustained seeds 1 to 3 then give 7,880.4 to 7,951.2. A
+the relax stage. The sustained run's four graphs then read 7,817.8 to
+7,944.4. A
 wait for a single outstanding push would also hold 8,000, but narrow
 windows would run 2% to 3% longer, because every sweep row that finds a
 push would wait out its queue write. The workload runs that fall short do
