@@ -744,12 +744,12 @@ workload, seed 1            8,000.0     ``make bench``, commit ``b7aaa8d``
 workload, seeds 2, 3 and 4  8,000.0,    ``+test=workload +seed=N``, RTL of commit
                             7,923.2,    ``97a174c``
                             7,991.3
-sustained and workload,     8,000.0     one graph a run (``+test=sustained
-seeds 5 to 8                            +seed=N``, also with ``+weight_max=20
-                                        +delta=256``) in the testbench of
-                                        commit ``96d0d3e``, and
-                                        ``+test=workload +seed=N``, with the
-                                        RTL of ``97a174c``
+sustained and workload,     8,000.0     one graph a run
+seeds 5 to 8                            (``+test=sustained +seed=N``, also
+                                        with weights 1 to 20 at DELTA 256) in
+                                        the testbench of commit ``96d0d3e``,
+                                        and ``+test=workload +seed=N``, with
+                                        the RTL of ``97a174c``
 =========================== =========== ===========================================
 
 A lane carries at most one word per ``noc_clk`` cycle and a tile takes one
