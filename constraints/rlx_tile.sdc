@@ -154,15 +154,19 @@ if {$mode eq "shift"} {
   # the beat's tvalid before the ready register (eight gates after the input
   # buffers); the engine keeps 450 ps and the tile 550 ps. On engine run 6
   # the lane stage's data reached the tile pins at most 305 ps after the
-  # engine's mean noc_clk arrival at SS. edge_tready is the AND of a register and noc_rst_n, so
-  # noc_rst_n passes straight through the tile: the engine's reset register
-  # reaches the tile in 300 ps, the tile keeps 220 ps for the gate and its
-  # wires, and the lane stage's ready logic keeps 450 ps.
+  # engine's mean noc_clk arrival at SS.
   set_input_delay {*}$noc -max 450 $lane_in
   set_input_delay {*}$noc -min 0 $lane_in
-  set_output_delay {*}$noc -max 450 $lane_ready
+
+  # edge_tready is the AND of a register and noc_rst_n, so noc_rst_n passes
+  # straight through the tile. In the engine's placement the reset reached
+  # the tile pins 437 ps after the clock and the lane stage's ready logic
+  # took 212 ps with the clock gate's setup, so the engine keeps 440 ps on
+  # noc_rst_n and 250 ps after edge_tready, and the tile 280 ps for the gate
+  # and its wires.
+  set_output_delay {*}$noc -max 250 $lane_ready
   set_output_delay {*}$noc -min 0 $lane_ready
-  set_input_delay {*}$noc -max 300 [get_ports noc_rst_n]
+  set_input_delay {*}$noc -max 440 [get_ports noc_rst_n]
   set_input_delay {*}$noc -min 0 [get_ports noc_rst_n]
 
   # Scan ports outside shift: 20% of their chain's clock

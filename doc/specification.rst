@@ -558,8 +558,11 @@ hold the table below; the reasons follow it.
   engine run 6 the lane data reached the tile pins at most 305 ps after
   the engine's mean ``noc_clk`` arrival at SS. ``edge_tready`` is the AND
   of a register and ``noc_rst_n``, so ``noc_rst_n`` passes straight
-  through the tile: the engine's reset register reaches the tile in about
-  300 ps, and the lane stage's ready logic keeps 0.45 ns.
+  through the tile. In the engine's placement at commit ``97a174c`` the
+  reset reached the tile pins 437 ps after the clock and the lane stage's
+  ready logic took 212 ps with its clock gate's setup. The top therefore
+  gets 0.44 ns on ``noc_rst_n`` and 0.25 ns after ``edge_tready``, and the
+  tile keeps 0.28 ns for the gate and its wires.
 - Scan ports outside shift get 20% of their chain's clock; in shift both
   clocks run at 10 ns and every port gets 2.0 ns.
 
@@ -579,8 +582,8 @@ ports                                                    dir   clock     delay (
 ``min_out_dist``, ``min_out_idle``                       out   core_clk  0.833       0.248
 ``core_rst_n``                                           in    core_clk  0.444       0.637
 ``edge_tdata``, ``edge_tvalid``, ``edge_tlast``          in    noc_clk   0.45        0.52
-``edge_tready``                                          out   noc_clk   0.45        0.52
-``noc_rst_n``                                            in    noc_clk   0.30        0.67
+``edge_tready``                                          out   noc_clk   0.25        0.72
+``noc_rst_n``                                            in    noc_clk   0.44        0.53
 ``scan_in``, ``scan_out``                                both  own clock 20%         80% less 30 ps
 ``scan_in``, ``scan_en``, ``scan_out``                   both  shift     2.0         7.97
 ======================================================== ===== ========= =========== ===========
