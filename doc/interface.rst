@@ -201,8 +201,7 @@ Reset
 falls, and it must stay low for at least 10 ns, nine periods of
 ``core_clk``. ``edge_tready`` and ``req_tvalid`` are low from the fall, so
 no lane word or request beat transfers at the first clock edge of a reset,
-and a word that the host offered is still its own after reset. The status
-outputs clear at the first ``core_clk`` edge after the fall. On release,
+and a word that the host offered is still its own after reset. On release,
 each domain leaves reset through two flops on its own clock, and every
 other register uses the resets synchronously. The ``noc_clk`` side leaves
 reset only after the ``core_clk`` side has left it, and ``edge_tready``
