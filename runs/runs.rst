@@ -102,6 +102,9 @@ tile B0 release 3       sign-off   +15.4 / met   0             +7.4      0      
 engine release 3        route      +17.3 / +16.5 0             +4.1      0          0     217 hold buffers, flow
 engine release 3, final sign-off   +16.3 / met   0             +4.1      0          0     SIGNOFF PASS, --release
 engine B0 release 3     route      +16.8 / +17.0 0             +4.4      0          0     551 hold buffers, flow
+tile B0 release 4, 1st  route      +16.4 / -19.7 0             +8.7      0          0     noc_rst_n feedthrough, flow
+engine release 4        placement  +0.3 / -5.0   0             --        --         --    edge_tready[7] port
+tile B0 release 4       route      +11.5 / +47.0 0             +8.7      0          0     noc hold +0.2 ps, flow
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits
@@ -142,7 +145,9 @@ final row with the flow's setup and hold and the verdict of its whole
 sign-off run in ``make signoff``. The release rows come from the
 release run of ``make -j3 signoff SIGNOFF_FLAGS=--release`` from an empty
 build folder at commit ``70236bf``, the *release 3* rows from the one at
-commit ``2050a50`` (*Sign-off runs*), with sign-off's setup
+commit ``2050a50``, the *release 4* rows from the one on the RTL of
+commit ``97a174c`` (its first B0 tile on the tile constraints before
+commit ``8463913``, the others after it; *Sign-off runs*), with sign-off's setup
 (``core_clk``) and hold at FF, or the flow's own final setup and hold
 at FF where they say *flow*. §
 Router markers when the run was stopped

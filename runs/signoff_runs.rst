@@ -192,7 +192,56 @@ The A0 engine's release run then passed, in 79 minutes at ``-j 7``::
 with setup +16.3 ps, hold +4.1 ps at FF, ``noc_clk`` port skew 44.2 ps,
 clock slew 22.8 ps, IR drop 1.66%, mutants 90% and 85%, power 159.0 mW.
 The B0 engine's release run, each revision's checks and the pin record
-had not run when this record was written.
+never ran: the machine was replaced before the run could be called
+again, and its build folder was lost with it.
+
+**Fourth release run, RTL of commit** ``97a174c``. The RTL changed for
+design review rows D6 and D7, so every level is built again. ``make -j3
+signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=7`` from an empty build
+folder, in a checkout beside the working one, was started at 21:16 UTC on
+26 December on the first of the two changes and stopped about 21:40 when the
+sweep rule was settled (commit ``97a174c``). Called again on that commit
+at 21:41, it stopped at once on the engine's synthesis: with the tile's
+abstract already present, the netlist recipe called ORFS with
+``do-yosys`` and ``do-1_synth`` as two goals of one call, which ``-j3``
+ran side by side, and the database step found no netlist. The two steps
+are separate commands since commit ``2370ce8``. Called again at 22:06, it
+built the B0 tile to its final database, whose flow ended with
+one ``noc_clk`` setup miss at SS::
+
+    setup  core_clk SS  wns    16.4 ps  tns       0.0 ps  failing 0
+    setup  noc_clk  SS  wns   -19.7 ps  tns     -19.7 ps  failing 1
+    hold   core_clk FF  wns     8.7 ps  tns       0.0 ps  failing 0
+
+The path is the new feedthrough from ``noc_rst_n`` to ``edge_tready``
+(input buffer, the reset's fanout node, the AND and two buffers to the
+pin), 239.7 ps inside the tile against the 220 ps that the split of
+300 ps before the pin and 450 ps after it left. Every cell on it was
+already SLVT. The engine's placement of the same run (a timing session on
+``3_place.odb`` with the tile's placed views) showed that split to be off
+on both sides: the reset reached the tile pins 356 to 437 ps after the
+clock, and the lane stage's ready logic after a tile's ``edge_tready``
+took 175 to 212 ps with its clock gate's setup, with 55.9 ps of slack on
+the whole path at tile[7]. The tile's constraints now give the engine
+440 ps before ``noc_rst_n`` and 250 ps after ``edge_tready``, and the tile
+280 ps (commit ``8463913``). The run was stopped with the A0 tile in
+detailed routing and called again at 23:51 on that commit, which built
+both tiles again from synthesis.
+
+On the new split the B0 tile's flow ended within its limits::
+
+    setup  core_clk SS  wns    11.5 ps  tns       0.0 ps  failing 0
+    setup  noc_clk  SS  wns    47.0 ps  tns       0.0 ps  failing 0
+    hold   core_clk FF  wns     8.7 ps  tns       0.0 ps  failing 0
+    hold   noc_clk  FF  wns     0.2 ps  tns       0.0 ps  failing 0
+
+Its routed picture is ``runs/images/rlx_tile_b0_release4_routed.png``.
+The A0 tile's global routing takes about 20 minutes for each of its three
+repair rounds, against a few for B0's, and the engines were placed on the
+A0 tile's placed views; the engine's placement read ``noc_clk`` -5.0 ps
+with ideal clocks on its own ``edge_tready[7]`` port, from the reset
+synchronizer through the lane stage's AND. No level of this run had been
+judged by ``signoff run`` when this record was written.
 
 ``make signoff`` at commit ``3b3a9eb``
 --------------------------------------

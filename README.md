@@ -11,37 +11,40 @@ and the engine relaxes one edge per tile per cycle.
 
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
-**Status: every level of both revisions has been signed off on the
-build folder's databases; release 1.0 is not made.** `signoff run` gave
-SIGNOFF PASS for the A0 tile (run 15), the B0 tile (run 9), the A0
-engine (run 8, on tile run 15) and the B0 engine (run 2, on B0 tile run
-9), each on its whole configuration with `signoff/pending` empty, and
-every own check of both revisions passes on their final databases.
-These runs come from `make signoff` at commit `3b3a9eb` on the existing
-build folder (the A0 engine's run repeated alone after the kernel ended
-it for memory), not from a clean checkout. The release run, `make -j3
-signoff SIGNOFF_FLAGS=--release` from an empty build folder, is under
-way at commit `2050a50` (the third such run): it has built all four
-levels, both tiles pass at the release bars (A0 29 checks, B0 30, the
-lock check included; the A0 tile's GDS is byte for byte tile run 15's),
-and the engines' builds end within their limits in the flow's own
-report (setup +17.3 / +16.5 ps and +16.8 / +17.0 ps, hold at FF +4.1 /
-+5.8 ps and +4.6 / +4.4 ps, A0 / B0), and the A0 engine passes at the
-release bars (30 checks, setup +16.3 ps, hold +4.1 ps). The B0 engine's
-release sign-off run and the checks after it had not run when this was
-written; a session stop ends the run, and
-calling make again in that folder goes on from the final databases but
-runs every sign-off step again. On the second release run (commit
-`70236bf`), the A0 engine passed `signoff run --release` (30 checks,
-setup +15.3 ps, hold +3.0 ps) and the B0 engine's build failed hold
-(`noc_clk` -8.1 ps at FF) because the buffer ECO rerouted the clock
-trunk after its hold repair; the ECO keeps clock wires since commit
-`c3f6e81`. No release has been made.
+**Status: the RTL changed at commits `bc935b4` and `97a174c`, so no
+layout of the current RTL is signed off yet, and release 1.0 is not
+made.** Two faults found at the engine's ports are fixed (design review
+rows D6 and D7). The five handshake outputs behind the reset
+synchronizers are now low from the fall of `rst_n`, so no lane word or
+request beat is taken into logic in reset. A bank's sweep row now waits
+while two or more of its pushes are outstanding, which brings the
+sustained rate with every lane supplied to 8,000.0 on the four graphs of
+the sustained run (7,817.8 to 7,944.4 before). Both levels' testbenches
+check both, and `make ci` passes on a clean clone of commit `0619cbd`.
+The layout and sign-off
+figures in the tables below are of the RTL before `bc935b4` (tile run
+15, B0 tile run 9, engine run 8 and B0 engine run 2, all SIGNOFF PASS on
+their whole runs, and the third release run at commit `2050a50`); they
+show what the flow reaches and are not figures of the current RTL.
+The fourth release run, `make -j3 signoff SIGNOFF_FLAGS=--release` from
+an empty build folder on the current RTL, is under way in a checkout of
+commit `8463913`: the B0 tile's flow ends within its limits
+(setup +11.5 / +47.0 ps at SS, hold +8.7 / +0.2 ps at FF in the flow's
+own report), the A0 tile is in global routing, and the engines are
+placed. No level of it has been judged by `signoff run` yet
+(*Sign-off runs*, release runs). A session stop ends the run; calling make
+again in the same build folder goes on from the last finished stage.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
-their report in the design review (rows D3 and D4).
+their report in the design review (rows D3, D4, D6 and D7).
 
 ## Targets and results
+
+The sustained-rate, size, coverage and mutant rows are of the current RTL,
+as each says. Every layout figure below (timing, clock, IR, power, DRC,
+LVS, outline and the own checks) is of the RTL before commit `bc935b4`,
+from the runs named here, and stands until the fourth release run's
+levels are judged.
 
 Figures of engine run 8 and B0 engine run 2 come from their whole
 sign-off runs (`signoff run signoff/rlx_engine.toml` and
@@ -64,18 +67,18 @@ bench, coverage and mutant figures come from its own testbench at commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate | 8,000 relaxations per 1,000 cycles | 8,000.0 on seed 1, counted between held lane cycles so that it cannot pass the ceiling (8,019.7 before, which counted the buffers' fill) | bench `+test=workload`, `signoff` bench |
+| sustained rate | 8,000 relaxations per 1,000 cycles | 8,000.0 on each of the sustained run's four graphs with every lane supplied, and on the workload run's seed 1, counted between held lane cycles so that it cannot pass the ceiling (`make bench` at commit `b7aaa8d`); the workload run's seeds 3 and 4, whose tiles run dry when the window steps, read 7,923.2 and 7,991.3 | bench `+test=sustained`, `+test=workload`, `signoff` bench |
 | core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile A0 run 15 +15.8 ps, B0 run 9 +15.3 ps; engine A0 run 8 +16.0 ps, B0 run 2 +16.5 ps (sign-off); flat +15.3 ps (engine run 8 with tile run 15) and +17.0 ps (B0) | `signoff run`, `make flat-timing` |
 | noc_clk | 1.0 GHz, asynchronous | tile A0 run 15 +30.3 ps and B0 run 9 +29.8 ps in the flow, met in sign-off, at the specification's 0.45 ns lane budget; engine run 8 +19.3 ps and B0 run 2 +20.1 ps in the flow, met in sign-off; flat +16.8 ps (A0) and +20.1 ps (B0) | `signoff run`, `make flat-timing` |
 | hold | met at FF | tile A0 run 15 +8.6 ps, B0 run 9 +8.5 ps; engine A0 run 8 +4.6 ps, B0 run 2 +2.3 ps (sign-off, scan shift included); flat +4.8 ps (A0) and +2.5 ps (B0) | `signoff run`, `make flat-timing` |
-| tile size | about 23,000 cells | 23,051 cells at PENDING_DEPTH 8 (23,039 before the delay cones) | `make synth-tile` |
-| top size | about 16,000 cells | 40,202 cells (crossbar about 35,000) | `make synth-engine` |
+| tile size | about 23,000 cells | 23,389 cells at PENDING_DEPTH 8 (synthesis at commit `97a174c`; 23,051 before the RTL change) | `make synth-tile` |
+| top size | about 16,000 cells | 40,218 cells (crossbar about 35,000; synthesis at commit `97a174c`) | `make synth-engine` |
 | SLVT share | at most 25% of cells | tile 1.47% (run 15; B0 run 9 1.04%), engine 4.39% (run 8; B0 run 2 4.25%) | `make own-vt-tile own-vt-engine` |
 | tile outline | near 1.8:1 at 51% | A0 152.226 x 84.780 um, 12,906 um2 (run 15; run 14 was one site wider), 50.3% at placement, cells 4,363.3 um2 routed; B0 144.612 um, 94.998% of A0's width, 52.9% at placement | `signoff` placement |
 | M6 left to the top | a third of the tracks | 472 of 1,325 tracks (35.6%) with 3.2 um bands (run 15) | `scripts/check_m6_tracks.tcl` |
 | engine channels | at most 12 um | 11.5 um on run 8's final layout, spine 92.2 um, die 655.4 x 273.8 um (B0 624.9 x 273.8 um) | `make own-floorplan-engine` |
-| coverage | 90% of lines and branches | 100% and 100% (tile by its own testbench, A0 run 15 and B0 run 9 sign-off); engine 99.8% and 99.7% (run 8 and B0 run 2 sign-off) | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | tile 90% and 95% (27 of 30 and 19 of 20 by its own testbench, A0 run 15 and B0 run 9); engine 90% (27 of 30, one more proved equivalent; 86.7% in run 8's first whole run) and 85% (run 8; B0 run 2's 90% and 85%) | `signoff` mutants |
+| coverage | 90% of lines and branches | current RTL: tile 100% and 100% by its own testbench, engine 99.8% and 99.7% (`make ci` on a clean clone of commit `0619cbd`); the same on A0 run 15, B0 run 9, engine run 8 and B0 run 2 | `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 in control | current RTL: tile 90% and 95% (27 of 30 and 19 of 20 by its own testbench), engine 90% and 90% (27 of 30 and 18 of 20), `make ci` at commit `0619cbd`; engine run 8 85% in control, 86.7% in its first whole run | `signoff` mutants |
 | static IR drop | tile 1%, engine 2% per rail, 3% summed | tile 0.93% (A0 run 15 and B0 run 9, 1% allowed); engine run 8 1.67% VDD and 1.32% VSS with the eight tiles' 135 mW (2% allowed), B0 run 2 1.55% and 1.32%; sums 2.53% and 2.24% (A0) and 2.33% and 2.25% (B0) | `signoff` ir, `scripts/check_ir_sum.py` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
 | power | no limit; the workload run | tile 16.90 mW (A0 run 15) and 16.74 mW (B0 run 9) over the tile bench's steady workload window; engine run 8 159.0 mW with the eight tiles (135.2 mW), B0 run 2 157.4 mW | `signoff` power |
@@ -111,10 +114,31 @@ Closed:
 - Specification, interface, design review table, Python reference model,
   cycle-level rate model, and two Murphi models (`make model`). The
   specification derives each level's clock latency and spread budget.
-- Full RTL of both levels, frozen but for the two changes of design review
-  rows D3 and D4, and the self-checking engine testbench with a second
-  bench of the tile at its own ports. Coverage 100% of lines and branches
-  on the tile, 99.8% and 99.7% on the engine.
+- Full RTL of both levels, frozen but for the changes of design review
+  rows D3, D4, D6 and D7, and the self-checking engine testbench with a
+  second bench of the tile at its own ports. Coverage 100% of lines and
+  branches on the tile, 99.8% and 99.7% on the engine; mutants 90% and
+  90% on the engine (commit `b7aaa8d`).
+- Handshakes in reset (D6): the engine's `edge_tready` and `req_tvalid`
+  and the tile's `edge_tready`, `req_tvalid` and `upd_in_ready` are their
+  registers ANDed with the domain's synchronized reset. The engine's reset
+  run drops `rst_n` at eight offsets while all eight lanes and the request
+  stream move, and the tile's ports test drops both resets at ten offsets
+  under lane, request and update traffic; both fail on the RTL before
+  commit `bc935b4` and pass after it. The tile's testbench asserts the
+  condition behind the false path from `core_rst_n` to `req_tvalid` and
+  `upd_in_ready`.
+- Sustained rate with every lane supplied (D7): the sustained run's four
+  graphs read 8,000.0 (7,817.8 to 7,944.4 before commit `97a174c`). The
+  sweep's wait for two pushes keeps narrow windows at their old speed
+  (16 random runs at DELTA 2 to 128: 171,317 core cycles against
+  171,052), where a wait for one push cost 3.3%. The bank model checks
+  that a held sweep row goes within seven slots. In the rate model's
+  harshest push case (every sweep row pushing) depth 8 gives 7,994.6,
+  against under 118 with the write-back wait alone.
+- Status latencies (`+test=latency`, in the errors run): START and every
+  error word 8 or 9 `core_clk` edges from the lane's transfer, over every
+  phase of the two clocks, as the interface states.
 - Tile: rows a row inside the die edges, SRAM straps of their own, no rail
   stack beside the west pins, 3.2 um M6 bands (35.6% of the tracks for the
   top), a clock buffer for each SRAM clock pin, leaf buffers at their
@@ -209,21 +233,33 @@ Closed:
   runs on it stand.
 
 Open (`signoff/pending` is empty):
-- Release 1.0 is not made. The first release run (commit `eeba9fc`)
-  judged the B0 tile before the A0 tile's final database existed, which
-  B0's `[frozen]` table starts from, and failed `frozen`; each B0 run
-  now waits for the A0 level's final stage (commit `70236bf`). The
-  second (commit `70236bf`) passed both tiles and the A0 engine at the
-  release bars and left the B0 engine's build with `noc_clk` hold misses
-  (worst -8.1 ps at FF): the buffer ECO repaired hold on the clock trunk
-  as routed and then routed the clock nets again, which clocked a tile's
-  `noc_clk` pin 13.2 ps later. The ECO keeps the clock nets' wires
-  since commit `c3f6e81`. The third (commit `2050a50`) has built all
-  four levels within their limits in the flow's report and passed both
-  tiles and the A0 engine at the release bars; the B0 engine's sign-off
-  run and each revision's checks are open (an engine's run takes about
-  80 minutes, and the two take turns for memory), so the whole run takes
-  about eight hours here and spans a session stop (*Sign-off runs*, release runs).
+- No layout of the current RTL is signed off, and release 1.0 is not
+  made. The fourth release run (above) builds all four levels again on
+  the RTL of commit `97a174c`; a whole release run takes about eight
+  hours here (an engine's sign-off run takes about 80 minutes, and the
+  two take turns for memory), so it spans session stops, and a build
+  folder lost between sessions starts it again. The third release run
+  (commit `2050a50`, the RTL before `bc935b4`) had passed both tiles and
+  the A0 engine at the release bars when its build folder was lost; its
+  B0 engine was never judged. The first two release runs' faults (B0
+  judged before A0's final database existed, and the buffer ECO's
+  reroute of the clock trunk) are fixed (commits `70236bf` and
+  `c3f6e81`).
+- Reset feedthroughs: the tile's `noc_rst_n` to `edge_tready` path is
+  timed on a budget split from the engine's placement (440 ps before
+  the tile, 280 ps in it, 250 ps after it), not yet judged on a routed
+  engine. In the engine's placement of the fourth release run its own
+  `edge_tready[7]` port read -5.0 ps with ideal clocks, on the new path
+  from the `noc_clk` reset synchronizer through the lane stage's AND;
+  the engine's later stages repair on that path, and their result is
+  not known yet. The `core_rst_n` feedthroughs are false paths at both
+  levels, backed by the tile testbench's assertion; the time from the
+  fall of `rst_n` to the tile's `req_tvalid` and `upd_in_ready` falling
+  is therefore not timed, which matters only to the engine's own stream
+  multiplexer and crossbar, which are in reset at the same moment.
+- Flat timing (`make flat-timing`) carries the new `core_rst_n`
+  exception through each tile's pins; it has not run since, and runs in
+  the release run's checks.
 - Calling `make signoff` again after a stop runs every sign-off step
   again, including those that passed.
 - The detailed placer's mirroring step (`optimize_mirroring` after the
@@ -262,13 +298,21 @@ Open (`signoff/pending` is empty):
   equivalent; a busier machine can leave a mutant undecided.
 - The tile's workload run holds the tile at the engine minimum most of
   the time, so it starts about 5 sweeps per 1,000 cycles against 12 in
-  the engine bench; three of the tile's four surviving mutants are in
-  the sweep and queue paths. Its rate check sits exactly at one
-  relaxation per cycle.
-- The top is 2.5 times its planned size (40,202 cells against 16,000),
+  the engine bench; three of the tile's four surviving mutants at commit
+  `0619cbd` are in the sweep paths (a bit of the sweep's seven-slot wait
+  counter inverted, a sweep-operation compare inverted, and the clearing
+  term of the starvation rule stuck), and no run of the tile's bench
+  fails with any of them. No better test for them has been written. Its
+  rate check sits exactly at one relaxation per cycle.
+- Engine mutant survivors at commit `0619cbd` include `status_done`'s hold
+  term stuck low in the dump state, where the RTL holds `status_done`
+  low throughout, so that mutant changes nothing a test can see.
+- The top is 2.5 times its planned size (40,218 cells against 16,000),
   almost all in the crossbar.
-- The engine bench takes 30 s on RTL but about 43 to 47 s on the
-  flattened netlist that the mutant runs use, over the 40 s aim.
+- The engine bench's twelve runs take 24 s on RTL (`make bench`) but
+  about 43 s of CPU on the RTL as Yosys reads it, which the mutant runs
+  use, over the 40 s aim (commit `b7aaa8d`). The reset and errors runs
+  (with the latency test) take about 9 s each there.
 - Each corner's hand-off SPEF is the one extraction, since the kit has one
   set of extraction rules.
 
