@@ -113,14 +113,14 @@ load_ff = 5
 [[timing.port]]
 name = "noc_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "edge_tready"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.25]
 load_ff = 5
 
 [[timing.port]]
