@@ -105,6 +105,8 @@ engine B0 release 3     route      +16.8 / +17.0 0             +4.4      0      
 tile B0 release 4, 1st  route      +16.4 / -19.7 0             +8.7      0          0     noc_rst_n feedthrough, flow
 engine release 4        placement  +0.3 / -5.0   0             --        --         --    edge_tready[7] port
 tile B0 release 4       route      +11.5 / +47.0 0             +8.7      0          0     noc hold +0.2 ps, flow
+engine B0 release 4     CTS        +13.1 / -5.7  0             +6.3      --         --    spread 39.5 / 43.9 ps
+engine B0 release 4     GRT        -56.2 / -222  -4,104.9      -18.5     0          --    before repair rounds
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits

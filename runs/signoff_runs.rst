@@ -240,8 +240,23 @@ The A0 tile's global routing takes about 20 minutes for each of its three
 repair rounds, against a few for B0's, and the engines were placed on the
 A0 tile's placed views; the engine's placement read ``noc_clk`` -5.0 ps
 with ideal clocks on its own ``edge_tready[7]`` port, from the reset
-synchronizer through the lane stage's AND. No level of this run had been
-judged by ``signoff run`` when this record was written.
+synchronizer through the lane stage's AND. The B0 engine's tree stage
+ended at setup +13.1 / -5.7 ps and hold +6.3 / +8.3 ps, and its first
+global route, before the repair rounds, at::
+
+    setup  core_clk SS  wns   -56.2 ps  tns   -4104.9 ps  failing 206
+    setup  noc_clk  SS  wns  -222.3 ps  tns   -4890.6 ps  failing 61
+    hold   noc_clk  FF  wns   -18.5 ps  tns    -148.7 ps  failing 33
+
+whose paths were not read. Run apart from the release, ``signoff run
+signoff/rlx_tile_b0.toml --only slack,clocks,electrical,sdc,constrained,exceptions -j 4``
+on the B0 tile's final database (its own output folder) passed five of
+the six checks, with setup +11.4 ps and hold +0.16 ps at FF; ``sdc``
+failed on ``edge_tready``'s budget in the configuration, which still gave
+0.45 ns. With the configurations' budgets following the new split
+(commit ``26f375b``), ``--only sdc`` passed. These are previews and no
+sign-off. No level of this run had been judged by a whole ``signoff run``
+when this record was written.
 
 ``make signoff`` at commit ``3b3a9eb``
 --------------------------------------

@@ -28,12 +28,13 @@ their whole runs, and the third release run at commit `2050a50`); they
 show what the flow reaches and are not figures of the current RTL.
 The fourth release run, `make -j3 signoff SIGNOFF_FLAGS=--release` from
 an empty build folder on the current RTL, is under way in a checkout of
-commit `8463913`: the B0 tile's flow ends within its limits
+commit `26f375b`: the B0 tile's flow ends within its limits
 (setup +11.5 / +47.0 ps at SS, hold +8.7 / +0.2 ps at FF in the flow's
-own report), the A0 tile is in global routing, and the engines are
-placed. No level of it has been judged by `signoff run` yet
-(*Sign-off runs*, release runs). A session stop ends the run; calling make
-again in the same build folder goes on from the last finished stage.
+own report), the A0 tile is in global routing, the A0 engine is placed
+and the B0 engine is in global routing. No level of it has been judged by
+a whole `signoff run` yet (*Sign-off runs*, release runs). A session stop
+ends the run; calling make again in the same build folder goes on from
+the last finished stage.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3, D4, D6 and D7).
@@ -250,9 +251,13 @@ Open (`signoff/pending` is empty):
   the tile, 280 ps in it, 250 ps after it), not yet judged on a routed
   engine. In the engine's placement of the fourth release run its own
   `edge_tready[7]` port read -5.0 ps with ideal clocks, on the new path
-  from the `noc_clk` reset synchronizer through the lane stage's AND;
-  the engine's later stages repair on that path, and their result is
-  not known yet. The `core_rst_n` feedthroughs are false paths at both
+  from the `noc_clk` reset synchronizer through the lane stage's AND, and
+  the B0 engine's first global route read `noc_clk` setup -222.3 ps
+  before its repair rounds (its paths not yet read); the result of its
+  later stages is not known yet. The rise of a synchronized reset carries no transition through
+  any of the five ANDs (each register is still low), so the `noc_rst_n`
+  feedthroughs could be declared false as the `core_rst_n` ones are, with
+  an assertion at each level, if the engines do not close on them. The `core_rst_n` feedthroughs are false paths at both
   levels, backed by the tile testbench's assertion; the time from the
   fall of `rst_n` to the tile's `req_tvalid` and `upd_in_ready` falling
   is therefore not timed, which matters only to the engine's own stream
