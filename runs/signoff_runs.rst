@@ -248,7 +248,12 @@ global route, before the repair rounds, at::
     setup  noc_clk  SS  wns  -222.3 ps  tns   -4890.6 ps  failing 61
     hold   noc_clk  FF  wns   -18.5 ps  tns    -148.7 ps  failing 33
 
-whose paths were not read. Run apart from the release, ``signoff run
+whose paths were not read. A timing session on the tree-stage database
+with placement parasitics and the constraints as the flow reads them
+(propagated clocks, budgets against the mean arrival) gave ``noc_clk``
+-8.9 ps at a lane stage's clock-gate enable from ``edge_tvalid[4]`` and
++6.1 ps at ``edge_tready[7]``, and ``core_clk`` +13.1 ps, with
+``req_tvalid`` at +13.4 ps. Run apart from the release, ``signoff run
 signoff/rlx_tile_b0.toml --only slack,clocks,electrical,sdc,constrained,exceptions -j 4``
 on the B0 tile's final database (its own output folder) passed five of
 the six checks, with setup +11.4 ps and hold +0.16 ps at FF; ``sdc``

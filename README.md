@@ -251,10 +251,11 @@ Open (`signoff/pending` is empty):
   the tile, 280 ps in it, 250 ps after it), not yet judged on a routed
   engine. In the engine's placement of the fourth release run its own
   `edge_tready[7]` port read -5.0 ps with ideal clocks, on the new path
-  from the `noc_clk` reset synchronizer through the lane stage's AND, and
-  the B0 engine's first global route read `noc_clk` setup -222.3 ps
-  before its repair rounds (its paths not yet read); the result of its
-  later stages is not known yet. The rise of a synchronized reset carries no transition through
+  from the `noc_clk` reset synchronizer through the lane stage's AND. On
+  the B0 engine's tree-stage database with placement parasitics that
+  port reads +6.1 ps (a timing session apart from the flow); its first
+  global route read `noc_clk` -222.3 ps before the repair rounds, and the
+  result of its later stages is not known yet. The rise of a synchronized reset carries no transition through
   any of the five ANDs (each register is still low), so the `noc_rst_n`
   feedthroughs could be declared false as the `core_rst_n` ones are, with
   an assertion at each level, if the engines do not close on them. The `core_rst_n` feedthroughs are false paths at both
