@@ -108,8 +108,10 @@ tile B0 release 4       route      +11.5 / +47.0 0             +8.7      0      
 engine B0 release 4     CTS        +13.1 / -5.7  0             +6.3      --         --    spread 39.5 / 43.9 ps
 engine B0 release 4     GRT        -56.2 / -222  -4,104.9      -18.5     0          --    before repair rounds
 engine B0 release 4     GRT        -8.5 / -54.9  -119.1        +2.5      0          --    after repair round 1
+engine B0 release 4     GRT        -19.7 / -24.2 -49.3         +0.2      0          --    after repair round 2
 tile release 4          GRT        -50.2 / -33.2 -502.9        +4.1      0          --    after repair round 1
 tile release 4          GRT        -112.3 / +4.1 -322.9        +7.4      0          --    after repair round 2
+tile release 4          GRT        -4.3 / +9.3   -17.6         +9.5      0          --    after repair round 3
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits

@@ -30,7 +30,7 @@ The fourth release run, `make -j3 signoff SIGNOFF_FLAGS=--release` from
 an empty build folder on the current RTL, is under way in a checkout of
 commit `26f375b`: the B0 tile's flow ends within its limits
 (setup +11.5 / +47.0 ps at SS, hold +8.7 / +0.2 ps at FF in the flow's
-own report), the A0 tile is in global routing, the A0 engine is placed
+own report), the A0 tile is in its last global route, the A0 engine is placed
 and the B0 engine is in global routing. No level of it has been judged by
 a whole `signoff run` yet (*Sign-off runs*, release runs). A session stop
 ends the run; calling make again in the same build folder goes on from
