@@ -32,9 +32,9 @@ commit `26f375b`: the B0 tile's flow ends within its limits
 (setup +11.5 / +47.0 ps at SS, hold +8.7 / +0.2 ps at FF in the flow's
 own report), the A0 tile is in its last global route, the A0 engine is placed
 and the B0 engine is in global routing. No level of it has been judged by
-a whole `signoff run` yet (*Sign-off runs*, release runs). A session stop
-ends the run; calling make again in the same build folder goes on from
-the last finished stage.
+a whole `signoff run` yet (*Sign-off runs*, release runs). If the run is
+stopped, calling make again in the same build folder goes on from the
+last finished stage.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3, D4, D6 and D7).
@@ -238,8 +238,8 @@ Open (`signoff/pending` is empty):
   made. The fourth release run (above) builds all four levels again on
   the RTL of commit `97a174c`; a whole release run takes about eight
   hours here (an engine's sign-off run takes about 80 minutes, and the
-  two take turns for memory), so it spans session stops, and a build
-  folder lost between sessions starts it again. The third release run
+  two take turns for memory), so it is often stopped and called again,
+  and a lost build folder starts it again. The third release run
   (commit `2050a50`, the RTL before `bc935b4`) had passed both tiles and
   the A0 engine at the release bars when its build folder was lost; its
   B0 engine was never judged. The first two release runs' faults (B0
