@@ -117,6 +117,18 @@ set_false_path -hold -from $core_release -to $release_first_stage
 # The reset feedthroughs to a tile's req_tvalid and upd_in_ready carry no
 # transition in core_clk, as the tile's own constraints give
 set_false_path -through [get_pins {tile[*].u_tile/core_rst_n}] -through [get_pins {tile[*].u_tile/req_tvalid tile[*].u_tile/upd_in_ready[*]}]
+
+# noc_rst_n reaches edge_tready through each lane stage's AND, and through
+# each tile's noc_rst_n and edge_tready into its lane stage. Neither carries a
+# transition in noc_clk. A fall is the asynchronous clear. noc_rst_n rises
+# one noc_clk edge after the synchronizer's first stage, and at that earlier
+# edge every ready register behind it loaded a low, so the ANDs stay low.
+# rst_n is held through scan shift, so this holds in both modes.
+# The tile testbench asserts the tile's edge_tready low in the first cycle
+# after noc_rst_n rises.
+set noc_release [get_cells {u_reset_sync/noc_stage2*}]
+set_false_path -from $noc_release -to $lane_ready
+set_false_path -through [get_pins {tile[*].u_tile/noc_rst_n}] -through [get_pins {tile[*].u_tile/edge_tready}]
 # A tile ties the seed flag of its outgoing updates low, since only the
 # engine seeds a run, and its timing view has no arc for a constant output
 set_case_analysis 0 [get_pins {tile[*].u_tile/upd_out_data[45]}]

@@ -238,10 +238,12 @@ D2, D4, D7, R7 and S6, this table does not record their results.
      - high
      - Each of the five outputs is its register ANDed with its domain's
        synchronized reset, so it is low from the fall of ``rst_n``. The
-       ``core_rst_n`` feedthroughs carry no transition in ``core_clk`` and
-       are false paths at both levels. The ``noc_rst_n`` one is timed.
-     - ``reset`` (engine), ``ports`` (tile), with the assertion behind the
-       false path
+       reset feedthroughs carry no transition in their clock. The
+       ``core_rst_n`` ones are false paths at both levels, the
+       ``noc_rst_n`` ones at the engine, and the tile still meets a budget
+       on its own.
+     - ``reset`` (engine), ``ports`` (tile), with the assertions behind the
+       false paths
    * - D7
      - Sustained rate with every lane supplied (DELTA 0xFFFF_FFFF, or
        weights of 1 to 20 at DELTA 256) reads 7,880.4 to 7,951.2. In an

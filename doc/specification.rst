@@ -560,9 +560,22 @@ hold the table below; the reasons follow it.
   of a register and ``noc_rst_n``, so ``noc_rst_n`` passes straight
   through the tile. In the engine's placement at commit ``97a174c`` the
   reset reached the tile pins 437 ps after the clock and the lane stage's
-  ready logic took 212 ps with its clock gate's setup. The top therefore
-  gets 0.44 ns on ``noc_rst_n`` and 0.25 ns after ``edge_tready``, and the
-  tile keeps 0.28 ns for the gate and its wires.
+  ready logic took 212 ps with its clock gate's setup. The tile's own
+  constraints therefore give the top 0.44 ns on ``noc_rst_n`` and 0.25 ns
+  after ``edge_tready``, and the tile keeps 0.28 ns for the gate and its
+  wires.
+- The ``noc_rst_n`` feedthroughs carry no transition in ``noc_clk``, for
+  the reason given above for ``core_rst_n``: ``noc_rst_n`` rises one edge
+  after the synchronizer's first stage, and at that earlier edge every
+  ready register behind it loaded a low. The engine declares them false,
+  both through the tile and through its own lane stages to its
+  ``edge_tready`` ports, and the tile testbench asserts ``edge_tready``
+  low in the first cycle after ``noc_rst_n`` rises. The tile still meets
+  the budgets above. The engine's own path from its ``noc_clk``
+  synchronizer at the centre of the spine through eight lane stages to
+  ``edge_tready`` read -26.7 ps on the B0 engine's global-route database
+  at commit ``26f375b`` (placement parasitics), against the 0.45 ns that
+  the host keeps.
 - Scan ports outside shift get 20% of their chain's clock; in shift both
   clocks run at 10 ns and every port gets 2.0 ns.
 

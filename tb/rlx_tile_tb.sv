@@ -95,9 +95,11 @@ module rlx_tile_tb;
   endfunction
 
   int releases_checked = 0;
+  int noc_releases_checked = 0;
 
   task automatic finish_bench();
     $display("core_rst_n releases checked %0d", releases_checked);
+    $display("noc_rst_n releases checked %0d", noc_releases_checked);
     $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0) begin
       $display("test %s: all checks passed", test_name);
@@ -619,6 +621,24 @@ module rlx_tile_tb;
     if (core_rst_n && core_reset_at_edge && (req_tvalid || upd_in_ready != 4'h0))
       fail($sformatf("req_tvalid %0b, upd_in_ready 0x%01h after core_rst_n rose, before a core_clk edge",
                      req_tvalid, upd_in_ready));
+
+  // Release of noc_rst_n. The engine's constraints declare the path from noc_rst_n to
+  // edge_tready false, which holds only while edge_tready stays low from the rise of noc_rst_n
+  // up to and at the first noc_clk edge that sees it high.
+  bit noc_reset_at_edge = 1'b1;
+
+  always @(posedge noc_clk) begin
+    if (noc_rst_n && noc_reset_at_edge) begin
+      noc_releases_checked++;
+      if (edge_tready)
+        fail("edge_tready high at the first noc_clk edge after noc_rst_n rose");
+    end
+    noc_reset_at_edge = !noc_rst_n;
+  end
+
+  always @(edge_tready or noc_rst_n)
+    if (noc_rst_n && noc_reset_at_edge && edge_tready)
+      fail("edge_tready high after noc_rst_n rose, before a noc_clk edge");
 
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
