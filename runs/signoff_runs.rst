@@ -260,8 +260,41 @@ the six checks, with setup +11.4 ps and hold +0.16 ps at FF; ``sdc``
 failed on ``edge_tready``'s budget in the configuration, which still gave
 0.45 ns. With the configurations' budgets following the new split
 (commit ``26f375b``), ``--only sdc`` passed. These are previews and no
-sign-off. No level of this run had been judged by a whole ``signoff run``
-when this record was written.
+sign-off.
+
+The run was stopped at 02:25 UTC on 27 December and called again at
+02:44 on the same build folder. The route stage starts from the tree
+stage's database, so the A0 tile's and the B0 engine's global routes
+began again. The B0 engine's global route of the earlier call had
+finished (after its repair rounds: setup -17.9 / -35.9 ps, hold +9.9 /
++4.6 ps), and a timing session on that database with placement
+parasitics put the engine's own ``edge_tready`` ports among the worst
+``noc_clk`` ends::
+
+    edge_tready[3] (output)              1237.9 1264.6  -26.7 (VIOLATED)
+    edge_tready[2] (output)              1237.9 1257.7  -19.9 (VIOLATED)
+
+Each path starts at the ``noc_clk`` synchronizer's second stage at the
+centre of the spine (clocked 739 ps after the root, since the spine's
+``noc_clk`` registers are balanced to the tiles' latency), runs about
+230 ps through the reset's fanout to a lane stage, and about 150 ps from
+the lane stage's AND to the pin, already mostly in SLVT cells. That path
+carries no transition in ``noc_clk``, like the ``core_rst_n`` ones, so
+the engine's constraints now declare both ``noc_rst_n`` feedthroughs
+false (commit ``724659e``), and the tile testbench asserts the tile's
+``edge_tready`` low in the first cycle after ``noc_rst_n`` rises (it
+fails at each of the 12 releases of the ports test with the edge
+buffer's ready register reset to 1). With the exception the same session
+gives the ports' remaining paths +195 ps or more. The tiles' constraints
+are unchanged and both tiles keep their stages; the engines start again
+from synthesis, whose netlist came out unchanged.
+
+The make was called again at 03:03 on commit ``724659e`` with
+``SIGNOFF_FLAGS="--release --record"``. The ``record`` check compares a
+run's main figures with ``runs/signoff.csv``, which holds those of the
+RTL before commit ``bc935b4`` (the tile's exceptions went from 6 to 7,
+the engine's from 7 to 10), so each whole run of this RTL writes its own
+figures there, to be committed with the run's record.
 
 ``make signoff`` at commit ``3b3a9eb``
 --------------------------------------

@@ -26,15 +26,15 @@ figures in the tables below are of the RTL before `bc935b4` (tile run
 15, B0 tile run 9, engine run 8 and B0 engine run 2, all SIGNOFF PASS on
 their whole runs, and the third release run at commit `2050a50`); they
 show what the flow reaches and are not figures of the current RTL.
-The fourth release run, `make -j3 signoff SIGNOFF_FLAGS=--release` from
-an empty build folder on the current RTL, is under way in a checkout of
-commit `26f375b`: the B0 tile's flow ends within its limits
+The fourth release run, `make -j3 signoff SIGNOFF_FLAGS="--release
+--record"` from an empty build folder on the current RTL, is under way in
+a checkout of commit `724659e`: the B0 tile's flow ends within its limits
 (setup +11.5 / +47.0 ps at SS, hold +8.7 / +0.2 ps at FF in the flow's
-own report), the A0 tile is in its last global route, the A0 engine is placed
-and the B0 engine is in global routing. No level of it has been judged by
-a whole `signoff run` yet (*Sign-off runs*, release runs). If the run is
-stopped, calling make again in the same build folder goes on from the
-last finished stage.
+own report), and the engines started again from synthesis when their
+constraints declared the `noc_rst_n` feedthroughs false (below). No level
+of it has been judged by a whole `signoff run` yet (*Sign-off runs*,
+release runs). If the run is stopped, calling make again in the same
+build folder goes on from the last finished stage.
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3, D4, D6 and D7).
@@ -246,23 +246,21 @@ Open (`signoff/pending` is empty):
   judged before A0's final database existed, and the buffer ECO's
   reroute of the clock trunk) are fixed (commits `70236bf` and
   `c3f6e81`).
-- Reset feedthroughs: the tile's `noc_rst_n` to `edge_tready` path is
-  timed on a budget split from the engine's placement (440 ps before
-  the tile, 280 ps in it, 250 ps after it), not yet judged on a routed
-  engine. In the engine's placement of the fourth release run its own
-  `edge_tready[7]` port read -5.0 ps with ideal clocks, on the new path
-  from the `noc_clk` reset synchronizer through the lane stage's AND. On
-  the B0 engine's tree-stage database with placement parasitics that
-  port reads +6.1 ps (a timing session apart from the flow); its first
-  global route read `noc_clk` -222.3 ps before the repair rounds, and the
-  result of its later stages is not known yet. The rise of a synchronized reset carries no transition through
-  any of the five ANDs (each register is still low), so the `noc_rst_n`
-  feedthroughs could be declared false as the `core_rst_n` ones are, with
-  an assertion at each level, if the engines do not close on them. The `core_rst_n` feedthroughs are false paths at both
-  levels, backed by the tile testbench's assertion; the time from the
-  fall of `rst_n` to the tile's `req_tvalid` and `upd_in_ready` falling
-  is therefore not timed, which matters only to the engine's own stream
-  multiplexer and crossbar, which are in reset at the same moment.
+- Reset feedthroughs: the rise of a synchronized reset carries no
+  transition through any of the five ANDs (each register behind it still
+  holds the low that reset loaded), and the fall is the asynchronous
+  clear. The `core_rst_n` feedthroughs are false paths at both levels and
+  the `noc_rst_n` ones at the engine (commit `724659e`), backed by the
+  tile testbench's assertions at each release; the engine's own lane
+  stages have the written argument in its constraints and no assertion,
+  since the engine's synchronized reset is no port and its bench also
+  runs on flat netlists. The time from the fall of `rst_n` to these
+  outputs falling is therefore not timed. The tile's own constraints
+  still time its `noc_rst_n` to `edge_tready` path on a budget (440 ps
+  before the tile, 280 ps in it, 250 ps after it), which the B0 tile's
+  flow in the fourth release run meets, although the engine no longer
+  relies on it; making it false in the tile too would rebuild both
+  tiles.
 - Flat timing (`make flat-timing`) carries the new `core_rst_n`
   exception through each tile's pins; it has not run since, and runs in
   the release run's checks.
