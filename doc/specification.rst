@@ -71,8 +71,10 @@ unit                      function                                      memory
 
 A bank word is 34 bits: bit 33 is the queued bit, bit 32 the pending bit and
 bits 31:0 the distance. A frontier queue word holds the local vertex and its
-distance at the push, which only feeds the queued minimum. The fetch list
-holds the popped vertex and the distance returned by the pop.
+distance at the push. Only a simulation assertion reads that distance (a
+queued vertex is never at infinity), since the pop returns the bank's current
+distance and the queued minimums are lowered from the banks' merge stages.
+The fetch list holds the popped vertex and the distance returned by the pop.
 
 The tile registers both update inputs at its port and routes each one by
 vertex bits 1:0 to its bank. The crossbar sends banks 0 and 1 only on input

@@ -431,6 +431,16 @@ module rlx_tile_tb;
     return flood_on[bank] || bank_queue[bank].size() > 0;
   endfunction
 
+  // Slots that the bench leaves free. An input stays idle in the cycles that its pattern marks
+  // with "-", and a bank with double_gap set gets no update in the cycle after a cycle of low
+  // ready either. A bank with flood_lowering set gets its flood word one lower each time.
+  string idle_pattern [2] = '{"", ""};
+  int pattern_cycle = 0;
+  bit [3:0] double_gap = '0;
+  bit [3:0] flood_lowering = '0;
+  logic [3:0] ready_before = '0;
+  int idle_slots [2] = '{0, 0};
+
   initial begin : update_driver
     logic [3:0] ready_seen;
     int chosen;
@@ -451,17 +461,22 @@ module rlx_tile_tb;
           fail($sformatf("upd_in_ready[%0d] fell after fewer than four updates in a row", index));
       end
 
+      pattern_cycle++;
       for (int port = 0; port < 2; port++) begin
         chosen = -1;
         for (int turn = 0; turn < 2; turn++) begin
           bank = 2 * port + ((port_turn[port] + turn) % 2);
-          if (chosen < 0 && core_rst_n && ready_seen[bank] && bank_has_work(bank)
-              && (flood_on[bank] || update_pace >= 100 || host_pick(100) < update_pace))
+          if (chosen < 0 && core_rst_n && ready_seen[bank] && !(double_gap[bank] && !ready_before[bank])
+              && bank_has_work(bank) && (flood_on[bank] || update_pace >= 100 || host_pick(100) < update_pace))
             chosen = bank;
         end
+        if (idle_pattern[port].len() > 0 && idle_pattern[port][pattern_cycle % idle_pattern[port].len()] == "-")
+          chosen = -1;
         if (chosen >= 0) begin
           if (flood_on[chosen]) begin
             word = flood_word[chosen];
+            if (flood_lowering[chosen])
+              flood_word[chosen][31:0] = flood_word[chosen][31:0] - 32'd1;
           end else begin
             word = bank_queue[chosen][0];
             void'(bank_queue[chosen].pop_front());
@@ -476,8 +491,10 @@ module rlx_tile_tb;
         end else begin
           upd_in_valid[port] = 1'b0;
           upd_in_data[46 * port +: 46] = junk_word();
+          idle_slots[port]++;
         end
       end
+      ready_before = ready_seen;
     end
   end
 
@@ -856,6 +873,20 @@ module rlx_tile_tb;
         lowest = received[vertex];
     return lowest;
   endfunction
+
+  // A stale flagged minimum in one bank with the bound at 1000. Row 30 is flagged at 5000 and row
+  // 200 at 1500, and an update to 300 then queues row 200 and clears its flag. The bank's flagged
+  // minimum stays 1500 until a sweep rebuilds it, and once row 200 is fetched the tile's minimum
+  // is that stale value.
+  task automatic stale_minimum(int bank);
+    longint sent_cycle;
+    send_update(vertex_id(30, bank), 32'd5000, 1'b0, sent_cycle);
+    send_update(vertex_id(200, bank), 32'd1500, 1'b0, sent_cycle);
+    await_min(32'd1500, 40, $sformatf("with rows 30 and 200 of bank %0d flagged", bank));
+    send_update(vertex_id(200, bank), 32'd300, 1'b0, sent_cycle);
+    await_fetch(vertex_id(200, bank), 200);
+    await_min(32'd1500, 40, $sformatf("after row 200 of bank %0d was fetched", bank));
+  endtask
 
   // Both resets fall together between clock edges, offset ns after an edge of core_clk or
   // noc_clk, while configuration words stream on the lane, a dump leaves on req_ and every bank
@@ -1284,6 +1315,68 @@ module rlx_tile_tb;
     window_bound = {1'b1, 32'd0};
     await_fetch(vertex_id(10, 3), 1000);
     await_quiet("after the second sweep", 1000);
+
+    // A sweep that ends while updates fill every pipeline stage. The updates do not improve row
+    // 30, and the bench leaves the slot after each drop of ready free as well, so the sweep takes
+    // two rows in every eight cycles (four lost slots, two updates in flight, two free slots). Its
+    // last two rows enter back to back with an update in every cycle behind them, and the rebuilt
+    // minimum of 5000 must follow the 1,024 cycles of the sweep.
+    step = "sweep end under updates";
+    clear_tile();
+    graph_clear();
+    window_bound = {1'b0, 32'd1000};
+    cycles(4);
+    for (int bank = 0; bank < 4; bank++) begin
+      stale_minimum(bank);
+      flood_word[bank] = {1'b0, vertex_id(30, bank), 32'd6000};
+      flood_on[bank] = 1'b1;
+      double_gap[bank] = 1'b1;
+      starve_check[bank] = 1'b1;
+      cycles(20);
+      window_bound = {1'b0, 32'd2000};
+      await_min(32'd5000, 1024 + 40, $sformatf("after bank %0d swept with updates behind its last rows", bank));
+      flood_on[bank] = 1'b0;
+      double_gap[bank] = 1'b0;
+      starve_check[bank] = 1'b0;
+      window_bound = {1'b1, 32'd0};
+      await_quiet("after the bound opened", 1000);
+      window_bound = {1'b0, 32'd1000};
+      cycles(4);
+    end
+
+    // A sweep that gives its slots to waiting write-backs. Every update lowers row 100 again, and
+    // each free slot follows an update, so a write-back of that entry waits in every free slot.
+    // The input is idle in two cycles of every five, after two updates and after one, so the
+    // slots that updates take fall unevenly between the free ones, and they must not count as
+    // given up. Each row gives up seven free slots and takes the eighth, so the 256 rows span
+    // 2,048 free slots, and the minimum of 5000 follows a few slots later. Banks 0 and 3 cover
+    // both inputs, as each sweep takes about 5,100 cycles.
+    step = "sweep held by write-backs";
+    clear_tile();
+    graph_clear();
+    window_bound = {1'b0, 32'd1000};
+    cycles(4);
+    for (int bank = 0; bank < 4; bank += 3) begin
+      stale_minimum(bank);
+      flood_word[bank] = {1'b0, vertex_id(100, bank), 32'd900_000};
+      flood_lowering[bank] = 1'b1;
+      flood_on[bank] = 1'b1;
+      idle_pattern[bank / 2] = "uu-u-";
+      cycles(20);
+      window_bound = {1'b0, 32'd2000};
+      idle_slots[bank / 2] = 0;
+      await_min(32'd5000, 2048 * 5 / 2 + 100, $sformatf("after bank %0d swept behind waiting write-backs", bank));
+      if (idle_slots[bank / 2] < 2048 || idle_slots[bank / 2] > 2048 + 16)
+        fail($sformatf("bank %0d swept 256 rows in %0d free slots, expected 2,048 and a few for the minimum to pass",
+                       bank, idle_slots[bank / 2]));
+      flood_on[bank] = 1'b0;
+      flood_lowering[bank] = 1'b0;
+      idle_pattern[bank / 2] = "";
+      window_bound = {1'b1, 32'd0};
+      await_quiet("after the bound opened", 2000);
+      window_bound = {1'b0, 32'd1000};
+      cycles(4);
+    end
 
     // Every vertex flagged twice with distinct values, the second lower, as fast as ready allows.
     // Banks 0 and 2 go first and banks 1 and 3 after them, so each bank has its input to itself.
