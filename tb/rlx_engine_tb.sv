@@ -1943,41 +1943,80 @@ module rlx_engine_tb;
   // is nearly empty. Both lists start at the same phase of the two clocks. With one source for each
   // target port and every arbiter fresh from reset, the two sides must take their words and send
   // their fetch requests in the same cycles. The start steps through five phases 0.22 ns apart.
+  //
+  // Contest rounds add a rival feeder in tile 2 or 6, whose list into bank 1 of the same target tile
+  // starts in the same cycle, so the two sources meet at one target port and its round robin sets the
+  // order of the pushes and so of the fetch requests. The rival's list is longer, so it takes the
+  // port's last grants alone. Reset clears all core_clk state (Titawin-RLX specification, Resets), so
+  // in the second round tile 1 must still match tile 5, and the port's round robin must not go on from
+  // where the first round left it.
   localparam int TWIN_ROWS = 64;
   localparam int TWIN_PHASES = 5;
   localparam logic [31:0] TWIN_DELTA = 32'd1000000;
+  localparam int CONTEST_ROWS = 32;
+  localparam int CONTEST_TAIL = 8;
+  localparam int CONTEST_ROUNDS = 2;
 
   int phase_noc = 1111;
 
-  function automatic void twin_graph(int side, output int source, output int feeder);
+  function automatic void twin_graph(int side, bit contest, output int source, output int feeder, output int rival);
     graph_clear();
     source = vertex_id(2 + 4 * side, 5, 0);
     feeder = vertex_id(3 + 4 * side, 3, 2);
+    rival = vertex_id(2 + 4 * side, 3, 1);
     add_edge(source, feeder, 32'd0);
-    for (int row = 0; row < TWIN_ROWS; row++)
+    for (int row = 0; row < (contest ? CONTEST_ROWS : TWIN_ROWS); row++)
       add_edge(feeder, vertex_id(1 + 4 * side, row, 0), 32'(20000 + row));
+    if (contest) begin
+      add_edge(source, rival, 32'd0);
+      for (int row = 0; row < CONTEST_ROWS + CONTEST_TAIL; row++)
+        add_edge(rival, vertex_id(1 + 4 * side, row, 1), 32'(30000 + row));
+    end
     graph_build();
   endfunction
 
-  task automatic twin_side(int side, int phase);
+  task automatic twin_side(int side, int phase, bit contest);
     int source;
     int feeder;
+    int rival;
     int lane;
+    int rival_lane;
+    int rows;
+    int requests;
     int waited;
+    longint source_words;
     lane = 3 + 4 * side;
+    rival_lane = 2 + 4 * side;
+    rows = contest ? CONTEST_ROWS : TWIN_ROWS;
+    requests = contest ? 2 * CONTEST_ROWS + CONTEST_TAIL : TWIN_ROWS;
     reset_engine(0, 10.0, 1'b0, 32'd0, 0);
     repeat (20) @(posedge core_clk);
-    twin_graph(side, source, feeder);
+    twin_graph(side, contest, source, feeder, rival);
     set_stalls(0, 1, 100, 1, 0, 1);
     lane_gap[lane] = 1;
-    start_run($sformatf("twins.%0d.%0d", phase, side), TWIN_DELTA, source);
+    source_words = lane_words[rival_lane];
+    start_run($sformatf("twins.%s%0d.%0d", contest ? "contest." : "", phase, side), TWIN_DELTA, source);
     stall_left[lane] = 1 << 30;
+
+    // The source's own list passes on the rival's lane, which then holds the rival's list
     waited = 0;
-    while (first_fetch_cycle[feeder] == 0) begin
+    while (contest && lane_words[rival_lane] < source_words + 2) begin
       @(posedge core_clk);
       waited++;
       if (waited > 4000)
-        abort($sformatf("feeder %0d was not fetched", feeder));
+        abort($sformatf("lane %0d did not take the list of source %0d", rival_lane, source));
+    end
+    if (contest) begin
+      stall_left[rival_lane] = 1 << 30;
+      lane_gap[rival_lane] = 1;
+    end
+
+    waited = 0;
+    while (first_fetch_cycle[feeder] == 0 || (contest && first_fetch_cycle[rival] == 0)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4000)
+        abort($sformatf("feeder %0d was not fetched", first_fetch_cycle[feeder] == 0 ? feeder : rival));
     end
 
     // Start on a fixed noc cycle of the phase period
@@ -1993,8 +2032,9 @@ module rlx_engine_tb;
     twin_requests = 0;
     twin_recording = 1'b1;
     stall_left[lane] = 0;
+    stall_left[rival_lane] = 0;
     waited = 0;
-    while (twin_words < TWIN_ROWS || twin_requests < TWIN_ROWS) begin
+    while (twin_words < rows || twin_requests < requests) begin
       @(posedge core_clk);
       waited++;
       if (waited > 8000)
@@ -2003,42 +2043,51 @@ module rlx_engine_tb;
     repeat (100) @(posedge core_clk);
     twin_recording = 1'b0;
     lane_gap[lane] = 0;
+    lane_gap[rival_lane] = 0;
   endtask
 
-  task automatic test_twins();
+  // Both sides at one phase, compared word by word and request by request
+  task automatic twin_pair(int phase, bit contest);
     longint words [TWIN_RECORD];
     longint requests [TWIN_RECORD];
     int vertices [TWIN_RECORD];
     int word_count;
     int request_count;
+    string name;
+    name = contest ? "twins.contest" : "twins";
+    twin_side(0, phase, contest);
+    word_count = twin_words;
+    request_count = twin_requests;
+    words = twin_word_cycle;
+    requests = twin_request_cycle;
+    vertices = twin_request_vertex;
+    twin_side(1, phase, contest);
+    run_label = $sformatf("%s.%0d", name, phase);
+    if (word_count != twin_words || request_count != twin_requests)
+      fail($sformatf("tile 3 took %0d words and tile 1 sent %0d fetch requests, against %0d and %0d for tiles 7 and 5",
+                     word_count, request_count, twin_words, twin_requests));
+    for (int index = 0; index < word_count && index < twin_words; index++)
+      if (words[index] != twin_word_cycle[index]) begin
+        fail($sformatf("lane 3 took word %0d at noc cycle %0d of its list, lane 7 at %0d", index, words[index], twin_word_cycle[index]));
+        break;
+      end
+    for (int index = 0; index < request_count && index < twin_requests; index++)
+      if (requests[index] != twin_request_cycle[index] || vertices[index] != twin_request_vertex[index]) begin
+        fail($sformatf("fetch request %0d: tile 1 local vertex %0d at core cycle %0d, tile 5 local vertex %0d at %0d",
+                       index, vertices[index], requests[index], twin_request_vertex[index], twin_request_cycle[index]));
+        break;
+      end
+    $display("%s: phase %0d, %0d words and %0d fetch requests on each side", name, phase, word_count, request_count);
+  endtask
+
+  task automatic test_twins();
     int core_ps;
     core_ps = core_picoseconds();
     phase_noc = core_ps / gcd(core_ps, 1000);
-    for (int phase = 0; phase < TWIN_PHASES; phase++) begin
-      twin_side(0, phase);
-      word_count = twin_words;
-      request_count = twin_requests;
-      words = twin_word_cycle;
-      requests = twin_request_cycle;
-      vertices = twin_request_vertex;
-      twin_side(1, phase);
-      run_label = $sformatf("twins.%0d", phase);
-      if (word_count != twin_words || request_count != twin_requests)
-        fail($sformatf("tile 3 took %0d words and tile 1 sent %0d fetch requests, against %0d and %0d for tiles 7 and 5",
-                       word_count, request_count, twin_words, twin_requests));
-      for (int index = 0; index < word_count && index < twin_words; index++)
-        if (words[index] != twin_word_cycle[index]) begin
-          fail($sformatf("lane 3 took word %0d at noc cycle %0d of its list, lane 7 at %0d", index, words[index], twin_word_cycle[index]));
-          break;
-        end
-      for (int index = 0; index < request_count && index < twin_requests; index++)
-        if (requests[index] != twin_request_cycle[index] || vertices[index] != twin_request_vertex[index]) begin
-          fail($sformatf("fetch request %0d: tile 1 local vertex %0d at core cycle %0d, tile 5 local vertex %0d at %0d",
-                         index, vertices[index], requests[index], twin_request_vertex[index], twin_request_cycle[index]));
-          break;
-        end
-      $display("twins: phase %0d, %0d words and %0d fetch requests on each side", phase, word_count, request_count);
-    end
+    for (int phase = 0; phase < TWIN_PHASES; phase++)
+      twin_pair(phase, 1'b0);
+    for (int round = 0; round < CONTEST_ROUNDS; round++)
+      twin_pair(round, 1'b1);
     reset_engine(0, 10.0, 1'b0, 32'd0, 0);
     check_idle(20);
   endtask
