@@ -79,7 +79,7 @@ bench, coverage and mutant figures come from its own testbench at commit
 | M6 left to the top | a third of the tracks | 472 of 1,325 tracks (35.6%) with 3.2 um bands (run 15) | `scripts/check_m6_tracks.tcl` |
 | engine channels | at most 12 um | 11.5 um on run 8's final layout, spine 92.2 um, die 655.4 x 273.8 um (B0 624.9 x 273.8 um) | `make own-floorplan-engine` |
 | coverage | 90% of lines and branches | current RTL: tile 100% and 100% by its own testbench, engine 99.8% and 99.7% (`make ci` on a clean clone of commit `0619cbd`); the same on A0 run 15, B0 run 9, engine run 8 and B0 run 2 | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | current RTL: tile 90% and 95% (27 of 30 and 19 of 20 by its own testbench), engine 90% and 90% (27 of 30 and 18 of 20), `make ci` at commit `0619cbd`; engine run 8 85% in control, 86.7% in its first whole run | `signoff` mutants |
+| mutants | 85% of 30, 70% of 20 in control | current RTL: tile 93.3% and 100% (28 of 30 and 20 of 20 by its own testbench, `signoff run signoff/rlx_tile.toml --only lock,design,bench,coverage,mutants` at commit `c409fa8`), engine 90% and 95% (27 of 30 and 19 of 20, the same run of `signoff/rlx_engine.toml` on the testbench of commit `f84afb7`); engine run 8 85% in control, 86.7% in its first whole run | `signoff` mutants |
 | static IR drop | tile 1%, engine 2% per rail, 3% summed | tile 0.93% (A0 run 15 and B0 run 9, 1% allowed); engine run 8 1.67% VDD and 1.32% VSS with the eight tiles' 135 mW (2% allowed), B0 run 2 1.55% and 1.32%; sums 2.53% and 2.24% (A0) and 2.33% and 2.25% (B0) | `signoff` ir, `scripts/check_ir_sum.py` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
 | power | no limit; the workload run | tile 16.90 mW (A0 run 15) and 16.74 mW (B0 run 9) over the tile bench's steady workload window; engine run 8 159.0 mW with the eight tiles (135.2 mW), B0 run 2 157.4 mW | `signoff` power |
@@ -201,7 +201,7 @@ Closed:
   sustained workload (edge lane at full rate, the other tiles' updates,
   the window and chain as the engine drives them) that holds one
   relaxation per cycle and gives the tile's power over its steady window.
-  Coverage 100%, mutants 27 of 30 and 19 of 20 in control by that bench.
+  Coverage 100%, mutants 28 of 30 and 20 of 20 in control by that bench.
 - Hand-off views (`make views-a0`, `views-b0`, `views`): GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF a corner and SDC a mode for
   each level, written by these rules from the final databases of tile
@@ -302,15 +302,28 @@ Open (`signoff/pending` is empty):
   equivalent; a busier machine can leave a mutant undecided.
 - The tile's workload run holds the tile at the engine minimum most of
   the time, so it starts about 5 sweeps per 1,000 cycles against 12 in
-  the engine bench; three of the tile's four surviving mutants at commit
-  `0619cbd` are in the sweep paths (a bit of the sweep's seven-slot wait
-  counter inverted, a sweep-operation compare inverted, and the clearing
-  term of the starvation rule stuck), and no run of the tile's bench
-  fails with any of them. No better test for them has been written. Its
-  rate check sits exactly at one relaxation per cycle.
-- Engine mutant survivors at commit `0619cbd` include `status_done`'s hold
-  term stuck low in the dump state, where the RTL holds `status_done`
-  low throughout, so that mutant changes nothing a test can see.
+  the engine bench, and its rate check sits exactly at one relaxation
+  per cycle. The tile's ports run now sweeps under a steady update
+  stream and behind waiting write-backs, which catches a bit of the
+  seven-slot wait counter inverted and a sweep-operation compare
+  inverted; the write-back step's bound of 2,048 to 2,064 free slots
+  rests on today's pipeline timing, and it covers banks 0 and 3 only.
+- Surviving mutants, each argued equivalent at the level's ports and
+  not caught by any test: at the tile, the pushed distance bit 1 of
+  queue 1 (only a simulation assertion reads a queue word's distance)
+  and the clearing term of the starvation count stuck (the ready rule
+  lets at most two updates reach a clearing bank, so the count never
+  reaches three); at the engine, `status_done`'s hold term in the dump
+  state (the RTL holds `status_done` low there), a queue's pushed
+  distance bit 9 in tile 0, the quiet count's clock-gate enable stuck on
+  (the count wraps, but `quiet` is read only from the first quiet cycle
+  after a restart of the count), and a bank's end-of-clear compare
+  stuck (`upd_in_ready` rises a cycle later after a clear, when the
+  engine sends no update). The last one is visible at the tile's port
+  but breaks no stated rule, since the specification does not say when
+  ready must rise after a clear. The twins run's contest rounds catch a
+  round-robin pointer that survives reset, at target ports 2 and 10
+  only.
 - The top is 2.5 times its planned size (40,218 cells against 16,000),
   almost all in the crossbar.
 - The engine bench's twelve runs take 24 s on RTL (`make bench`) but
