@@ -118,8 +118,9 @@ Closed:
 - Full RTL of both levels, frozen but for the changes of design review
   rows D3, D4, D6 and D7, and the self-checking engine testbench with a
   second bench of the tile at its own ports. Coverage 100% of lines and
-  branches on the tile, 99.8% and 99.7% on the engine; mutants 90% and
-  90% on the engine (commit `b7aaa8d`).
+  branches on the tile, 99.8% and 99.7% on the engine; mutants 93.3% and
+  100% on the tile (commit `c409fa8`), 90% and 95% on the engine (commit
+  `f84afb7`).
 - Handshakes in reset (D6): the engine's `edge_tready` and `req_tvalid`
   and the tile's `edge_tready`, `req_tvalid` and `upd_in_ready` are their
   registers ANDed with the domain's synchronized reset. The engine's reset
