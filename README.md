@@ -325,6 +325,12 @@ Open (`signoff/pending` is empty):
   ready must rise after a clear. The twins run's contest rounds catch a
   round-robin pointer that survives reset, at target ports 2 and 10
   only.
+- A bank's `upd_in_ready` can still be high in the cycle of a
+  `window_clear` pulse and the one after it, before the clearing begins,
+  and an update taken then would be lost in the clear (found by reading
+  the RTL, not simulated). The engine pulses `window_clear` only on a
+  START accepted while nothing is in flight, so no update reaches a tile
+  then; a tile used elsewhere would need the rule stated.
 - The top is 2.5 times its planned size (40,218 cells against 16,000),
   almost all in the crossbar.
 - The engine bench's twelve runs take 24 s on RTL (`make bench`) but
