@@ -110,6 +110,12 @@ engine B0 release 4     GRT        -56.2 / -222  -4,104.9      -18.5     0      
 engine B0 release 4     GRT        -8.5 / -54.9  -119.1        +2.5      0          --    after repair round 1
 engine B0 release 4     GRT        -19.7 / -24.2 -49.3         +0.2      0          --    after repair round 2
 engine B0 release 4     GRT        -17.9 / -35.9 -46.3         +4.6      0          --    final GRT, reset paths timed
+engine B0 release 4b    CTS        +7.7 / +13.0  0             +6.3      --         --    spread 40.4 / 32.1 ps
+engine B0 release 4b    GRT        -47.5 / -144  -3,622.8      +4.6      0          --    before repair rounds
+engine B0 release 4b    GRT        -14.2 / -34.3 -79.9         -3.4      0          --    after repair round 1
+engine B0 release 4b    GRT        +1.0 / -28.8  0             +3.9      0          --    after repair round 2
+engine B0 release 4b    GRT        -6.9 / -19.1  -33.6         +8.5      0          --    final GRT
+engine B0 release 4b    route      +15.3 / +15.1 0             -1.9      0          0     flavor ECO, extracted
 tile release 4          GRT        -50.2 / -33.2 -502.9        +4.1      0          --    after repair round 1
 tile release 4          GRT        -112.3 / +4.1 -322.9        +7.4      0          --    after repair round 2
 tile release 4          GRT        -4.3 / +9.3   -17.6         +9.5      0          --    after repair round 3
@@ -156,7 +162,8 @@ build folder at commit ``70236bf``, the *release 3* rows from the one at
 commit ``2050a50``, the *release 4* rows from the one on the RTL of
 commit ``97a174c`` (its first B0 tile on the tile constraints before
 commit ``8463913``, the others after it, and its engines before commit
-``724659e`` with the ``noc_rst_n`` feedthroughs timed; *Sign-off runs*), with sign-off's setup
+``724659e`` with the ``noc_rst_n`` feedthroughs timed, and *4b* rows for
+engines built again on that commit; *Sign-off runs*), with sign-off's setup
 (``core_clk``) and hold at FF, or the flow's own final setup and hold
 at FF where they say *flow*. §
 Router markers when the run was stopped
