@@ -117,6 +117,7 @@ engine B0 release 4b    GRT        +1.0 / -28.8  0             +3.9      0      
 engine B0 release 4b    GRT        -6.9 / -19.1  -33.6         +8.5      0          --    final GRT
 engine B0 release 4b    route      +15.3 / +15.1 0             -1.9      0          0     flavor ECO, extracted
 engine B0 release 4b    route      +17.9 / +17.5 0             +3.1      0          0     47 buffers, 29 swaps, flow
+engine B0 release 4b    --only     +16.9 / met   0             +3.1      0          --    six timing checks pass
 tile release 4          GRT        -50.2 / -33.2 -502.9        +4.1      0          --    after repair round 1
 tile release 4          GRT        -112.3 / +4.1 -322.9        +7.4      0          --    after repair round 2
 tile release 4          GRT        -4.3 / +9.3   -17.6         +9.5      0          --    after repair round 3

@@ -296,6 +296,25 @@ RTL before commit ``bc935b4`` (the tile's exceptions went from 6 to 7,
 the engine's from 7 to 10), so each whole run of this RTL writes its own
 figures there, to be committed with the run's record.
 
+On that commit the B0 engine was built again from its placement to its
+final database in about two hours (05:12 UTC), on the B0 tile of the
+earlier call. Its global route came out at setup -6.9 / -19.1 ps after
+two repair rounds, its ECO stages put in 47 buffers, routed every net
+again and swapped 29 cells, and the flow's final report read::
+
+    setup  core_clk SS  wns    17.9 ps  tns       0.0 ps  failing 0
+    setup  noc_clk  SS  wns    17.5 ps  tns       0.0 ps  failing 0
+    hold   core_clk FF  wns     6.9 ps  tns       0.0 ps  failing 0
+    hold   noc_clk  FF  wns     3.1 ps  tns       0.0 ps  failing 0
+
+Run apart from the release while the A0 tile was still in global
+routing, ``signoff run signoff/rlx_engine_b0.toml --only
+slack,clocks,electrical,sdc,constrained,exceptions -j 4`` (its own
+output folder, 33 minutes) passed all six checks: setup +16.9 ps at SS,
+hold +3.1 ps at FF, ``noc_clk`` port skew 44.1 ps, clock slew 23.7 ps,
+ten exceptions over 638 endpoints. It is a preview and no sign-off; the
+B0 engine's whole run waits for the A0 engine's final database.
+
 ``make signoff`` at commit ``3b3a9eb``
 --------------------------------------
 
