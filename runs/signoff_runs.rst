@@ -313,7 +313,9 @@ slack,clocks,electrical,sdc,constrained,exceptions -j 4`` (its own
 output folder, 33 minutes) passed all six checks: setup +16.9 ps at SS,
 hold +3.1 ps at FF, ``noc_clk`` port skew 44.1 ps, clock slew 23.7 ps,
 ten exceptions over 638 endpoints. It is a preview and no sign-off; the
-B0 engine's whole run waits for the A0 engine's final database.
+B0 engine's whole run waits for the A0 engine's final database. The B0
+engine's routed picture (route stage) is
+``runs/images/rlx_engine_b0_release4_routed.png``.
 
 ``make signoff`` at commit ``3b3a9eb``
 --------------------------------------
