@@ -121,6 +121,9 @@ engine B0 release 4b    --only     +16.9 / met   0             +3.1      0      
 tile release 4          GRT        -50.2 / -33.2 -502.9        +4.1      0          --    after repair round 1
 tile release 4          GRT        -112.3 / +4.1 -322.9        +7.4      0          --    after repair round 2
 tile release 4          GRT        -4.3 / +9.3   -17.6         +9.5      0          --    after repair round 3
+tile release 4          GRT        -39.2 / +7.7  -975.0        +9.7      0          --    final GRT, rounds repeated
+tile release 4          route      -27.0 / +22.9 -407.0        +2.2      0          0     extracted, before the ECO
+tile release 4          route      +23.0 / +22.9 0             +7.9      0          0     flavor ECO, no buffer, flow
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits

@@ -293,8 +293,31 @@ The make was called again at 03:03 on commit ``724659e`` with
 ``SIGNOFF_FLAGS="--release --record"``. The ``record`` check compares a
 run's main figures with ``runs/signoff.csv``, which holds those of the
 RTL before commit ``bc935b4`` (the tile's exceptions went from 6 to 7,
-the engine's from 7 to 10), so each whole run of this RTL writes its own
-figures there, to be committed with the run's record.
+the engine's from 7 to 10). The command refuses that pair of flags, as
+both tiles' runs showed at once when their turn came::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so each level's figures are written first by a run of its own with
+``--record``, committed, and the release runs follow with
+``--release`` alone.
+
+The A0 tile's route stage, called again from its tree, repeated the
+earlier call's global route exactly (the same slack after each of the
+three repair rounds; about 2 h 55 min to the end of global routing, with
+overflow 0 after each call, reached only by the router's extra
+iterations and by dropping clock NDRs). Its detailed route stood at 26
+markers from the 7th to the 18th pass, M6 shorts and spacing over the
+second bank SRAM near (59, 34.5) um, and reached 0 at the 19th, at 07:40
+UTC. Its ECO swapped flavors from setup -27.0 ps (extracted) and added no
+buffer, and the flow's final report read::
+
+    setup  core_clk SS  wns    23.0 ps  tns       0.0 ps  failing 0
+    setup  noc_clk  SS  wns    22.9 ps  tns       0.0 ps  failing 0
+    hold   core_clk FF  wns     7.9 ps  tns       0.0 ps  failing 0
+    hold   noc_clk  FF  wns    12.5 ps  tns       0.0 ps  failing 0
+
+Its routed picture is ``runs/images/rlx_tile_release4_routed.png``.
 
 On that commit the B0 engine was built again from its placement to its
 final database in about two hours (05:12 UTC), on the B0 tile of the
