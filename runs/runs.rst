@@ -124,6 +124,8 @@ tile release 4          GRT        -4.3 / +9.3   -17.6         +9.5      0      
 tile release 4          GRT        -39.2 / +7.7  -975.0        +9.7      0          --    final GRT, rounds repeated
 tile release 4          route      -27.0 / +22.9 -407.0        +2.2      0          0     extracted, before the ECO
 tile release 4          route      +23.0 / +22.9 0             +7.9      0          0     flavor ECO, no buffer, flow
+tile release 4          sign-off   +22.9 / met   0             +8.3      0          0     SIGNOFF PASS, --record
+tile B0 release 4       sign-off   +11.4 / met   0             +0.2      0          0     SIGNOFF PASS, --record
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits

@@ -37,34 +37,34 @@ rlx_tile,bench_cycles,15484
 rlx_tile,bench_relax_per_kcycle,1000
 rlx_tile,bench_steady_end_ns,10347
 rlx_tile,bench_steady_start_ns,1450.95
-rlx_tile,cell_area_um2,4363.31
+rlx_tile,cell_area_um2,4462.65
 rlx_tile,core_area_um2,12823.5
 rlx_tile,die_area_um2,12905.7
-rlx_tile,excepted_endpoints,64
-rlx_tile,exceptions,6
-rlx_tile,hold_slack_ns,0.008559
+rlx_tile,excepted_endpoints,69
+rlx_tile,exceptions,7
+rlx_tile,hold_slack_ns,0.008311
 rlx_tile,max_delays_ns,1
 rlx_tile,period_ns,1.111
-rlx_tile,power_mw,16.9002
-rlx_tile,setup_slack_ns,0.015845
-rlx_tile,synth_cells,23051
+rlx_tile,power_mw,16.9736
+rlx_tile,setup_slack_ns,0.022939
+rlx_tile,synth_cells,23389
 rlx_tile,timed_endpoints,21166
-rlx_tile,wire_length_um,217298
+rlx_tile,wire_length_um,223536
 rlx_tile_b0,b0_width_share,0.949982
 rlx_tile_b0,bench_cycles,15484
 rlx_tile_b0,bench_relax_per_kcycle,1000
 rlx_tile_b0,bench_steady_end_ns,10347
 rlx_tile_b0,bench_steady_start_ns,1450.95
-rlx_tile_b0,cell_area_um2,4313.77
+rlx_tile_b0,cell_area_um2,4381.71
 rlx_tile_b0,core_area_um2,12182.1
 rlx_tile_b0,die_area_um2,12260.2
-rlx_tile_b0,excepted_endpoints,64
-rlx_tile_b0,exceptions,6
-rlx_tile_b0,hold_slack_ns,0.008495
+rlx_tile_b0,excepted_endpoints,69
+rlx_tile_b0,exceptions,7
+rlx_tile_b0,hold_slack_ns,0.000162
 rlx_tile_b0,max_delays_ns,1
 rlx_tile_b0,period_ns,1.111
-rlx_tile_b0,power_mw,16.7424
-rlx_tile_b0,setup_slack_ns,0.015303
-rlx_tile_b0,synth_cells,23051
+rlx_tile_b0,power_mw,16.8195
+rlx_tile_b0,setup_slack_ns,0.011444
+rlx_tile_b0,synth_cells,23389
 rlx_tile_b0,timed_endpoints,21166
-rlx_tile_b0,wire_length_um,210934
+rlx_tile_b0,wire_length_um,213780

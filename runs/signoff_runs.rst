@@ -319,6 +319,33 @@ buffer, and the flow's final report read::
 
 Its routed picture is ``runs/images/rlx_tile_release4_routed.png``.
 
+With the make's sign-off steps refused, each tile's figures were written
+by a whole run of its own on the release run's final databases, at
+commit ``724659e`` in that checkout (``signoff run signoff/rlx_tile.toml
+--record -j 4`` and ``signoff/rlx_tile_b0.toml``, side by side, about 11
+minutes each, their own output folders)::
+
+    SIGNOFF PASS rlx_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rlx_tile_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+========================= ============== ==============
+figure                    A0             B0
+========================= ============== ==============
+setup (SS)                +22.9 ps       +11.4 ps
+hold (FF)                 +8.3 ps        +0.16 ps
+port skew                 30.4 ps        27.0 ps
+clock slew                25.7 ps        33.8 ps
+power (bench window)      16.97 mW       16.82 mW
+cell area                 4,462.6 um2    4,381.7 um2
+synthesis cells           23,389         23,389
+exceptions (endpoints)    7 (69)         7 (69)
+========================= ============== ==============
+
+``record`` was not applicable in these runs, which wrote the figures
+(``runs/signoff.csv``, both tiles' rows), and the bench and mutant checks
+ran the tile testbench of commit ``724659e``. Neither is a release run;
+the release runs of both tiles follow once the file is committed.
+
 On that commit the B0 engine was built again from its placement to its
 final database in about two hours (05:12 UTC), on the B0 tile of the
 earlier call. Its global route came out at setup -6.9 / -19.1 ps after
