@@ -11,30 +11,38 @@ and the engine relaxes one edge per tile per cycle.
 
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
-**Status: the RTL changed at commits `bc935b4` and `97a174c`, so no
-layout of the current RTL is signed off yet, and release 1.0 is not
-made.** Two faults found at the engine's ports are fixed (design review
-rows D6 and D7). The five handshake outputs behind the reset
-synchronizers are now low from the fall of `rst_n`, so no lane word or
-request beat is taken into logic in reset. A bank's sweep row now waits
-while two or more of its pushes are outstanding, which brings the
-sustained rate with every lane supplied to 8,000.0 on the four graphs of
-the sustained run (7,817.8 to 7,944.4 before). Both levels' testbenches
-check both, and `make ci` passes on a clean clone of commit `0619cbd`.
-The layout and sign-off
-figures in the tables below are of the RTL before `bc935b4` (tile run
-15, B0 tile run 9, engine run 8 and B0 engine run 2, all SIGNOFF PASS on
-their whole runs, and the third release run at commit `2050a50`); they
-show what the flow reaches and are not figures of the current RTL.
-The fourth release run, `make -j3 signoff SIGNOFF_FLAGS="--release
---record"` from an empty build folder on the current RTL, is under way in
-a checkout of commit `724659e`: the B0 tile's flow ends within its limits
-(setup +11.5 / +47.0 ps at SS, hold +8.7 / +0.2 ps at FF in the flow's
-own report), and the engines started again from synthesis when their
-constraints declared the `noc_rst_n` feedthroughs false (below). No level
-of it has been judged by a whole `signoff run` yet (*Sign-off runs*,
-release runs). If the run is stopped, calling make again in the same
-build folder goes on from the last finished stage.
+**Status: both tiles of the current RTL are signed off (SIGNOFF PASS on
+whole runs); the engines of the current RTL are not, and release 1.0 is
+not made.** The RTL changed at commits `bc935b4` and `97a174c` to fix
+two faults found at the engine's ports (design review rows D6 and D7).
+The five handshake outputs behind the reset synchronizers are now low
+from the fall of `rst_n`, so no lane word or request beat is taken into
+logic in reset. A bank's sweep row now waits while two or more of its
+pushes are outstanding, which brings the sustained rate with every lane
+supplied to 8,000.0 on the four graphs of the sustained run (7,817.8 to
+7,944.4 before). Both levels' testbenches check both, and `make ci`
+passes on a clean clone of commit `b8ad270`.
+
+The fourth release run builds all four levels from an empty build folder
+on the current RTL, in a checkout of commit `724659e` (*Sign-off runs*,
+release runs). Both tiles are laid out and signed off there by whole
+runs that wrote the record (`signoff run --record`): A0 with setup
++22.9 ps, hold +8.3 ps, port skew 30.4 ps, and B0 with setup +11.4 ps,
+hold +0.16 ps, port skew 27.0 ps. The engines were built again when
+their constraints declared the `noc_rst_n` feedthroughs false (below).
+The B0 engine's flow ended at setup +17.9 / +17.5 ps and hold +6.9 /
++3.1 ps, and a preview of its sign-off's six timing checks (`--only`, no
+sign-off) passed with setup +16.9 ps, hold +3.1 ps and `noc_clk` port
+skew 44.1 ps; the A0 engine had reached its clock tree. The engines'
+whole runs, the release runs of all four levels and the checks after
+them have not run. `signoff` refuses `--release` together with
+`--record`, so each level's figures are first written by a run of its
+own. Calling make again in the same build folder goes on from the last
+finished stage. Elsewhere in this README the layout and sign-off figures
+of the engines, and of the tiles where a row says so, are of the RTL
+before `bc935b4` (tile run 15, B0 tile run 9, engine run 8 and B0 engine
+run 2, all SIGNOFF PASS on their whole runs, and the third release run
+at commit `2050a50`).
 
 **RTL freeze** is declared at commit `3c55afd`. Later RTL changes each name
 their report in the design review (rows D3, D4, D6 and D7).
@@ -42,10 +50,12 @@ their report in the design review (rows D3, D4, D6 and D7).
 ## Targets and results
 
 The sustained-rate, size, coverage and mutant rows are of the current RTL,
-as each says. Every layout figure below (timing, clock, IR, power, DRC,
-LVS, outline and the own checks) is of the RTL before commit `bc935b4`,
-from the runs named here, and stands until the fourth release run's
-levels are judged.
+as each says, and so are the tile figures marked *release 4* (the tiles'
+whole runs with `--record` on the fourth release run's final databases,
+commit `724659e`). Every other layout figure below (timing, clock, IR,
+power, DRC, LVS, outline and the own checks) is of the RTL before commit
+`bc935b4`, from the runs named here, and stands until the fourth release
+run's engines are judged.
 
 Figures of engine run 8 and B0 engine run 2 come from their whole
 sign-off runs (`signoff run signoff/rlx_engine.toml` and
@@ -69,9 +79,9 @@ bench, coverage and mutant figures come from its own testbench at commit
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate | 8,000 relaxations per 1,000 cycles | 8,000.0 on each of the sustained run's four graphs with every lane supplied, and on the workload run's seed 1, counted between held lane cycles so that it cannot pass the ceiling (`make bench` at commit `b7aaa8d`); the workload run's seeds 3 and 4, whose tiles run dry when the window steps, read 7,923.2 and 7,991.3 | bench `+test=sustained`, `+test=workload`, `signoff` bench |
-| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile A0 run 15 +15.8 ps, B0 run 9 +15.3 ps; engine A0 run 8 +16.0 ps, B0 run 2 +16.5 ps (sign-off); flat +15.3 ps (engine run 8 with tile run 15) and +17.0 ps (B0) | `signoff run`, `make flat-timing` |
+| core_clk | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV | tile release 4 A0 +22.9 ps, B0 +11.4 ps; tile A0 run 15 +15.8 ps, B0 run 9 +15.3 ps; engine A0 run 8 +16.0 ps, B0 run 2 +16.5 ps (sign-off); flat +15.3 ps (engine run 8 with tile run 15) and +17.0 ps (B0) | `signoff run`, `make flat-timing` |
 | noc_clk | 1.0 GHz, asynchronous | tile A0 run 15 +30.3 ps and B0 run 9 +29.8 ps in the flow, met in sign-off, at the specification's 0.45 ns lane budget; engine run 8 +19.3 ps and B0 run 2 +20.1 ps in the flow, met in sign-off; flat +16.8 ps (A0) and +20.1 ps (B0) | `signoff run`, `make flat-timing` |
-| hold | met at FF | tile A0 run 15 +8.6 ps, B0 run 9 +8.5 ps; engine A0 run 8 +4.6 ps, B0 run 2 +2.3 ps (sign-off, scan shift included); flat +4.8 ps (A0) and +2.5 ps (B0) | `signoff run`, `make flat-timing` |
+| hold | met at FF | tile release 4 A0 +8.3 ps, B0 +0.16 ps; tile A0 run 15 +8.6 ps, B0 run 9 +8.5 ps; engine A0 run 8 +4.6 ps, B0 run 2 +2.3 ps (sign-off, scan shift included); flat +4.8 ps (A0) and +2.5 ps (B0) | `signoff run`, `make flat-timing` |
 | tile size | about 23,000 cells | 23,389 cells at PENDING_DEPTH 8 (synthesis at commit `97a174c`; 23,051 before the RTL change) | `make synth-tile` |
 | top size | about 16,000 cells | 40,218 cells (crossbar about 35,000; synthesis at commit `97a174c`) | `make synth-engine` |
 | SLVT share | at most 25% of cells | tile 1.47% (run 15; B0 run 9 1.04%), engine 4.39% (run 8; B0 run 2 4.25%) | `make own-vt-tile own-vt-engine` |
@@ -82,9 +92,9 @@ bench, coverage and mutant figures come from its own testbench at commit
 | mutants | 85% of 30, 70% of 20 in control | current RTL: tile 93.3% and 100% (28 of 30 and 20 of 20 by its own testbench, `signoff run signoff/rlx_tile.toml --only lock,design,bench,coverage,mutants` at commit `c409fa8`), engine 90% and 95% (27 of 30 and 19 of 20, the same run of `signoff/rlx_engine.toml` on the testbench of commit `f84afb7`); engine run 8 85% in control, 86.7% in its first whole run | `signoff` mutants |
 | static IR drop | tile 1%, engine 2% per rail, 3% summed | tile 0.93% (A0 run 15 and B0 run 9, 1% allowed); engine run 8 1.67% VDD and 1.32% VSS with the eight tiles' 135 mW (2% allowed), B0 run 2 1.55% and 1.32%; sums 2.53% and 2.24% (A0) and 2.33% and 2.25% (B0) | `signoff` ir, `scripts/check_ir_sum.py` |
 | SRAM power | 1.2 mW per macro | 1.33 mW each, leakage included | `make own-sram-power` |
-| power | no limit; the workload run | tile 16.90 mW (A0 run 15) and 16.74 mW (B0 run 9) over the tile bench's steady workload window; engine run 8 159.0 mW with the eight tiles (135.2 mW), B0 run 2 157.4 mW | `signoff` power |
-| DRC, LVS | kit deck, no class beyond a stock block's | tile A0 run 15 and B0 run 9, engine run 8 and B0 run 2: DRC passes on the deck's sampled windows, LVS passes | `signoff` drc, lvs |
-| clock trees | own limits: spread 10% of the period, latency 350 ps in a tile and 600 ps below the spine's centre at the engine (the specification's budgets); sign-off: port skew 5%, clock slew 60 ps | tile A0 run 15 port skew 33.6 ps and clock slew 32.3 ps at TT, spread 60.8 ps and latency 297.3 ps at SS (own check); B0 run 9 port skew 43.1 ps and clock slew 29.7 ps; engine run 8 port skew 44.1 ps (`noc_clk`) and clock slew 22.6 ps, spread 40.3 / 86.8 ps and latency below the centre 521.8 / 578.8 ps at SS (own check); B0 run 2 port skew 43.6 ps and clock slew 32.7 ps, spread 62.4 / 71.2 ps and latency below the centre 516.2 / 551.0 ps at SS | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
+| power | no limit; the workload run | tile release 4 16.97 mW (A0) and 16.82 mW (B0); tile 16.90 mW (A0 run 15) and 16.74 mW (B0 run 9) over the tile bench's steady workload window; engine run 8 159.0 mW with the eight tiles (135.2 mW), B0 run 2 157.4 mW | `signoff` power |
+| DRC, LVS | kit deck, no class beyond a stock block's | both tiles of release 4, tile A0 run 15 and B0 run 9, engine run 8 and B0 run 2: DRC passes on the deck's sampled windows, LVS passes | `signoff` drc, lvs |
+| clock trees | own limits: spread 10% of the period, latency 350 ps in a tile and 600 ps below the spine's centre at the engine (the specification's budgets); sign-off: port skew 5%, clock slew 60 ps | tile release 4 port skew 30.4 ps (A0) and 27.0 ps (B0), clock slew 25.7 and 33.8 ps; tile A0 run 15 port skew 33.6 ps and clock slew 32.3 ps at TT, spread 60.8 ps and latency 297.3 ps at SS (own check); B0 run 9 port skew 43.1 ps and clock slew 29.7 ps; engine run 8 port skew 44.1 ps (`noc_clk`) and clock slew 22.6 ps, spread 40.3 / 86.8 ps and latency below the centre 521.8 / 578.8 ps at SS (own check); B0 run 2 port skew 43.6 ps and clock slew 32.7 ps, spread 62.4 / 71.2 ps and latency below the centre 516.2 / 551.0 ps at SS | `signoff` clocks, `make own-clocks-tile own-clocks-engine` |
 
 ## Using it
 
@@ -158,6 +168,11 @@ Closed:
   and ECO timing that reads the port budgets on the extracted
   parasitics as sign-off does. The bound-gate compares are mapped for
   delay in synthesis (`RLX_ABC_DELAY_CONES`).
+- Tiles of the current RTL (fourth release run, commit `724659e`):
+  SIGNOFF PASS on whole runs with `--record`, A0 28 checks (setup +22.9
+  ps, hold +8.3 ps, port skew 30.4 ps, 16.97 mW) and B0 29 checks (setup
+  +11.4 ps, hold +0.16 ps, port skew 27.0 ps, 16.82 mW), DRC and LVS
+  clean, their figures in `runs/signoff.csv`.
 - B0 tile run 9: SIGNOFF PASS on its whole run (29 checks), with its
   frozen ports and pin order against A0 run 15, equivalence to A0's
   netlist and its own goals (width 94.998% of A0's).
@@ -235,12 +250,16 @@ Closed:
   runs on it stand.
 
 Open (`signoff/pending` is empty):
-- No layout of the current RTL is signed off, and release 1.0 is not
-  made. The fourth release run (above) builds all four levels again on
-  the RTL of commit `97a174c`; a whole release run takes about eight
-  hours here (an engine's sign-off run takes about 80 minutes, and the
-  two take turns for memory), so it is often stopped and called again,
-  and a lost build folder starts it again. The third release run
+- The engines of the current RTL are not signed off, and release 1.0 is
+  not made. The fourth release run (above) builds all four levels again
+  on the RTL of commit `97a174c`, and both tiles passed whole runs with
+  `--record`. The engines' record runs and all four release runs
+  remain. A whole release run takes about ten hours here (the A0 tile's
+  route stage alone took 4 h 35 min in this one, and an engine's
+  sign-off run takes about 80 minutes, the two in turn for memory), so
+  it is stopped and called again, and a lost build folder starts it
+  again. The make's sign-off steps pass `SIGNOFF_FLAGS` to every level,
+  so a level's `--record` run is made by hand before the release call. The third release run
   (commit `2050a50`, the RTL before `bc935b4`) had passed both tiles and
   the A0 engine at the release bars when its build folder was lost; its
   B0 engine was never judged. The first two release runs' faults (B0
