@@ -126,6 +126,9 @@ tile release 4          route      -27.0 / +22.9 -407.0        +2.2      0      
 tile release 4          route      +23.0 / +22.9 0             +7.9      0          0     flavor ECO, no buffer, flow
 tile release 4          sign-off   +22.9 / met   0             +8.3      0          0     SIGNOFF PASS, --record
 tile B0 release 4       sign-off   +11.4 / met   0             +0.2      0          0     SIGNOFF PASS, --record
+tile release 4          sign-off   +22.9 / met   0             +8.3      0          0     SIGNOFF PASS, --release
+tile B0 release 4       sign-off   +11.4 / met   0             +0.2      0          0     SIGNOFF PASS, --release
+engine release 4b       CTS        +9.9 / -12.0  0             +6.6      --         --    A0 engine's tree
 ======================= ========== ============= ============= ========= ========== ===== ============================
 
 Tile run 6's rows and its B0 twin's come from the flow of commits

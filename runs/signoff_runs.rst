@@ -343,8 +343,22 @@ exceptions (endpoints)    7 (69)         7 (69)
 
 ``record`` was not applicable in these runs, which wrote the figures
 (``runs/signoff.csv``, both tiles' rows), and the bench and mutant checks
-ran the tile testbench of commit ``724659e``. Neither is a release run;
-the release runs of both tiles follow once the file is committed.
+ran the tile testbench of commit ``724659e``. Neither is a release run.
+
+With the file committed (commit ``fceb159``) and the checkout brought to
+commit ``bb33e26`` (records, README and both testbenches; no flow,
+constraint or RTL file changed since ``724659e``), both tiles' release
+runs, by hand beside the A0 engine's routing (``signoff run
+signoff/rlx_tile.toml --release -j 4`` and ``signoff/rlx_tile_b0.toml``,
+their own output folders, about 11 minutes each), passed at the release
+bars with the record compared::
+
+    SIGNOFF PASS rlx_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rlx_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their figures equal the record runs', with mutants 93.3% and 100% in
+control on the current tile testbench (survivors: queue 1's pushed
+distance bit 1 and bank 2's clearing term of the starvation count).
 
 On that commit the B0 engine was built again from its placement to its
 final database in about two hours (05:12 UTC), on the B0 tile of the

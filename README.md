@@ -12,8 +12,8 @@ and the engine relaxes one edge per tile per cycle.
 ![Placed engine](runs/images/rlx_engine_placed.png)
 
 **Status: both tiles of the current RTL are signed off (SIGNOFF PASS on
-whole runs); the engines of the current RTL are not, and release 1.0 is
-not made.** The RTL changed at commits `bc935b4` and `97a174c` to fix
+whole runs, and at the release bars); the engines of the current RTL are
+not, and release 1.0 is not made.** The RTL changed at commits `bc935b4` and `97a174c` to fix
 two faults found at the engine's ports (design review rows D6 and D7).
 The five handshake outputs behind the reset synchronizers are now low
 from the fall of `rst_n`, so no lane word or request beat is taken into
@@ -28,14 +28,16 @@ on the current RTL, in a checkout of commit `724659e` (*Sign-off runs*,
 release runs). Both tiles are laid out and signed off there by whole
 runs that wrote the record (`signoff run --record`): A0 with setup
 +22.9 ps, hold +8.3 ps, port skew 30.4 ps, and B0 with setup +11.4 ps,
-hold +0.16 ps, port skew 27.0 ps. The engines were built again when
+hold +0.16 ps, port skew 27.0 ps; both then passed their release runs
+(`--release`, 29 and 30 checks, the record compared) in the same
+checkout at commit `bb33e26`. The engines were built again when
 their constraints declared the `noc_rst_n` feedthroughs false (below).
 The B0 engine's flow ended at setup +17.9 / +17.5 ps and hold +6.9 /
 +3.1 ps, and a preview of its sign-off's six timing checks (`--only`, no
 sign-off) passed with setup +16.9 ps, hold +3.1 ps and `noc_clk` port
-skew 44.1 ps; the A0 engine had reached its clock tree. The engines'
-whole runs, the release runs of all four levels and the checks after
-them have not run. `signoff` refuses `--release` together with
+skew 44.1 ps; the A0 engine's tree was built and its routing had begun.
+The engines' whole runs and release runs, and the checks after them,
+have not run. `signoff` refuses `--release` together with
 `--record`, so each level's figures are first written by a run of its
 own. Calling make again in the same build folder goes on from the last
 finished stage. Elsewhere in this README the layout and sign-off figures
@@ -172,7 +174,8 @@ Closed:
   SIGNOFF PASS on whole runs with `--record`, A0 28 checks (setup +22.9
   ps, hold +8.3 ps, port skew 30.4 ps, 16.97 mW) and B0 29 checks (setup
   +11.4 ps, hold +0.16 ps, port skew 27.0 ps, 16.82 mW), DRC and LVS
-  clean, their figures in `runs/signoff.csv`.
+  clean, their figures in `runs/signoff.csv`; then SIGNOFF PASS at the
+  release bars (29 and 30 checks) at commit `bb33e26`.
 - B0 tile run 9: SIGNOFF PASS on its whole run (29 checks), with its
   frozen ports and pin order against A0 run 15, equivalence to A0's
   netlist and its own goals (width 94.998% of A0's).
@@ -253,8 +256,8 @@ Open (`signoff/pending` is empty):
 - The engines of the current RTL are not signed off, and release 1.0 is
   not made. The fourth release run (above) builds all four levels again
   on the RTL of commit `97a174c`, and both tiles passed whole runs with
-  `--record`. The engines' record runs and all four release runs
-  remain. A whole release run takes about ten hours here (the A0 tile's
+  `--record` and then at the release bars. The engines' record and
+  release runs remain. A whole release run takes about ten hours here (the A0 tile's
   route stage alone took 4 h 35 min in this one, and an engine's
   sign-off run takes about 80 minutes, the two in turn for memory), so
   it is stopped and called again, and a lost build folder starts it
