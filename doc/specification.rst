@@ -436,14 +436,16 @@ registers of both domains see at least two clock edges in reset. The 10 ns
 leaves a wide margin over the minimum pulse width of the clear pin. A shorter
 pulse is outside the specification.
 
-Every handshake output behind a synchronizer is its register ANDed with
-that domain's reset: ``edge_tready`` of the engine's lane stages and of the
-tile's edge buffer with ``noc_rst_n``, and ``req_tvalid`` of the engine and
-of the tile and the tile's ``upd_in_ready`` with ``core_rst_n``. These
-outputs are therefore low from the fall of ``rst_n``, so no transfer happens
-at the first clock edge of a reset and the host still holds any word it
+Five handshake outputs are their registers ANDed with their domain's
+reset: ``edge_tready`` of the engine's lane stages and of the tile's edge
+buffer with ``noc_rst_n``, and ``req_tvalid`` of the engine and of the tile
+and the tile's ``upd_in_ready`` with ``core_rst_n``. These outputs are
+therefore low from the fall of ``rst_n``, so no transfer happens at them at
+the first clock edge of a reset and the host still holds any word it
 offered. The status outputs are plain registers and clear at the first
-``core_clk`` edge after ``rst_n`` falls.
+``core_clk`` edge after ``rst_n`` falls. The tile's ``upd_out_valid`` and
+``cfg_tvalid`` are plain registers too and clear at the first ``core_clk``
+edge, at which the engine's crossbar and decoder are in reset as well.
 
 The core side leaves reset first. ``noc_rst_n`` is released only after the
 release of ``core_rst_n`` has been synchronized into ``noc_clk``, and

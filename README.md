@@ -15,9 +15,13 @@ and the engine relaxes one edge per tile per cycle.
 whole runs, and at the release bars); the engines of the current RTL are
 not, and release 1.0 is not made.** The RTL changed at commits `bc935b4` and `97a174c` to fix
 two faults found at the engine's ports (design review rows D6 and D7).
-The five handshake outputs behind the reset synchronizers are now low
-from the fall of `rst_n`, so no lane word or request beat is taken into
-logic in reset. A bank's sweep row now waits while two or more of its
+Five handshake outputs (`edge_tready` of the engine's lane stages and
+the tile's edge buffer, `req_tvalid` of both levels and the tile's
+`upd_in_ready`) are now their registers ANDed with their domain's reset
+and low from the fall of `rst_n`, so no lane word or request beat is
+taken into logic in reset. The tile's `upd_out_valid` and `cfg_tvalid`
+are plain registers and clear at the first `core_clk` edge, at which the
+engine's crossbar and decoder are in reset as well. A bank's sweep row now waits while two or more of its
 pushes are outstanding, which brings the sustained rate with every lane
 supplied to 8,000.0 on the four graphs of the sustained run (7,817.8 to
 7,944.4 before). Both levels' testbenches check both, and `make ci`
