@@ -128,6 +128,13 @@ tile release 4          sign-off   +22.9 / met   0             +8.3      0      
 tile B0 release 4       sign-off   +11.4 / met   0             +0.2      0          0     SIGNOFF PASS, --record
 tile release 4          sign-off   +22.9 / met   0             +8.3      0          0     SIGNOFF PASS, --release
 tile B0 release 4       sign-off   +11.4 / met   0             +0.2      0          0     SIGNOFF PASS, --release
+engine release 4        CTS        +9.9 / -12.0  0             +6.6      --         --    spread 33.5 / 69.3 ps
+engine release 4        GRT        -14.9 / -33.1 -500.1        +8.5      0          --    after repair round 1
+engine release 4        GRT        -9.8 / -1.0   -223.4        -7.8      0          --    after repair round 2
+engine release 4        GRT        -6.4 / -13.1  -82.7         +4.3      0          --    final GRT
+engine release 4        route      -35.0 / -31.9 -983.5        -6.3      0          0     extracted, before the ECO
+engine release 4        route      +16.4 / +16.4 0             +4.6      0          0     24 buffers, 1,608 swaps, flow
+engine B0 release 4b    --only     +16.9 / met   0             +3.1      0          --    figures, --record
 engine release 4b       CTS        +9.9 / -12.0  0             +6.6      --         --    A0 engine's tree
 ======================= ========== ============= ============= ========= ========== ===== ============================
 

@@ -381,6 +381,45 @@ B0 engine's whole run waits for the A0 engine's final database. The B0
 engine's routed picture (route stage) is
 ``runs/images/rlx_engine_b0_release4_routed.png``.
 
+The session stopped at 08:16 UTC with the A0 engine's route stage begun.
+The checkout was laid anew at commit ``2d7dba4`` on the kept build
+folder, whose stage stamps (content hashes) all came out unchanged, and
+``make -j3 final-engine final-engine-b0`` was called again at 09:13 UTC
+on 27 December. It started the A0 engine's route stage from the tree
+(tree stage: setup +9.9 / -12.0 ps, hold +6.6 ps, spread 33.5 / 69.3 ps
+at SS) and had nothing to do for B0. The global route ended at overflow
+0 after the router's extra iterations, at setup -14.9 / -33.1 ps after
+the first repair round, -9.8 / -1.0 ps after the second (with ``noc_clk``
+hold -7.8 ps at FF) and -6.4 / -13.1 ps on the final global routes; the
+detailed route reached 0 markers in its sixth pass (26,557 after the
+first), at 10:26. On the extracted routes the ECO started from setup
+-35.0 / -31.9 ps and hold -6.3 ps, swapped 1,608 cells, and the buffer
+ECO put in 24 buffers (5 on slow nets) and routed every signal net again
+to 0 markers; the port-skew swaps changed three ``noc_clk`` trunk
+buffers. The flow's final report, at 11:12::
+
+    setup  core_clk SS  wns    16.4 ps  tns       0.0 ps  failing 0
+    setup  noc_clk  SS  wns    16.4 ps  tns       0.0 ps  failing 0
+    hold   core_clk FF  wns     4.6 ps  tns       0.0 ps  failing 0
+    hold   noc_clk  FF  wns     5.3 ps  tns       0.0 ps  failing 0
+
+Its routed picture is ``runs/images/rlx_engine_release4_routed.png``.
+
+Beside that route stage, the B0 engine's figures were written by
+``signoff run signoff/rlx_engine_b0.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions -j 3``
+(its own output folder, about 80 minutes), the checks whose figures the
+record holds. All eight passed (SIGNOFF PARTIAL, no sign-off)::
+
+    figures: bench_cycles=22519 bench_steady_start_ns=1536.8 bench_steady_end_ns=13760 bench_relax_per_kcycle=8000 synth_cells=40218 die_area_um2=1.711e+05 core_area_um2=1.7076e+05 cell_area_um2=8047.5 wire_length_um=1.0104e+06 power_mw=157.06 period_ns=1.111 setup_slack_ns=0.016916 hold_slack_ns=0.003052 timed_endpoints=28752 exceptions=10 excepted_endpoints=638 max_delays_ns=1
+
+The engine's exceptions rose from 7 to 10 with the reset feedthroughs
+(638 endpoints against 20), and its power counts each B0 tile at 16.82 mW.
+Scan shift on the B0 final databases (``make scan-sim scan-sim-engine``
+with the B0 databases and folders, as the make's B0 checks call it)
+passed both tile chains (4,809 and 105 flops) and all eleven engine
+chains.
+
 ``make signoff`` at commit ``3b3a9eb``
 --------------------------------------
 
