@@ -408,7 +408,7 @@ Its routed picture is ``runs/images/rlx_engine_release4_routed.png``.
 Beside that route stage, the B0 engine's figures were written by
 ``signoff run signoff/rlx_engine_b0.toml --record --only
 bench,size,placement,routing,power,slack,constrained,exceptions -j 3``
-(its own output folder, about 80 minutes), the checks whose figures the
+(its own output folder, about 45 minutes), the checks whose figures the
 record holds. All eight passed (SIGNOFF PARTIAL, no sign-off)::
 
     figures: bench_cycles=22519 bench_steady_start_ns=1536.8 bench_steady_end_ns=13760 bench_relax_per_kcycle=8000 synth_cells=40218 die_area_um2=1.711e+05 core_area_um2=1.7076e+05 cell_area_um2=8047.5 wire_length_um=1.0104e+06 power_mw=157.06 period_ns=1.111 setup_slack_ns=0.016916 hold_slack_ns=0.003052 timed_endpoints=28752 exceptions=10 excepted_endpoints=638 max_delays_ns=1
