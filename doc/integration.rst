@@ -14,10 +14,9 @@ Views
 the hand-off views of both levels under ``build/handoff/``: GDS, the LEF
 abstract, Liberty at SS, TT and FF, the final netlist, SPEF a corner and the
 SDC of each mode. Each corner's SPEF is the one extraction, because the kit
-has one set of extraction rules. These rules wrote the views of both
-levels of both revisions from the final databases of tile run 15 and
-engine run 8 (A0) and of B0 tile run 9 and B0 engine run 2 (B0), all
-four signed off.
+has one set of extraction rules. The views of the current RTL's layouts
+(the fourth release run, all four levels signed off) have not been
+written yet.
 
 Clocks and reset
 ----------------
@@ -58,13 +57,14 @@ own chain order, and each revision needs its own test patterns.
 =============== ===================== ===================== ==========================
 block           A0 (um)               B0 (um)               source
 =============== ===================== ===================== ==========================
-``rlx_tile``    152.226 x 84.780      144.612 x 84.780      tile run 15, B0 run 9
-``rlx_engine``  655.398 x 273.780     624.942 x 273.780     engine run 8, B0 run 2
+``rlx_tile``    152.226 x 84.780      144.612 x 84.780      fourth release run
+``rlx_engine``  655.398 x 273.780     624.942 x 273.780     fourth release run
 =============== ===================== ===================== ==========================
 
 The B0 tile is cut to a whole site below 95% of A0's width, which removes
 7.614 um. A0's outline is the specification's, fixed in the tile's
-settings. B0 run 9 is placed at 52.9% utilization (A0 run 15 50.3%).
+settings. The B0 tile's final layout fills 58.0% of its core (A0's
+55.8%).
 The engine keeps its 6 um margins and tile channels of 11.5 um, which fall
 to 11.34, 11.77 and 11.34 um once the tiles are put on the 0.432 um column
 grid. That leaves the height and the 12 um limit on the channels as they are.
@@ -116,11 +116,12 @@ or bumps connect to its M9 straps. The static IR drop inside the engine is
 held to 2% of the supply from M9 down to the tiles' M6 supply pins, and to 1%
 inside each tile, so the chip grid above M9 must hold its own drop within what
 the chip's budget leaves. On the routed layouts, with each tile drawing
-its own run's power, the engine's drop is 1.67% (VDD) and 1.32% (VSS) in
-A0 (engine run 8) and 1.55% and 1.32% in B0 (engine run 2), and each tile's 0.93% (tile
-run 15 and B0 run 9). The engine draws 159.0 mW in A0 and 157.4 mW in B0
-over the engine bench's workload window, of which the tiles draw 16.90 mW
-each in A0 and 16.74 mW in B0 (each tile's own workload run).
+its own run's power, the engine's drop is 1.44% (VDD) and 1.22% (VSS) in
+A0 and 1.61% and 1.35% in B0, and each tile's 0.85% and 0.93% in A0 and 0.77%
+and 0.93% in B0 (the fourth release run's sign-off runs). The engine draws
+158.5 mW in A0 and 157.1 mW in B0 over the engine bench's workload
+window, of which the tiles draw 16.97 mW each in A0 and 16.82 mW in B0
+(each tile's own workload run).
 Power figures count each SRAM at 1.2 mW, and the SRAM timing rests on the
 kit's one abstract view, so both are estimates.
 

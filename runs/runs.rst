@@ -135,6 +135,8 @@ engine release 4        GRT        -6.4 / -13.1  -82.7         +4.3      0      
 engine release 4        route      -35.0 / -31.9 -983.5        -6.3      0          0     extracted, before the ECO
 engine release 4        route      +16.4 / +16.4 0             +4.6      0          0     24 buffers, 1,608 swaps, flow
 engine B0 release 4b    --only     +16.9 / met   0             +3.1      0          --    figures, --record
+engine release 4        sign-off   +16.4 / met   0             +4.6      0          0     SIGNOFF PASS, --record
+engine B0 release 4b    sign-off   +16.9 / met   0             +3.1      0          0     SIGNOFF PASS, whole run
 engine release 4b       CTS        +9.9 / -12.0  0             +6.6      --         --    A0 engine's tree
 ======================= ========== ============= ============= ========= ========== ===== ============================
 

@@ -420,6 +420,81 @@ with the B0 databases and folders, as the make's B0 checks call it)
 passed both tile chains (4,809 and 105 flops) and all eleven engine
 chains.
 
+The A0 engine's figures and its sign-off were written by one whole run
+with ``--record`` on its final database, at commit ``2d7dba4`` in the
+laid-anew checkout (``signoff run signoff/rlx_engine.toml --record -j 10``,
+its own output folder ``build/signoff/rlx_engine``, 11:15 to 12:30 UTC)::
+
+    SIGNOFF PASS rlx_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With ``runs/signoff.csv`` holding both engines' figures (commit
+``6b29f25``), the B0 engine's whole run followed alone, with the record
+compared (``signoff run signoff/rlx_engine_b0.toml -j 10``, its own
+output folder ``build/signoff/rlx_engine_b0``, 12:31 to 13:45 UTC)::
+
+    SIGNOFF PASS rlx_engine_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+=========================== ============================== ==============================
+figure                      A0 engine                      B0 engine
+=========================== ============================== ==============================
+setup (SS)                  +16.4 ps (core_clk)            +16.9 ps (core_clk)
+hold (FF)                   +4.6 ps                        +3.1 ps
+port skew                   45.1 ps (noc_clk), 0 of 1,065  44.1 ps (noc_clk), 0 of 1,065
+                            port registers over            port registers over
+clock slew                  28.7 ps                        23.7 ps
+worst slew                  292.5 ps at SS (320 allowed)   292.3 ps at SS
+cells                       57,719 placed, 211,365 over    57,497 placed, 211,365 over
+                            all levels                     all levels
+power                       158.5 mW, tiles at 16.97 mW    157.1 mW, tiles at 16.82 mW
+IR drop                     1.44% (VDD), 1.22% (VSS)       1.61% (VDD), 1.35% (VSS)
+DRC                         0 markers judged (126,663 in   0 markers judged (121,516 in
+                            rules that stock blocks break) rules that stock blocks break)
+mutants                     90% and 95%                    90% and 95%
+coverage                    99.8% and 99.7%                99.8% and 99.7%
+=========================== ============================== ==============================
+
+Both runs' levels check found the tile's release run on the same GDS and
+RTL (``build/signoff/release_rlx_tile`` and ``release_rlx_tile_b0``).
+Both engines' runs left the same four mutants alive (``status_done``'s
+hold term, tile 0's queue pushed-distance bit 9, the quiet count's
+clock-gate enable, and a bank's end-of-clear compare in control), listed
+with their arguments in *Titawin-RLX*, Closed and
+open, and the command proved one more equivalent.
+
+The checks that ``make signoff`` runs after the engines' runs were called
+by hand on the same databases and exports, each revision's with the
+tile's release run for the tile's report and exports (``OWN_TILE_REPORT``,
+``OWN_TILE_POWER`` and ``FLAT_TILE_SIGNOFF`` on the command line):
+
+- A0: ``make own-vt-tile own-vt-engine own-floorplan-tile
+  own-floorplan-engine own-m6 own-clocks-tile own-clocks-engine
+  own-sram-power`` (beside the engine's run), then ``make own-ir`` and
+  ``make -j2 flat-timing`` after it, and ``make scan-sim scan-sim-engine
+  xcheck`` with the final databases. All pass: SLVT 2.07% (tile) and
+  3.81% (engine); outlines, macros, channels (11.5 um), 88 of 88 tile M6
+  rows under an M8 strap, every scan flop in a chain; M6 472 of 1,325
+  tracks (35.6%) for the top; tile spread 54.3 ps and latency 278.2 ps at
+  SS; engine spread 42.5 / 76.6 ps and latency below the spine's centre
+  498.6 / 560.1 ps at SS (600 allowed); SRAM power 1.33 to 1.35 mW; IR
+  sums 2.29% (VDD) and 2.15% (VSS); flat timing +16.4 / +18.6 ps setup (core_clk / noc_clk) at SS and +4.8 ps hold at FF in both modes, within 0.2 ps of the engine's sign-off through the views in the functional mode; scan shift
+  through both tile chains and all eleven engine chains; the four-state
+  reset check.
+- B0: the same own checks as ``make own-checks`` in the B0 make (its
+  folders and databases as the make's B0 checks give them), the first
+  eight beside the engine's run and ``own-ir`` after it, then ``make -j4
+  flat-timing``; scan shift on the B0 databases had passed before (above).
+  All pass: SLVT 1.51% (tile) and 3.14% (engine); tile utilisation 58.0%
+  at 1.71:1; channels at most 11.77 um; M6 35.6% for the top; tile
+  spread 47.0 ps and latency 278.4 ps at SS; engine spread 49.6 / 81.1
+  ps and latency below the centre 499.0 / 552.9 ps at SS; IR sums 2.38%
+  and 2.28%; flat timing +17.9 / +16.9 ps setup at SS (core_clk /
+  noc_clk), and hold +0.2 ps
+  at FF on the B0 tile's edge-buffer write pointer to its register file
+  (the tile's own +0.16 ps path), against +3.1 ps in the engine's
+  sign-off through the views.
+- ``make compare-pins`` passes on the two tiles (459 pins, north and west
+  as A0's, east order as A0's).
+
 ``make signoff`` at commit ``3b3a9eb``
 --------------------------------------
 
