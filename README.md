@@ -28,7 +28,7 @@ reset as well. A bank's sweep row now waits while two or more of its
 pushes are outstanding, which brings the sustained rate with every lane
 supplied to 8,000.0 on the four graphs of the sustained run (7,817.8 to
 7,944.4 before). Both levels' testbenches check both, and `make ci`
-passes on a clean clone of commit `9071385`.
+passes on a clean clone of commit `2285a06`.
 
 The fourth release run built all four levels from an empty build folder
 on the current RTL, with the flow and constraints of commit `724659e`
